@@ -1,0 +1,498 @@
+Guernsey-EGT specification
+==========================
+
+Guernsey-EGT is the timing-layer electron-photon tagger of a Level-1 endcap
+trigger ASIC. One chip serves one 45-degree sector of an endcap. It receives
+eight lanes of timing-layer hits and eight streams of calorimeter cluster
+candidates, corrects every hit with per-pad calibration, and decides for every
+cluster whether a group of timing hits on neighbouring pads arrived at the time
+expected from the vertex time and the cluster's flight time. Results leave on
+four tag streams. The 288-bit track bus of the neighbouring correlator crosses
+the block in two registered stages.
+
+The block is built in ASAP7 for a core clock of 1.0625 GHz (941 ps) at the slow
+corner (SS, 0.63 V, 100 C). It consists of eight identical hardened tiles
+(``egt_tile``) and the top (``egt_top``). The top owns the twelve SRAMs, the
+calibration and table lookups, the tag merge, the pass-through bus,
+configuration, reset and test logic. Tile ``i`` serves hit lane ``i`` and
+cluster stream ``i``. Tiles ``c`` and ``c+4`` (``c`` = 0 to 3) form column
+``c``. They share cluster table ``c`` and tag stream ``c``.
+
+Word formats
+------------
+
+All times share one LSB. Hit times, corrected times and expected times are
+12-bit values in a frame that wraps at 4096. The difference of two frame times
+``a - b`` is taken modulo 4096 and read as a signed 12-bit number
+(-2048 to +2047).
+
+.. list-table:: Hit word (``hit_data``, 36 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 35:26
+     - pad ID
+   * - 25:14
+     - time
+   * - 13:0
+     - amplitude ``A``
+
+.. list-table:: Calibration record (16 bits, four to an SRAM word)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:6
+     - time offset ``O`` (unsigned, 0 to 1023)
+   * - 5:0
+     - walk coefficient ``W`` (unsigned, 0 to 63)
+
+Pad ``p`` has its record in word ``p[9:2]`` of its lane's SRAM, at bits
+``16*p[1:0] +: 16``. The corrected time of a hit is
+
+``t = (time - O - walk) mod 4096``, with ``walk = (W * (255 - A[13:6])) >> 6``.
+
+The walk term falls linearly from at most 251 LSB for the smallest amplitudes
+to zero at full scale. The corrected hit keeps its pad ID and amplitude.
+
+.. list-table:: Cluster word (``cluster_data``, 40 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 39:32
+     - region index, the cluster table address
+   * - 31:16
+     - cluster ID, returned in the tag word
+   * - 15:0
+     - energy, not used by the tagger and not returned
+
+.. list-table:: Cluster table word (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:22
+     - lowest pad ``pad_lo``
+   * - 21:12
+     - highest pad ``pad_hi``
+   * - 11:0
+     - flight time ``F``
+
+The vertex time (``vertex_time``, 16 bits) is counted in the same LSB. Its low
+12 bits are its position in the frame, so the expected time of a cluster is
+``t_exp = (vertex_time[11:0] + F) mod 4096``.
+
+.. list-table:: Tag word (``tag_data``, 64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - tagged: a hit group matched and its weighted difference is within the final cut
+   * - 62
+     - matched: at least one window entry was marked
+   * - 61:59
+     - tile index (0 to 7)
+   * - 58:51
+     - region index
+   * - 50:35
+     - cluster ID
+   * - 34:23
+     - weighted time difference ``D`` (signed, 0 when not matched)
+   * - 22:13
+     - seed pad (0 when not matched)
+   * - 12:7
+     - number of merged hits (0 when not matched)
+   * - 6:0
+     - reserved, always 0
+
+Tagging rule
+------------
+
+Each tile keeps the last ``WINDOW_DEPTH`` hits of its lane (default 32,
+accepted 24 to 48). A cluster accepted at the edge ``c`` of ``core_clk`` is
+compared with the ``WINDOW_DEPTH`` most recent hits of its lane that were
+accepted at edges before ``c``. Fewer entries are compared when fewer hits have
+arrived since the last core reset. Dropped hits (load, BIST or reset) never
+enter the window. With the match cut ``M`` and final cut ``K`` that the cluster
+was accepted with:
+
+1. An entry is marked when ``pad_lo <= pad <= pad_hi`` and
+   ``|d| <= M``, where ``d = t - t_exp`` as a signed frame difference.
+2. The seed is the marked entry with the smallest ``|d|``. Of equal ``|d|``,
+   the most recently accepted hit wins.
+3. The merged set holds every marked entry whose pad is the seed pad, the seed
+   pad minus one or the seed pad plus one. Pad IDs do not wrap.
+4. With ``S = sum(A)`` and ``N = sum(A * d)`` over the merged set, the
+   weighted difference is ``D = sign(N) * floor(|N| / S)`` (rounded towards
+   zero). When ``S = 0`` the seed's own ``d`` is used.
+5. The cluster is tagged when at least one entry is marked and ``|D| <= K``.
+
+A cluster with no marked entry gives a tag word with tagged and matched at 0.
+Every accepted cluster gives exactly one tag word. Because ``|d| <= M <= 255``
+for every merged entry, ``|D| <= 255``.
+
+The tile computes ``N`` without multiplying at compare time. Each window entry
+stores the product ``A * t`` of its wrapped corrected time when it is written.
+Then ``N = sum(A*t) - t_exp * S + 4096 * Wr``, where ``Wr`` is the signed
+amplitude sum of the merged entries whose time wrapped against ``t_exp``. When
+``t_exp >= 2048`` only entries with ``t < t_exp - 2048`` can wrap, and count
+``+A``. When ``t_exp < 2048`` only entries with ``t > t_exp + 2047`` can wrap,
+and count ``-A``. So one masked sum suffices.
+
+Hit path
+--------
+
+A hit is never stalled. Each lane accepts one hit a cycle. A hit is accepted at
+an edge where ``hit_valid[i]`` is high, the core domain is out of reset, and
+neither table load nor BIST holds the SRAMs. Otherwise it is dropped.
+
+.. list-table:: Hit pipeline (edges after acceptance)
+   :header-rows: 1
+
+   * - edge
+     - level
+     - work
+   * - ``h``
+     - top
+     - port register
+   * - ``h+1``
+     - top
+     - SRAM read of word ``pad[9:2]``
+   * - ``h+2``
+     - top
+     - record select, walk and offset, corrected hit register beside the tile
+   * - ``h+3``
+     - tile
+     - boundary register
+   * - ``h+4``
+     - tile
+     - window entry and its product written
+
+Cluster path
+------------
+
+Cluster table ``c`` serves tile ``c`` in even cycles and tile ``c+4`` in odd
+cycles of a slot counter that a core reset clears. ``cluster_ready[i]`` is high
+only in the cycles in which tile ``i`` may be accepted, so a lookup never
+waits. Each tile therefore accepts at most one cluster every two cycles.
+
+``cluster_ready[i]`` is high when all of the following hold: the core domain is
+out of reset, it is tile ``i``'s slot, tile ``i`` has a free credit, and
+neither table load nor BIST holds the SRAMs. It is driven from a register and
+is forced low while ``core_rst_n`` is low, without waiting for an edge.
+
+.. list-table:: Cluster pipeline (edges after acceptance)
+   :header-rows: 1
+
+   * - edge
+     - level
+     - work
+   * - ``c``
+     - top
+     - port register, credit taken, cuts sampled, vertex time sampled
+   * - ``c+1``
+     - top
+     - table SRAM read of word ``region``
+   * - ``c+2``
+     - top
+     - expected time, register beside the tile
+   * - ``c+3``
+     - tile
+     - boundary register
+   * - ``c+4``
+     - tile
+     - compare against the window as written up to edge ``c+3``
+   * - ``c+5`` to ``c+14``
+     - tile
+     - seed (2), merge and sums (2), weighted time and final cut (5), result register (1)
+   * - ``c+15``
+     - top
+     - tag FIFO, or its output register directly when the FIFO is empty
+   * - ``c+16``
+     - top
+     - ``tag_valid`` high with the result, when ``tag_ready`` has not held it back
+
+The latency from the accepting edge to the edge that presents the tag word is
+16 cycles without contention, against a limit of 20.
+
+A cluster uses the vertex time of the latest ``vertex_valid`` accepted at or
+before edge ``c``, and the cut registers as they stand in the core domain at
+edge ``c``. A change of either after ``c`` does not affect that cluster. The
+vertex register is 0 after a core reset.
+
+The window entries that the seed, merge and sum stages read some cycles after
+the compare can be overwritten by newer hits. The buffer therefore holds
+``WINDOW_DEPTH + 4`` entries and the compare covers the ``WINDOW_DEPTH`` newest
+by an age mask, so a hit written after the compare only replaces an entry that
+was outside that cluster's window.
+
+Tag streams and credits
+-----------------------
+
+Each column has one tag FIFO of 18 entries in the spine. Tiles ``c`` and ``c+4``
+write it on alternate cycles, so their results never collide, and the tag port
+reads it. A tag word leaves at an edge where ``tag_valid[c]`` and
+``tag_ready[c]`` are both high. ``tag_valid`` is forced low while
+``core_rst_n`` is low, without waiting for an edge.
+
+Every tile has its own nine credits. A credit is taken at the edge that accepts
+a cluster and returned to the tile whose tag word leaves the port, so that
+neither tile of a column can starve the other. The credit loop is 18 cycles:
+the tag word of a cluster accepted at ``c`` leaves at ``c+17`` at the earliest,
+and the returned credit raises the registered ``cluster_ready`` for acceptance
+at ``c+18``. At one cluster every two cycles that needs nine credits a tile,
+and the FIFO holds every credit of both tiles, so a stream loses nothing however
+long ``tag_ready`` stays low and runs at full rate while it stays high.
+
+Within one tile, tag words leave in the order in which the clusters were
+accepted. Between the two tiles of a column, the order is the order in which
+their results reached the FIFO.
+
+Pass-through bus
+----------------
+
+``bus_in`` is registered at the west end of the spine and again at the east
+end, and ``bus_out`` comes from the second register. A word presented at edge
+``n`` appears on ``bus_out`` after edge ``n+1``. Only repeaters lie between the
+two stages. Neither stage is reset, and both are scanned.
+
+Configuration and table load
+----------------------------
+
+AXI4-Lite runs on ``axi_clk``, which is ``core_clk`` divided by two outside the
+block, with each rising edge aligned to a rising edge of ``core_clk``. All
+crossings between the two are synchronous and timed. Addresses are byte
+addresses of 32-bit registers.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00000
+     - CONTROL
+     - read/write
+     - 0
+     - bit 0 LOAD: hand the SRAMs to the table port
+   * - 0x00004
+     - STATUS
+     - read
+     - 0
+     - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE
+   * - 0x00008
+     - MATCH_CUT
+     - read/write
+     - 16
+     - bits 7:0, the match cut ``M``
+   * - 0x0000C
+     - FINAL_CUT
+     - read/write
+     - 4
+     - bits 7:0, the final cut ``K``
+   * - 0x10000 + 0x800 * l + 8 * w
+     - calibration word ``w`` of lane ``l``, bits 31:0
+     - read/write
+     - none
+     - a write is held in a staging register until the upper half is written
+   * - 0x10004 + 0x800 * l + 8 * w
+     - calibration word ``w`` of lane ``l``, bits 63:32
+     - read/write
+     - none
+     - a write stores the whole word, with the staged lower half
+   * - 0x20000 + 0x400 * c + 4 * w
+     - cluster table ``c``, word ``w``
+     - read/write
+     - none
+     - the table word
+
+Reserved bits read 0 and ignore writes. A write with any byte strobe low is
+answered SLVERR and changes nothing. An address outside the map is answered
+DECERR. A table access (read or write) while LOAD is 0 or while BIST runs is
+answered SLVERR and leaves the SRAM untouched, so a table access can never
+block the write channel that sets LOAD.
+
+Setting LOAD stops cluster acceptance and drops hits at once. Once the lookups
+and hits in flight have passed the SRAMs (at most four core cycles), the SRAMs
+pass to the table port and LOAD_ACTIVE rises. A table access accepted after
+LOAD was set waits until then. Clearing LOAD returns the SRAMs to the lookups
+once every table access already accepted has completed. Clusters accepted
+before LOAD was set complete normally. The staging register is not cleared by
+LOAD.
+
+The slave takes one write and one read at a time. It raises ``awready`` and
+``wready`` together, in the cycle in which both ``awvalid`` and ``wvalid`` are
+high. When a read and a write reach the same table in one cycle, the write is
+performed first and the read returns the written data. ``bvalid`` and
+``rvalid`` stay high until the master takes them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - notes
+   * - ``core_clk``
+     - 941 ps, 10 ns in scan shift
+     - core, tiles, SRAMs, BIST
+   * - ``axi_clk``
+     - 1882 ps, 10 ns in scan shift
+     - AXI4-Lite and its registers
+   * - ``tck``
+     - 40 ns in every mode
+     - TAP, asynchronous to both
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. Functional flip-flops use the synchronized
+reset synchronously. The tile receives a registered copy of the core reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - clears
+     - effect on the other domains
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - pipelines, windows, slot counter, credits, tag FIFOs, vertex register,
+       BIST controller and fail flags, table-load handover
+     - the AXI port accepts no transfer; a table access that the reset cuts off
+       ends with SLVERR; configuration registers keep their values; the TAP's
+       BIST status reads not done
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles (16 core cycles)
+     - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register
+     - LOAD falls, so the SRAMs return to lookups once the access in flight is
+       done; clusters in flight keep the cuts they were accepted with
+   * - ``trst_n``
+     - 2 ``tck`` cycles
+     - TAP controller, instruction register, BIST run and test-mode bits
+     - a running BIST stops and the collars return to their other ports
+
+The minimum lengths let every synchronizer, the tile's registered copy and the
+reset's path into the other synchronous domain see the reset for at least two
+edges of the slowest clock involved. While a domain is in reset its ports accept
+nothing: ``cluster_ready``, ``tag_valid``, ``axi_awready``, ``axi_wready``,
+``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and hits are
+dropped. These handshake outputs are gated by their domain's asynchronous
+reset, so they fall when the reset asserts. The AXI port accepts nothing while
+either the AXI or the core domain is in reset, because table accesses reach
+SRAMs in the core domain.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - controls
+   * - ``func``
+     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - ``scan_en`` = 0, test mode off
+   * - ``shift``
+     - core and AXI 10 ns, TCK 40 ns
+     - ``scan_en`` = 1, test mode on
+   * - ``capture``
+     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - ``scan_en`` = 0, test mode on
+   * - ``bist``
+     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - SRAM collars on the BIST port
+   * - ``tap``
+     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - TAP control outputs free
+
+Test mode comes from the TAP's scan-control register. It bypasses the reset
+synchronizers, so that the reset ports control the functional flip-flops
+directly in scan.
+
+Test
+----
+
+Every flip-flop is scanned except the TAP and the registers it drives and the
+first stages of synchronizers. Functional flip-flops have synchronous reset,
+because the kit's scan flip-flops have no asynchronous reset. Clock gates are
+ICG cells behind the ``clock_gate`` wrapper, with ``scan_en`` as test enable.
+Every bit that a reset clears sits on a flip-flop that no clock gate stops, or
+the reset opens its gate.
+
+The 36 scan channels are shared between the tiles and the top. Each tile has
+nine equal segments. Channel ``k`` runs from ``scan_in[k]`` through top piece
+``k``, segment ``k mod 9`` of tile ``k div 9``, the same segment of tile
+``k div 9 + 4``, and back to ``scan_out[k]``. Every chain starts and ends on a
+scan flip-flop beside the west-edge scan pins. A lockup latch sits at each join
+between a tile and the top, between the two tiles, and between ``core_clk`` and
+``axi_clk`` registers.
+
+TAP
+~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+register. TDO changes on the falling edge of ``tck``.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - name
+     - data register
+   * - 0001
+     - IDCODE (after reset)
+     - 32 bits, ``0x1E670001``
+   * - 0100
+     - BIST
+     - 14 bits
+   * - 0101
+     - SCAN_CTRL
+     - 1 bit, test mode
+   * - 1111 and every other code
+     - BYPASS
+     - 1 bit
+
+The IDCODE has version 1, part number ``0xE670``, bit 0 set and a manufacturer
+field of zero, which chip integration replaces with its own code.
+
+The BIST data register captures ``{done, fail, fail_by_sram[11:0]}`` (bit 13
+first to bit 0) and its update stage loads bit 0 as the run bit. ``fail_by_sram``
+bits 0 to 7 are the lane SRAMs and bits 8 to 11 the cluster tables. ``done``
+and ``fail`` are read through a two-stage synchronizer into ``tck``, and
+``fail_by_sram`` only once ``done`` has been seen, so that it is stable.
+
+BIST
+~~~~
+
+BIST starts at a rising edge of the run bit, seen through a two-stage
+synchronizer in ``core_clk``. One controller runs March C- on all twelve SRAMs
+in parallel, with all-zero and all-one words:
+``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. Each collar
+compares its read data and keeps a sticky fail flag. The run takes about 2,600 core
+cycles. While it runs, the collars are on the BIST port, clusters are not
+accepted and hits are dropped. BIST overwrites the tables, which must be
+reloaded afterwards. A core reset stops it and clears its flags, and a new run
+needs the run bit to fall and rise again.
+
+Floorplan
+---------
+
+Two rows of four tiles lie on either side of a horizontal spine. The upper row
+is placed R0 with its pins on its south edge and the lower row MX, so every
+tile's pins face the spine. Column ``c`` of the spine holds lane SRAMs ``c``
+and ``c+4`` and cluster table ``c`` with their pin edges facing the column's
+logic. The bus registers sit at the two ends of the spine. The AXI slave, TAP,
+BIST controller and reset logic sit at the west end. Hit, cluster and vertex
+ports are on the north edge, tag ports on the south edge, ``bus_in`` on the
+west and ``bus_out`` on the east edge, AXI, TAP and scan on the west edge.
+
+Tiles route on M1 to M6 and bring their power to M6 straps. The top routes to
+M7, over the tiles too. M8 and M9 carry a dense power mesh fed from bumps on a
+50 um array over the whole block. The static drop limit of 3% at 1.25 times
+full-load power is 2.4% at full-load power, shared as 0.6% inside a tile and
+1.8% from the bumps to the tile pins and the spine's cells.
