@@ -267,49 +267,8 @@ block, with each rising edge aligned to a rising edge of ``core_clk``. All
 crossings between the two are synchronous and timed. Addresses are byte
 addresses of 32-bit registers.
 
-.. list-table:: Register map
-   :header-rows: 1
-
-   * - address
-     - name
-     - access
-     - reset
-     - contents
-   * - 0x00000
-     - CONTROL
-     - read/write
-     - 0
-     - bit 0 LOAD: hand the SRAMs to the table port
-   * - 0x00004
-     - STATUS
-     - read
-     - 0
-     - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE
-   * - 0x00008
-     - MATCH_CUT
-     - read/write
-     - 16
-     - bits 7:0, the match cut ``M``
-   * - 0x0000C
-     - FINAL_CUT
-     - read/write
-     - 4
-     - bits 7:0, the final cut ``K``
-   * - 0x10000 + 0x800 * l + 8 * w
-     - calibration word ``w`` of lane ``l``, bits 31:0
-     - read/write
-     - none
-     - a write is held in a staging register until the upper half is written
-   * - 0x10004 + 0x800 * l + 8 * w
-     - calibration word ``w`` of lane ``l``, bits 63:32
-     - read/write
-     - none
-     - a write stores the whole word, with the staged lower half
-   * - 0x20000 + 0x400 * c + 4 * w
-     - cluster table ``c``, word ``w``
-     - read/write
-     - none
-     - the table word
+The register map, with reset values and responses, is given in the interface
+description.
 
 Reserved bits read 0 and ignore writes. A write with any byte strobe low is
 answered SLVERR and changes nothing. An address outside the map is answered

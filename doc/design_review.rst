@@ -1,0 +1,124 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and
+again by a second reading of the plan. Each row gives the failing case that the
+review showed, its severity, the fix that the specification now carries or the
+reason for none, and the test or run that covers it. Bench runs are named by
+their plusargs (see the testbench section of the integration notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A FIFO in each tile with a ready that crosses three registers loses the
+       fourth result when ``tag_ready`` is low for three cycles at full rate.
+     - high
+     - The tile's result is valid only. Each tag stream has one FIFO in the
+       spine, and a cluster is accepted only with a free credit held from
+       acceptance until its tag word leaves.
+     - bench ``test=stalls``: full rate with long random ``tag_ready`` stalls,
+       one tag word per accepted cluster in order per tile; FIFO overflow
+       assertion in the RTL
+   * - R2
+     - Hits at t = 4094 and t = 2 (A = 100), expected time 4095, match cut 8:
+       the weighted time over wrapped times gives -2047 instead of +1.
+     - medium
+     - One 12-bit wrapping frame, signed differences modulo 4096, and a wrap
+       correction of 4096 times the masked amplitude sum of wrapped entries.
+     - model test of case R2; bench ``test=directed`` wrap cases in both
+       directions; tile unit test
+   * - R3
+     - A single marked hit with A = 0 reaches the divider as 0/0.
+     - medium
+     - When the merged amplitudes sum to zero, the seed's own difference is
+       tested.
+     - model test of case R3; bench ``test=directed`` zero-amplitude cases
+   * - R4
+     - With LOAD set and only the core in reset, a table write is accepted and
+       answered OKAY.
+     - high
+     - The AXI port accepts nothing while either domain is in reset, and a
+       table access cut off by a core reset ends with SLVERR.
+     - bench ``test=resets``: core reset alone during a table load, and an AXI
+       access in the first cycle after each reset ends
+   * - R5
+     - ``tck`` is unclocked in ``shift`` and ``capture``, so the constrained
+       check fails there.
+     - high
+     - ``tck`` runs at 40 ns in all five modes.
+     - ``signoff run --early`` at both levels in every mode (CI)
+   * - R6
+     - Window entries gated by their write enable keep their valid bits through
+       a reset, so the first cluster after release sees old hits.
+     - medium
+     - Every bit that a reset clears sits on an ungated flip-flop.
+     - bench ``test=resets``: core reset in mid-traffic, then a cluster in the
+       first accepted slot sees an empty window; gate-level runs from random
+       start states (sign-off gatesim)
+   * - R7
+     - ``cluster_ready`` high at an edge, reset asserted 0.2 ns later: the
+       sender retires a cluster at the next edge that the block drops.
+     - medium
+     - Handshake outputs are gated by the asynchronous reset of their domain.
+     - bench ``test=resets``: resets asserted between edges while each
+       handshake is high; bounded paths from the reset ports in the constraints
+   * - R8
+     - Alternating bumps on a 50 um array leave each rail a bump every 100 um,
+       and a sparse grid drops up to 2.9% against a 1.8% share.
+     - high
+     - A dense M8 and M9 mesh of both rails fed over each bump's pad, sized by
+       a static IR run on the floorplan's grid.
+     - the top's early IR run on the floorplan; sign-off's ir check at both
+       levels
+   * - R9
+     - 745 ps of usable time is 25 to 35 FO4, not 50, so a one-cycle seed tree
+       and a three-cycle weighted time do not close.
+     - high
+     - Seed in two cycles, weighted time in five, guard entries ``G`` = 4,
+       latency 16 of 20.
+     - placed timing at SS at both levels (run records); bench
+       ``test=workload`` latency figure
+   * - R10
+     - Scan outputs leaving a flip-flop in a far tile miss a 376 ps output
+       budget by about 360 ps.
+     - medium
+     - Every chain starts and ends on a scan flip-flop beside the west-edge
+       scan pins.
+     - sign-off timing of the scan ports in every mode; scan shift simulation
+       on the final netlist
+   * - S1
+     - With credits shared by a column and ``tag_ready`` high every other
+       cycle, each returned credit is used in the same slot parity, so one tile
+       of the column takes every credit and the other never progresses.
+     - high
+     - Each tile has its own nine credits, returned to the tile whose tag word
+       left the port.
+     - bench ``test=stalls``: both tiles of column 0 always have clusters and
+       ``tag_ready[0]`` is high every other cycle; both tiles must progress
+   * - S2
+     - Match cut 50, final cut 10: pad 100 (d = 0, A = 10), pad 101 (d = +40,
+       A = 1000) and pad 200 (d = +2, A = 1000). The seed is pad 100, its group
+       weighs to 39.6 and fails, and the group at pad 200 that would pass is
+       never tested.
+     - medium
+     - Not fixed. The specification chooses the seed before merging, as the
+       plan does. Testing every candidate group needs a merge, sums and a
+       divider for each, which multiplies the tile's largest logic by up to
+       the window depth. The case stays open until the architecture is
+       reviewed again with a bounded number of candidate groups.
+     - model test of case S2, which records the specified outcome (not tagged)
+   * - S3
+     - With LOAD clear, a table write waits with ``awready`` low, and the
+       control write that would set LOAD queues behind it on the same channel.
+     - high
+     - Table accesses are always accepted. With LOAD clear, or while BIST runs,
+       they end with SLVERR and leave the SRAM untouched.
+     - bench ``test=axi``: a table write with LOAD clear gets SLVERR, then a
+       control write sets LOAD

@@ -1,0 +1,260 @@
+Interface
+=========
+
+This is what an integrator and a testbench see at the ports and registers of
+``egt_top``. The function behind them is given in the specification. Every
+handshake completes at a rising edge of its clock at which both valid and
+ready are high. Times are counted in edges of ``core_clk`` unless stated.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - edge
+     - clock
+     - budget
+   * - ``hit_data``, ``hit_valid``
+     - in
+     - 8 x 36, 8
+     - north
+     - ``core_clk``
+     - input 425 ps
+   * - ``cluster_data``, ``cluster_valid``
+     - in
+     - 8 x 40, 8
+     - north
+     - ``core_clk``
+     - input 470 ps
+   * - ``cluster_ready``
+     - out
+     - 8
+     - north
+     - ``core_clk``
+     - output 470 ps
+   * - ``vertex_time``, ``vertex_valid``
+     - in
+     - 16, 1
+     - north
+     - ``core_clk``
+     - input 470 ps
+   * - ``core_clk``, ``axi_clk``
+     - in
+     - 1, 1
+     - north, middle
+     -
+     -
+   * - ``tag_data``, ``tag_valid``
+     - out
+     - 4 x 64, 4
+     - south
+     - ``core_clk``
+     - output 375 ps
+   * - ``tag_ready``
+     - in
+     - 4
+     - south
+     - ``core_clk``
+     - input 375 ps
+   * - ``bus_in``
+     - in
+     - 288
+     - west
+     - ``core_clk``
+     - input 520 ps
+   * - ``bus_out``
+     - out
+     - 288
+     - east
+     - ``core_clk``
+     - output 520 ps
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - both
+     - AXI4-Lite, 18-bit address, 32-bit data
+     - west
+     - ``axi_clk``
+     - 940 ps each way
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - both
+     - 1 each
+     - west
+     - ``tck``
+     - 40% of the period
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - both
+     - 36, 36, 1
+     - west
+     - ``core_clk``
+     - 40% of the period
+   * - ``core_rst_n``, ``axi_rst_n``
+     - in
+     - 1, 1
+     - west
+     - asynchronous
+     - bounded delay
+
+Lane ``i`` is ``hit_data[36*i +: 36]``, cluster stream ``i`` is
+``cluster_data[40*i +: 40]`` and tag stream ``c`` is ``tag_data[64*c +: 64]``.
+Every budget is counted from the mean clock arrival at the registers. Inputs
+are taken as driven by ``BUFx4_ASAP7_75t_R`` and outputs as loaded with 10 fF.
+Minimum delays are 0. ``axi_clk`` must be ``core_clk`` divided by two, with
+each rising edge aligned to a rising edge of ``core_clk`` at the pins.
+
+Streams
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - handshake
+     - accepted when
+   * - hit lane ``i``
+     - valid only
+     - core out of reset, LOAD clear and no BIST; otherwise the hit is dropped
+   * - cluster stream ``i``
+     - ``cluster_valid[i]`` and ``cluster_ready[i]``
+     - ``cluster_ready[i]`` is high only in tile ``i``'s slot (tiles 0 to 3 in
+       even cycles, 4 to 7 in odd cycles of a counter cleared by core reset),
+       with one of the tile's nine credits free, out of reset, LOAD clear and
+       no BIST
+   * - vertex time
+     - valid only
+     - core out of reset
+   * - tag stream ``c``
+     - ``tag_valid[c]`` and ``tag_ready[c]``
+     - ``tag_valid`` is never withdrawn until taken, except by a core reset
+   * - AXI write
+     - ``awvalid`` and ``wvalid`` together with ``awready`` and ``wready``
+     - both ``awvalid`` and ``wvalid`` high, both domains out of reset, no
+       write response pending
+   * - AXI read
+     - ``arvalid`` and ``arready``
+     - both domains out of reset, no read response pending
+
+The tag word of a cluster accepted at edge ``c`` is presented with
+``tag_valid`` from edge ``c+16`` when its stream was empty and ``tag_ready``
+high, and later under back-pressure. A word presented at ``bus_in`` at edge
+``n`` is on ``bus_out`` from edge ``n+1``.
+
+Registers
+---------
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00000
+     - CONTROL
+     - read/write
+     - 0
+     - bit 0 LOAD: hand the SRAMs to the table port
+   * - 0x00004
+     - STATUS
+     - read
+     - 0
+     - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE
+   * - 0x00008
+     - MATCH_CUT
+     - read/write
+     - 16
+     - bits 7:0, the match cut ``M``
+   * - 0x0000C
+     - FINAL_CUT
+     - read/write
+     - 4
+     - bits 7:0, the final cut ``K``
+   * - 0x10000 + 0x800 * l + 8 * w
+     - calibration word ``w`` of lane ``l``, bits 31:0
+     - read/write
+     - none
+     - a write is held in a staging register until the upper half is written
+   * - 0x10004 + 0x800 * l + 8 * w
+     - calibration word ``w`` of lane ``l``, bits 63:32
+     - read/write
+     - none
+     - a write stores the whole word, with the staged lower half
+   * - 0x20000 + 0x400 * c + 4 * w
+     - cluster table ``c``, word ``w``
+     - read/write
+     - none
+     - the table word
+
+Reserved bits read 0 and ignore writes.
+
+.. list-table:: Responses
+   :header-rows: 1
+
+   * - access
+     - response
+     - effect
+   * - any register with all byte strobes high
+     - OKAY
+     - as the map gives
+   * - write with any byte strobe low
+     - SLVERR
+     - none
+   * - address outside the map
+     - DECERR
+     - none; a read returns 0
+   * - table access with LOAD clear, or while BIST runs
+     - SLVERR
+     - SRAM untouched; a read returns 0
+   * - table access with LOAD set, before LOAD_ACTIVE
+     - OKAY
+     - waits for the handover (at most four core cycles), then as the map gives
+   * - table access cut off by a core reset
+     - SLVERR
+     - the SRAM word may or may not have been written
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - a table lookup and an AXI table access
+     - cannot meet: table accesses reach the SRAMs only after LOAD has stopped
+       the lookups and they have drained
+   * - BIST and an AXI table access
+     - cannot meet: the access ends with SLVERR while BIST runs
+   * - BIST start while LOAD is set
+     - BIST takes the SRAMs; table accesses end with SLVERR until it is done
+   * - an AXI read and write to the same table word in one cycle
+     - the write is performed first, and the read returns the written data
+   * - two tiles of a column at one cluster table
+     - cannot meet: each tile is accepted only in its own slot
+   * - two tiles of a column at one tag stream
+     - cannot meet in one cycle: their results arrive on alternate cycles;
+       each tile's words leave in acceptance order, the two tiles' words in the
+       order their results reached the stream
+   * - a cut written while clusters are in flight
+     - each cluster keeps the cuts that the core domain held at its accepting
+       edge
+   * - a vertex time with clusters in flight
+     - a cluster uses the latest vertex time accepted at or before its
+       accepting edge, including one accepted at that same edge
+   * - a hit and a cluster on one lane at the same edge
+     - the hit is not in that cluster's window; the window holds hits accepted
+       at earlier edges
+   * - core reset during a cluster transfer
+     - ``cluster_ready`` falls with the reset, so no cluster is accepted; every
+       cluster in flight is lost without a tag word and every credit returns
+   * - core reset during a tag transfer
+     - ``tag_valid`` falls with the reset; words in the stream are lost
+   * - AXI reset during an AXI transfer
+     - the AXI handshake outputs fall with the reset; a write that has already
+       been accepted may complete in the SRAM; its response is lost
+   * - TAP reset during BIST
+     - BIST stops and the SRAMs return to lookups or the table port; tables
+       must be reloaded
