@@ -1,0 +1,95 @@
+module egt_tile_merge
+  import egt_pkg::*;
+#(
+  parameter int WINDOW_DEPTH = 32,
+  parameter int ENTRIES = WINDOW_DEPTH + 4,
+  parameter int PRODUCT_W = AMP_W + TIME_W,
+  parameter int SUM_W = AMP_W + $clog2(WINDOW_DEPTH + 1),
+  parameter int NUMERATOR_W = SUM_W + CUT_W + 1
+) (
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               seed_valid,
+  input  logic                               mask_valid,
+  input  logic [PAD_W-1:0]                   seed_pad,
+  input  logic [ENTRIES-1:0]                 marked,
+  input  logic [TIME_W-1:0]                  expected_time,
+  input  logic [ENTRIES-1:0][PAD_W-1:0]      pad,
+  input  logic [ENTRIES-1:0][TIME_W-1:0]     hit_time,
+  input  logic [ENTRIES-1:0][AMP_W-1:0]      amplitude,
+  input  logic [ENTRIES-1:0][PRODUCT_W-1:0]  product,
+  output logic [COUNT_W-1:0]                 count,
+  output logic [SUM_W-1:0]                   amplitude_sum,
+  output logic [NUMERATOR_W-1:0]             product_sum,
+  output logic [NUMERATOR_W-TIME_W-1:0]      wrap_sum
+);
+
+  // sums modulo 2**NUMERATOR_W, as the numerator
+  localparam int WRAP_W = NUMERATOR_W - TIME_W;
+
+  logic [PAD_W:0]      pad_below;
+  logic [PAD_W:0]      pad_above;
+  logic [ENTRIES-1:0]  merge_next;
+  logic [ENTRIES-1:0]  wrapped_next;
+  logic [ENTRIES-1:0]  merge;
+  logic [ENTRIES-1:0]  wrapped;
+
+  // neighbour pads, without wrap at either end
+  assign pad_below = {1'b0, seed_pad} - 1'b1;
+  assign pad_above = {1'b0, seed_pad} + 1'b1;
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_neighbour
+    logic [PAD_W:0] entry_pad;
+
+    assign entry_pad = {1'b0, pad[k]};
+    assign merge_next[k] = marked[k] && (entry_pad == pad_below || pad[k] == seed_pad || entry_pad == pad_above);
+  end
+
+  // a merged hit lies within 255 of the expected time. It wrapped exactly when the two lie
+  // in opposite halves of the frame and the hit is in the outer quarter of its half.
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_wrap
+    assign wrapped_next[k] = merge_next[k]
+                          && hit_time[k][TIME_W-1] != expected_time[TIME_W-1]
+                          && hit_time[k][TIME_W-1] == hit_time[k][TIME_W-2];
+  end
+
+  egt_tile_register #(
+    .WIDTH (2 * ENTRIES)
+  ) u_mask (
+    .clk     (clk),
+    .enable  (seed_valid),
+    .scan_en (scan_en),
+    .d       ({merge_next, wrapped_next}),
+    .q       ({merge, wrapped})
+  );
+
+  // masked sums
+  logic [COUNT_W-1:0]     count_next;
+  logic [SUM_W-1:0]       amplitude_next;
+  logic [NUMERATOR_W-1:0] product_next;
+  logic [WRAP_W-1:0]      wrap_sum_next;
+
+  always_comb begin
+    count_next = '0;
+    amplitude_next = '0;
+    product_next = '0;
+    wrap_sum_next = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      count_next = count_next + COUNT_W'(merge[k]);
+      amplitude_next = amplitude_next + (merge[k] ? SUM_W'(amplitude[k]) : SUM_W'(0));
+      product_next = product_next + (merge[k] ? NUMERATOR_W'(product[k]) : NUMERATOR_W'(0));
+      wrap_sum_next = wrap_sum_next + (wrapped[k] ? WRAP_W'(amplitude[k]) : WRAP_W'(0));
+    end
+  end
+
+  egt_tile_register #(
+    .WIDTH (COUNT_W + SUM_W + NUMERATOR_W + WRAP_W)
+  ) u_sums (
+    .clk     (clk),
+    .enable  (mask_valid),
+    .scan_en (scan_en),
+    .d       ({count_next, amplitude_next, product_next, wrap_sum_next}),
+    .q       ({count, amplitude_sum, product_sum, wrap_sum})
+  );
+
+endmodule
