@@ -130,15 +130,17 @@ Streams
      - ``tag_valid`` is never withdrawn until taken, except by a core reset
    * - AXI write
      - ``awvalid`` and ``wvalid`` together with ``awready`` and ``wready``
-     - both ``awvalid`` and ``wvalid`` high, both domains out of reset, no
-       write response pending
+     - both ``awvalid`` and ``wvalid`` seen high, both domains out of reset, no
+       write response pending; the ready outputs rise one ``axi_clk`` cycle
+       after the valids are seen
    * - AXI read
      - ``arvalid`` and ``arready``
-     - both domains out of reset, no read response pending
+     - ``arvalid`` seen high, both domains out of reset, no read response
+       pending; ``arready`` rises one ``axi_clk`` cycle later
 
 The tag word of a cluster accepted at edge ``c`` is presented with
-``tag_valid`` from edge ``c+16`` when its stream was empty and ``tag_ready``
-high, and later under back-pressure. A word presented at ``bus_in`` at edge
+``tag_valid`` at edge ``c+16`` when its stream was empty, and later under
+back-pressure. A word presented at ``bus_in`` at edge
 ``n`` is on ``bus_out`` from edge ``n+1``.
 
 Registers
@@ -188,7 +190,11 @@ Registers
      - none
      - the table word
 
-Reserved bits read 0 and ignore writes.
+Reserved bits read 0 and ignore writes. Address bits 1:0 are ignored. A write
+to STATUS is answered OKAY and changes nothing. Where several responses apply,
+DECERR comes first, then SLVERR for a byte strobe, then SLVERR for LOAD, BIST
+or core reset. A lower-half calibration write answered SLVERR leaves the
+staging register unchanged.
 
 .. list-table:: Responses
    :header-rows: 1
@@ -210,10 +216,13 @@ Reserved bits read 0 and ignore writes.
      - SRAM untouched; a read returns 0
    * - table access with LOAD set, before LOAD_ACTIVE
      - OKAY
-     - waits for the handover (at most four core cycles), then as the map gives
+     - waits for the handover (two core edges after the core sees LOAD), then
+       as the map gives
    * - table access cut off by a core reset
      - SLVERR
-     - the SRAM word may or may not have been written
+     - the SRAM word may or may not have been written; ``bvalid`` and
+       ``rvalid`` are gated by ``axi_rst_n`` alone, so this response can be
+       given while the core is still in reset
 
 Requests that meet
 ------------------

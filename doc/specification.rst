@@ -232,7 +232,8 @@ was outside that cluster's window.
 Tag streams and credits
 -----------------------
 
-Each column has one tag FIFO of 18 entries in the spine. Tiles ``c`` and ``c+4``
+Each column has one tag FIFO in the spine, 17 entries and the output register,
+which hold 18 words. Tiles ``c`` and ``c+4``
 write it on alternate cycles, so their results never collide, and the tag port
 reads it. A tag word leaves at an edge where ``tag_valid[c]`` and
 ``tag_ready[c]`` are both high. ``tag_valid`` is forced low while
@@ -241,9 +242,9 @@ reads it. A tag word leaves at an edge where ``tag_valid[c]`` and
 Every tile has its own nine credits. A credit is taken at the edge that accepts
 a cluster and returned to the tile whose tag word leaves the port, so that
 neither tile of a column can starve the other. The credit loop is 18 cycles:
-the tag word of a cluster accepted at ``c`` leaves at ``c+17`` at the earliest,
-and the returned credit raises the registered ``cluster_ready`` for acceptance
-at ``c+18``. At one cluster every two cycles that needs nine credits a tile,
+the tag word of a cluster accepted at ``c`` can leave at ``c+16``, the credit
+returns at that edge, the registered ``cluster_ready`` rises at ``c+17``, and
+the tile can be accepted again at ``c+18``. At one cluster every two cycles that needs nine credits a tile,
 and the FIFO holds every credit of both tiles, so a stream loses nothing however
 long ``tag_ready`` stays low and runs at full rate while it stays high.
 
@@ -270,23 +271,23 @@ addresses of 32-bit registers.
 The register map, with reset values and responses, is given in the interface
 description.
 
-Reserved bits read 0 and ignore writes. A write with any byte strobe low is
-answered SLVERR and changes nothing. An address outside the map is answered
-DECERR. A table access (read or write) while LOAD is 0 or while BIST runs is
-answered SLVERR and leaves the SRAM untouched, so a table access can never
-block the write channel that sets LOAD.
+A table access (read or write) while LOAD is 0 or while BIST runs is answered
+SLVERR and leaves the SRAM untouched, so a table access can never block the
+write channel that sets LOAD.
 
-Setting LOAD stops cluster acceptance and drops hits at once. Once the lookups
-and hits in flight have passed the SRAMs (at most four core cycles), the SRAMs
-pass to the table port and LOAD_ACTIVE rises. A table access accepted after
+Setting LOAD stops cluster acceptance and drops hits from the first core edge
+after the write. Two core edges after the core sees LOAD, the lookups and hits
+in flight have passed the SRAMs, the SRAMs pass to the table port and
+LOAD_ACTIVE rises. A table access accepted after
 LOAD was set waits until then. Clearing LOAD returns the SRAMs to the lookups
 once every table access already accepted has completed. Clusters accepted
 before LOAD was set complete normally. The staging register is not cleared by
 LOAD.
 
-The slave takes one write and one read at a time. It raises ``awready`` and
-``wready`` together, in the cycle in which both ``awvalid`` and ``wvalid`` are
-high. When a read and a write reach the same table in one cycle, the write is
+The slave takes one write and one read at a time. Its ready outputs are
+registered, so ``awready`` and ``wready`` rise together one ``axi_clk`` cycle
+after both ``awvalid`` and ``wvalid`` are seen high, and ``arready`` one cycle
+after ``arvalid``. When a read and a write reach the same table in one cycle, the write is
 performed first and the read returns the written data. ``bvalid`` and
 ``rvalid`` stay high until the master takes them.
 
@@ -429,7 +430,9 @@ BIST
 ~~~~
 
 BIST starts at a rising edge of the run bit, seen through a two-stage
-synchronizer in ``core_clk``. One controller runs March C- on all twelve SRAMs
+synchronizer in ``core_clk``, once the lookups in flight have drained. The run
+bit must have been seen low since the last core reset or run. A table access
+that meets a BIST start before it reaches the SRAM ends with SLVERR. One controller runs March C- on all twelve SRAMs
 in parallel, with all-zero and all-one words:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. Each collar
 compares its read data and keeps a sticky fail flag. The run takes about 2,600 core
