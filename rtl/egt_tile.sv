@@ -176,6 +176,7 @@ module egt_tile
   logic [PASS_W-1:0]  pass_10;
   logic [TIME_W-1:0]  expected_time_2;
   logic [TIME_W-1:0]  expected_time_4;
+  logic [TIME_W-1:0]  expected_time_6;
   logic [SEED_W-1:0]  seed_4;
   logic [SEED_W-1:0]  seed_6;
   logic [SEED_W-1:0]  seed_8;
@@ -206,13 +207,13 @@ module egt_tile
   );
 
   egt_tile_register #(
-    .WIDTH (PASS_W + SEED_W + COUNT_W)
+    .WIDTH (PASS_W + TIME_W + SEED_W + COUNT_W)
   ) u_pass_6 (
     .clk     (clk),
     .enable  (stage_valid[5]),
     .scan_en (scan_en),
-    .d       ({pass_4, seed_4, count}),
-    .q       ({pass_6, seed_6, count_6})
+    .d       ({pass_4, expected_time_4, seed_4, count}),
+    .q       ({pass_6, expected_time_6, seed_6, count_6})
   );
 
   egt_tile_register #(
@@ -236,9 +237,9 @@ module egt_tile
   );
 
   // merge and sums, edges 4 and 5
-  logic [SUM_W-1:0]              amplitude_sum;
-  logic [NUMERATOR_W-1:0]        product_sum;
-  logic [NUMERATOR_W-TIME_W-1:0] wrap_sum;
+  logic [1:0][SUM_W-1:0]              amplitude_sum;
+  logic [1:0][NUMERATOR_W-1:0]        product_sum;
+  logic [1:0][NUMERATOR_W-TIME_W-1:0] wrap_sum;
 
   egt_tile_merge #(
     .WINDOW_DEPTH (WINDOW_DEPTH)
@@ -260,10 +261,13 @@ module egt_tile
     .wrap_sum      (wrap_sum)
   );
 
-  // weighted difference, edges 6 to 10 and the last quotient bit
+  // weighted difference: halves added at edge 6, t_exp * sum(A) at edge 7,
+  // magnitude and two quotient bits at edges 8 to 10 and the last two bits
   logic                   zero_sum;
-  logic [NUMERATOR_W-1:0] numerator;
+  logic [NUMERATOR_W-1:0] product_total;
+  logic [NUMERATOR_W-1:0] scaled;
   logic [SUM_W-1:0]       divisor;
+  logic [SUM_W+1:0]       divisor_triple;
   logic                   quotient_zero_sum;
   logic                   quotient_negative;
   logic [CUT_W-1:0]       quotient;
@@ -271,16 +275,20 @@ module egt_tile
   egt_tile_weight #(
     .SUM_W (SUM_W)
   ) u_weight (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .sums_valid    (stage_valid[5]),
-    .expected_time (expected_time_4),
-    .amplitude_sum (amplitude_sum),
-    .product_sum   (product_sum),
-    .wrap_sum      (wrap_sum),
-    .zero_sum      (zero_sum),
-    .numerator     (numerator),
-    .divisor       (divisor)
+    .clk                 (clk),
+    .scan_en             (scan_en),
+    .sums_valid          (stage_valid[5]),
+    .total_valid         (stage_valid[6]),
+    .sums_expected_time  (expected_time_4),
+    .total_expected_time (expected_time_6),
+    .amplitude_sum       (amplitude_sum),
+    .product_sum         (product_sum),
+    .wrap_sum            (wrap_sum),
+    .zero_sum            (zero_sum),
+    .product_total       (product_total),
+    .scaled              (scaled),
+    .divisor             (divisor),
+    .divisor_triple      (divisor_triple)
   );
 
   egt_tile_divide #(
@@ -288,10 +296,12 @@ module egt_tile
   ) u_divide (
     .clk               (clk),
     .scan_en           (scan_en),
-    .stage_valid       (stage_valid[9:6]),
+    .stage_valid       (stage_valid[9:7]),
     .zero_sum          (zero_sum),
-    .numerator         (numerator),
+    .product_total     (product_total),
+    .scaled            (scaled),
     .divisor           (divisor),
+    .divisor_triple    (divisor_triple),
     .quotient_zero_sum (quotient_zero_sum),
     .quotient_negative (quotient_negative),
     .quotient          (quotient)

@@ -19,9 +19,9 @@ module egt_tile_merge
   input  logic [ENTRIES-1:0][AMP_W-1:0]      amplitude,
   input  logic [ENTRIES-1:0][PRODUCT_W-1:0]  product,
   output logic [COUNT_W-1:0]                 count,
-  output logic [SUM_W-1:0]                   amplitude_sum,
-  output logic [NUMERATOR_W-1:0]             product_sum,
-  output logic [NUMERATOR_W-TIME_W-1:0]      wrap_sum
+  output logic [1:0][SUM_W-1:0]              amplitude_sum,
+  output logic [1:0][NUMERATOR_W-1:0]        product_sum,
+  output logic [1:0][NUMERATOR_W-TIME_W-1:0] wrap_sum
 );
 
   // sums modulo 2**NUMERATOR_W, as the numerator
@@ -63,11 +63,13 @@ module egt_tile_merge
     .q       ({merge, wrapped})
   );
 
-  // masked sums
-  logic [COUNT_W-1:0]     count_next;
-  logic [SUM_W-1:0]       amplitude_next;
-  logic [NUMERATOR_W-1:0] product_next;
-  logic [WRAP_W-1:0]      wrap_sum_next;
+  // masked sums, each in two halves of the window that the next stage adds
+  localparam int HALF = ENTRIES / 2;
+
+  logic [COUNT_W-1:0]          count_next;
+  logic [1:0][SUM_W-1:0]       amplitude_next;
+  logic [1:0][NUMERATOR_W-1:0] product_next;
+  logic [1:0][WRAP_W-1:0]      wrap_sum_next;
 
   always_comb begin
     count_next = '0;
@@ -76,14 +78,21 @@ module egt_tile_merge
     wrap_sum_next = '0;
     for (int k = 0; k < ENTRIES; k++) begin
       count_next = count_next + COUNT_W'(merge[k]);
-      amplitude_next = amplitude_next + (merge[k] ? SUM_W'(amplitude[k]) : SUM_W'(0));
-      product_next = product_next + (merge[k] ? NUMERATOR_W'(product[k]) : NUMERATOR_W'(0));
-      wrap_sum_next = wrap_sum_next + (wrapped[k] ? WRAP_W'(amplitude[k]) : WRAP_W'(0));
+    end
+    for (int k = 0; k < HALF; k++) begin
+      amplitude_next[0] = amplitude_next[0] + (merge[k] ? SUM_W'(amplitude[k]) : SUM_W'(0));
+      product_next[0] = product_next[0] + (merge[k] ? NUMERATOR_W'(product[k]) : NUMERATOR_W'(0));
+      wrap_sum_next[0] = wrap_sum_next[0] + (wrapped[k] ? WRAP_W'(amplitude[k]) : WRAP_W'(0));
+    end
+    for (int k = HALF; k < ENTRIES; k++) begin
+      amplitude_next[1] = amplitude_next[1] + (merge[k] ? SUM_W'(amplitude[k]) : SUM_W'(0));
+      product_next[1] = product_next[1] + (merge[k] ? NUMERATOR_W'(product[k]) : NUMERATOR_W'(0));
+      wrap_sum_next[1] = wrap_sum_next[1] + (wrapped[k] ? WRAP_W'(amplitude[k]) : WRAP_W'(0));
     end
   end
 
   egt_tile_register #(
-    .WIDTH (COUNT_W + SUM_W + NUMERATOR_W + WRAP_W)
+    .WIDTH (COUNT_W + 2 * (SUM_W + NUMERATOR_W + WRAP_W))
   ) u_sums (
     .clk     (clk),
     .enable  (mask_valid),

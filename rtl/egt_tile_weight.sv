@@ -4,43 +4,66 @@ module egt_tile_weight
   parameter int SUM_W = 20,
   parameter int NUMERATOR_W = SUM_W + CUT_W + 1
 ) (
-  input  logic                          clk,
-  input  logic                          scan_en,
-  input  logic                          sums_valid,
-  input  logic [TIME_W-1:0]             expected_time,
-  input  logic [SUM_W-1:0]              amplitude_sum,
-  input  logic [NUMERATOR_W-1:0]        product_sum,
-  input  logic [NUMERATOR_W-TIME_W-1:0] wrap_sum,
-  output logic                          zero_sum,
-  output logic [NUMERATOR_W-1:0]        numerator,
-  output logic [SUM_W-1:0]              divisor
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               sums_valid,
+  input  logic                               total_valid,
+  input  logic [TIME_W-1:0]                  sums_expected_time,
+  input  logic [TIME_W-1:0]                  total_expected_time,
+  input  logic [1:0][SUM_W-1:0]              amplitude_sum,
+  input  logic [1:0][NUMERATOR_W-1:0]        product_sum,
+  input  logic [1:0][NUMERATOR_W-TIME_W-1:0] wrap_sum,
+  output logic                               zero_sum,
+  output logic [NUMERATOR_W-1:0]             product_total,
+  output logic [NUMERATOR_W-1:0]             scaled,
+  output logic [SUM_W-1:0]                   divisor,
+  output logic [SUM_W+1:0]                   divisor_triple
 );
 
-  logic [NUMERATOR_W-1:0] scaled;
+  // halves added, with the wrap correction
+  logic [SUM_W-1:0]       divisor_next;
+  logic [SUM_W+1:0]       triple_next;
   logic [NUMERATOR_W-1:0] correction;
-  logic [NUMERATOR_W-1:0] numerator_next;
+  logic [NUMERATOR_W-1:0] product_next;
 
-  // sum(A*d) = sum(A*t) - t_exp*sum(A) + 4096*Wr, exact in NUMERATOR_W bits because |sum(A*d)| <= 255*sum(A)
-  assign scaled = NUMERATOR_W'(expected_time) * NUMERATOR_W'(amplitude_sum);
-  assign correction = {wrap_sum, {TIME_W{1'b0}}};
+  assign divisor_next = amplitude_sum[0] + amplitude_sum[1];
+  assign triple_next = (SUM_W + 2)'(amplitude_sum[0]) + (SUM_W + 2)'(amplitude_sum[1])
+                     + {amplitude_sum[0], 1'b0} + {amplitude_sum[1], 1'b0};
+  assign correction = {wrap_sum[0] + wrap_sum[1], {TIME_W{1'b0}}};
 
   // only hits below t_exp - 2048 wrap when t_exp is in the upper half, only hits above t_exp + 2047 otherwise
   always_comb begin
-    if (expected_time[TIME_W-1]) begin
-      numerator_next = product_sum - scaled + correction;
+    if (sums_expected_time[TIME_W-1]) begin
+      product_next = product_sum[0] + product_sum[1] + correction;
     end else begin
-      numerator_next = product_sum - scaled - correction;
+      product_next = product_sum[0] + product_sum[1] - correction;
     end
   end
 
   egt_tile_register #(
-    .WIDTH (1 + NUMERATOR_W + SUM_W)
-  ) u_numerator (
+    .WIDTH (1 + NUMERATOR_W + 2 * SUM_W + 2)
+  ) u_total (
     .clk     (clk),
     .enable  (sums_valid),
     .scan_en (scan_en),
-    .d       ({amplitude_sum == '0, numerator_next, amplitude_sum}),
-    .q       ({zero_sum, numerator, divisor})
+    .d       ({amplitude_sum[0] == '0 && amplitude_sum[1] == '0, product_next, divisor_next, triple_next}),
+    .q       ({zero_sum, product_total, divisor, divisor_triple})
+  );
+
+  // t_exp * sum(A), a cycle of its own; sum(A*d) = sum(A*t) - t_exp*sum(A) + 4096*Wr
+  // is exact in NUMERATOR_W bits because |sum(A*d)| <= 255*sum(A)
+  logic [NUMERATOR_W-1:0] scaled_next;
+
+  assign scaled_next = NUMERATOR_W'(total_expected_time) * NUMERATOR_W'(divisor);
+
+  egt_tile_register #(
+    .WIDTH (NUMERATOR_W)
+  ) u_scaled (
+    .clk     (clk),
+    .enable  (total_valid),
+    .scan_en (scan_en),
+    .d       (scaled_next),
+    .q       (scaled)
   );
 
 endmodule
