@@ -423,8 +423,12 @@ field of zero, which chip integration replaces with its own code.
 The BIST data register captures ``{done, fail, fail_by_sram[11:0]}`` (bit 13
 first to bit 0) and its update stage loads bit 0 as the run bit. ``fail_by_sram``
 bits 0 to 7 are the lane SRAMs and bits 8 to 11 the cluster tables. ``done``
-and ``fail`` are read through a two-stage synchronizer into ``tck``, and
-``fail_by_sram`` only once ``done`` has been seen, so that it is stable.
+passes a two-stage synchronizer into ``tck``. The fail bits are sampled into
+``tck`` once, when synchronized ``done`` rises, and ``fail`` is their OR, so
+both read 0 until ``done`` has been seen. Test-Logic-Reset, whether reached by
+``trst_n`` or by TMS, clears the run bit and test mode. The instruction
+register and the run and test-mode bits update on the falling edge of ``tck``
+in Update-IR and Update-DR.
 
 BIST
 ~~~~
@@ -435,8 +439,9 @@ bit must have been seen low since the last core reset or run. A table access
 that meets a BIST start before it reaches the SRAM ends with SLVERR. One controller runs March C- on all twelve SRAMs
 in parallel, with all-zero and all-one words:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. Each collar
-compares its read data and keeps a sticky fail flag. The run takes about 2,600 core
-cycles. While it runs, the collars are on the BIST port, clusters are not
+compares its read data and keeps a sticky fail flag. The run takes 2,564 core cycles
+from the first edge that sees the synchronized run bit high to the edge that
+raises ``done``, and the collars stay on the BIST port until that edge. While it runs, the collars are on the BIST port, clusters are not
 accepted and hits are dropped. BIST overwrites the tables, which must be
 reloaded afterwards. A core reset stops it and clears its flags, and a new run
 needs the run bit to fall and rise again.
