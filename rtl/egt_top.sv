@@ -310,7 +310,7 @@ module egt_top
     .rst_n           (axi_reset_n),
     .core_rst_n      (core_reset_axi_n),
     .axi_port_rst_n  (axi_rst_n),
-    .core_port_rst_n (core_rst_n),
+    .core_port_rst_n (core_reset_axi_n),
     .axi_awaddr      (axi_awaddr),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),

@@ -19,7 +19,22 @@ module reset_sync (
     end
   end
 
+  logic test_mode_n;
+
   // in scan the reset port drives the functional flip-flops directly
-  assign rst_n = test_mode ? async_rst_n : stage2_q;
+  // the select is built from kit cells so that synthesis cannot fold the raw
+  // reset into the synchronized one, and a held test mode cuts it structurally
+  INVx1_ASAP7_75t_R u_bypass_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_select (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage2_q),
+    .Y  (rst_n)
+  );
 
 endmodule

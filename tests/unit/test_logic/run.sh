@@ -55,7 +55,7 @@ if ! command -v verilator >/dev/null; then
 fi
 
 # synchronizers, reset synchronizer and clock gate
-if build_or_fail sync sync_tb "$models/ICGx1_ASAP7_75t_R.sv" \
+if build_or_fail sync sync_tb "$models/ICGx1_ASAP7_75t_R.sv" "$models/INVx1_ASAP7_75t_R.sv" "$models/AO22x1_ASAP7_75t_R.sv" \
     "$rtl/sync_2ff.sv" "$rtl/reset_sync.sv" "$rtl/clock_gate.sv" "$here/sync_tb.sv"; then
   run sync sync sync_tb
 fi
