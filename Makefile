@@ -1,0 +1,149 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include flow/kit.mk
+
+BUILD := build
+TILE := egt_tile
+TOP := egt_top
+
+FLOW_LIBS := $(KIT_SLOW_LIBS)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*
+export KIT_TECH_LEF KIT_CELL_LEFS KIT_RC KIT_TRACKS FLOW_LIBS FLOW_DONT_USE
+
+# sources, as the sign-off design files list them
+RTL_$(TILE) ?= $(shell python3 scripts/design_files.py designs/egt_tile.json)
+RTL_$(TOP) ?= $(shell python3 scripts/design_files.py design.json)
+SDC_$(TILE) ?= constraints/egt_tile.sdc
+SDC_$(TOP) ?= constraints/egt_top.sdc
+SDC_DIR := /opt/signoff
+INCLUDE ?= rtl
+
+# the tile is a black box at the top, placed from its abstract
+BLACKBOXES_$(TILE) :=
+BLACKBOXES_$(TOP) := $(TILE)
+VIEWS := $(BUILD)/$(TILE)/views
+MACRO_LEFS_$(TILE) :=
+MACRO_LEFS_$(TOP) := $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef
+MACRO_LIBS_$(TILE) :=
+MACRO_LIBS_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ss.lib
+SYNTH_LIBS_$(TILE) :=
+SYNTH_LIBS_$(TOP) := $(KIT_MACRO_LIBS)
+PNR_$(TILE) = $(PNR)
+PNR_$(TOP) = $(TOP_PNR)
+KIND_$(TILE) := tile
+KIND_$(TOP) := top
+
+# the tile's chains are stitched after global placement; the top's wait for the lockups at its joins
+BEFORE_LEGALIZE_$(TILE) := stitch
+BEFORE_LEGALIZE_$(TOP) := global
+
+STAMP := python3 scripts/stamp.py
+
+layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CFG=flow/$(1).cfg FLOW_SDC=$(SDC_$(1)) \
+  FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$(MACRO_LIBS_$(1))"
+
+# run a stage, keep its log, and show the end of it when it fails
+run_logged = mkdir -p $(BUILD)/$(1)/logs; \
+  start=$$(date +%s); \
+  if ! $(3) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+    tail -n 30 $(BUILD)/$(1)/logs/$(2).log; echo "$(1): $(2) failed, see $(BUILD)/$(1)/logs/$(2).log"; exit 1; \
+  fi; \
+  echo "$(1): $(2) done in $$(( $$(date +%s) - start )) s"
+
+.PHONY: FORCE all synth floorplan place views images equivalence check ci signoff clean \
+  $(foreach level,$(TILE) $(TOP),$(level)-synth $(level)-floorplan $(level)-place $(level)-check)
+FORCE:
+
+# synthesis
+define synth_rules
+$(BUILD)/$(1)/synth.hash: FORCE
+	@$(STAMP) $$@ --text "$(FLOW_LIBS) $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1))" tools/synth.tcl $(SDC_$(1)) $$(RTL_$(1))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
+	@$$(call run_logged,$(1),synth,FLOW_TOP=$(1) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
+	  FLOW_BLACKBOXES="$(BLACKBOXES_$(1))" FLOW_MACRO_LIBS="$(SYNTH_LIBS_$(1))" FLOW_SDC=$(SDC_$(1)) \
+	  FLOW_SDC_DIR=$(SDC_DIR) FLOW_THREADS=$(SYNTH_THREADS) FLOW_STAGES=$(BUILD)/$(1)/synth_stages \
+	  FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_NETLIST=$$@ $(SYNTH))
+endef
+
+# a layout stage: level, stage, script, database it starts from, settings sections, result
+define layout_rules
+$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" --text "$(FLOW_LIBS) $(FLOW_DONT_USE)" \
+	  $(3) flow/load.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+
+$(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
+	@$$(call run_logged,$(1),$(2),$(call layout_env,$(1)) FLOW_START=$(basename $(notdir $(4))) $(PNR_$(1)) $(3))
+endef
+
+define level_rules
+$(call synth_rules,$(1))
+$(call layout_rules,$(1),floorplan,flow/floorplan_$(KIND_$(1)).tcl,$(BUILD)/$(1)/synth.v,floorplan routing scan)
+$(call layout_rules,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/floorplan.odb,scan)
+$(call layout_rules,$(1),tapcell,flow/tapcell.tcl,$(BUILD)/$(1)/scan.odb,tapcell)
+$(call layout_rules,$(1),grid,flow/grid_$(KIND_$(1)).tcl,$(BUILD)/$(1)/tapcell.odb,grid)
+$(call layout_rules,$(1),global,flow/place.tcl,$(BUILD)/$(1)/grid.odb,place)
+$(if $(filter stitch,$(BEFORE_LEGALIZE_$(1))),$(call layout_rules,$(1),stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/global.odb,scan))
+$(call layout_rules,$(1),placed,flow/legalize.tcl,$(BUILD)/$(1)/$(BEFORE_LEGALIZE_$(1)).odb,place)
+
+$(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.odb
+
+$(call layout_rules,$(1),report,flow/report_placed.tcl,$(BUILD)/$(1)/placed.odb,place,$(BUILD)/$(1)/reports/placed_summary.txt)
+
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/reports/placed_summary.txt
+$(1)-check: $(BUILD)/$(1)/reports/placed_summary.txt
+	python3 scripts/check_floorplan.py $(1)
+endef
+
+$(eval $(call level_rules,$(TILE)))
+$(eval $(call level_rules,$(TOP)))
+
+# abstract of the placed tile for the top
+$(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/placed.odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/load.tcl $(SDC_$(TILE)) $(BUILD)/$(TILE)/placed.odb
+
+# one session for each corner, since a view written beside other corners takes the slow clock-to-output
+VIEW_CORNERS := ss tt ff
+LIBS_ss := $(KIT_SLOW_LIBS)
+LIBS_tt := $(KIT_TYPICAL_LIBS)
+LIBS_ff := $(KIT_FAST_LIBS)
+$(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib) &: $(VIEWS)/$(TILE).hash
+	@$(foreach corner,$(VIEW_CORNERS),$(call run_logged,$(TILE),views_$(corner),$(call layout_env,$(TILE)) \
+	  FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$(corner) FLOW_LIBS="$(LIBS_$(corner))" $(PNR) flow/abstract.tcl);)
+
+views: $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib)
+
+# sign-off at the top reads the tile's views at every corner
+$(TOP)-place: views
+
+synth: $(TILE)-synth $(TOP)-synth
+floorplan: $(TILE)-floorplan $(TOP)-floorplan
+place: $(TILE)-place $(TOP)-place
+check: $(TILE)-check $(TOP)-check
+all: place
+
+# pictures of the placed levels
+IMAGE_RESOLUTION_$(TILE) := 0.2
+IMAGE_RESOLUTION_$(TOP) := 0.5
+images: doc/$(TILE)_placed.png doc/$(TOP)_placed.png
+doc/%_placed.png: $(BUILD)/%/placed.def flow/image.tcl
+	@$(call run_logged,$*,image,FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
+	  FLOW_MACRO_LEFS="$(MACRO_LEFS_$*)" $(IMAGE) flow/image.tcl)
+
+# the placed tile's netlist against its RTL
+equivalence: $(BUILD)/$(TILE)/placed.v
+	$(EQCHECK) $(TILE) $(BUILD)/$(TILE)/placed.v $(RTL_$(TILE))
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	@echo "signoff: clock tree, routing and the final views are not yet in the flow"; exit 1
+
+clean:
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)

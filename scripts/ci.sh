@@ -1,0 +1,39 @@
+#!/bin/bash
+# every step runs, and the last line counts them
+set -uo pipefail
+
+passed=0
+failed=0
+mkdir -p build/ci
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 20 "build/ci/$name.log" | sed 's/^/  /'
+  fi
+}
+
+# the early sign-off run gives at best PARTIAL, with exit 0
+early() {
+  signoff run "signoff/$1.toml" --early "$2"
+}
+
+step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench
+step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,bench
+step tile_place make egt_tile-place
+step tile_equivalence make equivalence
+step tile_floorplan_check python3 scripts/check_floorplan.py egt_tile
+step tile_early early egt_tile build/egt_tile/placed.def
+step top_place make egt_top-place
+step top_floorplan_check python3 scripts/check_floorplan.py egt_top
+step top_early early egt_top build/egt_top/placed.def
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
