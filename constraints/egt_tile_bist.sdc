@@ -1,0 +1,7 @@
+set core_period 941
+source [file join [file dirname [info script]] egt_tile_clock.tcl]
+
+# the tile runs as in operation while the top tests its SRAMs
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] egt_tile_ports.tcl]

@@ -1,0 +1,7 @@
+set core_period 941
+source [file join [file dirname [info script]] egt_tile_clock.tcl]
+
+# at-speed capture runs the functional paths with scan_en low
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] egt_tile_ports.tcl]

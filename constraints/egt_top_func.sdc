@@ -1,0 +1,11 @@
+set core_period 941
+set axi_period 1882
+set scan_shift 0
+source [file join [file dirname [info script]] egt_top_clocks.tcl]
+
+# operation: scan shift and test mode off
+set_case_analysis 0 [get_ports scan_en]
+source [file join [file dirname [info script]] egt_top_test.tcl]
+hold_test_mode 0
+
+source [file join [file dirname [info script]] egt_top_ports.tcl]
