@@ -1,7 +1,7 @@
 module egt_tile
   import egt_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 32
+  parameter int WINDOW_DEPTH = 48
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

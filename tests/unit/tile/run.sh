@@ -23,7 +23,7 @@ sources=(
 )
 
 failed=0
-for depth in 32 24 48; do
+for depth in 48 24 32; do
   name="depth_$depth"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --threads 1 -j 4 --top-module egt_tile_tb -GWINDOW_DEPTH="$depth" \
