@@ -37,7 +37,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen
 
-# bump pads on a square array over the die from half a pitch in, the rails alternating;
+# bump pads on a square array centred on the die, the rails alternating;
 # each pad feeds the mesh straps under it
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -45,10 +45,10 @@ set die [$block getDieArea]
 set pitch [expr {round([setting grid bump_pitch] * $dbu)}]
 set half [expr {round([setting grid bump_pad] * $dbu / 2)}]
 set layer [[ord::get_db_tech] findLayer [setting grid bump_layer]]
-set x0 [expr {[$die xMin] + $pitch / 2}]
-set y0 [expr {[$die yMin] + $pitch / 2}]
-set columns [expr {([$die xMax] - $half - $x0) / $pitch + 1}]
-set rows [expr {([$die yMax] - $half - $y0) / $pitch + 1}]
+set columns [expr {([$die dx] - 2 * $half) / $pitch + 1}]
+set rows [expr {([$die dy] - 2 * $half) / $pitch + 1}]
+set x0 [expr {[$die xMin] + ([$die dx] - ($columns - 1) * $pitch) / 2}]
+set y0 [expr {[$die yMin] + ([$die dy] - ($rows - 1) * $pitch) / 2}]
 set bumps {VDD 0 VSS 0}
 foreach name {VDD VSS} {
   set net [$block findNet $name]

@@ -48,6 +48,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by placement after synthesis, and the RTL leaves the scan ports unread and tied low"
 
-# the tile is tested where it stands, so its power is that of the top's workload
+# the tile is tested where it stands, so its power is that of the top's workload;
+# it is fed over its M6 supply pins, which the top's M7 straps join
 [power]
 workload = "test=workload"

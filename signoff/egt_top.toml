@@ -115,19 +115,8 @@ scheme = "qualified"
 from = ["g_lane*.u_lane.u_sram.fail_q*", "g_column*.u_cluster.u_sram.fail_q*"]
 reason = "the sticky fail flags are stable once BIST is done, and the TAP samples them only after the synchronized done"
 
-# power from the workload with every lane and tile at full rate, fed at the bumps
-# of the 50 um array, VDD and VSS alternating
+# power from the workload with every lane and tile at full rate; each rail is fed
+# over its own bump pins, which the grid stage draws on the M9 straps under every
+# pad of the 50 um array, VDD and VSS alternating, so no source points are listed
 [power]
 workload = "test=workload"
-
-[power.sources]
-VDD = [
-  ["M9", 25, 25], ["M9", 125, 25], ["M9", 225, 25], ["M9", 325, 25], ["M9", 425, 25],
-  ["M9", 75, 75], ["M9", 175, 75], ["M9", 275, 75], ["M9", 375, 75], ["M9", 25, 125],
-  ["M9", 125, 125], ["M9", 225, 125], ["M9", 325, 125], ["M9", 425, 125],
-]
-VSS = [
-  ["M9", 75, 25], ["M9", 175, 25], ["M9", 275, 25], ["M9", 375, 25], ["M9", 25, 75],
-  ["M9", 125, 75], ["M9", 225, 75], ["M9", 325, 75], ["M9", 425, 75], ["M9", 75, 125],
-  ["M9", 175, 125], ["M9", 275, 125], ["M9", 375, 125],
-]
