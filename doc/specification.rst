@@ -111,8 +111,9 @@ The vertex time (``vertex_time``, 16 bits) is counted in the same LSB. Its low
 Tagging rule
 ------------
 
-Each tile keeps the last ``WINDOW_DEPTH`` hits of its lane (default 32,
-accepted 24 to 48). A cluster accepted at the edge ``c`` of ``core_clk`` is
+Each tile keeps the last ``WINDOW_DEPTH`` hits of its lane. ``WINDOW_DEPTH``
+is 48, set within the accepted 24 to 48 to bring the tile nearest its estimate
+of 25,000 cells at the first synthesis (25,195 cells). A cluster accepted at the edge ``c`` of ``core_clk`` is
 compared with the ``WINDOW_DEPTH`` most recent hits of its lane that were
 accepted at edges before ``c``. Fewer entries are compared when fewer hits have
 arrived since the last core reset. Dropped hits (load, BIST or reset) never
