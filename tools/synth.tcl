@@ -30,6 +30,13 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the reset bypass cells stay as written, so that a held test mode cuts the raw reset
+set bypass [get_cells -hierarchical {*.u_bypass_invert *.u_bypass_select}]
+puts "reset bypass cells kept: [llength $bypass]"
+if {[llength $bypass]} {
+  set_dont_touch $bypass
+}
+
 read_sdc -read_dir $::env(FLOW_SDC_DIR) $::env(FLOW_SDC)
 
 synthesize -stages $::env(FLOW_STAGES)
