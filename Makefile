@@ -36,9 +36,11 @@ PNR_$(TOP) = $(TOP_PNR)
 KIND_$(TILE) := tile
 KIND_$(TOP) := top
 
-# the tile's chains are stitched after global placement; the top's wait for the lockups at its joins
+# the chains are stitched after global placement, the top's through the tiles with lockups at the joins
 BEFORE_LEGALIZE_$(TILE) := stitch
-BEFORE_LEGALIZE_$(TOP) := global
+BEFORE_LEGALIZE_$(TOP) := stitch
+STITCH_$(TILE) := flow/scan_stitch.tcl
+STITCH_$(TOP) := flow/scan_stitch_top.tcl
 
 STAMP := python3 scripts/stamp.py
 
@@ -86,8 +88,9 @@ $(call layout_rules,$(1),scan,flow/scan_swap.tcl,$(BUILD)/$(1)/floorplan.odb,sca
 $(call layout_rules,$(1),tapcell,flow/tapcell.tcl,$(BUILD)/$(1)/scan.odb,tapcell)
 $(call layout_rules,$(1),grid,flow/grid_$(KIND_$(1)).tcl,$(BUILD)/$(1)/tapcell.odb,grid)
 $(call layout_rules,$(1),global,flow/place.tcl,$(BUILD)/$(1)/grid.odb,place)
-$(if $(filter stitch,$(BEFORE_LEGALIZE_$(1))),$(call layout_rules,$(1),stitch,flow/scan_stitch.tcl,$(BUILD)/$(1)/global.odb,scan))
-$(call layout_rules,$(1),placed,flow/legalize.tcl,$(BUILD)/$(1)/$(BEFORE_LEGALIZE_$(1)).odb,place)
+$(if $(filter stitch,$(BEFORE_LEGALIZE_$(1))),$(call layout_rules,$(1),stitch,$(STITCH_$(1)),$(BUILD)/$(1)/global.odb,scan))
+$(call layout_rules,$(1),legal,flow/legalize.tcl,$(BUILD)/$(1)/$(BEFORE_LEGALIZE_$(1)).odb,place)
+$(call layout_rules,$(1),placed,flow/timing_repair.tcl,$(BUILD)/$(1)/legal.odb,place)
 
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.odb
 
@@ -147,3 +150,29 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+include flow/backend.mk
+
+# static drop of each level's grid before placement, at the estimated power
+.PHONY: ir-early
+ir-early: $(BUILD)/$(TILE)/grid.odb $(BUILD)/$(TOP)/grid.odb
+	@$(foreach level,$(TILE) $(TOP),$(call run_logged,$(level),ir_early,$(call layout_env,$(level)) $(PNR) flow/ir_early.tcl); \
+	  grep '^ir:' $(BUILD)/$(level)/logs/ir_early.log;)
+
+# the project's own checks, on the final netlists and parasitics that sign-off writes
+# and the synthesized netlists; OWN_SIM_TOP and OWN_SIM_TILE move to the final ones
+OWN := $(BUILD)/own_checks
+OWN_FINAL = $(BUILD)/signoff/$(1)/layout/final.v
+OWN_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
+OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
+.PHONY: own-checks
+own-checks:
+	@status=0; \
+	KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" tools/flat_timing.sh $(OWN)/flat \
+	  $(call OWN_FINAL,$(TOP)) $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) \
+	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
+	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(TOP)) || status=1; \
+	tools/xcheck.sh $(OWN)/xcheck_rtl/run.log rtl || status=1; \
+	tools/xcheck.sh $(OWN)/xcheck_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) || status=1; \
+	tools/xcheck.sh $(OWN)/bist_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist || status=1; \
+	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }

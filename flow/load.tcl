@@ -44,12 +44,40 @@ proc read_constraints {} {
   utl::teeStringBegin
   read_sdc $::env(FLOW_SDC)
   set messages [utl::teeStringEnd]
-  set unmatched [regexp -all -inline -line {^\[WARNING STA-\d+\].*} $messages]
+  # STA-1122 is a Liberty arc that a second corner's library lacks, which linking
+  # prints while the constraints are read; it says nothing of the constraints
+  set unmatched [regexp -all -inline -line {^\[WARNING STA-(?!1122\])\d+\].*} $messages]
   if {[llength $unmatched]} {
     error "constraints: [join $unmatched {; }]"
   }
   source $::env(KIT_RC)
   set_dont_use $::env(FLOW_DONT_USE)
+
+  # long nets of the top run on upper metal: their estimate takes the mean of
+  # the kit's values for the horizontal and for the vertical layers named
+  set layers [setting place wire_layers]
+  if {[llength $layers]} {
+    set values {}
+    foreach {horizontal vertical} $layers {
+      set_wire_rc -signal -layers [list $horizontal $vertical]
+      lappend values [rsz::wire_signal_resistance [sta::cmd_corner]] [rsz::wire_signal_capacitance [sta::cmd_corner]]
+    }
+    set pairs [expr {[llength $values] / 2}]
+    set resistance 0.0
+    set capacitance 0.0
+    foreach {r c} $values {
+      set resistance [expr {$resistance + $r / $pairs}]
+      set capacitance [expr {$capacitance + $c / $pairs}]
+    }
+    # per metre from the estimator, per micron in the session's kilohms and femtofarads
+    set_wire_rc -signal -resistance [expr {$resistance * 1e-9}] -capacitance [expr {$capacitance * 1e9}]
+  }
+
+  # the reset bypass stays as written, so that a held test mode cuts the raw reset
+  set bypass [get_cells -quiet -hierarchical {*u_bypass_invert *u_bypass_select}]
+  if {[llength $bypass]} {
+    set_dont_touch $bypass
+  }
 }
 
 proc open_stage {stage} {

@@ -1,0 +1,52 @@
+# clock tree, routing, final database, GDS and the tile's views for the top
+
+KIT_CELL_GDS := $(foreach vt,$(KIT_VTS),$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYER_MAP := $(KIT)/KLayout/asap7.lyt
+export KIT_RCX
+
+# the stages after placement load the slow and the fast corner side by side
+backend_env = $(call layout_env,$(1)) FLOW_LIBS= FLOW_LIBS_SS="$(KIT_SLOW_LIBS)" FLOW_LIBS_FF="$(KIT_FAST_LIBS)"
+
+# level, stage, script, database it starts from, settings sections
+define backend_stage
+$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
+	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
+	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
+	@$$(call run_logged,$(1),$(2),$(call backend_env,$(1)) $(PNR_$(1)) $(3))
+endef
+
+define backend_rules
+$(call backend_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/placed.odb,cts)
+$(call backend_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/cts.odb,routing route)
+$(call backend_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/route.odb,routing route eco)
+$(call backend_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/eco.odb,finish)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
+
+# the GDS: routed database streamed with the kit's layer map, cells merged from the kit's GDS
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/stream_gds.py $(KIT_CELL_GDS)
+	@$$(call run_logged,$(1),gds,python3 scripts/stream_gds.py --def $$< --layer-map $(KIT_LAYER_MAP) \
+	  --lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
+	  $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --out $$@)
+
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v
+endef
+
+$(eval $(call backend_rules,$(TILE)))
+
+# the top places the routed tile, so its views follow the final database
+$(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb
+$(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib): $(BUILD)/$(TILE)/final.odb
+
+$(TILE)-final: views
+
+# picture of the routed tile
+doc/$(TILE)_routed.png: $(BUILD)/$(TILE)/final.def flow/image_routed.tcl
+	@$(call run_logged,$(TILE),image_routed,FLOW_BUILD=$(BUILD)/$(TILE) FLOW_IMAGE=$@ \
+	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TILE)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TILE))" $(IMAGE) flow/image_routed.tcl)
+
+.PHONY: $(TILE)-route $(TILE)-final

@@ -1,0 +1,38 @@
+source flow/corners.tcl
+source flow/load.tcl
+open_stage placed
+
+# the tree runs on M5, whose resistance is a third of the platform's clock estimate
+proc clock_wires {} {
+  set_wire_rc -clock -layer [setting cts clock_wire_layer]
+}
+clock_wires
+estimate_parasitics -placement
+
+# one tree from the clock pin in the middle of the spine edge, skew bounded so that the
+# tree does not trade it for slack, edges sharp enough for the clock slew limit at every corner
+clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
+  -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
+  -sink_clustering_size [setting cts cluster_size]
+
+# port budgets now count from the mean arrival of the built tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+clock_wires
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_min_period
+
+# setup at the slow corner, then hold at the fast one with a margin for the routed wires
+repair_timing -setup -setup_margin [setting cts setup_margin]
+repair_timing -hold -hold_margin [setting cts hold_margin]
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+
+save_stage cts

@@ -1,0 +1,33 @@
+source flow/corners.tcl
+source flow/load.tcl
+open_routed_stage route
+set_wire_rc -clock -layer [setting cts clock_wire_layer]
+
+read_extracted route
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set markers [route_markers $build/reports/route_drc.rpt]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
+
+# a round on the routed database where the extracted wires or the router left misses:
+# repairs on the extracted slack, only the touched nets routed again
+if {$setup < 0 || $hold < [setting eco hold_floor] || $markers > 0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin [setting eco setup_margin]
+  repair_timing -hold -hold_margin [setting eco hold_margin]
+  detailed_placement
+  global_route -end_incremental
+  filler_placement [setting route fill_cells]
+  global_connect
+  check_placement
+
+  lassign [split [setting routing signal_layers] -] bottom top
+  detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
+  puts "eco: [route_markers $build/reports/eco_drc.rpt] router markers after the round"
+} else {
+  puts "eco: nothing to mend"
+  file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
+
+save_stage eco
