@@ -45,18 +45,24 @@
       "tb/egt_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.g_tile[0].u_tile",
     "seconds": 40,
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=axi",
+      "+test=axi +seed=1",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=resets +seed=1",
-      "+test=reset_transfer",
+      "+test=resets +seed=2",
+      "+test=reset_transfer +seed=1",
       "+test=bist",
-      "+test=change"
+      "+test=change +seed=1",
+      "+test=random +seed=3",
+      "+test=random +seed=4"
     ]
   },
   "spec": "doc/specification.rst",

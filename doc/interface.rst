@@ -139,7 +139,7 @@ Streams
        pending; ``arready`` rises one ``axi_clk`` cycle later
 
 The tag word of a cluster accepted at edge ``c`` is presented with
-``tag_valid`` at edge ``c+16`` when its stream was empty, and later under
+``tag_valid`` at edge ``c+15`` when its stream was empty, and later under
 back-pressure. A word presented at ``bus_in`` at edge
 ``n`` is on ``bus_out`` from edge ``n+1``.
 

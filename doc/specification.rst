@@ -211,13 +211,16 @@ is forced low while ``core_rst_n`` is low, without waiting for an edge.
      - seed (2), merge and sums (2), weighted time and final cut (5), result register (1)
    * - ``c+15``
      - top
-     - tag FIFO, or its output register directly when the FIFO is empty
+     - tag output register, with ``tag_valid`` high, when the stream is empty;
+       otherwise the tag FIFO
    * - ``c+16``
      - top
-     - ``tag_valid`` high with the result, when ``tag_ready`` has not held it back
+     - the tag word leaves, when ``tag_ready`` is high
 
-The latency from the accepting edge to the edge that presents the tag word is
-16 cycles without contention, against a limit of 20.
+The latency from the accepting edge to the edge that presents the tag word on
+``tag_valid`` is 15 cycles without contention, against a limit of 20. The plan
+counted 16 because it gave the FIFO write a cycle of its own; the stream writes
+the output register directly when it is empty.
 
 A cluster uses the vertex time of the latest ``vertex_valid`` accepted at or
 before edge ``c``, and the cut registers as they stand in the core domain at

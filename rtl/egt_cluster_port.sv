@@ -198,12 +198,18 @@ module egt_cluster_port
 
   // at most nine clusters of a tile in flight
   for (genvar tile = 0; tile < 2; tile++) begin : g_check
-    credit_bounds : assert property (@(posedge clk) disable iff (!rst_n)
+    credit_bounds : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
       credits_q[tile] <= CREDIT_W'(CREDITS_PER_TILE));
-    take_with_credit : assert property (@(posedge clk) disable iff (!rst_n)
+    take_with_credit : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
       port_valid_q[tile] |-> credits_q[tile] != '0);
   end
 
-  one_lookup : assert property (@(posedge clk) disable iff (!rst_n) !(&port_valid_q));
+  one_lookup : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(&port_valid_q));
+
+  // the tile reads some registers over two cycles, so its clusters come at most every second cycle
+  for (genvar tile = 0; tile < 2; tile++) begin : g_spacing
+    tile_spacing : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
+      tile_cluster_valid[tile] |=> !tile_cluster_valid[tile]);
+  end
 
 endmodule

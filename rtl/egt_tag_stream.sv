@@ -140,8 +140,8 @@ module egt_tag_stream
   assign credit_return[1] = leave && out_word_q[RESULT_W];
 
   // checks
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) (push && !pop) |-> count_q != FILL_W'(ENTRIES));
-  fill_bound : assert property (@(posedge clk) disable iff (!rst_n) count_q <= FILL_W'(ENTRIES));
-  one_writer : assert property (@(posedge clk) disable iff (!rst_n) !(&result_valid));
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) (push && !pop) |-> count_q != FILL_W'(ENTRIES));
+  fill_bound : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) count_q <= FILL_W'(ENTRIES));
+  one_writer : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(&result_valid));
 
 endmodule

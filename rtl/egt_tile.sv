@@ -40,13 +40,6 @@ module egt_tile
 
   assign result_valid = stage_valid[11];
 
-  // registers read over two cycles rely on clusters at most every second cycle
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(cluster_valid && stage_valid[0]));
-    end
-  end
-
   // boundary registers
   logic                      hit_valid_q;
   logic [HIT_W-1:0]          hit_q;

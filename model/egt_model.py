@@ -1,0 +1,330 @@
+from collections import deque
+from dataclasses import dataclass
+
+# sizes
+TILES = 8
+COLUMNS = 4
+WINDOW_DEPTH = 48
+FRAME = 4096
+PAD_MAX = 1023
+
+# register map
+CONTROL = 0x00000
+STATUS = 0x00004
+MATCH_CUT = 0x00008
+FINAL_CUT = 0x0000C
+CALIBRATION_BASE = 0x10000
+CALIBRATION_LANE_STRIDE = 0x800
+TABLE_BASE = 0x20000
+TABLE_COLUMN_STRIDE = 0x400
+
+OKAY = 0
+SLVERR = 2
+DECERR = 3
+
+MATCH_CUT_RESET = 16
+FINAL_CUT_RESET = 4
+
+
+def frame_difference(a, b):
+    """Signed 12-bit difference a - b modulo 4096."""
+    value = (a - b) % FRAME
+    return value - FRAME if value >= FRAME // 2 else value
+
+
+def walk_term(coefficient, amplitude):
+    return (coefficient * (255 - ((amplitude >> 6) & 0xFF))) >> 6
+
+
+def corrected_time(time, amplitude, record):
+    offset = (record >> 6) & 0x3FF
+    coefficient = record & 0x3F
+    return (time - offset - walk_term(coefficient, amplitude)) % FRAME
+
+
+def calibration_record(word, pad):
+    return (word >> (16 * (pad & 3))) & 0xFFFF
+
+
+def make_record(offset, coefficient):
+    return ((offset & 0x3FF) << 6) | (coefficient & 0x3F)
+
+
+# word packing
+def pack_hit(pad, time, amplitude):
+    return ((pad & 0x3FF) << 26) | ((time & 0xFFF) << 14) | (amplitude & 0x3FFF)
+
+
+def unpack_hit(word):
+    return (word >> 26) & 0x3FF, (word >> 14) & 0xFFF, word & 0x3FFF
+
+
+def pack_cluster(region, cluster_id, energy=0):
+    return ((region & 0xFF) << 32) | ((cluster_id & 0xFFFF) << 16) | (energy & 0xFFFF)
+
+
+def unpack_cluster(word):
+    return (word >> 32) & 0xFF, (word >> 16) & 0xFFFF, word & 0xFFFF
+
+
+def pack_table(pad_low, pad_high, flight):
+    return ((pad_low & 0x3FF) << 22) | ((pad_high & 0x3FF) << 12) | (flight & 0xFFF)
+
+
+def unpack_table(word):
+    return (word >> 22) & 0x3FF, (word >> 12) & 0x3FF, word & 0xFFF
+
+
+@dataclass
+class Hit:
+    pad: int
+    time: int
+    amplitude: int
+
+
+@dataclass
+class Tag:
+    tagged: bool
+    matched: bool
+    tile: int
+    region: int
+    cluster_id: int
+    difference: int
+    seed_pad: int
+    count: int
+
+    def word(self):
+        return pack_tag(self)
+
+
+def pack_tag(tag):
+    return ((int(tag.tagged) << 63)
+            | (int(tag.matched) << 62)
+            | ((tag.tile & 0x7) << 59)
+            | ((tag.region & 0xFF) << 51)
+            | ((tag.cluster_id & 0xFFFF) << 35)
+            | ((tag.difference & 0xFFF) << 23)
+            | ((tag.seed_pad & 0x3FF) << 13)
+            | ((tag.count & 0x3F) << 7))
+
+
+def unpack_tag(word):
+    difference = (word >> 23) & 0xFFF
+    if difference >= 2048:
+        difference -= 4096
+    return Tag(tagged=bool((word >> 63) & 1),
+               matched=bool((word >> 62) & 1),
+               tile=(word >> 59) & 0x7,
+               region=(word >> 51) & 0xFF,
+               cluster_id=(word >> 35) & 0xFFFF,
+               difference=difference,
+               seed_pad=(word >> 13) & 0x3FF,
+               count=(word >> 7) & 0x3F)
+
+
+def truncating_divide(numerator, denominator):
+    quotient = abs(numerator) // denominator
+    return -quotient if numerator < 0 else quotient
+
+
+def hardware_numerator(merged, expected):
+    """Numerator as the tile forms it: sum(A*t) - t_exp*S + 4096*Wr."""
+    product_sum = sum(hit.amplitude * hit.time for hit in merged)
+    amplitude_sum = sum(hit.amplitude for hit in merged)
+    wrapped = 0
+    for hit in merged:
+        if expected >= 2048 and hit.time < expected - 2048:
+            wrapped += hit.amplitude
+        if expected < 2048 and hit.time > expected + 2047:
+            wrapped -= hit.amplitude
+    return product_sum - expected * amplitude_sum + FRAME * wrapped
+
+
+def evaluate(window, pad_low, pad_high, expected, match_cut, final_cut):
+    """Apply the tagging rule to a window listed oldest first.
+
+    Returns (tagged, matched, difference, seed_pad, count).
+    """
+    marked = []
+    for age, hit in enumerate(window):
+        difference = frame_difference(hit.time, expected)
+        if pad_low <= hit.pad <= pad_high and abs(difference) <= match_cut:
+            marked.append((age, hit, difference))
+    if not marked:
+        return False, False, 0, 0, 0
+
+    # smallest |d|, newest wins a tie
+    seed = marked[0]
+    for entry in marked[1:]:
+        if abs(entry[2]) <= abs(seed[2]):
+            seed = entry
+    seed_pad = seed[1].pad
+
+    merged = [entry for entry in marked if abs(entry[1].pad - seed_pad) <= 1]
+    amplitude_sum = sum(entry[1].amplitude for entry in merged)
+    numerator = sum(entry[1].amplitude * entry[2] for entry in merged)
+    assert numerator == hardware_numerator([entry[1] for entry in merged], expected)
+
+    if amplitude_sum == 0:
+        difference = seed[2]
+    else:
+        difference = truncating_divide(numerator, amplitude_sum)
+    tagged = abs(difference) <= final_cut
+    return tagged, True, difference, seed_pad, len(merged)
+
+
+class Tile:
+    def __init__(self, index, depth=WINDOW_DEPTH):
+        self.index = index
+        self.window = deque(maxlen=depth)
+
+    def reset(self):
+        self.window.clear()
+
+    def add_hit(self, hit):
+        self.window.append(hit)
+
+    def cluster(self, region, cluster_id, table_word, vertex, match_cut, final_cut):
+        pad_low, pad_high, flight = unpack_table(table_word)
+        expected = ((vertex & 0xFFF) + flight) % FRAME
+        tagged, matched, difference, seed_pad, count = evaluate(
+            list(self.window), pad_low, pad_high, expected, match_cut, final_cut)
+        return Tag(tagged, matched, self.index, region, cluster_id, difference, seed_pad, count)
+
+
+class Tagger:
+    """The block at transaction level: AXI accesses, hits, clusters and resets.
+
+    Uninitialised SRAM words read as None until written.
+    """
+
+    def __init__(self, depth=WINDOW_DEPTH):
+        self.tiles = [Tile(index, depth) for index in range(TILES)]
+        self.calibration = [[None] * 256 for _ in range(TILES)]
+        self.tables = [[None] * 256 for _ in range(COLUMNS)]
+        self.bist_active = False
+        self.axi_reset()
+        self.core_reset()
+
+    # resets
+    def core_reset(self):
+        for tile in self.tiles:
+            tile.reset()
+        self.vertex = 0
+        self.bist_active = False
+
+    def axi_reset(self):
+        self.load = False
+        self.match_cut = MATCH_CUT_RESET
+        self.final_cut = FINAL_CUT_RESET
+        self.staging = 0
+
+    # ports
+    def hit(self, lane, word):
+        """A hit presented at a port edge; returns whether it was accepted."""
+        if self.load or self.bist_active:
+            return False
+        pad, time, amplitude = unpack_hit(word)
+        record_word = self.calibration[lane][pad >> 2]
+        if record_word is None:
+            raise ValueError(f"lane {lane} calibration word {pad >> 2} not loaded")
+        record = calibration_record(record_word, pad)
+        self.tiles[lane].add_hit(Hit(pad, corrected_time(time, amplitude, record), amplitude))
+        return True
+
+    def set_vertex(self, vertex):
+        self.vertex = vertex & 0xFFFF
+
+    def cluster_ready(self):
+        return not (self.load or self.bist_active)
+
+    def cluster(self, tile, word):
+        """A cluster accepted at a port edge; returns its tag word."""
+        if not self.cluster_ready():
+            raise ValueError("cluster offered while the SRAMs are held")
+        region, cluster_id, _ = unpack_cluster(word)
+        table_word = self.tables[tile % COLUMNS][region]
+        if table_word is None:
+            raise ValueError(f"table {tile % COLUMNS} word {region} not loaded")
+        tag = self.tiles[tile].cluster(region, cluster_id, table_word, self.vertex,
+                                       self.match_cut, self.final_cut)
+        return tag.word()
+
+    # register map
+    @staticmethod
+    def decode(address):
+        """Returns (kind, index, word, half) or None for an unmapped address."""
+        if address in (CONTROL, STATUS, MATCH_CUT, FINAL_CUT):
+            return ("register", address, 0, 0)
+        if CALIBRATION_BASE <= address < CALIBRATION_BASE + TILES * CALIBRATION_LANE_STRIDE:
+            offset = address - CALIBRATION_BASE
+            if offset % 4:
+                return None
+            lane = offset // CALIBRATION_LANE_STRIDE
+            word = (offset % CALIBRATION_LANE_STRIDE) // 8
+            half = (offset // 4) % 2
+            return ("calibration", lane, word, half)
+        if TABLE_BASE <= address < TABLE_BASE + COLUMNS * TABLE_COLUMN_STRIDE:
+            offset = address - TABLE_BASE
+            if offset % 4:
+                return None
+            return ("table", offset // TABLE_COLUMN_STRIDE, (offset % TABLE_COLUMN_STRIDE) // 4, 0)
+        return None
+
+    def table_port_open(self):
+        return self.load and not self.bist_active
+
+    def write(self, address, data, strobe=0xF):
+        target = self.decode(address)
+        if target is None:
+            return DECERR
+        if strobe != 0xF:
+            return SLVERR
+        kind, index, word, half = target
+        data &= 0xFFFFFFFF
+        if kind == "register":
+            if index == CONTROL:
+                self.load = bool(data & 1)
+            elif index == MATCH_CUT:
+                self.match_cut = data & 0xFF
+            elif index == FINAL_CUT:
+                self.final_cut = data & 0xFF
+            return OKAY
+        if not self.table_port_open():
+            return SLVERR
+        if kind == "calibration":
+            if half == 0:
+                self.staging = data
+            else:
+                self.calibration[index][word] = (data << 32) | self.staging
+            return OKAY
+        self.tables[index][word] = data
+        return OKAY
+
+    def read(self, address):
+        target = self.decode(address)
+        if target is None:
+            return DECERR, 0
+        kind, index, word, half = target
+        if kind == "register":
+            if index == CONTROL:
+                return OKAY, int(self.load)
+            if index == STATUS:
+                return OKAY, int(self.table_port_open()) | (int(self.bist_active) << 1)
+            if index == MATCH_CUT:
+                return OKAY, self.match_cut
+            return OKAY, self.final_cut
+        if not self.table_port_open():
+            return SLVERR, 0
+        if kind == "calibration":
+            value = self.calibration[index][word]
+            return OKAY, None if value is None else (value >> (32 * half)) & 0xFFFFFFFF
+        return OKAY, self.tables[index][word]
+
+
+def calibration_address(lane, word, half):
+    return CALIBRATION_BASE + CALIBRATION_LANE_STRIDE * lane + 8 * word + 4 * half
+
+
+def table_address(column, word):
+    return TABLE_BASE + TABLE_COLUMN_STRIDE * column + 4 * word
