@@ -41,6 +41,7 @@ BEFORE_LEGALIZE_$(TILE) := stitch
 BEFORE_LEGALIZE_$(TOP) := stitch
 STITCH_$(TILE) := flow/scan_stitch.tcl
 STITCH_$(TOP) := flow/scan_stitch_top.tcl
+SCAN_DEFS_$(TOP) := $(BUILD)/$(TILE)/placed.def
 
 STAMP := python3 scripts/stamp.py
 
@@ -98,9 +99,14 @@ $(call layout_rules,$(1),report,flow/report_placed.tcl,$(BUILD)/$(1)/placed.odb,
 
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
-$(1)-place: $(BUILD)/$(1)/reports/placed_summary.txt
+# the chain definition handed over with the level, traced from its layout and checked
+$(BUILD)/$(1)/scan_chains.txt: $(BUILD)/$(1)/placed.def $(SCAN_DEFS_$(1)) scripts/check_scan.py
+	BUILD=$(BUILD) python3 scripts/check_scan.py $(1) --write $$@ || { rm -f $$@; exit 1; }
+
+$(1)-place: $(BUILD)/$(1)/reports/placed_summary.txt $(BUILD)/$(1)/scan_chains.txt
 $(1)-check: $(BUILD)/$(1)/reports/placed_summary.txt
-	python3 scripts/check_floorplan.py $(1)
+	BUILD=$(BUILD) python3 scripts/check_floorplan.py $(1)
+	BUILD=$(BUILD) python3 scripts/check_scan.py $(1)
 endef
 
 $(eval $(call level_rules,$(TILE)))

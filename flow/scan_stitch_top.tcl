@@ -14,6 +14,8 @@ if {$lockup_master eq "NULL"} {
   error "stitch: no lockup cell [setting scan lockup]"
 }
 set excluded [setting scan exclude]
+set input_port [setting scan input_port]
+set output_port [setting scan output_port]
 
 # the port that a clock net comes from, through clock gates, buffers and inverters
 proc clock_root {net} {
@@ -63,6 +65,28 @@ foreach inst [$block getInsts] {
 }
 puts "stitch: [llength $flops] top flops in $channels chains"
 
+proc tile_pin {tile pin} {
+  set iterm [$tile findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "stitch: [$tile getName] has no pin $pin"
+  }
+  return $iterm
+}
+
+# the tiles are the blocks with scan pins, numbered as in their names
+set tiles {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master findMTerm "$input_port\[0\]"] ne "NULL"} {
+    regexp {(\d+)} [$inst getName] -> index
+    dict set tiles $index $inst
+  }
+}
+if {[dict size $tiles] != 2 * $columns} {
+  error "stitch: [dict size $tiles] tiles with scan pins, not [expr {2 * $columns}]"
+}
+set core_clock [clock_root [[tile_pin [dict get $tiles 0] clk] getNet]]
+
 proc pin_point {name} {
   set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
   return [list [$box xCenter] [$box yCenter]]
@@ -73,8 +97,6 @@ proc distance {flop point} {
 }
 
 # every chain starts and ends on a core flop beside its own west-edge pins
-set input_port [setting scan input_port]
-set output_port [setting scan output_port]
 set pins {}
 for {set channel 0} {$channel < $channels} {incr channel} {
   lappend pins [list $channel head [pin_point "$input_port\[$channel\]"]]
@@ -87,7 +109,7 @@ foreach pin $pins {
 }
 set near {}
 foreach flop $flops {
-  if {[lindex $flop 3] eq "core_clk"} {
+  if {[lindex $flop 3] eq $core_clock} {
     lappend near [list [distance $flop $centre] $flop]
   }
 }
@@ -119,22 +141,6 @@ foreach flop $flops {
 }
 set rest [lsort -integer -index 1 $rest]
 
-set tiles {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    regexp {(\d+)} [$inst getName] -> index
-    dict set tiles $index $inst
-  }
-}
-
-proc tile_pin {tile pin} {
-  set iterm [$tile findITerm $pin]
-  if {$iterm eq "NULL"} {
-    error "stitch: [$tile getName] has no pin $pin"
-  }
-  return $iterm
-}
-
 set channel_of_stripe {}
 for {set column 0} {$column < $columns} {incr column} {
   set order {}
@@ -155,34 +161,25 @@ for {set stripe 0} {$stripe < $channels} {incr stripe} {
   set channel [lindex $channel_of_stripe $stripe]
   set members [lrange $rest [expr {$stripe * $count / $channels}] [expr {($stripe + 1) * $count / $channels - 1}]]
   set middle [lindex $members [expr {[llength $members] / 2}] 1]
-  set out_core {}
-  set out_axi {}
+  set out {}
+  set axi {}
   set back {}
   foreach flop $members {
-    if {[lindex $flop 1] >= $middle} {
+    if {[lindex $flop 3] ne $core_clock} {
+      lappend axi $flop
+    } elseif {[lindex $flop 1] < $middle} {
+      lappend out $flop
+    } else {
       lappend back $flop
-    } elseif {[lindex $flop 3] eq "core_clk"} {
-      lappend out_core $flop
-    } else {
-      lappend out_axi $flop
-    }
-  }
-  set back_core {}
-  set back_axi {}
-  foreach flop $back {
-    if {[lindex $flop 3] eq "core_clk"} {
-      lappend back_core $flop
-    } else {
-      lappend back_axi $flop
     }
   }
   set column [expr {$channel / $tile_segments}]
   set segment [expr {$channel % $tile_segments}]
   set chain [list [dict get $ends $channel head]]
-  lappend chain {*}[lsort -integer -index 2 $out_core] {*}[lsort -integer -index 2 [concat $out_axi $back_axi]]
-  lappend chain [list tile [dict get $tiles $column] $segment core_clk]
-  lappend chain [list tile [dict get $tiles [expr {$column + $columns}]] $segment core_clk]
-  lappend chain {*}[lsort -integer -index 2 $back_core] [dict get $ends $channel tail]
+  lappend chain {*}[lsort -integer -index 2 $out] {*}[lsort -integer -index 2 $axi]
+  lappend chain [list tile [dict get $tiles $column] $segment $core_clock]
+  lappend chain [list tile [dict get $tiles [expr {$column + $columns}]] $segment $core_clock]
+  lappend chain {*}[lsort -integer -index 2 $back] [dict get $ends $channel tail]
   dict set chains $channel $chain
 }
 
@@ -284,5 +281,8 @@ dict for {channel chain} $chains {
   puts "stitch: chain $channel holds $length top flops"
 }
 puts "stitch: $lockups lockup latches"
+
+# the latches join the supplies by the grid's rules
+global_connect
 
 save_stage stitch

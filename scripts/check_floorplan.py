@@ -19,7 +19,6 @@ PORT_EDGES = [
     (r"^bus_out", "E"),
     (r"^(axi_|tck$|tms$|tdi$|tdo$|trst_n$|scan_|core_rst_n$|axi_rst_n$)", "W"),
 ]
-CHAIN_BALANCE = 0.05
 ORIENTATION = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 
 failures = []
@@ -94,8 +93,10 @@ def parse_statement(design, section, statement):
             "points": [(float(x), float(y)) for x, y in points],
         }
     elif section == "NETS":
+        # connections only, not the points of routed wires after them
+        connections = statement.split(" + ")[0]
         design["nets"][name] = [
-            (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", statement)
+            (instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\( (\S+) (\S+) \)", connections)
         ]
 
 
@@ -290,43 +291,7 @@ def check_scan(level, settings, design):
         fail(f"{level}: {len(plain)} flops left without scan, such as {plain[0]}")
     print(f"{level}: {len(scanned)} scan flops")
 
-    # chains once stitched: each starts at a scan input port, and each scan input reads the flop before it
-    driver = {}
-    pin_net = {}
-    for net, pins in design["nets"].items():
-        for instance, pin in pins:
-            pin_net[(instance, pin)] = net
-            if pin in ("QN", "Q", "Y") or instance == "PIN":
-                driver[net] = (instance, pin)
-    heads = []
-    following = {}
-    for name in scanned:
-        source = driver.get(pin_net.get((name, "SI")))
-        while source and source[0] not in scanned and source[0] != "PIN":
-            source = driver.get(pin_net.get((source[0], "A")))
-        if not source:
-            continue
-        if source[0] == "PIN" and source[1].startswith(scan["input_port"]):
-            heads.append(name)
-        elif source[0] in scanned:
-            following[source[0]] = name
-    if not heads:
-        print(f"{level}: scan chains not stitched yet")
-        return
-    lengths = []
-    for head in heads:
-        length = 1
-        name = head
-        while name in following and length <= len(scanned):
-            name = following[name]
-            length += 1
-        lengths.append(length)
-    mean = sum(lengths) / len(lengths)
-    print(f"{level}: {len(lengths)} chains, {min(lengths)} to {max(lengths)} flops")
-    if len(lengths) != scan["segments"]:
-        fail(f"{level}: {len(lengths)} chains, not {scan['segments']}")
-    if max(lengths) > (1 + CHAIN_BALANCE) * mean:
-        fail(f"{level}: longest chain {max(lengths)} flops, over {CHAIN_BALANCE:.0%} above the mean {mean:.1f}")
+    # chains, balance and lockups are held to the targets by check_scan.py
 
 
 def main():

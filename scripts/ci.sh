@@ -30,9 +30,11 @@ step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,benc
 step tile_place make egt_tile-place
 step tile_equivalence make equivalence
 step tile_floorplan_check python3 scripts/check_floorplan.py egt_tile
+step tile_scan_check python3 scripts/check_scan.py egt_tile
 step tile_early early egt_tile build/egt_tile/placed.def
 step top_place make egt_top-place
 step top_floorplan_check python3 scripts/check_floorplan.py egt_top
+step top_scan_check python3 scripts/check_scan.py egt_top
 step top_early early egt_top build/egt_top/placed.def
 
 echo "$passed passed, $failed failed"
