@@ -112,9 +112,9 @@ endef
 $(eval $(call level_rules,$(TILE)))
 $(eval $(call level_rules,$(TOP)))
 
-# abstract of the placed tile for the top
-$(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/placed.odb FORCE
-	@$(STAMP) $@ flow/abstract.tcl flow/load.tcl $(SDC_$(TILE)) $(BUILD)/$(TILE)/placed.odb
+# abstract of the routed tile for the top
+$(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb FORCE
+	@$(STAMP) $@ flow/abstract.tcl flow/load.tcl $(SDC_$(TILE)) $(BUILD)/$(TILE)/final.odb
 
 # one session for each corner, since a view written beside other corners takes the slow clock-to-output
 VIEW_CORNERS := ss tt ff
@@ -151,8 +151,14 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
+# every level to GDS, sign-off of the tile and then the top, and the project's own checks
 signoff:
-	@echo "signoff: clock tree, routing and the final views are not yet in the flow"; exit 1
+	$(MAKE) $(TILE)-final $(TOP)-final
+	signoff run signoff/$(TILE).toml
+	signoff run signoff/$(TOP).toml
+	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(BUILD)/$(TOP)/final.def --tile-def $(BUILD)/$(TILE)/final.def
+	tests/scan/run.sh final
+	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)

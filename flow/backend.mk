@@ -24,11 +24,13 @@ $(call backend_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/cts.odb,routing rou
 $(call backend_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/route.odb,routing route eco)
 $(call backend_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/eco.odb,finish)
 
+# the final stage writes the DEF and the netlist beside the database; rules that read them
+# name the database, since make would not see a file that a rule without a recipe rewrote
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 # the GDS: routed database streamed with the kit's layer map, cells merged from the kit's GDS
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def scripts/stream_gds.py $(KIT_CELL_GDS)
-	@$$(call run_logged,$(1),gds,python3 scripts/stream_gds.py --def $$< --layer-map $(KIT_LAYER_MAP) \
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(KIT_CELL_GDS)
+	@$$(call run_logged,$(1),gds,python3 scripts/stream_gds.py --def $(BUILD)/$(1)/final.def --layer-map $(KIT_LAYER_MAP) \
 	  --lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
 	  $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --out $$@)
 
@@ -45,7 +47,7 @@ $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner)
 $(TILE)-final: views
 
 # picture of the routed tile
-doc/$(TILE)_routed.png: $(BUILD)/$(TILE)/final.def flow/image_routed.tcl
+doc/$(TILE)_routed.png: $(BUILD)/$(TILE)/final.odb flow/image_routed.tcl
 	@$(call run_logged,$(TILE),image_routed,FLOW_BUILD=$(BUILD)/$(TILE) FLOW_IMAGE=$@ \
 	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TILE)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TILE))" $(IMAGE) flow/image_routed.tcl)
 

@@ -3,3 +3,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 00,2026-12-25,ee4879a,egt_top,placed,-744.6,-209050.6,3.9,,,5197.9,33767 cells; repair_design only; ideal clocks; flow SDC at SS
 01,2026-12-25,ee4879a+,egt_tile,placed,29.0,0.0,16.0,,,4247.2,26427 cells; buffers planned anew; repair_timing -setup; scan_en at shift bound
 01,2026-12-25,ee4879a+,egt_top,placed,60.7,0.0,17.4,,,4820.7,27954 cells; as tile; estimates on M4-M7 (53.8 on the kit's mean wire)
+02,2026-12-25,ee4879a+,egt_tile,cts,32.7,0.0,10.0,,,4395.4,placement of run 00; 463 clock buffers; skew 32.4 ps; SS and FF loaded; placement wires
+02,2026-12-25,ee4879a+,egt_tile,route,20.5,0.0,9.7,0,0,4417.4,repair on global routes; detailed route clean
+02,2026-12-25,ee4879a+,egt_tile,eco,33.1,0.0,5.6,,0,4417.4,extracted wires; no round needed
+02,2026-12-25,ee4879a+,egt_tile,signoff,38.8,0.0,7.4,,0,4417.4,whole run; layout and timing pass; bench fails on RTL so gatesim power ir open
+03,2026-12-25,df69bbf+,egt_tile,cts,32.1,0.0,10.0,,,4389.9,placement of run 01; 479 clock buffers; skew 24.2 ps
+03,2026-12-25,df69bbf+,egt_tile,route,15.1,0.0,10.1,0,0,4414.4,repair on global routes; detailed route clean
+03,2026-12-25,df69bbf+,egt_tile,eco,22.3,0.0,10.2,,0,4441.2,extracted hold -1.6 ps before the round; 353 hold buffers routed clean
+03,2026-12-25,df69bbf+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,--only logic timing placement grid routing antenna drc lvs; 18 checks pass
+03,2026-12-25,d0acf0b+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,same layout with the bench of d0acf0b; --only design bench gatesim power ir rtl coverage mutants pass; 2.90 mW; IR drop 0.27%
