@@ -1,0 +1,16 @@
+name,figure,value
+egt_tile,bench_hits_per_cycle,8
+egt_tile,bench_latency_cycles,15
+egt_tile,bench_tags_per_cycle,4
+egt_tile,cell_area_um2,4441.16
+egt_tile,core_area_um2,7098.46
+egt_tile,die_area_um2,7488.97
+egt_tile,excepted_endpoints,0
+egt_tile,exceptions,5
+egt_tile,hold_slack_ns,0.010074
+egt_tile,period_ns,0.941
+egt_tile,power_mw,2.8993
+egt_tile,setup_slack_ns,0.029818
+egt_tile,synth_cells,25195
+egt_tile,timed_endpoints,50800
+egt_tile,wire_length_um,144581
