@@ -25,8 +25,8 @@ early() {
   signoff run "signoff/$1.toml" --early "$2"
 }
 
-step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench
-step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,bench
+step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,bench --out build/ci/signoff_tile
 step tile_place make egt_tile-place
 step tile_equivalence make equivalence
 step tile_floorplan_check python3 scripts/check_floorplan.py egt_tile
