@@ -12,3 +12,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 03,2026-12-25,df69bbf+,egt_tile,eco,22.3,0.0,10.2,,0,4441.2,extracted hold -1.6 ps before the round; 353 hold buffers routed clean
 03,2026-12-25,df69bbf+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,--only logic timing placement grid routing antenna drc lvs; 18 checks pass
 03,2026-12-25,d0acf0b+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,same layout with the bench of d0acf0b; --only design bench gatesim power ir rtl coverage mutants pass; 2.90 mW; IR drop 0.27%
+04,2026-12-25,34c31db,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run; SIGNOFF PASS egt_tile (27 checks); recorded in runs/signoff.csv
