@@ -7,6 +7,7 @@ module egt_tb;
   localparam int WINDOW_DEPTH = 48;
   localparam int LATENCY_LIMIT = 20;
   localparam int RESET_GUARD = 5;
+  localparam int BIST_MARGIN = 400;
   localparam int SETTLE_CYCLES = 8;
   localparam int WORKLOAD_REGIONS = 16;
   localparam int WORKLOAD_PADS = 72;
@@ -806,18 +807,24 @@ module egt_tb;
     tap_step(0, 0, unused);
   endtask
 
+  // core cycles of the last capture and update, for the BIST timing checks
+  longint tap_capture_cycle = 0;
+  longint tap_update_cycle = 0;
+
   task automatic tap_data(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     bit unused;
     bit out_bit;
     tap_step(1, 0, unused);
     tap_step(0, 0, unused);
     tap_step(0, 0, unused);
+    tap_capture_cycle = cycle;
     data_out = '0;
     for (int bit_index = 0; bit_index < length; bit_index++) begin
       tap_step(bit_index == length - 1, data_in[bit_index], out_bit);
       data_out[bit_index] = out_bit;
     end
     tap_step(1, 0, unused);
+    tap_update_cycle = cycle;
     tap_step(0, 0, unused);
   endtask
 
@@ -938,6 +945,42 @@ module egt_tb;
     #5;
     trst_n = 1;
     tap_idle(1);
+  endtask
+
+  // AXI edges from the release of the AXI reset (0) or the core reset (1) to arready,
+  // with a read of MATCH_CUT offered through the reset
+  task automatic axi_release_delay(input int which, output int delay);
+    int waited;
+    @(posedge axi_clk);
+    #(2 * quarter_ns);
+    if (which == 0) axi_rst_n = 0;
+    else core_rst_n = 0;
+    axi_araddr = MATCH_CUT;
+    axi_arvalid = 1;
+    axi_cycles(8);
+    axi_rst_n = 1;
+    core_rst_n = 1;
+    delay = 0;
+    while (axi_arready !== 1'b1 && delay < 20) begin
+      @(posedge axi_clk);
+      #(quarter_ns);
+      delay++;
+    end
+    if (axi_arready !== 1'b1) fail($sformatf("arready never rose after the %s reset", which ? "core" : "AXI"));
+    @(posedge axi_clk);
+    #(quarter_ns);
+    axi_arvalid = 0;
+    axi_rready = 1;
+    waited = 0;
+    while (axi_rvalid !== 1'b1 && waited < 50) begin
+      @(posedge axi_clk);
+      waited++;
+    end
+    if (axi_rvalid !== 1'b1 || axi_rresp !== OKAY || axi_rdata !== 32'(match_cut))
+      fail($sformatf("read after the %s reset: rvalid %b, response %b, data %h", which ? "core" : "AXI",
+                     axi_rvalid, axi_rresp, axi_rdata));
+    #(quarter_ns);
+    axi_rready = 0;
   endtask
 
   task automatic start_up(input int core_length, input int axi_length, input int tap_length);
@@ -1716,7 +1759,11 @@ module egt_tb;
     longint started;
     longint finished;
     bit done;
+    bit unused_bit;
     int release_delay [2];
+    int axi_delay [2][2];
+    longint run_update;
+    longint since_run;
     start_up(32, 16, 3);
     tap_reset();
     check_idcode("after reset");
@@ -1749,6 +1796,24 @@ module egt_tb;
     if (data[0] !== 1'b1) fail("SCAN_CTRL did not read back test mode on");
     tap_data(1, 64'h0, data);
     if (data[0] !== 1'b0) fail("SCAN_CTRL did not read back test mode off");
+
+    // test mode changes only in Update-DR of SCAN_CTRL, whatever the TAP does in between
+    for (int gap = 0; gap < 4; gap++) begin
+      tap_data(1, 64'h1, data);
+      tap_idle(gap);
+      tap_data(1, 64'h1, data);
+      if (data[0] !== 1'b1) fail($sformatf("test mode on lost after %0d idle cycles", gap));
+      tap_idle(gap + 1);
+      tap_instruction(4'b1111);
+      tap_data(2 + gap, 64'h0, data);
+      tap_idle(gap);
+      tap_instruction(4'b0101);
+      tap_data(1, 64'h0, data);
+      if (data[0] !== 1'b1) fail($sformatf("test mode on lost across BYPASS with %0d idle cycles", gap));
+      tap_idle(gap + 1);
+      tap_data(1, 64'h0, data);
+      if (data[0] !== 1'b0) fail($sformatf("test mode off lost after %0d idle cycles", gap + 1));
+    end
     core_cycles(8);
 
     // test mode bypasses the reset synchronizers, so cluster_ready returns sooner
@@ -1772,6 +1837,22 @@ module egt_tb;
              release_delay[1], release_delay[0]);
     if (release_delay[1] >= release_delay[0]) fail("test mode did not bypass the core reset synchronizer");
 
+    // the same in the AXI domain, for the AXI reset and for the core reset seen by the AXI port
+    for (int mode = 1; mode >= 0; mode--) begin
+      tap_instruction(4'b0101);
+      tap_data(1, 64'(mode), data);
+      core_cycles(8);
+      for (int which = 0; which < 2; which++) begin
+        axi_release_delay(which, axi_delay[mode][which]);
+        core_cycles(RESET_GUARD);
+      end
+    end
+    $display("bist: arready back %0d and %0d AXI edges after the AXI and core reset with test mode on, %0d and %0d with it off",
+             axi_delay[1][0], axi_delay[1][1], axi_delay[0][0], axi_delay[0][1]);
+    for (int which = 0; which < 2; which++)
+      if (axi_delay[1][which] >= axi_delay[0][which])
+        fail($sformatf("test mode did not bypass the %s reset synchronizer of the AXI domain", which ? "core" : "AXI"));
+
     // tables with known contents
     load_workload_tables();
     full_traffic();
@@ -1780,10 +1861,14 @@ module egt_tb;
 
     // BIST through the TAP
     tap_instruction(4'b0100);
-    tap_data(14, 64'h0, data);
-    if (data[13] !== 1'b0) fail("BIST reads done before any run");
+    for (int poll = 0; poll < 6; poll++) begin
+      tap_idle(poll);
+      tap_data(14, 64'h0, data);
+      if (data[13:0] !== 14'h0) fail($sformatf("BIST status %b before any run", data[13:0]));
+    end
     hit_mode = 2;
     tap_data(14, 64'h1, data);
+    run_update = tap_update_cycle;
     started = cycle;
     wait_status(2, 2, "BIST_ACTIVE");
     no_clusters_expected = 1;
@@ -1797,10 +1882,16 @@ module egt_tb;
     read_expect(table_address(0, 0), 0, SLVERR);
     write_expect(table_address(0, 0), 32'h1, 4'hF, SLVERR);
     read_expect(calibration_address(0, 0, 0), 0, SLVERR);
+    // done can not be seen before the run's 2,564 cycles, and is seen once they and
+    // the synchronizers and the drain of the lookups have passed
     done = 0;
     for (int poll = 0; poll < 200 && !done; poll++) begin
       tap_data(14, 64'h1, status);
       done = status[13];
+      since_run = tap_capture_cycle - run_update;
+      if (done && since_run < 2564) fail($sformatf("BIST reads done %0d core cycles after the run bit rose", since_run));
+      if (!done && since_run > 2564 + BIST_MARGIN) fail($sformatf("BIST not done %0d core cycles after the run bit rose", since_run));
+      if (!done && status[12:0] !== 13'h0) fail($sformatf("BIST status %b before done", status[13:0]));
     end
     finished = cycle;
     no_clusters_expected = 0;
@@ -1820,12 +1911,32 @@ module egt_tb;
       read_expect(calibration_address(lane, 200, 1), 0, OKAY);
     end
 
-    // a core reset clears the status
-    core_reset(16);
-    core_cycles(RESET_GUARD);
-    tap_data(14, 64'h1, status);
-    tap_data(14, 64'h1, status);
-    if (status[13] !== 1'b0) fail("BIST still reads done after a core reset");
+    // done stays set after the run bit falls, until a core reset or the next run
+    for (int poll = 0; poll < 6; poll++) begin
+      tap_idle(poll);
+      tap_data(14, 64'h0, status);
+      if (status[13:0] !== 14'h2000) fail($sformatf("BIST status %b after the run bit fell, expected done alone", status[13:0]));
+    end
+
+    // a core reset clears the status; the reset asserts just after a tck rising edge X
+    // and the capture is at X+4, after two synchronizer stages and the status register
+    tap_step(0, 0, unused_bit);
+    fork
+      begin
+        #10;
+        core_rst_n = 0;
+        core_cycles(16);
+        core_rst_n = 1;
+        core_cycles(RESET_GUARD);
+      end
+      begin
+        tap_step(0, 0, unused_bit);
+        tap_data(14, 64'h0, status);
+      end
+    join
+    if (status[13] !== 1'b0) fail("BIST reads done four tck edges after a core reset");
+    tap_data(14, 64'h0, status);
+    if (status[13:0] !== 14'h0) fail($sformatf("BIST status %b after a core reset", status[13:0]));
 
     // a second run, stopped by trst_n
     tap_data(14, 64'h0, data);
