@@ -163,6 +163,7 @@ signoff:
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
+include flow/backend_top.mk
 
 # static drop of each level's grid before placement, at the estimated power
 .PHONY: ir-early

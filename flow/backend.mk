@@ -5,14 +5,16 @@ KIT_LAYER_MAP := $(KIT)/KLayout/asap7.lyt
 export KIT_RCX
 
 # the stages after placement load the slow and the fast corner side by side
-backend_env = $(call layout_env,$(1)) FLOW_LIBS= FLOW_LIBS_SS="$(KIT_SLOW_LIBS)" FLOW_LIBS_FF="$(KIT_FAST_LIBS)"
+# (macros too, each corner with its own view)
+backend_env = $(call layout_env,$(1)) FLOW_LIBS= FLOW_LIBS_SS="$(KIT_SLOW_LIBS)" FLOW_LIBS_FF="$(KIT_FAST_LIBS)" \
+  FLOW_MACRO_LIBS= FLOW_MACRO_LIBS_SS="$(MACRO_LIBS_SS_$(1))" FLOW_MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))"
 
 # level, stage, script, database it starts from, settings sections
 define backend_stage
-$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
+$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
 	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
-	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@$$(call run_logged,$(1),$(2),$(call backend_env,$(1)) $(PNR_$(1)) $(3))
@@ -29,10 +31,10 @@ $(call backend_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/eco.odb,finish)
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v: $(BUILD)/$(1)/final.odb
 
 # the GDS: routed database streamed with the kit's layer map, cells merged from the kit's GDS
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(KIT_CELL_GDS)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(KIT_CELL_GDS) $(MACRO_GDS_$(1))
 	@$$(call run_logged,$(1),gds,python3 scripts/stream_gds.py --def $(BUILD)/$(1)/final.def --layer-map $(KIT_LAYER_MAP) \
 	  --lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
-	  $(foreach gds,$(KIT_CELL_GDS),--gds $(gds)) --out $$@)
+	  $(foreach gds,$(KIT_CELL_GDS) $(MACRO_GDS_$(1)),--gds $(gds)) $(GDS_OPTIONS_$(1)) --out $$@)
 
 $(1)-route: $(BUILD)/$(1)/route.odb
 $(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v

@@ -1,7 +1,7 @@
 # slow and fast corners in one session: setup repair reads the one, hold repair the other
 define_corners ss ff
 foreach corner {ss ff} {
-  foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+  foreach lib [concat $::env(FLOW_LIBS_[string toupper $corner]) $::env(FLOW_MACRO_LIBS_[string toupper $corner])] {
     read_liberty -corner $corner $lib
   }
 }

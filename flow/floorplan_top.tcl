@@ -71,7 +71,9 @@ foreach inst [$block getInsts] {
 # SRAMs of column c: lane c, table c and lane c+4, across the middle of the spine
 lassign [master_size [setting floorplan lane_sram]] lane_width sram_height
 lassign [master_size [setting floorplan table_sram]] table_width
-set sram_y [snap [expr {$spine_bottom + ($spine - $sram_height) / 2}] $step_y]
+# the SRAMs' pins lie on M4 at multiples of its pitch from the macro's edge, so the macro
+# stands on the common grid of the rows and the M4 tracks
+set sram_y [snap [expr {$spine_bottom + ($spine - $sram_height) / 2}] [setting floorplan sram_step_y]]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ni [list [setting floorplan lane_sram] [setting floorplan table_sram]]} {
@@ -111,6 +113,35 @@ foreach {end pattern x0 x1} [list \
   }
   puts "floorplan: $count bus registers at the $end end"
 }
+
+# no rows in the strips between the tile rows and the die's edges: a net there could
+# leave only along the strip, since the tiles block M1 to M6, and the west strips filled
+# with the bus and AXI logic until global routing overflowed. rows beside the tiles keep
+# their part between the first and the last column, for the channels
+set first_x [expr {round([lindex $column_x 0] * $dbu)}]
+set last_x [expr {round(([lindex $column_x end] + $tile_width) * $dbu)}]
+set rows_top [expr {round(($upper_y + $tile_height) * $dbu)}]
+set rows_bottom [expr {round($lower_y * $dbu)}]
+set trimmed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $bottom && [$box yMax] <= $top} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set site_width [$site getWidth]
+  odb::dbRow_destroy $row
+  incr trimmed
+  if {$y >= $rows_bottom && [$box yMax] <= $rows_top} {
+    set x0 [expr {max([$box xMin], $first_x)}]
+    set x1 [expr {min([$box xMax], $last_x)}]
+    odb::dbRow_create $block $name $site $x0 $y $orient HORIZONTAL [expr {($x1 - $x0) / $site_width}] $site_width
+  }
+}
+puts "floorplan: $trimmed rows trimmed off the edge strips"
 
 # ports: each lane, cluster stream and tag stream over its column, the rest where the spine meets the edges
 proc column_region {edge column} {

@@ -13,3 +13,9 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 03,2026-12-25,df69bbf+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,--only logic timing placement grid routing antenna drc lvs; 18 checks pass
 03,2026-12-25,d0acf0b+,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,same layout with the bench of d0acf0b; --only design bench gatesim power ir rtl coverage mutants pass; 2.90 mW; IR drop 0.27%
 04,2026-12-25,34c31db,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run; SIGNOFF PASS egt_tile (27 checks); recorded in runs/signoff.csv
+05,2026-12-25,fbbd4d2+,egt_top,placed,73.3,0.0,22.9,,,4752.5,28095 cells; no rows in the edge strips; spine 62 um; SRAMs on the rows' and M4's common grid; axi_rst_n buffered by hand
+05,2026-12-25,fbbd4d2+,egt_top,cts,8.3,0.0,10.0,,,5336.0,1273 clock buffers; SRAM clock pins hung on the register tree; 40 um between tree cells; placement wires
+05,2026-12-25,fbbd4d2+,egt_top,route,44.6,0.0,8.9,0,0,5693.0,M2-M7 with 15% of tracks kept free; repair on global routes; detailed route clean
+05,2026-12-25,fbbd4d2+,egt_top,eco,46.9,0.0,9.4,,0,5693.0,extracted wires; no round needed; clock slew 57.2 ps at SS
+05,2026-12-25,fbbd4d2+,egt_top,signoff,51.5,0.0,9.4,,,5693.0,--only every check but drc; layout and timing pass; structure crossings record open; flat core_clk skew 80.5 ps SS 47.0 ps FF
+05,2026-12-25,fbbd4d2+,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; SIGNOFF OPEN egt_top (27 checks pass); structure crossings record open; 110.98 mW; IR drop 1.41%

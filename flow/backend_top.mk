@@ -1,0 +1,34 @@
+# the top's back end: the tiles' routed layout merged into its GDS, and its hand-off views
+
+MACRO_GDS_$(TOP) := $(BUILD)/$(TILE)/final.gds
+# the kit's SRAMs come as abstracts only, so they stay empty cells in the GDS
+GDS_OPTIONS_$(TOP) := --black-box 'fakeram*'
+
+# the SRAMs' typical views at both corners, the tile's view of each corner
+MACRO_LIBS_SS_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ss.lib
+MACRO_LIBS_FF_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ff.lib
+
+$(eval $(call backend_rules,$(TOP)))
+
+# constraints of each mode as timed on the built tree, and the routed wires
+TOP_MODES := func shift capture bist tap
+TOP_VIEWS := $(BUILD)/$(TOP)/views
+$(TOP_VIEWS)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/final.odb constraints/$(TOP)_%.sdc flow/write_sdc.tcl
+	@$(call run_logged,$(TOP),views_$*,$(call backend_env,$(TOP)) FLOW_MODE_SDC=constraints/$(TOP)_$*.sdc \
+	  FLOW_VIEW=$@ $(PNR_$(TOP)) flow/write_sdc.tcl)
+
+# the kit has one set of extraction rules, so the wires are the same at every corner
+$(TOP_VIEWS)/$(TOP)_%.spef: $(BUILD)/$(TOP)/final.odb
+	mkdir -p $(TOP_VIEWS)
+	cp $(BUILD)/$(TOP)/final.spef $@
+
+top-views: $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/$(TOP)_$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef)
+$(TOP)-final: top-views
+
+# picture of the routed top
+doc/$(TOP)_routed.png: $(BUILD)/$(TOP)/final.odb flow/image_routed.tcl
+	@$(call run_logged,$(TOP),image_routed,FLOW_BUILD=$(BUILD)/$(TOP) FLOW_IMAGE=$@ \
+	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TOP)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TOP))" $(IMAGE) flow/image_routed.tcl)
+
+.PHONY: $(TOP)-route $(TOP)-final top-views
