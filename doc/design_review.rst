@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and
-again by a second reading of the plan. Each row gives the failing case that the
+again by a second reading of the plan. Rows from L1 on were found by later
+work that changed the floorplan. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -122,3 +123,14 @@ their plusargs (see the testbench section of the integration notes).
        they end with SLVERR and leave the SRAM untouched.
      - bench ``test=axi``: a table write with LOAD clear gets SLVERR, then a
        control write sets LOAD
+   * - L1
+     - Found at the top's first global route: with a 50 um spine, only M6
+       crosses over the 42 um SRAMs, and the horizontal nets of the spine
+       overflow along its length.
+     - high
+     - The spine is 62 um, so that bands above and below the SRAMs carry the
+       horizontal wiring; the die grows from 524.4 x 183.9 um to
+       524.4 x 196.0 um.
+     - top run 05 of the run records: global and detailed
+       route with no overflow and no router marker
+

@@ -25,9 +25,11 @@ tile     0.6%     4.2 mV              tile cells, fed over the M6 pins
 Bumps
 -----
 
-The die is 524.4 x 183.9 um. The array has 11 columns and 4 rows at a 50 um
-pitch, centred on the die (columns from x = 12.2 um, rows from y = 16.9 um), so
-that opposite edges have equal margins. VDD and
+The die is 524.4 x 196.0 um. The array has 11 columns and 4 rows at a 50 um
+pitch, centred on the die (columns from x = 12.2 um, rows from y = 23.0 um), so
+that opposite edges have equal margins. The early run below was made on the
+earlier die of 524.4 x 183.9 um, before the spine grew from 50 to 62 um; the
+array had the same 11 by 4 bumps there. VDD and
 VSS alternate along rows and columns, which gives 22 bumps a rail, each rail's
 bumps 100 um apart along a row and 70.7 um apart on the diagonal. Each bump has
 a 16 um pad on M9. The grid stage draws the rail's supply pin on every M9 strap

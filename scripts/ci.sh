@@ -25,7 +25,7 @@ early() {
   signoff run "signoff/$1.toml" --early "$2"
 }
 
-step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,bench --out build/ci/signoff_tile
 step tile_place make egt_tile-place
 step tile_equivalence make equivalence
