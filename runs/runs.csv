@@ -19,3 +19,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05,2026-12-25,fbbd4d2+,egt_top,eco,46.9,0.0,9.4,,0,5693.0,extracted wires; no round needed; clock slew 57.2 ps at SS
 05,2026-12-25,fbbd4d2+,egt_top,signoff,51.5,0.0,9.4,,,5693.0,--only every check but drc; layout and timing pass; structure crossings record open; flat core_clk skew 80.5 ps SS 47.0 ps FF
 05,2026-12-25,fbbd4d2+,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; SIGNOFF OPEN egt_top (27 checks pass); structure crossings record open; 110.98 mW; IR drop 1.41%
+06,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run with --record; 28 checks pass; levels fails: the tile's GDS had been restreamed since its own run
+06,2026-12-25,606ec54,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the restreamed GDS; SIGNOFF PASS egt_tile (27 checks)
+07,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; 29 checks pass; record fails on power 110.98 mW against 87.78 recorded in run 06 without the tiles' power; power re-recorded with --only power --record
+08,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; SIGNOFF PASS egt_top (30 checks); own checks pass: flat setup +28.3 ps hold +9.4 ps skew 80.5 ps
