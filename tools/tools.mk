@@ -10,5 +10,5 @@ SYNTH = taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl
 PNR = taskset -c $(PNR_CPUS) laypnr -exit -no_splash -threads $(PNR_THREADS)
 TOP_PNR = taskset -c $(TOP_PNR_CPUS) laypnr -exit -no_splash -threads $(TOP_PNR_THREADS)
 IMAGE = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -exit -no_splash -threads $(PNR_THREADS)
-EQCHECK = tools/eqcheck.sh
+EQUIVALENCE = tools/eqcheck.sh
 SIGNOFF = signoff
