@@ -146,7 +146,7 @@ doc/%_placed.png: $(BUILD)/%/placed.def flow/image.tcl
 
 # the placed tile's netlist against its RTL
 equivalence: $(BUILD)/$(TILE)/placed.v
-	$(EQCHECK) $(TILE) $(BUILD)/$(TILE)/placed.v $(RTL_$(TILE))
+	$(EQUIVALENCE) $(TILE) $(BUILD)/$(TILE)/placed.v $(RTL_$(TILE))
 
 ci:
 	scripts/ci.sh
