@@ -46,6 +46,7 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "legal: $name buffered by hand"
 }
+global_connect
 repair_design -slew_margin [setting place slew_margin] -cap_margin [setting place cap_margin]
 detailed_placement
 check_placement
