@@ -25,3 +25,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# tile outline at RTL freeze: a 2:1 core at 58% utilization with its margins
+# (121.122 x 61.830 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7489.0

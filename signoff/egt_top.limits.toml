@@ -109,3 +109,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20.0
+
+# die outline at RTL freeze: four tiles at 58% utilization across three 10 um
+# channels, two tile rows about the spine, and the edges (524.448 x 196.020 um,
+# 102,802.3 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 102803.0
