@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/bench
+build=${BENCH_BUILD:-$root/build/bench}
 period_ns=${PERIOD_NS:-0.941}
 jobs=${JOBS:-4}
 

@@ -4,7 +4,7 @@ set -u
 
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
-build="$root/build/tile_unit"
+build="${UNIT_BUILD:-$root/build/tile_unit}"
 mkdir -p "$build"
 
 sources=(
