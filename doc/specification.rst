@@ -122,18 +122,40 @@ was accepted with:
 
 1. An entry is marked when ``pad_lo <= pad <= pad_hi`` and
    ``|d| <= M``, where ``d = t - t_exp`` as a signed frame difference.
-2. The seed is the marked entry with the smallest ``|d|``. Of equal ``|d|``,
-   the most recently accepted hit wins.
-3. The merged set holds every marked entry whose pad is the seed pad, the seed
-   pad minus one or the seed pad plus one. Pad IDs do not wrap.
-4. With ``S = sum(A)`` and ``N = sum(A * d)`` over the merged set, the
-   weighted difference is ``D = sign(N) * floor(|N| / S)`` (rounded towards
-   zero). When ``S = 0`` the seed's own ``d`` is used.
-5. The cluster is tagged when at least one entry is marked and ``|D| <= K``.
+2. Candidate groups. Each group has a seed, a marked entry, and holds every
+   marked entry whose pad is the seed's pad, the seed's pad minus one or the
+   seed's pad plus one (its three pads). Pad IDs do not wrap. Of equal ``|d|``
+   the most recently accepted hit wins every seed choice below.
+
+   - Group A: its seed is the marked entry with the smallest ``|d|``.
+   - Group B: its seed is the marked entry with the smallest ``|d|`` among
+     those whose pad is not one of group A's three pads. Group B exists only
+     when such an entry exists. Its three pads can overlap group A's (a seed B
+     two pads from seed A), so an entry can belong to both groups.
+
+3. Each group is merged and tested on its own. With ``S = sum(A)`` and
+   ``N = sum(A * d)`` over the group, its weighted difference is
+   ``D = sign(N) * floor(|N| / S)`` (rounded towards zero). When ``S = 0`` the
+   group's own seed's ``d`` is used. The group passes when ``|D| <= K``.
+4. The kept group is group B when group B exists, passes, and either group A
+   fails or ``|D_B| < |D_A|``. Otherwise it is group A: group A wins a tie of
+   equal ``|D|``, and is kept when no group passes.
+5. The cluster is tagged when at least one entry is marked and the kept group
+   passes. The tag word's weighted difference, seed pad and number of merged
+   hits are the kept group's.
 
 A cluster with no marked entry gives a tag word with tagged and matched at 0.
 Every accepted cluster gives exactly one tag word. Because ``|d| <= M <= 255``
-for every merged entry, ``|D| <= 255``.
+for every merged entry, ``|D| <= 255`` in each group.
+
+Two groups are evaluated, not every candidate. Each group needs the masked sums
+over the whole window, and the sum unit is the tile's largest arithmetic block.
+It runs at half rate for one group, since a tile accepts at most one cluster
+every two cycles, so the idle half serves the second group; a third group would
+need a second sum unit (figures in the table of tile sizes below). A cluster
+whose only passing group is a third one, with seeds A and B both in failing
+groups, is not tagged. The case is a directed test of the model and the bench
+(``two_groups_bound``) and is listed among the open items of the design review.
 
 The tile computes ``N`` without multiplying at compare time. Each window entry
 stores the product ``A * t`` of its wrapped corrected time when it is written.
@@ -206,21 +228,100 @@ is forced low while ``core_rst_n`` is low, without waiting for an edge.
    * - ``c+4``
      - tile
      - compare against the window as written up to edge ``c+3``
-   * - ``c+5`` to ``c+14``
+   * - ``c+5`` and ``c+6``
      - tile
-     - seed (2), merge and sums (2), weighted time and final cut (5), result register (1)
-   * - ``c+15``
+     - seed of group A, in a comparison tree cut by one register
+   * - ``c+7``
+     - tile
+     - merge mask of group A; candidate marks for seed B (marked entries
+       outside group A's three pads)
+   * - ``c+8`` to ``c+14``
+     - tile
+     - group A: sums (1), total (1), ``t_exp * S`` (1), division (4), then
+       held to ``c+17``
+   * - ``c+8`` to ``c+10``
+     - tile
+     - group B: seed (2), merge mask (1)
+   * - ``c+11`` to ``c+17``
+     - tile
+     - group B: sums (1), total (1), ``t_exp * S`` (1), division (4)
+   * - ``c+18``
+     - tile
+     - kept group chosen, result register
+   * - ``c+19``
      - top
      - tag output register, with ``tag_valid`` high, when the stream is empty;
        otherwise the tag FIFO
-   * - ``c+16``
+   * - ``c+20``
      - top
      - the tag word leaves, when ``tag_ready`` is high
 
 The latency from the accepting edge to the edge that presents the tag word on
-``tag_valid`` is 15 cycles without contention, against a limit of 20. The plan
-counted 16 because it gave the FIFO write a cycle of its own; the stream writes
-the output register directly when it is empty.
+``tag_valid`` is 19 cycles without contention, against a limit of 20.
+
+Each unit after the compare runs in one cycle of two for group A; group B uses
+the same unit in the other cycle. This holds because each tile accepts clusters
+only in the cycles of its own slot, which alternate with its partner's, so two
+clusters of one tile are always an even number of cycles apart. The tile
+asserts the spacing in simulation. A tile used elsewhere must receive its
+clusters an even number of cycles apart, since clusters three cycles apart
+would meet in the shared units.
+
+Each register after the compare is written by the group of its own cycle and
+read only in the next cycle. Every operand that a group needs travels with it
+through these registers (expected time, seed pad, seed ``|d|`` and sign,
+zero-sum flag, merged count, and the divisor of each division step), and the
+full marks, ``|d|``, signs and compare pointer of a cluster are kept from tile
+edge 3 to tile edge 6 for the second seed search and group B's merge. Group A's
+result passes two registers (tile edges 12 and 14) to meet group B's at the
+choice. The fields of the whole cluster (region, cluster ID, final cut) move on
+registers written every second edge, up to tile edge 14.
+
+.. list-table:: Tile edges of one cluster (tile edge 0 is the boundary register, top edge ``c+3``)
+   :header-rows: 1
+
+   * - tile edge
+     - group A
+     - group B
+   * - 1
+     - compare (marks, ``|d|``, sign)
+     -
+   * - 2, 3
+     - seed tree, middle and root
+     - marks, ``|d|`` and sign kept for the second search
+   * - 4
+     - merge mask and wrap flags
+     - candidate marks
+   * - 5
+     - sums
+     - seed tree, middle
+   * - 6
+     - total and zero-sum flag
+     - seed tree, root
+   * - 7
+     - ``t_exp * S``
+     - merge mask and wrap flags
+   * - 8
+     - division, bits 7 and 6
+     - sums
+   * - 9
+     - division, bits 5 and 4
+     - total and zero-sum flag
+   * - 10
+     - division, bits 3 and 2
+     - ``t_exp * S``
+   * - 11
+     - quotient, pass flag, held
+     - division, bits 7 and 6
+   * - 12, 13
+     - held
+     - division, bits 5 to 2
+   * - 14
+     - held
+     - quotient and pass flag
+   * - 15
+     - kept group chosen, tile result register
+     -
 
 A cluster uses the vertex time of the latest ``vertex_valid`` accepted at or
 before edge ``c``, and the cut registers as they stand in the core domain at
@@ -228,27 +329,28 @@ edge ``c``. A change of either after ``c`` does not affect that cluster. The
 vertex register is 0 after a core reset.
 
 The window entries that the seed, merge and sum stages read some cycles after
-the compare can be overwritten by newer hits. The buffer therefore holds
-``WINDOW_DEPTH + 4`` entries and the compare covers the ``WINDOW_DEPTH`` newest
-by an age mask, so a hit written after the compare only replaces an entry that
-was outside that cluster's window.
+the compare can be overwritten by newer hits. The last read is the sums of
+group B ahead of tile edge 8, after the writes of tile edges 1 to 7. The buffer
+therefore holds ``WINDOW_DEPTH + 7`` entries and the compare covers the
+``WINDOW_DEPTH`` newest by an age mask, so a hit written after the compare only
+replaces an entry that was outside that cluster's window.
 
 Tag streams and credits
 -----------------------
 
-Each column has one tag FIFO in the spine, 17 entries and the output register,
-which hold 18 words. Tiles ``c`` and ``c+4``
+Each column has one tag FIFO in the spine, 21 entries and the output register,
+which hold 22 words. Tiles ``c`` and ``c+4``
 write it on alternate cycles, so their results never collide, and the tag port
 reads it. A tag word leaves at an edge where ``tag_valid[c]`` and
 ``tag_ready[c]`` are both high. ``tag_valid`` is forced low while
 ``core_rst_n`` is low, without waiting for an edge.
 
-Every tile has its own nine credits. A credit is taken at the edge that accepts
+Every tile has its own eleven credits. A credit is taken at the edge that accepts
 a cluster and returned to the tile whose tag word leaves the port, so that
-neither tile of a column can starve the other. The credit loop is 18 cycles:
-the tag word of a cluster accepted at ``c`` can leave at ``c+16``, the credit
-returns at that edge, the registered ``cluster_ready`` rises at ``c+17``, and
-the tile can be accepted again at ``c+18``. At one cluster every two cycles that needs nine credits a tile,
+neither tile of a column can starve the other. The credit loop is 22 cycles:
+the tag word of a cluster accepted at ``c`` can leave at ``c+20``, the credit
+returns at that edge, the registered ``cluster_ready`` rises at ``c+21``, and
+the tile can be accepted again in its next slot, at ``c+22``. At one cluster every two cycles that needs eleven credits a tile,
 and the FIFO holds every credit of both tiles, so a stream loses nothing however
 long ``tag_ready`` stays low and runs at full rate while it stays high.
 
