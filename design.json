@@ -10,6 +10,7 @@
     "rtl/egt_tile_merge.sv",
     "rtl/egt_tile_weight.sv",
     "rtl/egt_tile_divide.sv",
+    "rtl/egt_tile_choice.sv",
     "rtl/egt_tile.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",

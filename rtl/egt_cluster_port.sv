@@ -196,7 +196,7 @@ module egt_cluster_port
 
   end
 
-  // at most nine clusters of a tile in flight
+  // at most eleven clusters of a tile in flight
   for (genvar tile = 0; tile < 2; tile++) begin : g_check
     credit_bounds : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
       credits_q[tile] <= CREDIT_W'(CREDITS_PER_TILE));
@@ -206,7 +206,7 @@ module egt_cluster_port
 
   one_lookup : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n) !(&port_valid_q));
 
-  // the tile reads some registers over two cycles, so its clusters come at most every second cycle
+  // each tile takes a cluster at most every second cycle, in its own slot
   for (genvar tile = 0; tile < 2; tile++) begin : g_spacing
     tile_spacing : assert property (@(posedge clk) disable iff (!rst_n || !port_rst_n)
       tile_cluster_valid[tile] |=> !tile_cluster_valid[tile]);

@@ -23,15 +23,24 @@ package egt_pkg;
   // cluster as passed to the tile: region, id, pad window, expected time, cuts
   localparam int TILE_CLUSTER_W = REGION_W + CLUSTER_ID_W + 2 * PAD_W + TIME_W + 2 * CUT_W;
 
+  // window entries beyond the compared depth, for the writes until the last sums read
+  localparam int WINDOW_GUARD = 7;
+
+  // seed of a group: found, pad, distance, early
+  localparam int SEED_W = 1 + PAD_W + CUT_W + 1;
+
   // tile result: tagged, matched, region, id, weighted difference, seed pad, merged count
   localparam int COUNT_W = 6;
   localparam int RESULT_W = 2 + REGION_W + CLUSTER_ID_W + TIME_W + PAD_W + COUNT_W;
+
+  // result of a group: found, passed, negative, magnitude, seed pad, merged count
+  localparam int GROUP_RESULT_W = 3 + CUT_W + PAD_W + COUNT_W;
 
   // tag word
   localparam int TAG_W = 64;
 
   // tag stream credits and FIFO
-  localparam int CREDITS_PER_TILE = 9;
+  localparam int CREDITS_PER_TILE = 11;
   localparam int TAG_FIFO_DEPTH = 2 * CREDITS_PER_TILE;
 
   // scan

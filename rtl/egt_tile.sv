@@ -1,7 +1,7 @@
 module egt_tile
   import egt_pkg::*;
 #(
-  parameter int WINDOW_DEPTH = 48
+  parameter int WINDOW_DEPTH = 38
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -16,29 +16,33 @@ module egt_tile
   output logic [TILE_SCAN_SEGMENTS-1:0] scan_out
 );
 
-  localparam int ENTRIES = WINDOW_DEPTH + 4;
+  localparam int ENTRIES = WINDOW_DEPTH + WINDOW_GUARD;
   localparam int POINTER_W = $clog2(ENTRIES);
   localparam int PRODUCT_W = AMP_W + TIME_W;
   localparam int SUM_W = AMP_W + $clog2(WINDOW_DEPTH + 1);
   localparam int NUMERATOR_W = SUM_W + CUT_W + 1;
   localparam int PASS_W = REGION_W + CLUSTER_ID_W + CUT_W;
-  localparam int SEED_W = 1 + PAD_W + CUT_W + 1;
 
   // chains are stitched after synthesis
   assign scan_out = '0;
 
   // one valid bit for each register stage after the boundary
-  logic [11:0] stage_valid;
+  logic [15:0] stage_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[10:0], cluster_valid};
+      stage_valid <= {stage_valid[14:0], cluster_valid};
     end
   end
 
-  assign result_valid = stage_valid[11];
+  assign result_valid = stage_valid[15];
+
+  // group B runs three edges behind group A in the same units, so a cluster an odd
+  // number of cycles after another, within the pipeline, meets the earlier one there
+  cluster_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    cluster_valid |-> (stage_valid[14:0] & 15'h5555) == '0);
 
   // boundary registers
   logic                      hit_valid_q;
@@ -135,49 +139,16 @@ module egt_tile
     .pointer       (compare_pointer)
   );
 
-  // seed, edges 2 and 3
-  logic               seed_found;
-  logic [PAD_W-1:0]   seed_pad;
-  logic [CUT_W-1:0]   seed_distance;
-  logic               seed_early;
-  logic [ENTRIES-1:0] marked;
-
-  egt_tile_seed #(
-    .ENTRIES (ENTRIES)
-  ) u_seed (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .compare_valid (stage_valid[1]),
-    .middle_valid  (stage_valid[2]),
-    .mark          (mark),
-    .early         (early),
-    .distance      (distance),
-    .pointer       (compare_pointer),
-    .pad           (pad),
-    .seed_found    (seed_found),
-    .seed_pad      (seed_pad),
-    .seed_distance (seed_distance),
-    .seed_early    (seed_early),
-    .marked        (marked)
-  );
-
-  // fields that only pass along, registered every second edge
-  logic [PASS_W-1:0]  pass_2;
-  logic [PASS_W-1:0]  pass_4;
-  logic [PASS_W-1:0]  pass_6;
-  logic [PASS_W-1:0]  pass_8;
-  logic [PASS_W-1:0]  pass_10;
-  logic [TIME_W-1:0]  expected_time_2;
-  logic [TIME_W-1:0]  expected_time_4;
-  logic [TIME_W-1:0]  expected_time_6;
-  logic [SEED_W-1:0]  seed_4;
-  logic [SEED_W-1:0]  seed_6;
-  logic [SEED_W-1:0]  seed_8;
-  logic [SEED_W-1:0]  seed_10;
-  logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] count_6;
-  logic [COUNT_W-1:0] count_8;
-  logic [COUNT_W-1:0] count_10;
+  // pass chain, written every second edge
+  logic [PASS_W-1:0]       pass_2;
+  logic [PASS_W-1:0]       pass_4;
+  logic [PASS_W-1:0]       pass_6;
+  logic [PASS_W-1:0]       pass_8;
+  logic [PASS_W-1:0]       pass_10;
+  logic [PASS_W-1:0]       pass_12;
+  logic [TIME_W-1:0]       expected_time_2;
+  logic [REGION_W-1:0]     region_14;
+  logic [CLUSTER_ID_W-1:0] cluster_id_14;
 
   egt_tile_register #(
     .WIDTH (PASS_W + TIME_W)
@@ -190,149 +161,198 @@ module egt_tile
   );
 
   egt_tile_register #(
-    .WIDTH (PASS_W + TIME_W + SEED_W)
+    .WIDTH (PASS_W)
   ) u_pass_4 (
     .clk     (clk),
     .enable  (stage_valid[3]),
     .scan_en (scan_en),
-    .d       ({pass_2, expected_time_2, seed_found, seed_pad, seed_distance, seed_early}),
-    .q       ({pass_4, expected_time_4, seed_4})
+    .d       (pass_2),
+    .q       (pass_4)
   );
 
   egt_tile_register #(
-    .WIDTH (PASS_W + TIME_W + SEED_W + COUNT_W)
+    .WIDTH (PASS_W)
   ) u_pass_6 (
     .clk     (clk),
     .enable  (stage_valid[5]),
     .scan_en (scan_en),
-    .d       ({pass_4, expected_time_4, seed_4, count}),
-    .q       ({pass_6, expected_time_6, seed_6, count_6})
+    .d       (pass_4),
+    .q       (pass_6)
   );
 
   egt_tile_register #(
-    .WIDTH (PASS_W + SEED_W + COUNT_W)
+    .WIDTH (PASS_W)
   ) u_pass_8 (
     .clk     (clk),
     .enable  (stage_valid[7]),
     .scan_en (scan_en),
-    .d       ({pass_6, seed_6, count_6}),
-    .q       ({pass_8, seed_8, count_8})
+    .d       (pass_6),
+    .q       (pass_8)
   );
 
   egt_tile_register #(
-    .WIDTH (PASS_W + SEED_W + COUNT_W)
+    .WIDTH (PASS_W)
   ) u_pass_10 (
     .clk     (clk),
     .enable  (stage_valid[9]),
     .scan_en (scan_en),
-    .d       ({pass_8, seed_8, count_8}),
-    .q       ({pass_10, seed_10, count_10})
+    .d       (pass_8),
+    .q       (pass_10)
   );
 
-  // merge and sums, edges 4 and 5
+  egt_tile_register #(
+    .WIDTH (PASS_W)
+  ) u_pass_12 (
+    .clk     (clk),
+    .enable  (stage_valid[11]),
+    .scan_en (scan_en),
+    .d       (pass_10),
+    .q       (pass_12)
+  );
+
+  egt_tile_register #(
+    .WIDTH (REGION_W + CLUSTER_ID_W)
+  ) u_pass_14 (
+    .clk     (clk),
+    .enable  (stage_valid[13]),
+    .scan_en (scan_en),
+    .d       (pass_12[PASS_W-1 -: REGION_W + CLUSTER_ID_W]),
+    .q       ({region_14, cluster_id_14})
+  );
+
+  // seed, A at edges 2 and 3, B at 5 and 6
+  logic [SEED_W-1:0]  seed;
+  logic [ENTRIES-1:0] marked;
+  logic [TIME_W-1:0]  seed_expected_time;
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] kept_mark;
+  logic [TIME_W-1:0]  kept_expected_time;
+
+  egt_tile_seed #(
+    .ENTRIES (ENTRIES)
+  ) u_seed (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .keep_valid         (stage_valid[2]),
+    .middle_enable      (stage_valid[1] || stage_valid[4]),
+    .middle_group_b     (stage_valid[4]),
+    .root_enable        (stage_valid[2] || stage_valid[5]),
+    .root_group_b       (stage_valid[5]),
+    .mark               (mark),
+    .early              (early),
+    .distance           (distance),
+    .pointer            (compare_pointer),
+    .expected_time      (expected_time_2),
+    .candidate          (candidate),
+    .kept_mark          (kept_mark),
+    .kept_expected_time (kept_expected_time),
+    .pad                (pad),
+    .seed               (seed),
+    .marked             (marked),
+    .seed_expected_time (seed_expected_time)
+  );
+
+  // merge mask, A at edge 4 with B's candidates, B at 7; sums at 5 and 8
+  logic [SEED_W-1:0]                  sums_seed;
+  logic [TIME_W-1:0]                  sums_expected_time;
+  logic [COUNT_W-1:0]                 sums_count;
   logic [1:0][SUM_W-1:0]              amplitude_sum;
   logic [1:0][NUMERATOR_W-1:0]        product_sum;
   logic [1:0][NUMERATOR_W-TIME_W-1:0] wrap_sum;
 
   egt_tile_merge #(
-    .WINDOW_DEPTH (WINDOW_DEPTH)
+    .WINDOW_DEPTH (WINDOW_DEPTH),
+    .ENTRIES      (ENTRIES)
   ) u_merge (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .seed_valid    (stage_valid[3]),
-    .mask_valid    (stage_valid[4]),
-    .seed_pad      (seed_pad),
-    .marked        (marked),
-    .expected_time (expected_time_2),
-    .pad           (pad),
-    .hit_time      (hit_time),
-    .amplitude     (amplitude),
-    .product       (product),
-    .count         (count),
-    .amplitude_sum (amplitude_sum),
-    .product_sum   (product_sum),
-    .wrap_sum      (wrap_sum)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .candidate_valid    (stage_valid[3]),
+    .mask_enable        (stage_valid[3] || stage_valid[6]),
+    .sums_enable        (stage_valid[4] || stage_valid[7]),
+    .seed               (seed),
+    .marked             (marked),
+    .expected_time      (seed_expected_time),
+    .pad                (pad),
+    .hit_time           (hit_time),
+    .amplitude          (amplitude),
+    .product            (product),
+    .candidate          (candidate),
+    .kept_mark          (kept_mark),
+    .kept_expected_time (kept_expected_time),
+    .sums_seed          (sums_seed),
+    .sums_expected_time (sums_expected_time),
+    .count              (sums_count),
+    .amplitude_sum      (amplitude_sum),
+    .product_sum        (product_sum),
+    .wrap_sum           (wrap_sum)
   );
 
-  // weighted difference: halves added at edge 6, t_exp * sum(A) at edge 7,
-  // magnitude and two quotient bits at edges 8 to 10 and the last two bits
-  logic                   zero_sum;
-  logic [NUMERATOR_W-1:0] product_total;
-  logic [NUMERATOR_W-1:0] scaled;
-  logic [SUM_W-1:0]       divisor;
-  logic [SUM_W+1:0]       divisor_triple;
-  logic                   quotient_zero_sum;
-  logic                   quotient_negative;
-  logic [CUT_W-1:0]       quotient;
+  // weighted difference: halves added at A edge 6, t_exp * sum(A) at 7, two quotient
+  // bits at each of 8 to 11; B three edges later
+  logic [SEED_W-1:0]         divide_seed;
+  logic [COUNT_W-1:0]        divide_count;
+  logic                      zero_sum;
+  logic [NUMERATOR_W-1:0]    product_total;
+  logic [NUMERATOR_W-1:0]    scaled;
+  logic [SUM_W-1:0]          divisor;
+  logic [SUM_W+1:0]          divisor_triple;
+  logic [CUT_W-1:0]          group_final_cut;
+  logic [GROUP_RESULT_W-1:0] group_result;
 
   egt_tile_weight #(
     .SUM_W (SUM_W)
   ) u_weight (
-    .clk                 (clk),
-    .scan_en             (scan_en),
-    .sums_valid          (stage_valid[5]),
-    .total_valid         (stage_valid[6]),
-    .sums_expected_time  (expected_time_4),
-    .total_expected_time (expected_time_6),
-    .amplitude_sum       (amplitude_sum),
-    .product_sum         (product_sum),
-    .wrap_sum            (wrap_sum),
-    .zero_sum            (zero_sum),
-    .product_total       (product_total),
-    .scaled              (scaled),
-    .divisor             (divisor),
-    .divisor_triple      (divisor_triple)
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .total_enable       (stage_valid[5] || stage_valid[8]),
+    .scaled_enable      (stage_valid[6] || stage_valid[9]),
+    .sums_seed          (sums_seed),
+    .sums_expected_time (sums_expected_time),
+    .sums_count         (sums_count),
+    .amplitude_sum      (amplitude_sum),
+    .product_sum        (product_sum),
+    .wrap_sum           (wrap_sum),
+    .seed               (divide_seed),
+    .count              (divide_count),
+    .zero_sum           (zero_sum),
+    .product_total      (product_total),
+    .scaled             (scaled),
+    .divisor            (divisor),
+    .divisor_triple     (divisor_triple)
   );
+
+  // the cut of the cluster, from the pass chain stage of each group's edge
+  assign group_final_cut = stage_valid[13] ? pass_12[CUT_W-1:0] : pass_10[CUT_W-1:0];
 
   egt_tile_divide #(
     .SUM_W (SUM_W)
   ) u_divide (
-    .clk               (clk),
-    .scan_en           (scan_en),
-    .stage_valid       (stage_valid[9:7]),
-    .zero_sum          (zero_sum),
-    .product_total     (product_total),
-    .scaled            (scaled),
-    .divisor           (divisor),
-    .divisor_triple    (divisor_triple),
-    .quotient_zero_sum (quotient_zero_sum),
-    .quotient_negative (quotient_negative),
-    .quotient          (quotient)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .stage_enable   ({stage_valid[10] || stage_valid[13], stage_valid[9] || stage_valid[12],
+                      stage_valid[8] || stage_valid[11], stage_valid[7] || stage_valid[10]}),
+    .seed           (divide_seed),
+    .count          (divide_count),
+    .zero_sum       (zero_sum),
+    .product_total  (product_total),
+    .scaled         (scaled),
+    .divisor        (divisor),
+    .divisor_triple (divisor_triple),
+    .final_cut      (group_final_cut),
+    .group_result   (group_result)
   );
 
-  // result, edge 11
-  logic [REGION_W-1:0]     result_region;
-  logic [CLUSTER_ID_W-1:0] result_cluster_id;
-  logic [CUT_W-1:0]        result_final_cut;
-  logic                    result_found;
-  logic [PAD_W-1:0]        result_seed_pad;
-  logic [CUT_W-1:0]        result_seed_distance;
-  logic                    result_seed_early;
-  logic [CUT_W-1:0]        magnitude;
-  logic                    negative;
-  logic [TIME_W-1:0]       difference;
-  logic                    result_tagged;
-
-  assign {result_region, result_cluster_id, result_final_cut} = pass_10;
-  assign {result_found, result_seed_pad, result_seed_distance, result_seed_early} = seed_10;
-
-  // with a zero amplitude sum the seed's own difference stands
-  assign magnitude = quotient_zero_sum ? result_seed_distance : quotient;
-  assign negative = quotient_zero_sum ? result_seed_early : quotient_negative;
-  assign difference = negative ? TIME_W'(0) - TIME_W'(magnitude) : TIME_W'(magnitude);
-  assign result_tagged = result_found && magnitude <= result_final_cut;
-
-  egt_tile_register #(
-    .WIDTH (RESULT_W)
-  ) u_result (
-    .clk     (clk),
-    .enable  (stage_valid[10]),
-    .scan_en (scan_en),
-    .d       ({result_tagged, result_found, result_region, result_cluster_id,
-               result_found ? difference : TIME_W'(0),
-               result_found ? result_seed_pad : PAD_W'(0),
-               count_10}),
-    .q       (result_data)
+  // group A held over edges 12 and 14, kept group chosen at edge 15
+  egt_tile_choice u_choice (
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .first_hold_valid  (stage_valid[11]),
+    .second_hold_valid (stage_valid[13]),
+    .result_enable     (stage_valid[14]),
+    .group_result      (group_result),
+    .region            (region_14),
+    .cluster_id        (cluster_id_14),
+    .result_data       (result_data)
   );
 
 endmodule

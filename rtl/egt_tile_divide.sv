@@ -4,21 +4,22 @@ module egt_tile_divide
   parameter int SUM_W = 20,
   parameter int NUMERATOR_W = SUM_W + CUT_W + 1
 ) (
-  input  logic                   clk,
-  input  logic                   scan_en,
-  input  logic [2:0]             stage_valid,
-  input  logic                   zero_sum,
-  input  logic [NUMERATOR_W-1:0] product_total,
-  input  logic [NUMERATOR_W-1:0] scaled,
-  input  logic [SUM_W-1:0]       divisor,
-  input  logic [SUM_W+1:0]       divisor_triple,
-  output logic                   quotient_zero_sum,
-  output logic                   quotient_negative,
-  output logic [CUT_W-1:0]       quotient
+  input  logic                      clk,
+  input  logic                      scan_en,
+  input  logic [3:0]                stage_enable,
+  input  logic [SEED_W-1:0]         seed,
+  input  logic [COUNT_W-1:0]        count,
+  input  logic                      zero_sum,
+  input  logic [NUMERATOR_W-1:0]    product_total,
+  input  logic [NUMERATOR_W-1:0]    scaled,
+  input  logic [SUM_W-1:0]          divisor,
+  input  logic [SUM_W+1:0]          divisor_triple,
+  input  logic [CUT_W-1:0]          final_cut,
+  output logic [GROUP_RESULT_W-1:0] group_result
 );
 
   // restoring division of |numerator| < 256 * divisor, two quotient bits a step
-  // against one, two and three times the divisor, one step a cycle up to the result register
+  // against one, two and three times the divisor, one step a cycle
   function automatic logic [SUM_W+1:0] divide_step(
     input logic [SUM_W-1:0] partial,
     input logic [1:0]       dividend_bits,
@@ -46,31 +47,8 @@ module egt_tile_divide
     return {2'd0, shifted[SUM_W-1:0]};
   endfunction
 
-  // divisor registered every second stage and read for two cycles
-  logic [SUM_W-1:0] divisor_8;
-  logic [SUM_W+1:0] triple_8;
-  logic [SUM_W-1:0] divisor_10;
-  logic [SUM_W+1:0] triple_10;
-
-  egt_tile_register #(
-    .WIDTH (2 * SUM_W + 2)
-  ) u_divisor_8 (
-    .clk     (clk),
-    .enable  (stage_valid[0]),
-    .scan_en (scan_en),
-    .d       ({divisor, divisor_triple}),
-    .q       ({divisor_8, triple_8})
-  );
-
-  egt_tile_register #(
-    .WIDTH (2 * SUM_W + 2)
-  ) u_divisor_10 (
-    .clk     (clk),
-    .enable  (stage_valid[2]),
-    .scan_en (scan_en),
-    .d       ({divisor_8, triple_8}),
-    .q       ({divisor_10, triple_10})
-  );
+  // every step register carries its group's divisor, seed and count
+  localparam int CARRY_W = SEED_W + COUNT_W + 2 + 2 * SUM_W + 2;
 
   // magnitude from both differences, then bits 7 and 6
   logic [NUMERATOR_W-1:0] difference;
@@ -78,8 +56,12 @@ module egt_tile_divide
   logic                   negative_next;
   logic [NUMERATOR_W-2:0] magnitude;
   logic [SUM_W+1:0]       step_7;
+  logic [SEED_W-1:0]      seed_8;
+  logic [COUNT_W-1:0]     count_8;
   logic                   zero_sum_8;
   logic                   negative_8;
+  logic [SUM_W-1:0]       divisor_8;
+  logic [SUM_W+1:0]       triple_8;
   logic [7:6]             quotient_8;
   logic [SUM_W-1:0]       partial_8;
   logic [5:0]             dividend_8;
@@ -91,57 +73,89 @@ module egt_tile_divide
   assign step_7 = divide_step(magnitude[NUMERATOR_W-2 -: SUM_W], magnitude[7:6], divisor, divisor_triple);
 
   egt_tile_register #(
-    .WIDTH (4 + SUM_W + 6)
+    .WIDTH (CARRY_W + 2 + SUM_W + 6)
   ) u_stage_8 (
     .clk     (clk),
-    .enable  (stage_valid[0]),
+    .enable  (stage_enable[0]),
     .scan_en (scan_en),
-    .d       ({zero_sum, negative_next, step_7, magnitude[5:0]}),
-    .q       ({zero_sum_8, negative_8, quotient_8, partial_8, dividend_8})
+    .d       ({seed, count, zero_sum, negative_next, divisor, divisor_triple, step_7, magnitude[5:0]}),
+    .q       ({seed_8, count_8, zero_sum_8, negative_8, divisor_8, triple_8, quotient_8, partial_8, dividend_8})
   );
 
   // bits 5 and 4
-  logic [SUM_W+1:0] step_5;
-  logic             zero_sum_9;
-  logic             negative_9;
-  logic [7:4]       quotient_9;
-  logic [SUM_W-1:0] partial_9;
-  logic [3:0]       dividend_9;
+  logic [SUM_W+1:0]   step_5;
+  logic [SEED_W-1:0]  seed_9;
+  logic [COUNT_W-1:0] count_9;
+  logic               zero_sum_9;
+  logic               negative_9;
+  logic [SUM_W-1:0]   divisor_9;
+  logic [SUM_W+1:0]   triple_9;
+  logic [7:4]         quotient_9;
+  logic [SUM_W-1:0]   partial_9;
+  logic [3:0]         dividend_9;
 
   assign step_5 = divide_step(partial_8, dividend_8[5:4], divisor_8, triple_8);
 
   egt_tile_register #(
-    .WIDTH (6 + SUM_W + 4)
+    .WIDTH (CARRY_W + 4 + SUM_W + 4)
   ) u_stage_9 (
     .clk     (clk),
-    .enable  (stage_valid[1]),
+    .enable  (stage_enable[1]),
     .scan_en (scan_en),
-    .d       ({zero_sum_8, negative_8, quotient_8, step_5, dividend_8[3:0]}),
-    .q       ({zero_sum_9, negative_9, quotient_9, partial_9, dividend_9})
+    .d       ({seed_8, count_8, zero_sum_8, negative_8, divisor_8, triple_8, quotient_8, step_5, dividend_8[3:0]}),
+    .q       ({seed_9, count_9, zero_sum_9, negative_9, divisor_9, triple_9, quotient_9, partial_9, dividend_9})
   );
 
   // bits 3 and 2
-  logic [SUM_W+1:0] step_3;
-  logic [7:2]       quotient_10;
-  logic [SUM_W-1:0] partial_10;
-  logic [1:0]       dividend_10;
+  logic [SUM_W+1:0]   step_3;
+  logic [SEED_W-1:0]  seed_10;
+  logic [COUNT_W-1:0] count_10;
+  logic               zero_sum_10;
+  logic               negative_10;
+  logic [SUM_W-1:0]   divisor_10;
+  logic [SUM_W+1:0]   triple_10;
+  logic [7:2]         quotient_10;
+  logic [SUM_W-1:0]   partial_10;
+  logic [1:0]         dividend_10;
 
-  assign step_3 = divide_step(partial_9, dividend_9[3:2], divisor_8, triple_8);
+  assign step_3 = divide_step(partial_9, dividend_9[3:2], divisor_9, triple_9);
 
   egt_tile_register #(
-    .WIDTH (8 + SUM_W + 2)
+    .WIDTH (CARRY_W + 6 + SUM_W + 2)
   ) u_stage_10 (
     .clk     (clk),
-    .enable  (stage_valid[2]),
+    .enable  (stage_enable[2]),
     .scan_en (scan_en),
-    .d       ({zero_sum_9, negative_9, quotient_9, step_3, dividend_9[1:0]}),
-    .q       ({quotient_zero_sum, quotient_negative, quotient_10, partial_10, dividend_10})
+    .d       ({seed_9, count_9, zero_sum_9, negative_9, divisor_9, triple_9, quotient_9, step_3, dividend_9[1:0]}),
+    .q       ({seed_10, count_10, zero_sum_10, negative_10, divisor_10, triple_10, quotient_10, partial_10, dividend_10})
   );
 
-  // bits 1 and 0, ahead of the result register
-  logic [SUM_W+1:0] step_1;
+  // bits 1 and 0, and the cut
+  logic [SUM_W+1:0]   step_1;
+  logic               found;
+  logic [PAD_W-1:0]   seed_pad;
+  logic [CUT_W-1:0]   seed_distance;
+  logic               seed_early;
+  logic [CUT_W-1:0]   quotient;
+  logic [CUT_W-1:0]   magnitude_next;
+  logic               negative;
 
   assign step_1 = divide_step(partial_10, dividend_10, divisor_10, triple_10);
   assign quotient = {quotient_10, step_1[SUM_W+1 -: 2]};
+  assign {found, seed_pad, seed_distance, seed_early} = seed_10;
+
+  // with a zero amplitude sum the seed's own difference stands
+  assign magnitude_next = zero_sum_10 ? seed_distance : quotient;
+  assign negative = zero_sum_10 ? seed_early : negative_10;
+
+  egt_tile_register #(
+    .WIDTH (GROUP_RESULT_W)
+  ) u_quotient (
+    .clk     (clk),
+    .enable  (stage_enable[3]),
+    .scan_en (scan_en),
+    .d       ({found, magnitude_next <= final_cut, negative, magnitude_next, seed_pad, count_10}),
+    .q       (group_result)
+  );
 
 endmodule

@@ -2,22 +2,28 @@ module egt_tile_merge
   import egt_pkg::*;
 #(
   parameter int WINDOW_DEPTH = 32,
-  parameter int ENTRIES = WINDOW_DEPTH + 4,
+  parameter int ENTRIES = WINDOW_DEPTH + WINDOW_GUARD,
   parameter int PRODUCT_W = AMP_W + TIME_W,
   parameter int SUM_W = AMP_W + $clog2(WINDOW_DEPTH + 1),
   parameter int NUMERATOR_W = SUM_W + CUT_W + 1
 ) (
   input  logic                               clk,
   input  logic                               scan_en,
-  input  logic                               seed_valid,
-  input  logic                               mask_valid,
-  input  logic [PAD_W-1:0]                   seed_pad,
+  input  logic                               candidate_valid,
+  input  logic                               mask_enable,
+  input  logic                               sums_enable,
+  input  logic [SEED_W-1:0]                  seed,
   input  logic [ENTRIES-1:0]                 marked,
   input  logic [TIME_W-1:0]                  expected_time,
   input  logic [ENTRIES-1:0][PAD_W-1:0]      pad,
   input  logic [ENTRIES-1:0][TIME_W-1:0]     hit_time,
   input  logic [ENTRIES-1:0][AMP_W-1:0]      amplitude,
   input  logic [ENTRIES-1:0][PRODUCT_W-1:0]  product,
+  output logic [ENTRIES-1:0]                 candidate,
+  output logic [ENTRIES-1:0]                 kept_mark,
+  output logic [TIME_W-1:0]                  kept_expected_time,
+  output logic [SEED_W-1:0]                  sums_seed,
+  output logic [TIME_W-1:0]                  sums_expected_time,
   output logic [COUNT_W-1:0]                 count,
   output logic [1:0][SUM_W-1:0]              amplitude_sum,
   output logic [1:0][NUMERATOR_W-1:0]        product_sum,
@@ -27,12 +33,18 @@ module egt_tile_merge
   // sums modulo 2**NUMERATOR_W, as the numerator
   localparam int WRAP_W = NUMERATOR_W - TIME_W;
 
+  logic [PAD_W-1:0]    seed_pad;
   logic [PAD_W:0]      pad_below;
   logic [PAD_W:0]      pad_above;
+  logic [ENTRIES-1:0]  in_pads;
   logic [ENTRIES-1:0]  merge_next;
   logic [ENTRIES-1:0]  wrapped_next;
   logic [ENTRIES-1:0]  merge;
   logic [ENTRIES-1:0]  wrapped;
+  logic [SEED_W-1:0]   mask_seed;
+  logic [TIME_W-1:0]   mask_expected_time;
+
+  assign seed_pad = seed[SEED_W-2 -: PAD_W];
 
   // neighbour pads, without wrap at either end
   assign pad_below = {1'b0, seed_pad} - 1'b1;
@@ -42,7 +54,8 @@ module egt_tile_merge
     logic [PAD_W:0] entry_pad;
 
     assign entry_pad = {1'b0, pad[k]};
-    assign merge_next[k] = marked[k] && (entry_pad == pad_below || pad[k] == seed_pad || entry_pad == pad_above);
+    assign in_pads[k] = entry_pad == pad_below || pad[k] == seed_pad || entry_pad == pad_above;
+    assign merge_next[k] = marked[k] && in_pads[k];
   end
 
   // a merged hit lies within 255 of the expected time. It wrapped exactly when the two lie
@@ -54,13 +67,24 @@ module egt_tile_merge
   end
 
   egt_tile_register #(
-    .WIDTH (2 * ENTRIES)
+    .WIDTH (2 * ENTRIES + SEED_W + TIME_W)
   ) u_mask (
     .clk     (clk),
-    .enable  (seed_valid),
+    .enable  (mask_enable),
     .scan_en (scan_en),
-    .d       ({merge_next, wrapped_next}),
-    .q       ({merge, wrapped})
+    .d       ({merge_next, wrapped_next, seed, expected_time}),
+    .q       ({merge, wrapped, mask_seed, mask_expected_time})
+  );
+
+  // marks outside the pads of group A, where group B seeds, and all marks for its merge
+  egt_tile_register #(
+    .WIDTH (2 * ENTRIES + TIME_W)
+  ) u_candidate (
+    .clk     (clk),
+    .enable  (candidate_valid),
+    .scan_en (scan_en),
+    .d       ({marked & ~in_pads, marked, expected_time}),
+    .q       ({candidate, kept_mark, kept_expected_time})
   );
 
   // masked sums, each in two halves of the window that the next stage adds
@@ -92,13 +116,13 @@ module egt_tile_merge
   end
 
   egt_tile_register #(
-    .WIDTH (COUNT_W + 2 * (SUM_W + NUMERATOR_W + WRAP_W))
+    .WIDTH (SEED_W + TIME_W + COUNT_W + 2 * (SUM_W + NUMERATOR_W + WRAP_W))
   ) u_sums (
     .clk     (clk),
-    .enable  (mask_valid),
+    .enable  (sums_enable),
     .scan_en (scan_en),
-    .d       ({count_next, amplitude_next, product_next, wrap_sum_next}),
-    .q       ({count, amplitude_sum, product_sum, wrap_sum})
+    .d       ({mask_seed, mask_expected_time, count_next, amplitude_next, product_next, wrap_sum_next}),
+    .q       ({sums_seed, sums_expected_time, count, amplitude_sum, product_sum, wrap_sum})
   );
 
 endmodule

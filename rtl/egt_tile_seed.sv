@@ -1,23 +1,33 @@
 module egt_tile_seed
   import egt_pkg::*;
 #(
-  parameter int ENTRIES = 36,
+  parameter int ENTRIES = 55,
   parameter int POINTER_W = $clog2(ENTRIES)
 ) (
   input  logic                           clk,
   input  logic                           scan_en,
-  input  logic                           compare_valid,
-  input  logic                           middle_valid,
+  input  logic                           keep_valid,
+  input  logic                           middle_enable,
+  input  logic                           middle_group_b,
+  input  logic                           root_enable,
+  input  logic                           root_group_b,
+
+  // group A, from the compare register
   input  logic [ENTRIES-1:0]             mark,
   input  logic [ENTRIES-1:0]             early,
   input  logic [ENTRIES-1:0][CUT_W-1:0]  distance,
   input  logic [POINTER_W-1:0]           pointer,
+  input  logic [TIME_W-1:0]              expected_time,
+
+  // group B, from the candidate register
+  input  logic [ENTRIES-1:0]             candidate,
+  input  logic [ENTRIES-1:0]             kept_mark,
+  input  logic [TIME_W-1:0]              kept_expected_time,
+
   input  logic [ENTRIES-1:0][PAD_W-1:0]  pad,
-  output logic                           seed_found,
-  output logic [PAD_W-1:0]               seed_pad,
-  output logic [CUT_W-1:0]               seed_distance,
-  output logic                           seed_early,
-  output logic [ENTRIES-1:0]             marked
+  output logic [SEED_W-1:0]              seed,
+  output logic [ENTRIES-1:0]             marked,
+  output logic [TIME_W-1:0]              seed_expected_time
 );
 
   // binary tree over the entries, cut in two by a register at MIDDLE_DEPTH
@@ -44,6 +54,32 @@ module egt_tile_seed
     return lower;
   endfunction
 
+  // distances, signs and pointer kept for the search of group B
+  logic [ENTRIES-1:0]            kept_early;
+  logic [ENTRIES-1:0][CUT_W-1:0] kept_distance;
+  logic [POINTER_W-1:0]          kept_pointer;
+
+  egt_tile_register #(
+    .WIDTH (ENTRIES * (CUT_W + 1) + POINTER_W)
+  ) u_keep (
+    .clk     (clk),
+    .enable  (keep_valid),
+    .scan_en (scan_en),
+    .d       ({early, distance, pointer}),
+    .q       ({kept_early, kept_distance, kept_pointer})
+  );
+
+  // leaves of the group in this cycle
+  logic [ENTRIES-1:0]            leaf_mark;
+  logic [ENTRIES-1:0]            leaf_early;
+  logic [ENTRIES-1:0][CUT_W-1:0] leaf_distance;
+  logic [POINTER_W-1:0]          leaf_pointer;
+
+  assign leaf_mark = middle_group_b ? candidate : mark;
+  assign leaf_early = middle_group_b ? kept_early : early;
+  assign leaf_distance = middle_group_b ? kept_distance : distance;
+  assign leaf_pointer = middle_group_b ? kept_pointer : pointer;
+
   logic [MIDDLE_USED-1:0][NODE_W-1:0] middle_next;
   logic [MIDDLE_USED-1:0][NODE_W-1:0] middle;
   logic [NODE_W-1:0]                  root;
@@ -57,8 +93,8 @@ module egt_tile_seed
         logic older;
 
         // entries at or above the pointer predate its last wrap
-        assign older = pointer <= POINTER_W'(i);
-        assign node[i] = mark[i] ? {1'b0, distance[i], older, pad[i], early[i]} : EMPTY;
+        assign older = leaf_pointer <= POINTER_W'(i);
+        assign node[i] = leaf_mark[i] ? {1'b0, leaf_distance[i], older, pad[i], leaf_early[i]} : EMPTY;
       end else if (level == LEVELS) begin : g_empty
         assign node[i] = EMPTY;
       end else begin : g_pair
@@ -75,7 +111,7 @@ module egt_tile_seed
     .WIDTH (MIDDLE_USED * NODE_W)
   ) u_middle (
     .clk     (clk),
-    .enable  (compare_valid),
+    .enable  (middle_enable),
     .scan_en (scan_en),
     .d       (middle_next),
     .q       (middle)
@@ -98,15 +134,21 @@ module egt_tile_seed
 
   assign root = g_second[0].node[0];
 
-  // marks taken in the second cycle of the compare register
+  // the seed with every mark of the cluster, which both merge masks take
+  logic [ENTRIES-1:0] root_mark;
+  logic [TIME_W-1:0]  root_expected_time;
+
+  assign root_mark = root_group_b ? kept_mark : mark;
+  assign root_expected_time = root_group_b ? kept_expected_time : expected_time;
+
   egt_tile_register #(
-    .WIDTH (NODE_W - 1 + ENTRIES)
+    .WIDTH (SEED_W + ENTRIES + TIME_W)
   ) u_seed (
     .clk     (clk),
-    .enable  (middle_valid),
+    .enable  (root_enable),
     .scan_en (scan_en),
-    .d       ({~root[NODE_W-1], root[NODE_W-2 -: CUT_W], root[PAD_W:0], mark}),
-    .q       ({seed_found, seed_distance, seed_pad, seed_early, marked})
+    .d       ({~root[NODE_W-1], root[PAD_W:1], root[NODE_W-2 -: CUT_W], root[0], root_mark, root_expected_time}),
+    .q       ({seed, marked, seed_expected_time})
   );
 
 endmodule

@@ -6,13 +6,16 @@ module egt_tile_weight
 ) (
   input  logic                               clk,
   input  logic                               scan_en,
-  input  logic                               sums_valid,
-  input  logic                               total_valid,
+  input  logic                               total_enable,
+  input  logic                               scaled_enable,
+  input  logic [SEED_W-1:0]                  sums_seed,
   input  logic [TIME_W-1:0]                  sums_expected_time,
-  input  logic [TIME_W-1:0]                  total_expected_time,
+  input  logic [COUNT_W-1:0]                 sums_count,
   input  logic [1:0][SUM_W-1:0]              amplitude_sum,
   input  logic [1:0][NUMERATOR_W-1:0]        product_sum,
   input  logic [1:0][NUMERATOR_W-TIME_W-1:0] wrap_sum,
+  output logic [SEED_W-1:0]                  seed,
+  output logic [COUNT_W-1:0]                 count,
   output logic                               zero_sum,
   output logic [NUMERATOR_W-1:0]             product_total,
   output logic [NUMERATOR_W-1:0]             scaled,
@@ -40,30 +43,40 @@ module egt_tile_weight
     end
   end
 
+  logic [SEED_W-1:0]      total_seed;
+  logic [TIME_W-1:0]      total_expected_time;
+  logic [COUNT_W-1:0]     total_count;
+  logic                   total_zero_sum;
+  logic [NUMERATOR_W-1:0] total_product;
+  logic [SUM_W-1:0]       total_divisor;
+  logic [SUM_W+1:0]       total_triple;
+
   egt_tile_register #(
-    .WIDTH (1 + NUMERATOR_W + 2 * SUM_W + 2)
+    .WIDTH (SEED_W + TIME_W + COUNT_W + 1 + NUMERATOR_W + 2 * SUM_W + 2)
   ) u_total (
     .clk     (clk),
-    .enable  (sums_valid),
+    .enable  (total_enable),
     .scan_en (scan_en),
-    .d       ({amplitude_sum[0] == '0 && amplitude_sum[1] == '0, product_next, divisor_next, triple_next}),
-    .q       ({zero_sum, product_total, divisor, divisor_triple})
+    .d       ({sums_seed, sums_expected_time, sums_count,
+               amplitude_sum[0] == '0 && amplitude_sum[1] == '0, product_next, divisor_next, triple_next}),
+    .q       ({total_seed, total_expected_time, total_count,
+               total_zero_sum, total_product, total_divisor, total_triple})
   );
 
   // t_exp * sum(A), a cycle of its own; sum(A*d) = sum(A*t) - t_exp*sum(A) + 4096*Wr
   // is exact in NUMERATOR_W bits because |sum(A*d)| <= 255*sum(A)
   logic [NUMERATOR_W-1:0] scaled_next;
 
-  assign scaled_next = NUMERATOR_W'(total_expected_time) * NUMERATOR_W'(divisor);
+  assign scaled_next = NUMERATOR_W'(total_expected_time) * NUMERATOR_W'(total_divisor);
 
   egt_tile_register #(
-    .WIDTH (NUMERATOR_W)
+    .WIDTH (SEED_W + COUNT_W + 1 + 2 * NUMERATOR_W + 2 * SUM_W + 2)
   ) u_scaled (
     .clk     (clk),
-    .enable  (total_valid),
+    .enable  (scaled_enable),
     .scan_en (scan_en),
-    .d       (scaled_next),
-    .q       (scaled)
+    .d       ({total_seed, total_count, total_zero_sum, total_product, scaled_next, total_divisor, total_triple}),
+    .q       ({seed, count, zero_sum, product_total, scaled, divisor, divisor_triple})
   );
 
 endmodule

@@ -2,7 +2,7 @@ module egt_tile_window
   import egt_pkg::*;
 #(
   parameter int WINDOW_DEPTH = 32,
-  parameter int ENTRIES = WINDOW_DEPTH + 4,
+  parameter int ENTRIES = WINDOW_DEPTH + WINDOW_GUARD,
   parameter int POINTER_W = $clog2(ENTRIES),
   parameter int PRODUCT_W = AMP_W + TIME_W
 ) (

@@ -18,6 +18,7 @@ sources=(
   "$root/rtl/egt_tile_merge.sv"
   "$root/rtl/egt_tile_weight.sv"
   "$root/rtl/egt_tile_divide.sv"
+  "$root/rtl/egt_tile_choice.sv"
   "$root/rtl/egt_tile.sv"
   "$here/egt_tile_tb.sv"
 )
