@@ -112,8 +112,8 @@ Tagging rule
 ------------
 
 Each tile keeps the last ``WINDOW_DEPTH`` hits of its lane. ``WINDOW_DEPTH``
-is 48, set within the accepted 24 to 48 to bring the tile nearest its estimate
-of 25,000 cells at the first synthesis (25,195 cells). A cluster accepted at the edge ``c`` of ``core_clk`` is
+is 38, set within the accepted 24 to 48 from the first synthesis of the
+two-group tile (table below). A cluster accepted at the edge ``c`` of ``core_clk`` is
 compared with the ``WINDOW_DEPTH`` most recent hits of its lane that were
 accepted at edges before ``c``. Fewer entries are compared when fewer hits have
 arrived since the last core reset. Dropped hits (load, BIST or reset) never
@@ -152,10 +152,45 @@ Two groups are evaluated, not every candidate. Each group needs the masked sums
 over the whole window, and the sum unit is the tile's largest arithmetic block.
 It runs at half rate for one group, since a tile accepts at most one cluster
 every two cycles, so the idle half serves the second group; a third group would
-need a second sum unit (figures in the table of tile sizes below). A cluster
+need a second sum unit. Synthesized alone, the merge mask, candidate marks and
+sums take 9,077 cells at depth 38, about 37% of the tile. A cluster
 whose only passing group is a third one, with seeds A and B both in failing
 groups, is not tagged. The case is a directed test of the model and the bench
 (``two_groups_bound``) and is listed among the open items of the design review.
+
+.. list-table:: First synthesis of the two-group tile
+   :header-rows: 1
+
+   * - ``WINDOW_DEPTH``
+     - cells
+     - registers
+     - cell area (um2)
+   * - 48
+     - 28,873
+     - 6,215
+     - 4,330.6
+   * - 42
+     - 26,227
+     - 5,693
+     - 3,930.3
+   * - 40
+     - 25,599
+     - 5,498
+     - 3,818.5
+   * - 39
+     - 25,356
+     - 5,411
+     - 3,762.2
+   * - 38
+     - 24,630
+     - 5,324
+     - 3,677.2
+
+Depth 39 lies nearest the estimate of 25,000 cells, but its tile at 58%
+utilization needs a die of 121.770 x 62.100 um (7,562 um2), over the outline
+fixed at RTL freeze (121.122 x 61.830 um, 7,489 um2). Depth 38 gives
+120.204 x 61.560 um (7,400 um2) and is used. The one-group tile had 25,195
+cells at depth 48.
 
 The tile computes ``N`` without multiplying at compare time. Each window entry
 stores the product ``A * t`` of its wrapped corrected time when it is written.
