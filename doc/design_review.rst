@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, and
 again by a second reading of the plan. Rows from L1 on were found by later
-work that changed the floorplan. Each row gives the failing case that the
+work that changed the floorplan. Rows from G1 on come from the review of the
+two-group tagging rule and its pipeline, before its RTL was written. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -109,12 +110,13 @@ their plusargs (see the testbench section of the integration notes).
        weighs to 39.6 and fails, and the group at pad 200 that would pass is
        never tested.
      - medium
-     - Not fixed. The specification chooses the seed before merging, as the
-       plan does. Testing every candidate group needs a merge, sums and a
-       divider for each, which multiplies the tile's largest logic by up to
-       the window depth. The case stays open until the architecture is
-       reviewed again with a bounded number of candidate groups.
-     - model test of case S2, which records the specified outcome (not tagged)
+     - Two candidate groups are merged and tested: group A about the seed, and
+       group B about the best marked entry outside group A's three pads. The
+       passing group with the smaller ``|D|`` is kept, group A on a tie. The
+       case is now tagged with D = +2 from the group at pad 200. A cluster
+       whose only passing group is a third one stays untagged (row G5).
+     - model test ``test_review_s2_group_b_tagged``; bench ``test=directed``
+       case S2; sign-off's bench on the final netlists of both levels
    * - S3
      - With LOAD clear, a table write waits with ``awready`` low, and the
        control write that would set LOAD queues behind it on the same channel.
@@ -133,4 +135,66 @@ their plusargs (see the testbench section of the integration notes).
        524.4 x 196.0 um.
      - top run 05 of the run records: global and detailed
        route with no overflow and no router marker
+   * - G1
+     - Group B runs three edges behind group A in every shared unit, so two
+       clusters that reach a tile three cycles apart meet in the seed tree,
+       the sums and the divider.
+     - medium
+     - The top's slot counter gives each tile clusters an even number of
+       cycles apart. The tile asserts the spacing in simulation, and the
+       interface notes state the rule for any other use of the tile.
+     - tile unit bench: random traffic at even spacings, and a run at a
+       spacing of three in which the tile's assertion must fire
+   * - G2
+     - Registers that held a value for two cycles, or one value for both
+       groups, give wrong results once group B shares the units: the divisor
+       of group B used by the next cluster's group A; group A's held result
+       overwritten by the next cluster's; group B's expected time taken from
+       a later cluster; group B merged over the candidate marks instead of all
+       marks.
+     - medium
+     - Each register after the compare is written by the group of its cycle
+       and read in the next. Every operand travels with its group, group A's
+       result passes two registers, and the full marks are kept for group B.
+     - model tests ``test_review_r2a_divisor_per_group``,
+       ``test_review_r2b_group_a_result_held``,
+       ``test_review_r2c_expected_time_per_group`` and
+       ``test_review_r2d_full_marks_for_group_b``; the same cases two or four
+       cycles behind another cluster of the tile in bench ``test=directed``
+       and the tile unit bench
+   * - G3
+     - The size statement kept the one-group depth and count.
+     - medium
+     - The depth was set again from the first synthesis of the two-group tile
+       (38, with the counts of every depth tried in the specification).
+     - synthesis counts in the specification; tile placement at depth 38
+   * - G4
+     - The top-level pipeline table counted three division cycles where the
+       tile-edge table has four, and placed group A's quotient in a row that
+       names group B.
+     - low
+     - Rows rewritten per group.
+     - specification, cluster path
+   * - G5
+     - Only two groups are evaluated. Three groups where only the third
+       passes are reported untagged.
+     - low
+     - Not fixed. A third group needs a second sum unit, which is 37% of the
+       tile. Listed as open in the README.
+     - model test ``test_two_groups_bound``; bench ``test=directed`` case
+       ``two_groups_bound`` expects the specified outcome (not tagged)
 
+The review of the two-group rule also worked the following cases through the
+specification without finding a fault. Each is a model test of the same name
+and a case of bench ``test=directed``: no marked entry
+(``test_no_marked_entry``), marks only on group A's pads
+(``test_marked_only_in_group_a_pads``), a zero amplitude sum in one group only
+(``test_zero_sum_in_group_a_only``, ``test_zero_sum_in_group_b_only``), two
+passing groups of equal ``|D|`` (``test_equal_difference_group_a_wins``), seeds
+on adjacent pads and two pads apart (``test_adjacent_pad_never_seeds_group_b``,
+``test_seed_b_two_pads_away_shares_an_entry``,
+``test_seed_b_two_pads_away_both_fail``), pads at both ends of the range
+(``test_pads_do_not_wrap``), one group wrapping and the other not
+(``test_wrap_in_group_b_only``, ``test_wrap_in_group_a_only``), and a hit
+written into the window while group B is evaluated, where the window's guard of
+seven entries is exactly enough (``test_oldest_entry_alone_in_group_b``).
