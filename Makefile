@@ -121,11 +121,13 @@ VIEW_CORNERS := ss tt ff
 LIBS_ss := $(KIT_SLOW_LIBS)
 LIBS_tt := $(KIT_TYPICAL_LIBS)
 LIBS_ff := $(KIT_FAST_LIBS)
-$(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib) &: $(VIEWS)/$(TILE).hash
+# each corner's view comes with the clock arrival at the tile's registers
+VIEW_FILES := $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib $(VIEWS)/$(TILE)_$(corner).clock)
+$(VIEW_FILES) &: $(VIEWS)/$(TILE).hash
 	@$(foreach corner,$(VIEW_CORNERS),$(call run_logged,$(TILE),views_$(corner),$(call layout_env,$(TILE)) \
 	  FLOW_VIEWS=$(VIEWS) FLOW_CORNER=$(corner) FLOW_LIBS="$(LIBS_$(corner))" $(PNR) flow/abstract.tcl);)
 
-views: $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib)
+views: $(VIEW_FILES)
 
 # sign-off at the top reads the tile's views at every corner
 $(TOP)-place: views

@@ -5,23 +5,29 @@ KIT_LAYER_MAP := $(KIT)/KLayout/asap7.lyt
 export KIT_RCX
 
 # the stages after placement load the slow and the fast corner side by side
-# (macros too, each corner with its own view)
+# (macros too, each corner with its own view), with the clock arrival inside the hardened blocks
 backend_env = $(call layout_env,$(1)) FLOW_LIBS= FLOW_LIBS_SS="$(KIT_SLOW_LIBS)" FLOW_LIBS_FF="$(KIT_FAST_LIBS)" \
-  FLOW_MACRO_LIBS= FLOW_MACRO_LIBS_SS="$(MACRO_LIBS_SS_$(1))" FLOW_MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))"
+  FLOW_MACRO_LIBS= FLOW_MACRO_LIBS_SS="$(MACRO_LIBS_SS_$(1))" FLOW_MACRO_LIBS_FF="$(MACRO_LIBS_FF_$(1))" \
+  FLOW_BLOCK_CLOCKS="$(BLOCK_CLOCKS_$(1))"
+
+# the top's tree hangs the macros and the tiles on the register tree itself
+CTS_$(TILE) := flow/cts.tcl
+CTS_$(TOP) := flow/cts_top.tcl
 
 # level, stage, script, database it starts from, settings sections
 define backend_stage
-$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) FORCE
+$(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
 	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
-	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1))
+	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) \
+	  $(BLOCK_CLOCKS_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@$$(call run_logged,$(1),$(2),$(call backend_env,$(1)) $(PNR_$(1)) $(3))
 endef
 
 define backend_rules
-$(call backend_stage,$(1),cts,flow/cts.tcl,$(BUILD)/$(1)/placed.odb,cts)
+$(call backend_stage,$(1),cts,$(CTS_$(1)),$(BUILD)/$(1)/placed.odb,cts)
 $(call backend_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/cts.odb,routing route)
 $(call backend_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/route.odb,routing route eco)
 $(call backend_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/eco.odb,finish)
@@ -44,7 +50,7 @@ $(eval $(call backend_rules,$(TILE)))
 
 # the top places the routed tile, so its views follow the final database
 $(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb
-$(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib): $(BUILD)/$(TILE)/final.odb
+$(VIEW_FILES): $(BUILD)/$(TILE)/final.odb
 
 $(TILE)-final: views
 
