@@ -8,6 +8,9 @@ GDS_OPTIONS_$(TOP) := --black-box 'fakeram*'
 MACRO_LIBS_SS_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ss.lib
 MACRO_LIBS_FF_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ff.lib
 
+# the tree drives each tile's clock pin from the arrival inside the tile at both corners
+BLOCK_CLOCKS_$(TOP) := $(VIEWS)/$(TILE)_ss.clock $(VIEWS)/$(TILE)_ff.clock
+
 $(eval $(call backend_rules,$(TOP)))
 
 # constraints of each mode as timed on the built tree, and the routed wires
