@@ -23,3 +23,6 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06,2026-12-25,606ec54,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the restreamed GDS; SIGNOFF PASS egt_tile (27 checks)
 07,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; 29 checks pass; record fails on power 110.98 mW against 87.78 recorded in run 06 without the tiles' power; power re-recorded with --only power --record
 08,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; SIGNOFF PASS egt_top (30 checks); own checks pass: flat setup +28.3 ps hold +9.4 ps skew 80.5 ps
+09,2026-12-26,d1f99b5,egt_top,cts,18.4,0.0,10.0,,,5271.2,placement of run 05; SRAM and tile clock pins fed by arrival from the tiles' clock reports; axi_clk delayed 7 buffers to meet core_clk at the crossings; 3757 hold buffers
+09,2026-12-26,d1f99b5,egt_top,route,44.3,0.0,8.2,0,0,5744.0,3671 hold buffers on global routes; detailed route clean
+09,2026-12-26,d1f99b5,egt_top,eco,49.2,0.0,9.1,,0,5744.0,extracted wires; no round needed; clock slew 48.1 ps; flat core_clk skew 96.5 ps SS 64.3 ps FF (tiles 3 and 5 fed 50 ps late); core/axi offset at crossings under 8 ps
