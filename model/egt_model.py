@@ -1,10 +1,26 @@
+import re
 from collections import deque
 from dataclasses import dataclass
+from pathlib import Path
+
+RTL = Path(__file__).resolve().parent.parent / "rtl"
+
+
+def rtl_window_depth():
+    """The window depth as the RTL sets it, so that one edit there moves the model too."""
+    patterns = [(RTL / "egt_pkg.sv", r"localparam\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)\s*;"),
+                (RTL / "egt_tile.sv", r"parameter\s+int\s+WINDOW_DEPTH\s*=\s*(\d+)")]
+    for path, pattern in patterns:
+        found = re.search(pattern, path.read_text())
+        if found:
+            return int(found.group(1))
+    raise RuntimeError("WINDOW_DEPTH not found in rtl/egt_pkg.sv or rtl/egt_tile.sv")
+
 
 # sizes
 TILES = 8
 COLUMNS = 4
-WINDOW_DEPTH = 48
+WINDOW_DEPTH = rtl_window_depth()
 FRAME = 4096
 PAD_MAX = 1023
 
@@ -140,37 +156,75 @@ def hardware_numerator(merged, expected):
     return product_sum - expected * amplitude_sum + FRAME * wrapped
 
 
-def evaluate(window, pad_low, pad_high, expected, match_cut, final_cut):
-    """Apply the tagging rule to a window listed oldest first.
+@dataclass
+class Group:
+    seed_pad: int
+    seed_difference: int
+    difference: int
+    count: int
+    passes: bool
 
-    Returns (tagged, matched, difference, seed_pad, count).
-    """
+
+def seed_entry(entries):
+    """Smallest |d|; of equal |d| the most recently accepted hit."""
+    seed = entries[0]
+    for entry in entries[1:]:
+        if abs(entry[2]) <= abs(seed[2]):
+            seed = entry
+    return seed
+
+
+def merge_group(marked, seed, expected, final_cut):
+    seed_pad = seed[1].pad
+    merged = [entry for entry in marked if abs(entry[1].pad - seed_pad) <= 1]
+    amplitude_sum = sum(entry[1].amplitude for entry in merged)
+    numerator = sum(entry[1].amplitude * entry[2] for entry in merged)
+    assert numerator == hardware_numerator([entry[1] for entry in merged], expected)
+    if amplitude_sum == 0:
+        difference = seed[2]
+    else:
+        difference = truncating_divide(numerator, amplitude_sum)
+    return Group(seed_pad, seed[2], difference, len(merged), abs(difference) <= final_cut)
+
+
+def evaluate_groups(window, pad_low, pad_high, expected, match_cut, final_cut):
+    """Groups A and B of a window listed oldest first; None where a group does not exist."""
     marked = []
     for age, hit in enumerate(window):
         difference = frame_difference(hit.time, expected)
         if pad_low <= hit.pad <= pad_high and abs(difference) <= match_cut:
             marked.append((age, hit, difference))
     if not marked:
+        return None, None
+
+    seed_a = seed_entry(marked)
+    group_a = merge_group(marked, seed_a, expected, final_cut)
+
+    # pad IDs do not wrap, so pad 1023 is never beside pad 0
+    candidates = [entry for entry in marked if abs(entry[1].pad - seed_a[1].pad) > 1]
+    if not candidates:
+        return group_a, None
+    group_b = merge_group(marked, seed_entry(candidates), expected, final_cut)
+    return group_a, group_b
+
+
+def kept_group(group_a, group_b):
+    if group_b is not None and group_b.passes:
+        if not group_a.passes or abs(group_b.difference) < abs(group_a.difference):
+            return group_b
+    return group_a
+
+
+def evaluate(window, pad_low, pad_high, expected, match_cut, final_cut):
+    """Apply the tagging rule to a window listed oldest first.
+
+    Returns (tagged, matched, difference, seed_pad, count).
+    """
+    group_a, group_b = evaluate_groups(window, pad_low, pad_high, expected, match_cut, final_cut)
+    if group_a is None:
         return False, False, 0, 0, 0
-
-    # smallest |d|, newest wins a tie
-    seed = marked[0]
-    for entry in marked[1:]:
-        if abs(entry[2]) <= abs(seed[2]):
-            seed = entry
-    seed_pad = seed[1].pad
-
-    merged = [entry for entry in marked if abs(entry[1].pad - seed_pad) <= 1]
-    amplitude_sum = sum(entry[1].amplitude for entry in merged)
-    numerator = sum(entry[1].amplitude * entry[2] for entry in merged)
-    assert numerator == hardware_numerator([entry[1] for entry in merged], expected)
-
-    if amplitude_sum == 0:
-        difference = seed[2]
-    else:
-        difference = truncating_divide(numerator, amplitude_sum)
-    tagged = abs(difference) <= final_cut
-    return tagged, True, difference, seed_pad, len(merged)
+    kept = kept_group(group_a, group_b)
+    return kept.passes, True, kept.difference, kept.seed_pad, kept.count
 
 
 class Tile:

@@ -1,7 +1,7 @@
 import pytest
 
 from egt_model import (WINDOW_DEPTH, DECERR, OKAY, SLVERR, CONTROL, FINAL_CUT, MATCH_CUT, STATUS, Hit, Tag,
-                       Tagger, calibration_address, corrected_time, evaluate,
+                       Tagger, calibration_address, corrected_time, evaluate, evaluate_groups,
                        frame_difference, hardware_numerator, make_record, pack_cluster,
                        pack_hit, pack_table, pack_tag, table_address, unpack_tag)
 
@@ -9,6 +9,11 @@ from egt_model import (WINDOW_DEPTH, DECERR, OKAY, SLVERR, CONTROL, FINAL_CUT, M
 def run(hits, expected, match_cut, final_cut, pad_low=0, pad_high=1023):
     window = [Hit(pad, time, amplitude) for pad, time, amplitude in hits]
     return evaluate(window, pad_low, pad_high, expected, match_cut, final_cut)
+
+
+def groups(hits, expected, match_cut, final_cut, pad_low=0, pad_high=1023):
+    window = [Hit(pad, time, amplitude) for pad, time, amplitude in hits]
+    return evaluate_groups(window, pad_low, pad_high, expected, match_cut, final_cut)
 
 
 def test_frame_difference():
@@ -61,11 +66,157 @@ def test_zero_amplitude_pair():
     assert run([(10, 998, 0), (11, 1005, 0)], 1000, 8, 4) == (True, True, -2, 10, 2)
 
 
-def test_review_s2_seed_before_merge():
-    # M = 50, K = 10; pad 100 d = 0 (A = 10), pad 101 d = +40 (A = 1000), pad 200 d = +2 (A = 1000)
-    # seed pad 100, merge pads 100 and 101: S = 1010, N = 40000, D = 39, not tagged
+def test_review_s2_group_b_tagged():
+    # M = 50, K = 10; group A: pads 100 (d 0, A 10) and 101 (d +40, A 1000), D = 40000 / 1010 = 39, fails
+    # group B: seed pad 200 (d +2, A 1000) alone, D = +2, passes and is kept
     hits = [(100, 500, 10), (101, 540, 1000), (200, 502, 1000)]
+    assert run(hits, 500, 50, 10) == (True, True, 2, 200, 1)
+    group_a, group_b = groups(hits, 500, 50, 10)
+    assert (group_a.difference, group_a.passes, group_a.count) == (39, False, 2)
+    assert (group_b.difference, group_b.passes, group_b.seed_pad) == (2, True, 200)
+
+
+def test_no_marked_entry():
+    # pad 300 is outside the pad window, pad 120 outside M: no group, every field 0
+    hits = [(300, 500, 100), (120, 560, 100)]
+    assert run(hits, 500, 50, 10, pad_low=100, pad_high=200) == (False, False, 0, 0, 0)
+    assert groups(hits, 500, 50, 10, pad_low=100, pad_high=200) == (None, None)
+
+
+def test_marked_only_in_group_a_pads():
+    # 99, 100 and 101 are all group A's pads, so there is no group B
+    # S = 1015, N = -15 + 0 + 40000 = 39985, D = 39
+    hits = [(100, 500, 10), (101, 540, 1000), (99, 497, 5)]
+    assert run(hits, 500, 50, 10) == (False, True, 39, 100, 3)
+    assert groups(hits, 500, 50, 10)[1] is None
+
+
+def test_no_group_b_widest_final_cut():
+    # with K = 255 and no group B, nothing can displace group A
+    # S = 20, N = 2000 + 2550 = 4550, D = 227
+    hits = [(100, 700, 10), (101, 755, 10)]
+    assert run(hits, 500, 255, 255) == (True, True, 227, 100, 2)
+    assert groups(hits, 500, 255, 255)[1] is None
+    # a single entry at the cut itself
+    assert run([(100, 245, 7)], 500, 255, 255) == (True, True, -255, 100, 1)
+
+
+def test_zero_sum_in_group_a_only():
+    # group A: pads 100 (d +2) and 101 (d +40), both A = 0, so D_A = +2 from seed A
+    # group B: pad 200 (d +3, A 100), D_B = +3; both pass, |D_A| < |D_B|
+    hits = [(100, 502, 0), (101, 540, 0), (200, 503, 100)]
+    assert run(hits, 500, 50, 10) == (True, True, 2, 100, 2)
+
+
+def test_zero_sum_in_group_b_only():
+    # group A: 100 (d +1, A 10) and 101 (d +40, A 1000), D = 40010 / 1010 = 39, fails
+    # group B: 200 (d -3) and 201 (d +30), both A = 0, so D_B = -3 from seed B
+    hits = [(100, 501, 10), (101, 540, 1000), (200, 497, 0), (201, 530, 0)]
+    assert run(hits, 500, 50, 10) == (True, True, -3, 200, 2)
+
+
+def test_equal_difference_group_a_wins():
+    # |d| = 4 twice: the newer hit seeds group A, the other seeds group B,
+    # both pass with |D| = 4 and group A is kept
+    assert run([(100, 504, 100), (200, 496, 100)], 500, 50, 10) == (True, True, -4, 200, 1)
+    assert run([(200, 496, 100), (100, 504, 100)], 500, 50, 10) == (True, True, 4, 100, 1)
+
+
+def test_adjacent_pad_never_seeds_group_b():
+    # seed A pad 100; pad 101 (d +1) is one of its pads, so seed B is pad 102 (d -5)
+    # A: 99 (d +20, A 1000), 100 (d 0, A 10), 101 (d +1, A 10): S = 1020, N = 20010, D = 19, fails
+    # B: 101 and 102: S = 1010, N = 10 - 5000 = -4990, D = -4, passes
+    hits = [(99, 520, 1000), (100, 500, 10), (101, 501, 10), (102, 495, 1000)]
+    assert run(hits, 500, 50, 10) == (True, True, -4, 102, 2)
+
+
+def test_seed_b_two_pads_away_shares_an_entry():
+    # A: 100 (d 0, A 10), 101 (d +8, A 100): S = 110, N = 800, D = 7, passes
+    # B: seed 102 (d +1, A 1000) with 101: S = 1100, N = 1800, D = 1, passes and is smaller
+    hits = [(100, 500, 10), (101, 508, 100), (102, 501, 1000)]
+    assert run(hits, 500, 50, 10) == (True, True, 1, 102, 2)
+
+
+def test_seed_b_two_pads_away_both_fail():
+    # A: 100 and 101: S = 1010, N = 30000, D = 29; B: 101 and 102: S = 2000, N = 31000, D = 15
+    hits = [(100, 500, 10), (101, 530, 1000), (102, 501, 1000)]
+    assert run(hits, 500, 50, 10) == (False, True, 29, 100, 2)
+    group_a, group_b = groups(hits, 500, 50, 10)
+    assert (group_b.seed_pad, group_b.difference, group_b.count) == (102, 15, 2)
+
+
+def test_pads_do_not_wrap():
+    # pad 0 seeds A; pad 1023 is not beside it, so it seeds B; A is kept with D = 0
+    assert run([(1023, 503, 100), (0, 500, 100)], 500, 50, 10) == (True, True, 0, 0, 1)
+    # pad 1023 seeds A and fails with 1022; pad 0 seeds B and passes
+    # A: S = 1010, N = 10 + 40000, D = 39
+    hits = [(1022, 540, 1000), (1023, 501, 10), (0, 502, 100)]
+    assert run(hits, 500, 50, 10) == (True, True, 2, 0, 1)
+
+
+def test_wrap_in_group_b_only():
+    # t_exp = 4090 (upper half): A 100 (d 0, A 10), 101 (d -40, A 1000), D = -39, fails
+    # B: pad 200 at t = 2, d = +8, wraps and counts +A in the numerator
+    hits = [(100, 4090, 10), (101, 4050, 1000), (200, 2, 1000)]
+    assert run(hits, 4090, 50, 10) == (True, True, 8, 200, 1)
+    assert hardware_numerator([Hit(200, 2, 1000)], 4090) == 8000
+    # t_exp = 3 (lower half): A 100 (d 0, A 10), 101 (d +40, A 1000), D = 39, fails
+    # B: pad 200 at t = 4093, d = -6, wraps and counts -A
+    hits = [(100, 3, 10), (101, 43, 1000), (200, 4093, 1000)]
+    assert run(hits, 3, 50, 10) == (True, True, -6, 200, 1)
+    assert hardware_numerator([Hit(200, 4093, 1000)], 3) == -6000
+
+
+def test_wrap_in_group_a_only():
+    # t_exp = 4090: A 100 at t = 4094 (d +4) and 101 at t = 2 (d +8, wrapped), A 100 each: D = 6
+    # B: pad 200 at t = 4060 (d -30), fails
+    hits = [(100, 4094, 100), (101, 2, 100), (200, 4060, 100)]
+    assert run(hits, 4090, 50, 10) == (True, True, 6, 100, 2)
+
+
+def test_two_groups_bound():
+    # A: 100, 101, D = 39; B: seed 200 (d +1) with 201, D = 39; a third group at pad 300 (d +2)
+    # would pass, but only two groups are evaluated
+    hits = [(100, 500, 10), (101, 540, 1000), (200, 501, 10), (201, 540, 1000), (300, 502, 1000)]
     assert run(hits, 500, 50, 10) == (False, True, 39, 100, 2)
+    assert groups(hits, 500, 50, 10)[1].seed_pad == 200
+
+
+def test_seed_b_tie_newest_wins():
+    # seed A pad 100; pads 200 and 300 tie at |d| = 3 for seed B, the newer one wins
+    # A fails with 101; B passes alone
+    hits = [(100, 500, 10), (101, 540, 1000), (300, 497, 50), (200, 503, 50)]
+    assert run(hits, 500, 50, 10) == (True, True, 3, 200, 1)
+    hits = [(100, 500, 10), (101, 540, 1000), (200, 503, 50), (300, 497, 50)]
+    assert run(hits, 500, 50, 10) == (True, True, -3, 300, 1)
+
+
+def test_review_r2a_divisor_per_group():
+    # the cluster two cycles behind the review case: one hit d = +5, A = 10, with K = 4 it fails
+    assert run([(300, 505, 10)], 500, 50, 4) == (False, True, 5, 300, 1)
+    # the review case under K = 4 is still tagged by group B
+    assert run([(100, 500, 10), (101, 540, 1000), (200, 502, 1000)], 500, 50, 4) == (True, True, 2, 200, 1)
+
+
+def test_review_r2b_group_a_result_held():
+    # the review case keeps group B; the cluster two cycles later has one hit at d = 0
+    assert run([(100, 500, 10), (101, 540, 1000), (200, 502, 1000)], 500, 50, 10) == (True, True, 2, 200, 1)
+    assert run([(400, 800, 300)], 800, 50, 10) == (True, True, 0, 400, 1)
+
+
+def test_review_r2c_expected_time_per_group():
+    # t_exp = 4090: 100 (t 4090, A 10), 101 (t 4050, A 1000) fail at -39; 200 (t 2, A 1000) wraps, D = +8
+    hits = [(100, 4090, 10), (101, 4050, 1000), (200, 2, 1000)]
+    assert run(hits, 4090, 50, 10) == (True, True, 8, 200, 1)
+
+
+def test_review_r2d_full_marks_for_group_b():
+    # A: 100 (d 0, A 10), 101 (d +8, A 1000): S = 1010, N = 8000, D = 7, fails K = 3
+    # B: seed 102 (d +1, A 1000) with 101: S = 2000, N = 9000, D = 4, fails
+    # merging 102 alone would give D = 1 and a wrong tag
+    hits = [(100, 500, 10), (101, 508, 1000), (102, 501, 1000)]
+    assert run(hits, 500, 50, 3) == (False, True, 7, 100, 2)
+    assert groups(hits, 500, 50, 3)[1].difference == 4
 
 
 def test_seed_tie_newest_wins():
@@ -94,8 +245,12 @@ def test_pad_window_and_cut_edges():
 def test_merge_neighbours_only():
     # seed pad 40 (d = 0), pads 39 and 41 merge, 38 and 42 are marked but not merged
     # merged: A = 10 d = 0, A = 10 d = +2, A = 20 d = -3: S = 40, N = 20 - 60 = -40, D = -1
-    hits = [(38, 300, 500), (39, 302, 10), (40, 300, 10), (41, 297, 20), (42, 301, 500)]
+    # group B (seed 42, the newer of d = +8) holds 41 and 42: S = 520, N = 3940, D = 7, fails
+    hits = [(38, 308, 500), (39, 302, 10), (40, 300, 10), (41, 297, 20), (42, 308, 500)]
     assert run(hits, 300, 8, 4) == (True, True, -1, 40, 3)
+    # with 38 at d = 0 group B (38, 39) gives D = 20 / 510 = 0 and is kept
+    hits = [(38, 300, 500), (39, 302, 10), (40, 300, 10), (41, 297, 20), (42, 301, 500)]
+    assert run(hits, 300, 8, 4) == (True, True, 0, 38, 2)
 
 
 def test_rounding_towards_zero():
@@ -215,3 +370,27 @@ def test_hits_dropped_while_loading():
     assert not tagger.hit(0, pack_hit(0, 0, 0))
     with pytest.raises(ValueError):
         tagger.cluster(0, pack_cluster(0, 0))
+
+
+def test_oldest_entry_alone_in_group_b():
+    # the oldest compared hit is group B's only member; one hit more pushes it out
+    tagger = Tagger()
+    tagger.write(CONTROL, 1)
+    for word in (25, 50, 255):
+        tagger.write(calibration_address(2, word, 0), 0)
+        tagger.write(calibration_address(2, word, 1), 0)
+    tagger.write(table_address(2, 4), pack_table(90, 210, 500))
+    tagger.write(MATCH_CUT, 50)
+    tagger.write(FINAL_CUT, 10)
+    tagger.write(CONTROL, 0)
+    tagger.set_vertex(0)
+    tagger.hit(2, pack_hit(200, 502, 1000))
+    tagger.hit(2, pack_hit(100, 500, 10))
+    tagger.hit(2, pack_hit(101, 540, 1000))
+    for _ in range(WINDOW_DEPTH - 3):
+        tagger.hit(2, pack_hit(1023, 0, 0))
+    tag = unpack_tag(tagger.cluster(2, pack_cluster(4, 0x0B0B)))
+    assert (tag.tagged, tag.difference, tag.seed_pad, tag.count) == (True, 2, 200, 1)
+    tagger.hit(2, pack_hit(1023, 0, 0))
+    tag = unpack_tag(tagger.cluster(2, pack_cluster(4, 0x0B0B)))
+    assert (tag.tagged, tag.difference, tag.seed_pad, tag.count) == (False, 39, 100, 2)

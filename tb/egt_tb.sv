@@ -4,8 +4,10 @@ module egt_tb;
 
   localparam int TILES = 8;
   localparam int COLUMNS = 4;
-  localparam int WINDOW_DEPTH = 48;
+  localparam int LATENCY = 19;
   localparam int LATENCY_LIMIT = 20;
+  localparam int CREDITS = 11;
+  localparam int TAG_FIFO_WORDS = 2 * CREDITS;
   localparam int RESET_GUARD = 5;
   localparam int BIST_MARGIN = 400;
   localparam int SETTLE_CYCLES = 8;
@@ -14,6 +16,8 @@ module egt_tb;
   localparam int STEPS_MAX = 4096;
   localparam int SETUP_MAX = 4096;
   localparam int EXPECTED_MAX = 1024;
+  localparam int DEPTH_MIN = 24;
+  localparam int DEPTH_MAX = 48;
   localparam logic [31:0] IDCODE = 32'h1E670001;
 
   localparam logic [17:0] CONTROL = 18'h00000;
@@ -158,6 +162,22 @@ module egt_tb;
     #(quarter_ns);
   endtask
 
+  // window depth, from the model's case file; the model takes it from the RTL, so one edit there
+  // and a run of model/make_cases.py move every check that depends on it
+  int window_depth = 0;
+  logic [63:0] setup_words [SETUP_MAX];
+  int setup_count = 0;
+
+  initial begin
+    for (int entry = 0; entry < SETUP_MAX; entry++) setup_words[entry] = '1;
+    $readmemh("tests/cases/directed_setup.hex", setup_words);
+    while (setup_count < SETUP_MAX && !setup_words[setup_count][63]) setup_count++;
+    if (setup_count < SETUP_MAX) window_depth = int'(setup_words[setup_count][31:0]);
+    if (window_depth < DEPTH_MIN || window_depth > DEPTH_MAX)
+      fail($sformatf("tests/cases/directed_setup.hex gives no window depth within %0d to %0d (%0d)",
+                     DEPTH_MIN, DEPTH_MAX, window_depth));
+  end
+
   // scoreboard state
   typedef struct {
     int pad;
@@ -200,6 +220,7 @@ module egt_tb;
   longint measured_hits = 0;
   longint measured_tags = 0;
   int measured_latency = 0;
+  bit exact_latency = 0;
   int tagged_count = 0;
   int matched_count = 0;
   longint accepted_count [TILES];
@@ -246,6 +267,38 @@ module egt_tb;
     return (time_value - int'(record[15:6]) - walk) & 12'hFFF;
   endfunction
 
+  function automatic bit is_marked(input int tile, input int index, input int pad_low, input int pad_high,
+                                   input int expected_time, input int cut);
+    return window[tile][index].pad >= pad_low && window[tile][index].pad <= pad_high
+           && absolute(frame_difference(window[tile][index].time_value, expected_time)) <= cut;
+  endfunction
+
+  // a group's weighted difference and merged count; of equal |d| the newest entry seeds
+  function automatic void merge_group(input int tile, input int seed_index, input int pad_low, input int pad_high,
+                                      input int expected_time, input int cut,
+                                      output longint weighted, output int count);
+    int seed_pad;
+    int difference;
+    longint amplitude_sum;
+    longint numerator;
+    seed_pad = window[tile][seed_index].pad;
+    amplitude_sum = 0;
+    numerator = 0;
+    count = 0;
+    foreach (window[tile][index]) begin
+      difference = frame_difference(window[tile][index].time_value, expected_time);
+      if (is_marked(tile, index, pad_low, pad_high, expected_time, cut)
+          && window[tile][index].pad >= seed_pad - 1 && window[tile][index].pad <= seed_pad + 1) begin
+        amplitude_sum += window[tile][index].amplitude;
+        numerator += longint'(window[tile][index].amplitude) * difference;
+        count++;
+      end
+    end
+    if (amplitude_sum == 0) weighted = frame_difference(window[tile][seed_index].time_value, expected_time);
+    else if (numerator < 0) weighted = -((-numerator) / amplitude_sum);
+    else weighted = numerator / amplitude_sum;
+  endfunction
+
   function automatic logic [63:0] expect_tag(input int tile, input logic [39:0] cluster,
                                               input int cut, input int final_limit);
     logic [31:0] table_word;
@@ -254,16 +307,18 @@ module egt_tb;
     int pad_low;
     int pad_high;
     int expected_time;
-    int seed_index;
-    int seed_difference;
-    int seed_pad;
-    int difference;
-    longint amplitude_sum;
-    longint numerator;
-    longint weighted;
-    int count;
-    bit matched;
-    bit is_tagged;
+    int seed_a;
+    int seed_b;
+    int best_a;
+    int best_b;
+    int distance;
+    longint weighted_a;
+    longint weighted_b;
+    int count_a;
+    int count_b;
+    bit pass_a;
+    bit pass_b;
+    bit keep_b;
     logic [63:0] word;
     column = tile % COLUMNS;
     region = int'(cluster[39:32]);
@@ -272,47 +327,59 @@ module egt_tb;
     pad_low = int'(table_word[31:22]);
     pad_high = int'(table_word[21:12]);
     expected_time = (int'(vertex_register[11:0]) + int'(table_word[11:0])) & 12'hFFF;
-    seed_index = -1;
-    seed_difference = 0;
+
+    // seed A
+    seed_a = -1;
+    best_a = 0;
     foreach (window[tile][index]) begin
-      difference = frame_difference(window[tile][index].time_value, expected_time);
-      if (window[tile][index].pad >= pad_low && window[tile][index].pad <= pad_high && absolute(difference) <= cut) begin
-        if (seed_index < 0 || absolute(difference) <= absolute(seed_difference)) begin
-          seed_index = index;
-          seed_difference = difference;
-        end
+      distance = absolute(frame_difference(window[tile][index].time_value, expected_time));
+      if (is_marked(tile, index, pad_low, pad_high, expected_time, cut) && (seed_a < 0 || distance <= best_a)) begin
+        seed_a = index;
+        best_a = distance;
       end
     end
-    matched = seed_index >= 0;
-    seed_pad = matched ? window[tile][seed_index].pad : 0;
-    amplitude_sum = 0;
-    numerator = 0;
-    count = 0;
-    if (matched) begin
+
+    // seed B, outside group A's three pads
+    seed_b = -1;
+    best_b = 0;
+    if (seed_a >= 0) begin
       foreach (window[tile][index]) begin
-        difference = frame_difference(window[tile][index].time_value, expected_time);
-        if (window[tile][index].pad >= pad_low && window[tile][index].pad <= pad_high && absolute(difference) <= cut
-            && window[tile][index].pad >= seed_pad - 1 && window[tile][index].pad <= seed_pad + 1) begin
-          amplitude_sum += window[tile][index].amplitude;
-          numerator += longint'(window[tile][index].amplitude) * difference;
-          count++;
+        distance = absolute(frame_difference(window[tile][index].time_value, expected_time));
+        if (is_marked(tile, index, pad_low, pad_high, expected_time, cut)
+            && absolute(window[tile][index].pad - window[tile][seed_a].pad) > 1
+            && (seed_b < 0 || distance <= best_b)) begin
+          seed_b = index;
+          best_b = distance;
         end
       end
     end
-    if (!matched) weighted = 0;
-    else if (amplitude_sum == 0) weighted = seed_difference;
-    else if (numerator < 0) weighted = -((-numerator) / amplitude_sum);
-    else weighted = numerator / amplitude_sum;
-    is_tagged = matched && (weighted <= final_limit) && (weighted >= -final_limit);
+
+    // each group merged and tested, then the kept one
+    weighted_a = 0;
+    count_a = 0;
+    pass_a = 0;
+    keep_b = 0;
+    if (seed_a >= 0) begin
+      merge_group(tile, seed_a, pad_low, pad_high, expected_time, cut, weighted_a, count_a);
+      pass_a = weighted_a <= final_limit && weighted_a >= -final_limit;
+    end
+    if (seed_b >= 0) begin
+      merge_group(tile, seed_b, pad_low, pad_high, expected_time, cut, weighted_b, count_b);
+      pass_b = weighted_b <= final_limit && weighted_b >= -final_limit;
+      keep_b = pass_b && (!pass_a || (weighted_b < 0 ? -weighted_b : weighted_b) < (weighted_a < 0 ? -weighted_a : weighted_a));
+    end
+
     word = '0;
-    word[63] = is_tagged;
-    word[62] = matched;
+    word[63] = keep_b ? pass_b : pass_a;
+    word[62] = seed_a >= 0;
     word[61:59] = 3'(tile);
     word[58:51] = 8'(region);
     word[50:35] = cluster[31:16];
-    word[34:23] = 12'(weighted);
-    word[22:13] = 10'(seed_pad);
-    word[12:7] = 6'(count);
+    if (seed_a >= 0) begin
+      word[34:23] = 12'(keep_b ? weighted_b : weighted_a);
+      word[22:13] = 10'(window[tile][keep_b ? seed_b : seed_a].pad);
+      word[12:7] = 6'(keep_b ? count_b : count_a);
+    end
     return word;
   endfunction
 
@@ -386,7 +453,7 @@ module egt_tb;
           hit.time_value = corrected(lane, hit_data[36 * lane +: 36]);
           hit.amplitude = int'(hit_data[36 * lane +: 14]);
           window[lane].push_back(hit);
-          if (window[lane].size() > WINDOW_DEPTH) void'(window[lane].pop_front());
+          if (window[lane].size() > window_depth) void'(window[lane].pop_front());
           if (measuring) measured_hits++;
         end
       end
@@ -427,6 +494,8 @@ module egt_tb;
           latency = int'(presented[column] - record.accepted);
           if (last_stall[column] < record.accepted) begin
             if (latency > LATENCY_LIMIT) fail($sformatf("tile %0d latency %0d cycles", tile, latency));
+            if (exact_latency && latency != LATENCY)
+              fail($sformatf("tile %0d latency %0d cycles with tag_ready high throughout, expected %0d", tile, latency, LATENCY));
             if (measuring && latency > measured_latency) measured_latency = latency;
           end
         end
@@ -522,6 +591,7 @@ module egt_tb;
           end
         end
         2: tag_ready[column] = (cycle % 2) == 0;
+        4: tag_ready[column] = 0;
         default: tag_ready[column] = random_below(2) == 0;
       endcase
     end
@@ -1082,6 +1152,7 @@ module egt_tb;
     start_up(32, 16, 3);
     load_workload_tables();
     set_cuts(24, 6);
+    exact_latency = 1;
     full_traffic();
     vertex_percent = 2;
     core_cycles(300);
@@ -1102,25 +1173,21 @@ module egt_tb;
   endtask
 
   // directed cases from the model
-  logic [63:0] setup_words [SETUP_MAX];
   logic [63:0] step_words [STEPS_MAX];
   logic [63:0] expected_words [EXPECTED_MAX];
 
   task automatic run_directed();
     int expected_index;
-    int setup_count;
     int step_count;
     logic [3:0] kind;
     int index;
     logic [55:0] payload;
-    for (int entry = 0; entry < SETUP_MAX; entry++) setup_words[entry] = '1;
+    bit slot_pending;
+    int slot_tile;
     for (int entry = 0; entry < STEPS_MAX; entry++) step_words[entry] = '1;
     for (int entry = 0; entry < EXPECTED_MAX; entry++) expected_words[entry] = '1;
-    $readmemh("tests/cases/directed_setup.hex", setup_words);
     $readmemh("tests/cases/directed_steps.hex", step_words);
     $readmemh("tests/cases/directed_expected.hex", expected_words);
-    setup_count = 0;
-    while (setup_count < SETUP_MAX && !setup_words[setup_count][63]) setup_count++;
     step_count = 0;
     while (step_count < STEPS_MAX && step_words[step_count][63:60] != 0) step_count++;
     if (setup_count == 0 || setup_count == SETUP_MAX || step_count == 0 || step_count == STEPS_MAX
@@ -1149,17 +1216,38 @@ module egt_tb;
     end
     set_load(0);
 
+    // a slot step drives its cluster without waiting a cycle, so that the steps after it
+    // place hits and clusters at exact edges from its acceptance
     expected_index = 0;
+    slot_pending = 0;
+    slot_tile = 0;
+    exact_latency = 1;
     for (int step = 0; step < step_count; step++) begin
       kind = step_words[step][63:60];
       index = int'(step_words[step][59:56]);
       payload = step_words[step][55:0];
+      if (slot_pending && kind != 1 && kind != 5) fail($sformatf("directed step %0d of kind %0d in a slot's cycle", step, kind));
       case (kind)
         1: begin
           hit_data[36 * index +: 36] = payload[35:0];
           hit_valid[index] = 1;
           core_cycles(1);
           hit_valid[index] = 0;
+        end
+        6: begin
+          if (!payload[55])
+            for (int waited = 0; waited < 100 && cluster_ready[index] !== 1'b1; waited++) core_cycles(1);
+          if (cluster_ready[index] !== 1'b1)
+            fail($sformatf("directed step %0d: tile %0d not ready in the slot it needs", step, index));
+          if (expected_words[expected_index] === '1) fail("directed expected words run out");
+          file_word[index] = expected_words[expected_index];
+          file_pending[index] = 1;
+          expected_index++;
+          cluster_data[40 * index +: 40] = payload[39:0];
+          cluster_valid[index] = 1;
+          cluster_taken[index] = 0;
+          slot_pending = 1;
+          slot_tile = index;
         end
         2: begin
           if (expected_words[expected_index] === '1) fail("directed expected words run out");
@@ -1181,9 +1269,16 @@ module egt_tb;
           vertex_valid = 0;
         end
         4: set_cuts(int'(payload[15:8]), int'(payload[7:0]));
-        5: core_cycles(int'(payload[15:0]));
+        5: core_cycles(slot_pending ? 1 : int'(payload[15:0]));
         default: fail($sformatf("directed step %0d of unknown kind %0d", step, kind));
       endcase
+      if (slot_pending && kind != 6) begin
+        if (!cluster_taken[slot_tile]) fail($sformatf("directed step %0d: the slot's cluster on tile %0d was not taken", step, slot_tile));
+        cluster_valid[slot_tile] = 0;
+        cluster_taken[slot_tile] = 0;
+        slot_pending = 0;
+        if (kind == 5 && payload[15:0] > 1) core_cycles(int'(payload[15:0]) - 1);
+      end
     end
     if (expected_words[expected_index] !== '1) fail("directed expected words left over");
     drain(200);
@@ -1345,6 +1440,50 @@ module egt_tb;
     $display("axi: %0d clusters checked, %0d tagged", tag_count, tagged_count);
   endtask
 
+  // with tag_ready low each tile of a column takes exactly its own credits and the stream
+  // keeps every word; with it high one tile alone is taken in every slot of the credit loop
+  task automatic check_credits();
+    longint start_count [2];
+    int waited;
+    drain(400);
+    hit_lanes = '1;
+    hit_percent = 100;
+    vertex_percent = 1;
+    traffic_hits = 1;
+    ready_mode[0] = 4;
+    core_cycles(2);
+    start_count[0] = accepted_count[0];
+    start_count[1] = accepted_count[4];
+    cluster_tiles = 8'h11;
+    cluster_percent = 100;
+    traffic_clusters = 1;
+    core_cycles(4 * TAG_FIFO_WORDS);
+    if (accepted_count[0] - start_count[0] != CREDITS || accepted_count[4] - start_count[1] != CREDITS)
+      fail($sformatf("with tag_ready low tiles 0 and 4 took %0d and %0d clusters, expected %0d each",
+                     accepted_count[0] - start_count[0], accepted_count[4] - start_count[1], CREDITS));
+    if (tag_valid[0] !== 1'b1) fail("no tag word waiting on stream 0 with tag_ready low");
+    stop_clusters();
+    start_count[0] = tag_count;
+    ready_mode[0] = 0;
+    core_cycles(TAG_FIFO_WORDS + 1);
+    if (tag_count - start_count[0] != TAG_FIFO_WORDS)
+      fail($sformatf("stream 0 gave %0d words in the %0d cycles after tag_ready rose, expected %0d",
+                     tag_count - start_count[0], TAG_FIFO_WORDS + 1, TAG_FIFO_WORDS));
+    if (tag_valid[0] !== 1'b0) fail("stream 0 still valid after its two tiles' credits were returned");
+
+    // one tile alone at full rate
+    cluster_tiles = 8'h01;
+    traffic_clusters = 1;
+    core_cycles(4 * CREDITS);
+    start_count[0] = accepted_count[0];
+    core_cycles(20 * CREDITS);
+    if (accepted_count[0] - start_count[0] != 10 * CREDITS)
+      fail($sformatf("tile 0 alone took %0d clusters in %0d cycles, expected one every slot (%0d)",
+                     accepted_count[0] - start_count[0], 20 * CREDITS, 10 * CREDITS));
+    stop_clusters();
+    drain(400);
+  endtask
+
   // tag backpressure and credits
   task automatic run_stalls();
     longint start_count [TILES];
@@ -1352,6 +1491,7 @@ module egt_tb;
     start_up(32, 16, 3);
     load_workload_tables();
     set_cuts(24, 6);
+    check_credits();
     full_traffic();
     for (int column = 0; column < COLUMNS; column++) ready_mode[column] = 1;
     core_cycles(2500);

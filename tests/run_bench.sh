@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 period_ns=${PERIOD_NS:-0.941}
 jobs=${JOBS:-4}
+cpus=${CPUS:-0-3}
 
 runs=(
   "+test=workload"
@@ -49,7 +50,7 @@ for run in "${runs[@]}"; do
   log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 120 taskset -c 0-3 "$build/obj/egt_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 120 taskset -c "$cpus" "$build/obj/egt_tb" $run "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator reports after $finish: the verdict is the last line before that report

@@ -3,7 +3,7 @@ module egt_tile_tb;
 
   parameter int WINDOW_DEPTH = 32;
 
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 15;
   localparam int RANDOM_CYCLES = 40000;
 
   logic                          clk = 1'b0;
@@ -76,39 +76,12 @@ module egt_tile_tb;
     return value < 0 ? -value : value;
   endfunction
 
-  // window holds the accepted hits, oldest first; only the WINDOW_DEPTH newest count
-  function automatic result_t reference(input hit_t window[$], input cluster_t cluster);
-    result_t result;
-    int      first;
-    int      seed;
-    int      seed_d;
-    int      seed_pad;
-    longint  amplitude_sum;
-    longint  weighted_sum;
-    int      count;
-    longint  weighted;
-    bit      marked [$];
-    int      d [$];
-
-    result = '0;
-    result.region = cluster.region;
-    result.id = cluster.id;
-    first = window.size() > WINDOW_DEPTH ? window.size() - WINDOW_DEPTH : 0;
-    seed = -1;
-    for (int j = 0; j < window.size(); j++) begin
-      d.push_back(frame_difference(int'(window[j].hit_time), int'(cluster.expected_time)));
-      marked.push_back(j >= first
-                       && window[j].pad >= cluster.pad_low && window[j].pad <= cluster.pad_high
-                       && absolute(d[j]) <= int'(cluster.match_cut));
-      if (marked[j] && (seed < 0 || absolute(d[j]) <= absolute(seed_d))) begin
-        seed = j;
-        seed_d = d[j];
-      end
-    end
-    if (seed < 0) begin
-      return result;
-    end
-
+  // a group's weighted difference and merged count
+  function automatic void merge_group(input hit_t window[$], input bit marked[$], input int d[$], input int seed,
+                                      output longint weighted, output int count);
+    int     seed_pad;
+    longint amplitude_sum;
+    longint weighted_sum;
     seed_pad = int'(window[seed].pad);
     amplitude_sum = 0;
     weighted_sum = 0;
@@ -120,13 +93,68 @@ module egt_tile_tb;
         count++;
       end
     end
-    weighted = amplitude_sum == 0 ? longint'(seed_d) : weighted_sum / amplitude_sum;
+    weighted = amplitude_sum == 0 ? longint'(d[seed]) : weighted_sum / amplitude_sum;
+  endfunction
+
+  // window holds the accepted hits, oldest first; only the WINDOW_DEPTH newest count
+  function automatic result_t reference(input hit_t window[$], input cluster_t cluster);
+    result_t result;
+    int      first;
+    int      seed_a;
+    int      seed_b;
+    longint  weighted_a;
+    longint  weighted_b;
+    int      count_a;
+    int      count_b;
+    bit      pass_a;
+    bit      pass_b;
+    bit      keep_b;
+    bit      marked [$];
+    int      d [$];
+
+    result = '0;
+    result.region = cluster.region;
+    result.id = cluster.id;
+    first = window.size() > WINDOW_DEPTH ? window.size() - WINDOW_DEPTH : 0;
+
+    // seed A, the newest of equal |d|
+    seed_a = -1;
+    for (int j = 0; j < window.size(); j++) begin
+      d.push_back(frame_difference(int'(window[j].hit_time), int'(cluster.expected_time)));
+      marked.push_back(j >= first
+                       && window[j].pad >= cluster.pad_low && window[j].pad <= cluster.pad_high
+                       && absolute(d[j]) <= int'(cluster.match_cut));
+      if (marked[j] && (seed_a < 0 || absolute(d[j]) <= absolute(d[seed_a]))) begin
+        seed_a = j;
+      end
+    end
+    if (seed_a < 0) begin
+      return result;
+    end
+
+    // seed B, outside group A's three pads
+    seed_b = -1;
+    for (int j = 0; j < window.size(); j++) begin
+      if (marked[j] && absolute(int'(window[j].pad) - int'(window[seed_a].pad)) > 1
+          && (seed_b < 0 || absolute(d[j]) <= absolute(d[seed_b]))) begin
+        seed_b = j;
+      end
+    end
+
+    merge_group(window, marked, d, seed_a, weighted_a, count_a);
+    pass_a = (weighted_a < 0 ? -weighted_a : weighted_a) <= longint'(cluster.final_cut);
+    keep_b = 1'b0;
+    if (seed_b >= 0) begin
+      merge_group(window, marked, d, seed_b, weighted_b, count_b);
+      pass_b = (weighted_b < 0 ? -weighted_b : weighted_b) <= longint'(cluster.final_cut);
+      keep_b = pass_b && (!pass_a || (weighted_b < 0 ? -weighted_b : weighted_b) < (weighted_a < 0 ? -weighted_a : weighted_a));
+    end
 
     result.matched = 1'b1;
-    result.tag = (weighted < 0 ? -weighted : weighted) <= longint'(cluster.final_cut);
-    result.difference = TIME_W'(weighted);
-    result.seed_pad = PAD_W'(seed_pad);
-    result.count = COUNT_W'(count);
+    result.tag = keep_b ? pass_b : pass_a;
+    result.difference = TIME_W'(keep_b ? weighted_b : weighted_a);
+    result.seed_pad = window[keep_b ? seed_b : seed_a].pad;
+    result.count = COUNT_W'(keep_b ? count_b : count_a);
     return result;
   endfunction
 
@@ -141,6 +169,7 @@ module egt_tile_tb;
   int       checked = 0;
   int       tagged_count = 0;
   int       matched_count = 0;
+  bit       checking = 1'b1;
 
   always @(posedge clk) begin
     edge_count++;
@@ -167,13 +196,13 @@ module egt_tile_tb;
 
   // every result, at its edge
   always @(negedge clk) begin
-    if (rst_n && expected_edge.size() > 0 && expected_edge[0] < edge_count) begin
+    if (rst_n && checking && expected_edge.size() > 0 && expected_edge[0] < edge_count) begin
       $error("result due at edge %0d missing", expected_edge[0]);
       errors++;
       void'(expected.pop_front());
       void'(expected_edge.pop_front());
     end
-    if (result_valid) begin
+    if (result_valid && checking) begin
       if (expected.size() == 0) begin
         $error("edge %0d: result without a cluster", edge_count);
         errors++;
@@ -255,6 +284,271 @@ module egt_tile_tb;
     end
     send_cluster(pad_low, pad_high, expected_time, match_cut, final_cut);
     idle(LATENCY + 2);
+  endtask
+
+  function automatic cluster_t make_cluster(input int pad_low, input int pad_high, input int expected_time,
+                                            input int match_cut, input int final_cut);
+    cluster_t cluster;
+    cluster.region = REGION_W'($urandom);
+    cluster.id = CLUSTER_ID_W'($urandom);
+    cluster.pad_low = PAD_W'(pad_low);
+    cluster.pad_high = PAD_W'(pad_high);
+    cluster.expected_time = TIME_W'(expected_time);
+    cluster.match_cut = CUT_W'(match_cut);
+    cluster.final_cut = CUT_W'(final_cut);
+    return cluster;
+  endfunction
+
+  // the reference against a stated word, for a cluster about to be sent
+  task automatic check_reference(input string name, input cluster_t cluster, input bit tag, input bit matched,
+                                 input int difference, input int seed_pad, input int count);
+    result_t wanted;
+    wanted = '0;
+    wanted.tag = tag;
+    wanted.matched = matched;
+    wanted.region = cluster.region;
+    wanted.id = cluster.id;
+    wanted.difference = TIME_W'(difference);
+    wanted.seed_pad = PAD_W'(seed_pad);
+    wanted.count = COUNT_W'(count);
+    if (reference(history, cluster) != wanted) begin
+      $error("%s: reference gives %h, the case wants %h", name, reference(history, cluster), wanted);
+      errors++;
+    end
+  endtask
+
+  task automatic present(input cluster_t cluster);
+    @(negedge clk);
+    hit_valid = 1'b0;
+    cluster_valid = 1'b1;
+    cluster_data = cluster;
+  endtask
+
+  // two clusters a given number of cycles apart
+  task automatic send_pair(input cluster_t first, input cluster_t second, input int spacing);
+    present(first);
+    idle(spacing - 1);
+    present(second);
+    idle(LATENCY + 2);
+  endtask
+
+  // a cluster with a hit accepted at its own edge and at each edge after it
+  task automatic send_with_hits(input cluster_t cluster, input int count, input int pad, input int hit_time,
+                                input int amplitude);
+    @(negedge clk);
+    cluster_valid = 1'b1;
+    cluster_data = cluster;
+    hit_valid = 1'b1;
+    hit_data = {PAD_W'(pad), TIME_W'(hit_time), AMP_W'(amplitude)};
+    repeat (count - 1) begin
+      @(negedge clk);
+      cluster_valid = 1'b0;
+    end
+    idle(LATENCY + 2);
+  endtask
+
+  task automatic two_groups();
+    cluster_t first;
+    cluster_t second;
+
+    // review case: group A (100, 101) fails at 39, group B (200) passes with +2
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 540, 1000);
+    send_hit(200, 502, 1000);
+    idle(2);
+    expect_case("review s2", 0, 255, 500, 50, 10, 1'b1, 1'b1, 2, 200, 1);
+
+    // every mark in group A's pads: no group B
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 540, 1000);
+    send_hit(99, 497, 5);
+    idle(2);
+    expect_case("group A's pads only", 0, 255, 500, 50, 10, 1'b0, 1'b1, 39, 100, 3);
+
+    // no group B with the widest final cut
+    reset(4);
+    send_hit(100, 700, 10);
+    send_hit(101, 755, 10);
+    idle(2);
+    expect_case("no group B, K 255", 0, 255, 500, 255, 255, 1'b1, 1'b1, 227, 100, 2);
+
+    // zero amplitude sum in one group only
+    reset(4);
+    send_hit(100, 502, 0);
+    send_hit(101, 540, 0);
+    send_hit(200, 503, 100);
+    idle(2);
+    expect_case("zero sum in A", 0, 255, 500, 50, 10, 1'b1, 1'b1, 2, 100, 2);
+    reset(4);
+    send_hit(100, 501, 10);
+    send_hit(101, 540, 1000);
+    send_hit(200, 497, 0);
+    send_hit(201, 530, 0);
+    idle(2);
+    expect_case("zero sum in B", 0, 255, 500, 50, 10, 1'b1, 1'b1, -3, 200, 2);
+
+    // equal |D|: group A, seeded by the newer hit, is kept
+    reset(4);
+    send_hit(100, 504, 100);
+    send_hit(200, 496, 100);
+    idle(2);
+    expect_case("equal D", 0, 255, 500, 50, 10, 1'b1, 1'b1, -4, 200, 1);
+
+    // a pad beside seed A never seeds B; a seed B two pads away shares an entry
+    reset(4);
+    send_hit(99, 520, 1000);
+    send_hit(100, 500, 10);
+    send_hit(101, 501, 10);
+    send_hit(102, 495, 1000);
+    idle(2);
+    expect_case("adjacent pad", 0, 255, 500, 50, 10, 1'b1, 1'b1, -4, 102, 2);
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 508, 100);
+    send_hit(102, 501, 1000);
+    idle(2);
+    expect_case("shared entry", 0, 255, 500, 50, 10, 1'b1, 1'b1, 1, 102, 2);
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 530, 1000);
+    send_hit(102, 501, 1000);
+    idle(2);
+    expect_case("shared entry, both fail", 0, 255, 500, 50, 10, 1'b0, 1'b1, 29, 100, 2);
+
+    // pad IDs do not wrap: pad 0 seeds B beside seed A at 1023
+    reset(4);
+    send_hit(1022, 540, 1000);
+    send_hit(1023, 501, 10);
+    send_hit(0, 502, 100);
+    idle(2);
+    expect_case("pad 0 seeds B", 0, 1023, 500, 50, 10, 1'b1, 1'b1, 2, 0, 1);
+
+    // a wrapped time in one group only
+    reset(4);
+    send_hit(100, 4090, 10);
+    send_hit(101, 4050, 1000);
+    send_hit(200, 2, 1000);
+    idle(2);
+    expect_case("wrap in B, upper half", 0, 255, 4090, 50, 10, 1'b1, 1'b1, 8, 200, 1);
+    reset(4);
+    send_hit(100, 3, 10);
+    send_hit(101, 43, 1000);
+    send_hit(200, 4093, 1000);
+    idle(2);
+    expect_case("wrap in B, lower half", 0, 255, 3, 50, 10, 1'b1, 1'b1, -6, 200, 1);
+    reset(4);
+    send_hit(100, 4094, 100);
+    send_hit(101, 2, 100);
+    send_hit(200, 4060, 100);
+    idle(2);
+    expect_case("wrap in A", 0, 255, 4090, 50, 10, 1'b1, 1'b1, 6, 100, 2);
+
+    // only a third group would pass
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 540, 1000);
+    send_hit(200, 501, 10);
+    send_hit(201, 540, 1000);
+    send_hit(300, 502, 1000);
+    idle(2);
+    expect_case("two groups bound", 0, 511, 500, 50, 10, 1'b0, 1'b1, 39, 100, 2);
+
+    // pairs two cycles apart (four for the expected time), so that a register shared
+    // wrongly between the groups of neighbouring clusters shows
+    reset(4);
+    send_hit(100, 500, 10);
+    send_hit(101, 540, 1000);
+    send_hit(200, 502, 1000);
+    send_hit(300, 505, 10);
+    idle(2);
+    first = make_cluster(0, 255, 500, 50, 4);
+    second = make_cluster(290, 310, 500, 50, 4);
+    check_reference("divisor, first", first, 1'b1, 1'b1, 2, 200, 1);
+    check_reference("divisor, second", second, 1'b0, 1'b1, 5, 300, 1);
+    send_pair(first, second, 2);
+
+    send_hit(400, 800, 300);
+    idle(2);
+    first = make_cluster(0, 255, 500, 50, 10);
+    second = make_cluster(390, 410, 800, 50, 10);
+    check_reference("held result, first", first, 1'b1, 1'b1, 2, 200, 1);
+    check_reference("held result, second", second, 1'b1, 1'b1, 0, 400, 1);
+    send_pair(first, second, 2);
+
+    reset(4);
+    send_hit(100, 4090, 10);
+    send_hit(101, 4050, 1000);
+    send_hit(200, 2, 1000);
+    send_hit(500, 103, 50);
+    idle(2);
+    first = make_cluster(0, 255, 4090, 50, 10);
+    second = make_cluster(490, 510, 100, 50, 10);
+    check_reference("expected time, first", first, 1'b1, 1'b1, 8, 200, 1);
+    check_reference("expected time, second", second, 1'b1, 1'b1, 3, 500, 1);
+    send_pair(first, second, 4);
+
+    reset(4);
+    send_hit(300, 500, 10);
+    send_hit(301, 540, 1000);
+    send_hit(400, 502, 1000);
+    send_hit(100, 500, 10);
+    send_hit(101, 508, 1000);
+    send_hit(102, 501, 1000);
+    idle(2);
+    first = make_cluster(290, 410, 500, 50, 3);
+    second = make_cluster(90, 110, 500, 50, 3);
+    check_reference("full marks, first", first, 1'b1, 1'b1, 2, 400, 1);
+    check_reference("full marks, second", second, 1'b0, 1'b1, 7, 100, 2);
+    send_pair(first, second, 2);
+    send_pair(second, first, 2);
+    send_pair(second, second, 4);
+
+    // the oldest compared hit is group B's only member, with hits at every edge until
+    // the write that first replaces a compared entry
+    reset(4);
+    send_hit(200, 502, 1000);
+    send_hit(100, 500, 10);
+    send_hit(101, 540, 1000);
+    for (int j = 0; j < WINDOW_DEPTH - 3; j++) begin
+      send_hit(1023, 0, 0);
+    end
+    idle(2);
+    first = make_cluster(90, 210, 500, 50, 10);
+    check_reference("guard", first, 1'b1, 1'b1, 2, 200, 1);
+    send_with_hits(first, 8, 1023, 3000, 16383);
+
+    // seed B's tie of |d| across every position of the write pointer, with the pointer
+    // moving until group B's search
+    for (int offset = 0; offset < WINDOW_DEPTH + 9; offset++) begin
+      reset(4);
+      repeat (offset) send_hit(500, 3000, 1);
+      send_hit(300, 497, 50);
+      send_hit(200, 503, 50);
+      send_hit(100, 500, 10);
+      send_hit(101, 540, 1000);
+      idle(2);
+      first = make_cluster(0, 400, 500, 50, 10);
+      if (offset == 0) check_reference("seed B tie", first, 1'b1, 1'b1, 3, 200, 1);
+      send_with_hits(first, 8, 500, 3000, 1);
+    end
+  endtask
+
+  // clusters three cycles apart break the tile's contract; its assertion must fire once
+  task automatic odd_spacing();
+    cluster_t cluster;
+    reset(4);
+    send_hit(100, 500, 10);
+    idle(2);
+    cluster = make_cluster(0, 255, 500, 50, 10);
+    checking = 1'b0;
+    present(cluster);
+    idle(2);
+    present(cluster);
+    idle(LATENCY + 4);
+    $display("ODD SPACING SENT");
+    $finish;
   endtask
 
   task automatic reset(input int cycles);
@@ -440,7 +734,7 @@ module egt_tile_tb;
                         PAD_W'(low < 0 ? 0 : low), PAD_W'(high > 1023 ? 1023 : high),
                         TIME_W'(centre + 4 - $urandom_range(0, 8)),
                         CUT_W'($urandom_range(0, match_cut_top)), CUT_W'($urandom_range(0, 12))};
-        gap = $urandom_range(0, 7) == 0 ? $urandom_range(2, 5) : 1;
+        gap = $urandom_range(0, 7) == 0 ? 2 * $urandom_range(1, 3) - 1 : 1;
       end else begin
         cluster_valid = 1'b0;
         gap--;
@@ -454,8 +748,13 @@ module egt_tile_tb;
   endtask
 
   initial begin
+    string test_name;
     reset(4);
+    if ($value$plusargs("test=%s", test_name) && test_name == "odd_spacing") begin
+      odd_spacing();
+    end
     directed();
+    two_groups();
     random_traffic(RANDOM_CYCLES);
     if (expected.size() != 0) begin
       $error("%0d results missing at the end", expected.size());

@@ -370,7 +370,8 @@ module egt_top_unit_tb;
     latency = record.edge_index - accepted;
     $display("tile 2 tag %016h, latency %0d, difference %0d", record.word, latency, $signed(difference));
     check(record.word == tag_word(1, 1, 2, REGION, 16'hBEEF, difference, PAD, 6'd1), "tag word of tile 2");
-    check(latency == 16, $sformatf("latency %0d", latency));
+    // presented at c+19, so it leaves at c+20 with tag_ready high
+    check(latency == 20, $sformatf("latency %0d", latency));
 
     // tile 6 shares the table and the stream, and has no hit
     send_cluster(6, REGION, 16'h0006, accepted);
@@ -495,8 +496,9 @@ module egt_top_unit_tb;
           first_leave = tag_queue[0][index].edge_index;
         end
       end
-      $display("full rate: tile 0 accepted at %0d, %0d, ..., first word left at %0d, tenth acceptance at %0d",
-               accept_edges[0][0], accept_edges[0][1], first_leave, accept_edges[0][CREDITS_PER_TILE]);
+      $display("full rate: tile 0 accepted at %0d, %0d, ..., first word left at %0d, acceptance %0d at %0d",
+               accept_edges[0][0], accept_edges[0][1], first_leave, CREDITS_PER_TILE + 1,
+               accept_edges[0][CREDITS_PER_TILE]);
       check(accept_edges[0][CREDITS_PER_TILE] - accept_edges[0][0] == 2 * CREDITS_PER_TILE, "full rate bubble");
     end
 
