@@ -87,13 +87,17 @@ PIPELINE_CASES = [
      [(100, 500, 10), (101, 540, 1000), (200, 502, 1000), (300, 705, 10), (301, 690, 200), (400, 900, 7)]),
 ]
 
-# the oldest compared hit is group B's only member, and hits follow the cluster in
-# every cycle up to the one whose write first replaces a compared entry
-# (name, tile, match cut, final cut, vertex, (pad_lo, pad_hi, t_exp), group hits oldest first,
-#  filler hit, hits after the cluster)
-GUARD_CASES = [
-    ("guard_oldest_in_b", 7, 50, 10, 0x0100, (90, 210, 500),
+# windows filled to exactly WINDOW_DEPTH behind hits that have just left them: the oldest
+# compared hit is group B's only member, with hits after the cluster in every cycle up to the
+# one whose write first replaces a compared entry; and a window edge that a depth one more or
+# one less than the model's would move
+# (name, tile, match cut, final cut, vertex, (pad_lo, pad_hi, t_exp), hits just out of the window,
+#  hits in it oldest first, filler hit, hit after the cluster, its count)
+WINDOW_CASES = [
+    ("guard_oldest_in_b", 7, 50, 10, 0x0100, (90, 210, 500), [],
      [(200, 502, 1000), (100, 500, 10), (101, 540, 1000)], (FLUSH_PAD, 0, 0), (FLUSH_PAD, 3000, 16383), 8),
+    ("window_edge", 6, 8, 4, 0x0200, (10, 30, 300), [(20, 301, 100)],
+     [(21, 302, 100)], (FLUSH_PAD, 0, 0), (FLUSH_PAD, 0, 0), 0),
 ]
 
 
@@ -132,8 +136,8 @@ def main():
         regions = [(pad_low, pad_high, (expected_time - vertex) % FRAME)
                    for pad_low, pad_high, expected_time in clusters]
         scenarios.append((name, tile, case_match, case_final, vertex, regions, actions))
-    for name, tile, case_match, case_final, vertex, cluster, hits, filler, after, count in GUARD_CASES:
-        actions = [("hit", *hit) for hit in hits]
+    for name, tile, case_match, case_final, vertex, cluster, before, hits, filler, after, count in WINDOW_CASES:
+        actions = [("hit", *hit) for hit in before + hits]
         actions += [("hit", *filler)] * (WINDOW_DEPTH - len(hits))
         actions += [("slot", 0, False)] + [("hit", *after)] * count + [("idle", 2)]
         pad_low, pad_high, expected_time = cluster
