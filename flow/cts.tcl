@@ -10,7 +10,8 @@ estimate_parasitics -placement
 # edges sharp enough for the clock slew limit at every corner
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
-  -sink_clustering_size [setting cts cluster_size]
+  -sink_clustering_size [setting cts cluster_size] \
+  -distance_between_buffers [setting cts buffer_distance]
 
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1

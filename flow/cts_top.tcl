@@ -25,6 +25,7 @@ foreach path $::env(FLOW_BLOCK_CLOCKS) {
 # on the built register tree
 set block [ord::get_db_block]
 set fed {}
+set tiles {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master in [setting cts sram_masters]} {
@@ -34,7 +35,12 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  lappend fed $iterm $master [get_full_name [get_property [sta::db_to_sta_pin $iterm] clocks]]
+  set clock [get_full_name [get_property [sta::db_to_sta_pin $iterm] clocks]]
+  if {[dict exists $block_clocks $master]} {
+    lappend tiles $iterm $master $clock
+  } else {
+    lappend fed $iterm $master $clock
+  }
   $iterm disconnect
 }
 
@@ -48,6 +54,53 @@ if {[dict exists $::settings cts buffer_distance]} {
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
   -sink_clustering_size [setting cts cluster_size] {*}$options
+
+# leaves far from their clock gate: the builder hangs them straight on the gate's output,
+# and a tag FIFO entry's leaf 40 um from its gate missed the clock slew limit; the far
+# leaves of a gate move to a repeater halfway out
+set repeated 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  lassign [$output getAvgXY] found gate_x gate_y
+  set far {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > [micron [setting cts gate_reach]]} {
+      lappend far $load $x $y
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach {load x y} $far {
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count_far [expr {[llength $far] / 3}]
+  set x [expr {($gate_x + $sum_x / $count_far) / 2}]
+  set y [expr {($gate_y + $sum_y / $count_far) / 2}]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster [setting cts gate_repeater]] clkbuf_gate_$repeated]
+  set net [odb::dbNet_create $block clkbuf_gate_${repeated}_net]
+  $net setSigType CLOCK
+  [$repeater findITerm A] connect [$output getNet]
+  [$repeater findITerm Y] connect $net
+  foreach {load x_load y_load} $far {
+    $load disconnect
+    $load connect $net
+  }
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  incr repeated
+}
+puts "cts: $repeated clock gates got a repeater for their far leaves"
 
 # the builder names a leaf buffer after the clock net that it serves
 set latches [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]
@@ -260,6 +313,172 @@ foreach {iterm master clock} $fed {
     }
   }
   puts [string trimright $line ";"]
+}
+
+# the tiles' clock pins hang on a trunk of their own: from the clock pin down the channel
+# between the middle tiles and along the spine above the SRAMs, with a stage at each tile
+# column and a feed buffer beside each pin. Delay buffers ahead of the feeds then bring
+# every tile's registers, at the pin's arrival plus the tile's own mean insertion, to the
+# mean arrival of the top's registers; when the farthest tile cannot come that early, the
+# register tree is delayed at its root instead.
+proc trunk_buffer {block name input x y} {
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster [setting cts trunk_buffer]] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  return $net
+}
+if {[llength $tiles]} {
+  lassign $tiles -> master clock
+  set port [$block findBTerm [get_full_name [get_property [get_clocks $clock] sources]]]
+  set port_net [$port getNet]
+  set register_root ""
+  foreach load [$port_net getITerms] {
+    if {[$load isInputSignal]} {
+      set register_root $load
+    }
+  }
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+
+  # the spine lies between the rows of tiles; the trunk runs in the band above the SRAMs
+  set spine_top inf
+  set spine_bottom 0
+  set die_top [[$block getDieArea] yMax]
+  foreach {iterm master clock} $tiles {
+    set box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] found x y
+    if {$y - [$box yMin] < [$box yMax] - $y} {
+      set spine_top [expr {min($spine_top, [$box yMin])}]
+      set top_of_tiles [$box yMax]
+    } else {
+      set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+    }
+  }
+  set clearance [micron [setting cts feed_clearance]]
+  set step [micron [setting cts trunk_step]]
+  set trunk_y [expr {$spine_top - 2 * $clearance}]
+
+  # down the channel from the clock pin to the spine
+  set net $port_net
+  set stage 0
+  set y [expr {$top_of_tiles - $clearance}]
+  while {$y > $trunk_y} {
+    set net [trunk_buffer $block clkbuf_trunk_$stage $net $port_x $y]
+    incr stage
+    set y [expr {max($trunk_y, $y - $step)}]
+  }
+  set middle [trunk_buffer $block clkbuf_trunk_$stage $net $port_x $trunk_y]
+  incr stage
+
+  # along the spine to each side, a stage at each tile column and between columns far apart
+  set columns [lsort -integer -unique [lmap {iterm master clock} $tiles {
+    lassign [$iterm getAvgXY] found x y
+    expr {round($x)}
+  }]]
+  set column_nets {}
+  foreach side {west east} {
+    set net $middle
+    set x $port_x
+    set wanted {}
+    foreach column $columns {
+      if {($side eq "west") == ($column < $port_x)} {
+        lappend wanted $column
+      }
+    }
+    if {$side eq "west"} {
+      set wanted [lreverse $wanted]
+    }
+    foreach column $wanted {
+      while {abs($column - $x) > $step} {
+        set x [expr {$side eq "west" ? $x - $step : $x + $step}]
+        set net [trunk_buffer $block clkbuf_trunk_$stage $net $x $trunk_y]
+        incr stage
+      }
+      set x $column
+      set net [trunk_buffer $block clkbuf_trunk_$stage $net $x $trunk_y]
+      incr stage
+      dict set column_nets $column $net
+    }
+  }
+
+  # a feed buffer beside each pin, in the spine
+  set feeds {}
+  foreach {iterm master clock} $tiles {
+    lassign [$iterm getAvgXY] found x y
+    set y [expr {$y > $trunk_y ? $y - $clearance : $y + $clearance}]
+    set feed [clock_buffer $block [lindex [setting cts feed_buffers] 0] clkbuf_feed_$count \
+      [dict get $column_nets [expr {round([lindex [$iterm getAvgXY] 1])}]] $iterm $x $y]
+    incr count
+    lappend feeds $feed $iterm $master $clock
+  }
+  estimate_parasitics -placement
+
+  # the farthest pin sets how early the tiles can be clocked
+  set latest 0.0
+  foreach {feed iterm master clock} $feeds {
+    set latest [expr {max($latest, [arrival [sta::db_to_sta_pin $iterm] $clock ss])}]
+  }
+  set insertion [dict get $block_clocks $master ss mean_ps]
+  set mean [mean_arrival [all_registers -clock $clock -clock_pins] $clock ss]
+  set delays 0
+  while {$latest + $insertion + [setting cts trunk_allowance] > $mean + [setting cts balance_step] / 2.0 \
+      && $delays < [setting cts root_delays]} {
+    lassign [$register_root getAvgXY] found x y
+    insert_buffer -buffer_cell [setting cts balance_buffer] -load_pins [list [sta::db_to_sta_pin $register_root]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_root_delay_$delays -net_name clknet_root_delay_$delays
+    set register_root [[[[$register_root getNet] getFirstOutput] getInst] findITerm A]
+    incr delays
+    estimate_parasitics -placement
+    set mean [mean_arrival [all_registers -clock $clock -clock_pins] $clock ss]
+  }
+  set target [expr {$mean - $insertion - [setting cts trunk_allowance]}]
+  puts [format "cts: tile trunk of %d stages; farthest tile pin %.1f ps, register tree after %d delay buffers at its root, mean %.1f ps; tile pins aim at %.1f ps at ss" \
+    $stage $latest $delays $mean $target]
+
+  # delay buffers ahead of each feed, then the feed's size, bring each pin to the target
+  foreach {feed iterm master clock} $feeds {
+    set pin [sta::db_to_sta_pin $iterm]
+    lassign [$feed getLocation] x y
+    set pads 0
+    set reached [arrival $pin $clock ss]
+    while {$reached < $target - [setting cts balance_step] / 2.0 && $pads < [setting cts tile_pads]} {
+      insert_buffer -buffer_cell [setting cts balance_buffer] -load_pins [list [sta::db_to_sta_pin [$feed findITerm A]]] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clkbuf_pad_$count -net_name clknet_pad_$count
+      incr count
+      incr pads
+      estimate_parasitics -placement
+      set reached [arrival $pin $clock ss]
+    }
+    set best_cell [[$feed getMaster] getName]
+    set best_error [expr {abs($reached - $target)}]
+    foreach cell [lrange [setting cts feed_buffers] 1 end] {
+      $feed swapMaster [[ord::get_db] findMaster $cell]
+      estimate_parasitics -placement
+      set reached [arrival $pin $clock ss]
+      if {abs($reached - $target) < $best_error} {
+        set best_error [expr {abs($reached - $target)}]
+        set best_cell $cell
+      }
+    }
+    $feed swapMaster [[ord::get_db] findMaster $best_cell]
+    estimate_parasitics -placement
+    set line [format "cts: %s clock pin on %s and %d delay buffers, target %.1f ps at ss;" \
+      [[$iterm getInst] getName] $best_cell $pads $target]
+    foreach corner {ss ff} {
+      set reached [arrival $pin $clock $corner]
+      set report [dict get $block_clocks $master $corner]
+      append line [format " %s pin %.1f registers %.1f to %.1f;" $corner $reached \
+        [expr {$reached + [dict get $report min_ps]}] [expr {$reached + [dict get $report max_ps]}]]
+    }
+    puts [string trimright $line ";"]
+  }
 }
 
 # core_clk and axi_clk are balanced as one group: the AXI root gets buffers at the pin
