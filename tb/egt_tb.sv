@@ -162,8 +162,8 @@ module egt_tb;
     #(quarter_ns);
   endtask
 
-  // window depth, from the model's case file; the model takes it from the RTL, so one edit there
-  // and a run of model/make_cases.py move every check that depends on it
+  // the window depth comes from the model's case file, and the model reads it from the RTL,
+  // so one edit there and a run of model/make_cases.py move every check that uses it
   int window_depth = 0;
   logic [63:0] setup_words [SETUP_MAX];
   int setup_count = 0;
@@ -273,7 +273,7 @@ module egt_tb;
            && absolute(frame_difference(window[tile][index].time_value, expected_time)) <= cut;
   endfunction
 
-  // a group's weighted difference and merged count; of equal |d| the newest entry seeds
+  // a group's weighted difference and merged count
   function automatic void merge_group(input int tile, input int seed_index, input int pad_low, input int pad_high,
                                       input int expected_time, input int cut,
                                       output longint weighted, output int count);
