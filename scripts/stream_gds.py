@@ -54,7 +54,11 @@ def main():
     if empty:
         sys.exit(f"stream: {len(empty)} cells without layout, such as {', '.join(empty[:5])}")
 
-    layout.write(args.out)
+    # no timestamps, so that the same DEF always streams to the same bytes and a
+    # GDS streamed again still matches the one that sign-off read
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"stream: {args.out}, top cell {tops[0].name}, {len(list(tops[0].each_inst()))} instances, unit {layout.dbu} um")
 
 
