@@ -46,11 +46,19 @@ $(eval $(call backend_rules,$(TILE)))
 $(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb
 $(VIEWS)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TILE)_$(corner).lib): $(BUILD)/$(TILE)/final.odb
 
-$(TILE)-final: views
+# constraints of each mode as timed on the routed tile, as the top writes its own
+TILE_MODES := func shift capture bist tap
+$(VIEWS)/$(TILE)_%.sdc: $(BUILD)/$(TILE)/final.odb constraints/$(TILE)_%.sdc flow/write_sdc.tcl
+	@$(call run_logged,$(TILE),views_$*,$(call backend_env,$(TILE)) FLOW_MODE_SDC=constraints/$(TILE)_$*.sdc \
+	  FLOW_VIEW=$@ $(PNR_$(TILE)) flow/write_sdc.tcl)
+
+tile-views: $(foreach mode,$(TILE_MODES),$(VIEWS)/$(TILE)_$(mode).sdc)
+
+$(TILE)-final: views tile-views
 
 # picture of the routed tile
 doc/$(TILE)_routed.png: $(BUILD)/$(TILE)/final.odb flow/image_routed.tcl
 	@$(call run_logged,$(TILE),image_routed,FLOW_BUILD=$(BUILD)/$(TILE) FLOW_IMAGE=$@ \
 	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TILE)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TILE))" $(IMAGE) flow/image_routed.tcl)
 
-.PHONY: $(TILE)-route $(TILE)-final
+.PHONY: $(TILE)-route $(TILE)-final tile-views
