@@ -18,7 +18,7 @@ LOCKUP = "scan_lockup"
 SCAN_FLOP = "SDFH"
 LATCH = "DLL"
 OUTPUTS = {"Q", "QN", "Y", "GCLK"}
-COLUMNS = ["kind", "name", "master", "clock", "edge", "polarity", "x", "y"]
+COLUMNS = ["kind", "name", "master", "clock", "edge", "polarity", "x", "y", "join"]
 
 
 def connectivity(design):
@@ -152,18 +152,46 @@ def tile_segments(design):
     return segments
 
 
-def write_definition(path, level, source, chains):
+def side(element):
+    return "tile" if partition(element) else "top"
+
+
+def mark_joins(chain):
+    # each lockup gets the join it sits on, from the flops on either side
+    body = chain[1:-1]
+    for position, element in enumerate(body):
+        element.setdefault("join", None)
+        if element["kind"] != "lockup":
+            continue
+        before = next((item for item in reversed(body[:position]) if item["kind"] == "flop"), None)
+        after = next((item for item in body[position + 1:] if item["kind"] == "flop"), None)
+        if before is None or after is None:
+            element["join"] = "open"
+            continue
+        joins = []
+        if partition(before) != partition(after):
+            joins.append(f"{side(before)}>{side(after)}")
+        if before["clock"] != after["clock"]:
+            joins.append(f"{before['clock']}>{after['clock']}")
+        element["join"] = ",".join(joins) or "none"
+
+
+def write_definition(path, level, sources, chains):
     with open(path, "w") as handle:
-        handle.write(f"# scan chains of {level}, traced from {source}\n")
+        handle.write(f"# scan chains of {level}, traced from {' and '.join(sources)}\n")
+        handle.write("# each chain shifts from its first line to its last; length counts its flops\n")
         handle.write("# polarity: 1 where the element holds the complement of the bit shifted in\n")
+        handle.write("# join: on a lockup latch, the sides and clocks of the join it sits on\n")
         handle.write("# " + " ".join(COLUMNS) + "\n")
         for index, chain in sorted(chains.items()):
+            mark_joins(chain)
             flops = sum(element["kind"] == "flop" for element in chain)
-            handle.write(f"chain {index} length {flops}\n")
+            lockups = sum(element["kind"] == "lockup" for element in chain)
+            handle.write(f"chain {index} in {chain[0]['name']} out {chain[-1]['name']} length {flops} lockups {lockups}\n")
             for element in chain:
                 values = []
                 for column in COLUMNS:
-                    value = element[column]
+                    value = element.get(column)
                     if value is None:
                         value = "-"
                     elif isinstance(value, float):
@@ -298,7 +326,8 @@ def main():
                                    for element in segment["cells"] if element["kind"] == "flop"]
         chains = trace(design, tiles)
         if args.write:
-            write_definition(args.write, args.level, def_file, chains)
+            sources = [def_file] + ([tile_def] if args.level == "egt_top" else [])
+            write_definition(args.write, args.level, sources, chains)
             print(f"{args.level}: wrote {args.write}")
 
     faults = check(args.level, settings, chains, scan_flops)

@@ -5,9 +5,17 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 stage=${1:-placed}
-top_netlist=${TOP_NETLIST:-$root/build/egt_top/$stage.v}
-tile_netlist=${TILE_NETLIST:-$root/build/egt_tile/$stage.v}
-chains=${CHAINS:-$root/build/egt_top/scan_chains.txt}
+
+# the final netlists and chains are those of the hand-off package, so the tester's file is the one shifted here
+if [ "$stage" = final ]; then
+  top_netlist=${TOP_NETLIST:-$root/build/handoff/egt_top/egt_top.v}
+  tile_netlist=${TILE_NETLIST:-$root/build/handoff/egt_tile/egt_tile.v}
+  chains=${CHAINS:-$root/build/handoff/egt_top/egt_top_scan_chains.txt}
+else
+  top_netlist=${TOP_NETLIST:-$root/build/egt_top/$stage.v}
+  tile_netlist=${TILE_NETLIST:-$root/build/egt_tile/$stage.v}
+  chains=${CHAINS:-$root/build/egt_top/scan_chains.txt}
+fi
 work=${WORK:-$root/build/scan/sim_$stage}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
@@ -22,7 +30,7 @@ rm -rf "$work"
 mkdir -p "$work/cells"
 
 # length and output polarity of each chain
-awk '$1 == "chain" { channel = $2; flops = $4 }
+awk '$1 == "chain" { channel = $2; for (i = 3; i < NF; i++) if ($i == "length") flops = $(i + 1) }
      $1 == "port" && $2 ~ /^scan_out/ { print channel, flops, $6 }' "$chains" > "$work/chains.txt"
 
 # the kit's combinational and physical-only models at each threshold voltage, renamed at run time
