@@ -151,12 +151,12 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
-# every level to GDS, sign-off of the tile and then the top, and the project's own checks
+# every level to GDS, sign-off of the tile and then the top, the hand-off package, and the project's own checks
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/$(TOP).toml
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(BUILD)/$(TOP)/final.def --tile-def $(BUILD)/$(TILE)/final.def
+	$(MAKE) handoff
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
 
@@ -164,6 +164,7 @@ clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
 include flow/backend_top.mk
+include handoff.mk
 
 # static drop of each level's grid before placement, at the estimated power
 .PHONY: ir-early
