@@ -179,6 +179,8 @@ OWN_FINAL = $(BUILD)/signoff/$(1)/layout/final.v
 OWN_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
 OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
+# the SRAM given one stuck cell in the second BIST run, which must show in fail_by_sram bit 10
+BIST_STUCK_RAM := xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram
 .PHONY: own-checks
 own-checks:
 	@status=0; \
@@ -189,4 +191,6 @@ own-checks:
 	tools/xcheck.sh $(OWN)/xcheck_rtl/run.log rtl || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) || status=1; \
 	tools/xcheck.sh $(OWN)/bist_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist || status=1; \
+	XCHECK_SRAM_MODELS=tests/unit/test_logic/fault tools/xcheck.sh $(OWN)/bist_netlist_stuck/run.log \
+	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }
