@@ -4,6 +4,8 @@
 HANDOFF := $(BUILD)/handoff
 SIGNOFF_RUN_$(TILE) ?= $(BUILD)/signoff/$(TILE)
 SIGNOFF_RUN_$(TOP) ?= $(BUILD)/signoff/$(TOP)
+# the tile alone may be handed over once its own run has passed
+HANDOFF_LEVELS ?= $(TILE) $(TOP)
 
 # scan chains for the tester, traced from the final layouts and checked
 $(BUILD)/$(TILE)/final_scan_chains.txt: $(BUILD)/$(TILE)/final.odb scripts/check_scan.py
@@ -15,7 +17,7 @@ $(BUILD)/$(TOP)/final_scan_chains.txt: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TILE
 
 .PHONY: handoff handoff-check
 handoff: $(TILE)-final $(TOP)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(BUILD)/$(TOP)/final_scan_chains.txt
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) \
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --levels "$(HANDOFF_LEVELS)" \
 	  --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(TOP))
 
 # the package as it stands against its manifest and the runs

@@ -38,11 +38,10 @@ def package_files(build, runs):
     # each entry: level, name in the package, source, and how sign-off saw it.
     # read: the run read the source itself; written: the run wrote it from what it read;
     # derived: the flow made it from files that the run read
-    top_run = runs[TOP]
     files = []
-    for level in (TILE, TOP):
-        run = runs[level]
-        files.append((level, f"{level}.gds", f"{build}/{level}/final.gds", "read", [run] + ([top_run] if level == TILE else [])))
+    for level, run in runs.items():
+        gds_judges = [run] + ([runs[TOP]] if level == TILE and TOP in runs else [])
+        files.append((level, f"{level}.gds", f"{build}/{level}/final.gds", "read", gds_judges))
         files.append((level, f"{level}.v", f"{run}/layout/final.v", "written", [run]))
         files.append((level, f"{level}.pg.v", f"{run}/layout/final.pg.v", "written", [run]))
         spefs = sorted(pathlib.Path(run, "parasitics").glob("*.spef"))
@@ -57,10 +56,17 @@ def package_files(build, runs):
         scan_from = [f"{build}/{level}/final.def"] + ([f"{build}/{TILE}/final.def"] if level == TOP else [])
         files.append((level, f"{level}_scan_chains.txt", f"{build}/{level}/final_scan_chains.txt", "derived",
                       [run] + scan_from))
-    views = f"{build}/{TILE}/views"
-    files.append((TILE, f"{TILE}.lef", f"{views}/{TILE}.lef", "read", [top_run]))
-    for corner in VIEW_CORNERS:
-        files.append((TILE, f"{TILE}_{corner}.lib", f"{views}/{TILE}_{corner}.lib", "read", [top_run]))
+
+    # the tile's views are read by the top's run; a package of the tile alone has them
+    # from the tile's final layout only
+    if TILE in runs:
+        views = f"{build}/{TILE}/views"
+        names = [f"{TILE}.lef"] + [f"{TILE}_{corner}.lib" for corner in VIEW_CORNERS]
+        for name in names:
+            if TOP in runs:
+                files.append((TILE, name, f"{views}/{name}", "read", [runs[TOP]]))
+            else:
+                files.append((TILE, name, f"{views}/{name}", "derived", [runs[TILE], f"{build}/{TILE}/final.def"]))
     return files
 
 
@@ -115,6 +121,7 @@ def commit():
 
 def gather(args):
     runs = {TILE: args.tile_run, TOP: args.top_run}
+    runs = {level: run for level, run in runs.items() if level in args.levels.split()}
     reports = {}
     faults = []
     for level, run in runs.items():
@@ -160,6 +167,7 @@ def gather(args):
         klayout_version = None
     manifest = {
         "design": TOP,
+        "levels": list(runs),
         **commit(),
         "tools": {
             "stage logs": tool_versions(args.build),
@@ -222,6 +230,7 @@ def main():
     parser.add_argument("--out", default="build/handoff")
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
     parser.add_argument("--top-run", default="build/signoff/egt_top")
+    parser.add_argument("--levels", default=f"{TILE} {TOP}", help="the levels to hand over")
     parser.add_argument("--check", action="store_true", help="check a package that is already gathered")
     args = parser.parse_args()
 
