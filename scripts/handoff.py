@@ -52,8 +52,10 @@ def package_files(build, runs):
         views = f"{build}/{level}/views"
         for mode in MODES:
             files.append((level, f"{level}_{mode}.sdc", f"{views}/{level}_{mode}.sdc", "derived",
-                          [run, f"constraints/{level}_{mode}.sdc", f"{build}/{level}/final.def"]))
-        scan_from = [f"{build}/{level}/final.def"] + ([f"{build}/{TILE}/final.def"] if level == TOP else [])
+                          [run, (f"constraints/{level}_{mode}.sdc", run), (f"{build}/{level}/final.def", run)]))
+        scan_from = [(f"{build}/{level}/final.def", run)]
+        if level == TOP:
+            scan_from.append((f"{build}/{TILE}/final.def", runs.get(TILE, run)))
         files.append((level, f"{level}_scan_chains.txt", f"{build}/{level}/final_scan_chains.txt", "derived",
                       [run] + scan_from))
 
@@ -66,7 +68,8 @@ def package_files(build, runs):
             if TOP in runs:
                 files.append((TILE, name, f"{views}/{name}", "read", [runs[TOP]]))
             else:
-                files.append((TILE, name, f"{views}/{name}", "derived", [runs[TILE], f"{build}/{TILE}/final.def"]))
+                files.append((TILE, name, f"{views}/{name}", "derived",
+                              [runs[TILE], (f"{build}/{TILE}/final.def", runs[TILE])]))
     return files
 
 
@@ -86,8 +89,7 @@ def judged_hash(basis, source, judges, reports):
         if not os.path.isfile(source):
             return None, f"{source} is missing from the run folder"
         return sha256(source), None
-    run, *inputs = judges
-    for name in inputs:
+    for name, run in judges[1:]:
         recorded = reports[run]["inputs"].get(name)
         if recorded is None:
             return None, f"{run} did not read {name}, which {source} is made from"
@@ -149,6 +151,9 @@ def gather(args):
         target = out / level / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
+        if sha256(target) != expected:
+            faults.append(f"{level}/{name}: {source} differs from the file that sign-off saw")
+            continue
         entries.append({
             "path": f"{level}/{name}",
             "size": target.stat().st_size,
