@@ -100,10 +100,10 @@ def judged_hash(basis, source, judges, reports):
     return sha256(source), None
 
 
-def tool_versions(build):
+def tool_versions(build, levels):
     # the first line of every stage log names the program and version that ran it
     versions = {}
-    for level in (TILE, TOP):
+    for level in levels:
         for log in sorted(pathlib.Path(build, level, "logs").glob("*.log")):
             with log.open(errors="replace") as handle:
                 first = handle.readline().strip()
@@ -124,6 +124,11 @@ def commit():
 def gather(args):
     runs = {TILE: args.tile_run, TOP: args.top_run}
     runs = {level: run for level, run in runs.items() if level in args.levels.split()}
+    out = pathlib.Path(args.out)
+
+    # a package from an earlier gather must not look current after this one fails
+    (out / MANIFEST).unlink(missing_ok=True)
+
     reports = {}
     faults = []
     for level, run in runs.items():
@@ -139,7 +144,6 @@ def gather(args):
     if faults:
         return faults
 
-    out = pathlib.Path(args.out)
     if out.exists():
         shutil.rmtree(out)
     entries = []
@@ -175,7 +179,7 @@ def gather(args):
         "levels": list(runs),
         **commit(),
         "tools": {
-            "stage logs": tool_versions(args.build),
+            "stage logs": tool_versions(args.build, runs),
             "sign-off": {run: report.get("version") for run, report in reports.items()},
             "python": platform.python_version(),
             "klayout module (GDS stream)": klayout_version,
