@@ -144,6 +144,19 @@ doc/%_placed.png: $(BUILD)/%/placed.def flow/image.tcl
 	@$(call run_logged,$*,image,FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  FLOW_MACRO_LEFS="$(MACRO_LEFS_$*)" $(IMAGE) flow/image.tcl)
 
+# report excerpts and maps of the implementation document, from the sign-off runs and the final layouts
+.PHONY: excerpts maps
+EXCERPT_LABEL_$(TILE) ?= $(SIGNOFF_RUN_$(TILE))
+EXCERPT_LABEL_$(TOP) ?= $(SIGNOFF_RUN_$(TOP))
+excerpts: $(BUILD)/$(TOP)/final_scan_chains.txt
+	python3 scripts/report_excerpts.py --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(TOP)) \
+	  --tile-label "$(EXCERPT_LABEL_$(TILE))" --top-label "$(EXCERPT_LABEL_$(TOP))" \
+	  --route-label "route stage of $(BUILD)/$(TOP)" --chains $< --congestion $(BUILD)/$(TOP)/reports/route_congestion.rpt
+
+maps: $(BUILD)/$(TOP)/final_scan_chains.txt
+	python3 scripts/layout_maps.py --tile-run $(SIGNOFF_RUN_$(TILE)) --top-def $(BUILD)/$(TOP)/final.def --chains $< \
+	  --lef $(VIEWS)/$(TILE).lef $(foreach lef,$(KIT_MACRO_LEFS),--lef $(lef))
+
 # the placed tile's netlist against its RTL
 equivalence: $(BUILD)/$(TILE)/placed.v
 	$(EQUIVALENCE) $(TILE) $(BUILD)/$(TILE)/placed.v $(RTL_$(TILE))

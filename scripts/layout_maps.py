@@ -1,0 +1,141 @@
+#!/usr/bin/env python3
+import argparse
+import colorsys
+import csv
+import pathlib
+import struct
+import zlib
+
+from check_floorplan import read_def
+from check_scan import read_definition
+
+BACKGROUND = (24, 24, 24)
+OUTLINE = (150, 150, 150)
+
+
+class Picture:
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.pixels = [[BACKGROUND] * width for _ in range(height)]
+
+    def put(self, x, y, colour):
+        if 0 <= x < self.width and 0 <= y < self.height:
+            self.pixels[self.height - 1 - y][x] = colour
+
+    def box(self, x0, y0, x1, y1, colour):
+        for x in range(x0, x1 + 1):
+            self.put(x, y0, colour)
+            self.put(x, y1, colour)
+        for y in range(y0, y1 + 1):
+            self.put(x0, y, colour)
+            self.put(x1, y, colour)
+
+    def write(self, path):
+        raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in self.pixels)
+
+        def chunk(kind, data):
+            return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data))
+
+        with open(path, "wb") as handle:
+            handle.write(b"\x89PNG\r\n\x1a\n")
+            handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", self.width, self.height, 8, 2, 0, 0, 0)))
+            handle.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+            handle.write(chunk(b"IEND", b""))
+
+
+def heat(fraction):
+    # dark blue for no drop through green and yellow to red at the worst point
+    fraction = min(max(fraction, 0.0), 1.0)
+    red, green, blue = colorsys.hsv_to_rgb((1.0 - fraction) * 0.66, 1.0, 0.35 + 0.65 * fraction)
+    return (int(red * 255), int(green * 255), int(blue * 255))
+
+
+def ir_map(run, rail, out, scale):
+    points = []
+    with open(pathlib.Path(run, "ir", f"{rail}.voltage.csv")) as source:
+        for row in csv.DictReader(source):
+            points.append((float(row["X location"]), float(row["Y location"]), float(row["Voltage"])))
+    best = max(voltage for _, _, voltage in points) if rail == "VDD" else min(voltage for _, _, voltage in points)
+    drops = [(x, y, abs(best - voltage)) for x, y, voltage in points]
+    worst = max(drop for _, _, drop in drops) or 1.0
+    width = int(max(x for x, _, _ in drops) * scale) + scale + 1
+    height = int(max(y for _, y, _ in drops) * scale) + scale + 1
+
+    # the worst point of each square micron, drawn as a block
+    deepest = {}
+    for x, y, drop in drops:
+        key = (int(x), int(y))
+        deepest[key] = max(deepest.get(key, 0.0), drop)
+    picture = Picture(width, height)
+    for (x, y), drop in deepest.items():
+        for dx in range(scale):
+            for dy in range(scale):
+                picture.put(x * scale + dx, y * scale + dy, heat(drop / worst))
+    picture.write(out)
+    print(f"maps: {out}, {rail} drop up to {worst * 1000:.2f} mV, {width} x {height} px")
+
+
+def macro_sizes(lefs):
+    sizes = {}
+    for lef in lefs:
+        macro = None
+        for line in open(lef):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                macro = words[1]
+            elif words[:1] == ["SIZE"] and macro:
+                sizes[macro] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def scan_map(def_file, chains_file, lefs, out, scale):
+    design = read_def(def_file)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    picture = Picture(int(die[2] * scale) + 1, int(die[3] * scale) + 1)
+    picture.box(0, 0, picture.width - 1, picture.height - 1, OUTLINE)
+
+    # tiles and SRAMs as outlines
+    sizes = macro_sizes(lefs)
+    for component in design["components"].values():
+        size = sizes.get(component["master"])
+        if size:
+            x0 = int(component["x"] / dbu * scale)
+            y0 = int(component["y"] / dbu * scale)
+            picture.box(x0, y0, x0 + int(size[0] * scale), y0 + int(size[1] * scale), OUTLINE)
+
+    # the top's flops of each chain in its own colour, lockup latches in white
+    chains = read_definition(chains_file)
+    for index, chain in sorted(chains.items()):
+        red, green, blue = colorsys.hsv_to_rgb(index / len(chains), 0.9, 1.0)
+        colour = (int(red * 255), int(green * 255), int(blue * 255))
+        for element in chain:
+            if element["x"] is None or element["kind"] == "port":
+                continue
+            x = int(element["x"] * scale)
+            y = int(element["y"] * scale)
+            if element["kind"] == "lockup":
+                for dx in (-1, 0, 1):
+                    for dy in (-1, 0, 1):
+                        picture.put(x + dx, y + dy, (255, 255, 255))
+            else:
+                picture.put(x, y, colour)
+    picture.write(out)
+    print(f"maps: {out}, {len(chains)} chains, {picture.width} x {picture.height} px")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-run", default="build/signoff/egt_tile")
+    parser.add_argument("--top-def", default="build/egt_top/final.def")
+    parser.add_argument("--chains", default="build/egt_top/final_scan_chains.txt")
+    parser.add_argument("--lef", action="append", default=[], help="abstracts of the tile and the SRAMs")
+    parser.add_argument("--out", default="doc")
+    args = parser.parse_args()
+    ir_map(args.tile_run, "VDD", pathlib.Path(args.out, "egt_tile_ir.png"), 3)
+    scan_map(args.top_def, args.chains, args.lef, pathlib.Path(args.out, "egt_top_scan.png"), 2)
+
+
+if __name__ == "__main__":
+    main()
