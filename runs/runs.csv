@@ -23,3 +23,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06,2026-12-25,606ec54,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the restreamed GDS; SIGNOFF PASS egt_tile (27 checks)
 07,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; 29 checks pass; record fails on power 110.98 mW against 87.78 recorded in run 06 without the tiles' power; power re-recorded with --only power --record
 08,2026-12-25,606ec54,egt_top,signoff,51.5,0.0,9.4,,0,5693.0,whole run; SIGNOFF PASS egt_top (30 checks); own checks pass: flat setup +28.3 ps hold +9.4 ps skew 80.5 ps
+09,2026-12-26,aeed280,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the layout of run 06 with the GDS streamed without timestamps; SIGNOFF PASS egt_tile (28 checks); the tile's hand-off package gathered from it
