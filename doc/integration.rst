@@ -30,57 +30,264 @@ Bring-up sequence
 4. Write MATCH_CUT and FINAL_CUT if the reset values (16 and 4) do not suit.
 5. Write CONTROL.LOAD = 0. Clusters are accepted and hits taken from then on.
 
-BIST and TAP access
--------------------
+TAP
+---
 
-The TAP has a 4-bit instruction register and no boundary register. Its
-instructions are IDCODE (0001, selected after reset), BIST (0100), SCAN_CTRL
-(0101) and BYPASS (1111 and every other code).
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary
+register. Data registers shift bit 0 first, from ``tdi`` towards ``tdo``. The
+tester changes TMS and TDI after the falling edge of ``tck`` and samples
+``tdo``, which changes on the falling edge, at the rising edge. The instruction
+and the run and test-mode bits take their new values on the falling edge of
+``tck`` in Update-IR and Update-DR. Capture-IR loads 0001.
 
-.. list-table:: BIST through the TAP
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - length
+     - captured value, and what an update does
+   * - 0001
+     - IDCODE, selected in Test-Logic-Reset
+     - identification
+     - 32
+     - ``0x1E670001``; an update does nothing
+   * - 0100
+     - BIST
+     - BIST control and status
+     - 14
+     - ``{done, fail, fail_by_sram[11:0]}``, ``done`` in bit 13; the update
+       loads bit 0 as the run bit
+   * - 0101
+     - SCAN_CTRL
+     - test mode
+     - 1
+     - the test-mode bit; the update loads it
+   * - 1111 and every other code
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+.. list-table:: IDCODE fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 1
+   * - 27:12
+     - part number
+     - ``0xE670``
+   * - 11:1
+     - manufacturer
+     - 0, for chip integration to replace with its own code
+   * - 0
+     - fixed
+     - 1
+
+BIST through the TAP
+--------------------
+
+One controller runs March C- on all twelve SRAMs in parallel. A run starts
+from Test-Logic-Reset (``trst_n`` pulsed, or five ``tck`` cycles with TMS at 1)
+or from Run-Test/Idle, and follows these steps. TMS and TDI give one value a
+``tck`` cycle, and TDI is shown bit 0 first. The netlist test
+``tests/xcheck/xcheck_tb.sv`` runs each step as the task named in the last
+column, in this order, and logs it as ``bist step NAME``.
+
+.. list-table::
    :header-rows: 1
 
    * - step
-     - TAP operation
+     - TMS
+     - TDI
+     - ``tck`` cycles
      - result
-   * - select BIST
-     - shift 0100 into the instruction register
-     -
+     - netlist test
+   * - select
+     - 0 (from Test-Logic-Reset only), 1 1 0 0, then 0 0 0 1, then 1 0
+     - 0 0 1 0 while in Shift-IR
+     - 11 from Test-Logic-Reset
+     - BIST selected, TAP in Run-Test/Idle
+     - ``bist_select``
    * - start
-     - shift a 14-bit data register value with bit 0 = 1, and pass Update-DR
-     - BIST runs on all 12 SRAMs; clusters are refused and hits dropped
+     - 1 0 0, then thirteen 0 and one 1, then 1 0
+     - 1, then thirteen 0
+     - 19
+     - the run bit rises in Update-DR; clusters are refused, hits dropped and
+       STATUS.BIST_ACTIVE set while the march runs
+     - ``bist_start``
    * - wait
-     - at least 2,564 ``core_clk`` cycles plus four ``tck`` cycles
+     - 0 for 70 cycles
      -
+     - 70
+     - the march is done; its 2,564 core cycles take 2,413 ns, and ``done``
+       needs two more ``tck`` edges to pass its synchronizer and one to be
+       sampled
+     - ``bist_wait``
    * - read status
-     - shift the 14-bit data register, keeping bit 0 = 1
-     - captured value ``{done, fail, fail_by_sram[11:0]}``, bit 13 first out
-       of TDO last; done = 1 and fail = 0 on a good part
+     - as start
+     - as start, so that the run bit stays at 1
+     - 19
+     - ``tdo`` gives ``fail_by_sram[0]`` first and ``done`` last; a good part
+       reads done 1, fail 0 and ``fail_by_sram`` 0
+     - ``bist_read``
    * - finish
-     - shift a value with bit 0 = 0
-     - the run bit falls, ready for another run; the SRAMs left the BIST port
-       when done rose, and the tables must be reloaded
+     - as start
+     - fourteen 0
+     - 19
+     - the run bit falls; ``done`` and the flags stay readable until the next
+       run or a core reset
+     - ``bist_finish``
 
-``fail_by_sram`` bits 0 to 7 are lane SRAMs 0 to 7 and bits 8 to 11 cluster
-tables 0 to 3. BIST leaves every SRAM word at zero.
+BIST leaves every SRAM word at zero, so the tables must be loaded again before
+operation. The netlist test requires ``done`` at the first read after the
+70-cycle wait, 2,560 accesses at every SRAM within 2,560 consecutive core
+cycles, and none after ``done``.
+
+.. list-table:: Cycle counts on the final netlists
+   :header-rows: 1
+
+   * - figure
+     - core cycles
+     - measured as
+   * - first TAP step to the read that shows done
+     - 5,042
+     - ``FIGURE bist_tap_cycles``: from the start of the select step to the end
+       of the read step
+   * - the march at the SRAM pins
+     - 2,560
+     - ``FIGURE bist_march_cycles``: first to last access, the same at all
+       twelve SRAMs, 10 operations on each of 256 words
+   * - the controller's run
+     - 2,564
+     - the specification's count from the edge that sees the run bit to the
+       edge that raises ``done``: the march, the start and the drain of the last
+       compare; the top bench (``test=bist``) checks that ``done`` is not seen
+       earlier
+
+The first two figures are written by the run ``tools/xcheck.sh
+build/own_checks/bist_netlist/run.log TOP TILE +bist``, which ``make
+own-checks`` starts on the netlists that sign-off writes. The values above come
+from that log on the final netlists of sign-off runs 08 (top) and 09 (tile),
+and the RTL gives the same counts. Both stay far under the limit of 50,000
+cycles.
+
+Failing SRAMs
+~~~~~~~~~~~~~
+
+Each SRAM's collar compares every read with the expected word and keeps a
+sticky fail flag, which a new run and a core reset clear. ``fail`` is the OR of
+the flags. The TAP samples the flags once, when the synchronized ``done``
+rises, so the status reads 0 until then.
+
+.. list-table:: ``fail_by_sram``
+   :header-rows: 1
+
+   * - bits
+     - SRAM
+     - instance
+   * - 0 to 7
+     - lane calibration SRAM of lane 0 to 7 (256x64)
+     - ``g_lane[l].u_lane.u_sram.u_ram``
+   * - 8 to 11
+     - cluster table of column 0 to 3 (256x32)
+     - ``g_column[c].u_cluster.u_sram.u_ram``
+
+``make own-checks`` also runs the netlist test with SRAM models in which one
+cell of cluster table 2 is stuck (``tests/unit/test_logic/fault``,
+``+stuck_ram=xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram``). Every whole
+run then reads done 1, fail 1 and ``fail_by_sram`` ``0100_0000_0000`` (bit 10
+alone), in ``build/own_checks/bist_netlist_stuck/run.log``.
+
+Runs cut short
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event during a run
+     - what follows
+   * - ``trst_n`` low, or Test-Logic-Reset through TMS
+     - The run bit clears (at once for ``trst_n``, on the falling edge of
+       ``tck`` for TMS) and reaches the core through its two-stage
+       synchronizer. The controller stops at the next core edge, the collars
+       return to the lookups or the table port, and ``done`` stays 0. The TAP
+       is in Test-Logic-Reset with IDCODE selected, and the BIST status reads
+       0. The run bit was seen low, so select and start begin a new run at
+       once.
+   * - ``core_rst_n`` low
+     - The controller, its ``done`` and every fail flag clear, and the collars
+       return to their other ports at the first core edge of the reset. The
+       run bit in the TAP stays 1, but a run starts only on a run bit seen low
+       since the last core reset, so nothing restarts and the status reads 0.
+       Finish, then start, begins a new run.
+   * - ``axi_rst_n`` low
+     - The run goes on, since the controller is in the core domain.
+
+In both cut-short cases the SRAMs hold a part of the march and must be loaded
+again. The netlist test cuts a run short each way, part-way through the march,
+and checks that the accesses stop within eight core cycles, the status reads 0,
+IDCODE is selected after ``trst_n``, no run restarts after the core reset, and
+the next whole run passes. On the final netlists the last access came 3 core
+cycles after ``trst_n`` fell, and none came after ``core_rst_n`` fell. No bench
+resets the AXI domain during a run.
 
 Scan
 ----
 
-Scan is entered by shifting 1 into the SCAN_CTRL data register (test mode on),
-which bypasses the reset synchronizers so that the reset ports drive the
-functional flip-flops directly. In scan shift ``scan_en`` is 1 and the core and
-AXI clocks run at 10 ns. The 36 chains run from ``scan_in[k]`` to
-``scan_out[k]``. The scan-chain definitions for the tester are written by the
-flow with each level's layout.
+Scan is entered by shifting 1 into the SCAN_CTRL data register. Chains,
+their definitions, the shift clocks and the capture procedure are given in the
+scan test description.
 
-The TAP, its test-control registers, the first stages of synchronizers, both
-stages of the test-mode synchronizers and the reset synchronizers are not
-scanned.
+Hand-off package
+----------------
 
-Views
------
+``make handoff`` builds every level (stages whose inputs are unchanged are
+reused by content) and gathers under ``build/handoff/`` what the sign-off runs
+in ``build/signoff/egt_tile`` and ``build/signoff/egt_top`` judged. It starts
+no sign-off run: ``make signoff`` runs both and then this target.
 
-``make`` builds, for each level, the GDS, the LEF abstract, Liberty at the SS,
-TT and FF corners, the netlist, the SPEF and the constraints of each mode under
-``build/``. Figures that rest on the SRAMs' typical-only Liberty are estimates.
+.. list-table::
+   :header-rows: 1
+
+   * - file, for each of ``egt_tile`` and ``egt_top``
+     - contents
+     - judged as
+   * - ``LEVEL.gds``
+     - layout; the top's holds the tile's, and the SRAMs as empty cells
+     - read by the level's run (the tile's also by the top's)
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - final netlist, and the same with supply pins for LVS
+     - written by the run from the DEF it read
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics at each corner that sign-off timed
+     - written by the run
+   * - ``LEVEL_MODE.sdc``
+     - constraints of each mode (func, shift, capture, bist, tap) written
+       against the final netlist, with the port budgets counted from the built
+       clock tree
+     - made from the mode's constraints and the final layout, which the run
+       read
+   * - ``LEVEL_scan_chains.txt``
+     - chain definitions (see the scan test description)
+     - traced from the final DEF, which the run read
+   * - ``egt_tile.lef``, ``egt_tile_ss.lib``, ``egt_tile_tt.lib``,
+       ``egt_tile_ff.lib``
+     - the tile's abstract and timing views
+     - read by the top's run
+
+``build/handoff/manifest.json`` lists every file with its size, SHA-256,
+source and the hash that sign-off saw, the commit and whether the work tree
+was clean, the version line of every stage log, the sign-off and Python
+versions, and each level's run folder and verdict. The target fails, and
+writes no manifest, when a run is missing or not PASS, or when a file differs
+from the one that its run read or wrote. ``make handoff-check`` checks a
+gathered package again against its manifest and the runs. Any change to a
+packaged file fails it, for example ``echo >> build/handoff/egt_top/egt_top_func.sdc``
+followed by ``make handoff-check``. Figures that rest on the SRAMs'
+typical-only Liberty are estimates.
