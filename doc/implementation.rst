@@ -1,0 +1,373 @@
+Implementation
+==============
+
+``egt_top`` is built in two levels. The tile (``egt_tile``) is placed, routed
+and signed off on its own and placed eight times at the top as a hard macro,
+from its LEF abstract and its Liberty views. The top holds the twelve SRAMs,
+the calibration and table lookups, the tag merge, the pass-through bus, the
+AXI slave, the TAP, BIST and the reset logic. Both levels are built by
+``make`` from the scripts in ``flow/``, with the settings of each level in
+``flow/egt_tile.cfg`` and ``flow/egt_top.cfg``.
+
+Figures in this document are those of the layouts signed off in run 08 (top,
+commit 606ec54) and run 09 (tile, the same layout as run 06, streamed again),
+and each names its run. They will be replaced after the re-closure. The
+tables taken from reports are written by ``scripts/report_excerpts.py`` into
+``runs/reports/`` and included here, and the two maps by
+``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs
+under ``build/signoff``.
+
+.. image:: egt_top_routed.png
+   :width: 640
+
+Floorplan
+---------
+
+Data enters at the north edge, is corrected and looked up in the spine,
+compared in the tiles and merged in the spine again, and leaves at the south
+edge. The floorplan follows that flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - place
+     - reason
+   * - tiles
+     - two rows of four, upper row R0, lower row MX, pins on the edge that
+       faces the spine
+     - every tile's ports reach the spine over the shortest distance, and the
+       eight tiles are one layout
+   * - spine
+     - 62 um between the tile rows
+     - SRAMs, lookup logic, tag FIFOs and the bus registers; see the spine
+       height below
+   * - SRAM columns
+     - under tile column ``c``: lane SRAM ``c`` (pins east), a 16 um gap for
+       its logic, cluster table ``c`` (pins west), and lane SRAM ``c+4`` back
+       to back with it (pins east), centred in the spine height
+     - each SRAM's pins face the logic that uses them, and both tiles of a
+       column share the table in alternate cycles
+   * - bus registers
+     - ``u_bus.west_q`` in an 8 um region at the west end of the spine,
+       ``u_bus.east_q`` at the east end
+     - the 288-bit bus crosses in exactly two cycles, with only repeaters
+       between the stages
+   * - ports
+     - hits and clusters of lane ``i`` over tile column ``i mod 4`` on the
+       north edge, tag stream ``c`` over column ``c`` on the south edge,
+       ``bus_in`` west and ``bus_out`` east across the spine, AXI, TAP, scan
+       and resets west across the spine, clocks in the middle of the north edge
+     - the requirements' edges, with each stream over the column that uses it
+   * - channels
+     - 10 um between tiles in a row, 5 um from the tiles to the die edge
+     - the requirements allow at most 12 um; the channels carry the north
+       ports down to the spine and the tag streams out to the south edge
+   * - tile
+     - 121.122 x 61.830 um, 2:1, 58% utilization at floorplan (62.9% routed,
+       run 09), pins on the south edge on M5, clock in its middle, routed on M2
+       to M6
+     - the requirements' shape and utilization, with every pin on the spine
+       side
+
+The die is 524.448 x 196.020 um. Rows stop short of the 5 um strips between
+the tile rows and the die edges, because a net there can only leave along the
+strip while the tiles block M1 to M6. The top routes signals on M2 to M7, over
+the tiles on M7, and clocks on M4 to M7.
+
+Spine height
+~~~~~~~~~~~~
+
+The first plan had a 50 um spine. At the top's first global route (run 05)
+about 700 bus and AXI buffers had been placed in the edge strips, and the
+west end of the spine overflowed (1,220 gcell edges, up to 289%). With the
+strips emptied the spine overflowed along its whole length (4,520 edges),
+because over a 42 um SRAM only M6 runs horizontally, so every horizontal wire
+of the spine had to pass the SRAM columns on M6 or in the 4 um bands beside
+them. The spine grew to 62 um, which leaves 10 um bands above and below the
+SRAMs and adds about 700 horizontal tracks on M2, M4 and M6. Global and
+detailed routing then finished with no overflow and no router marker
+(design review row L1, run record "First sign-off of the routed top"). The
+SRAMs also stand on the common grid of the rows and the M4 tracks (2.16 um),
+since their pins lie on M4 at multiples of its pitch from the macro edge and
+the router could not reach 1,412 of them from the row grid alone.
+
+Power grid
+----------
+
+The power grid and the runs that sized it are described in the power grid
+document. Bumps on a 50 um array (11 by 4, rails alternating) feed a mesh of
+both rails on M8 and M9, with 1.8 um straps every 6 um. M7 straps every
+10.8 um over the whole die take the supply down to the spine's M5 and M6
+straps and to the tiles' M6 straps, which are the tiles' supply pins. The
+SRAMs' M4 pins join the spine's M5 straps.
+
+.. list-table:: Static IR drop (worst of VDD and VSS)
+   :header-rows: 1
+
+   * - level
+     - share
+     - early run, 90 mW estimate
+     - sign-off
+     - run
+   * - top
+     - 1.8%
+     - 0.77%, at the 256x32 SRAM pins
+     - 1.41% (9.85 mV) at 110.98 mW, at the SRAM pins of cluster table 3
+     - 08
+   * - tile
+     - 0.6%
+     - 0.13%
+     - 0.27% (1.89 mV) at 2.90 mW
+     - 09
+
+The early runs rest on the estimated currents of the power grid document. The
+sign-off figures rest on the workload's activity at the typical corner, on the
+SRAMs' typical-only Liberty and on the power that the specification counts for
+each SRAM (3 mW for a 256x64, 2 mW for a 256x32), so they are estimates too.
+
+Clock distribution
+------------------
+
+.. clock distribution: this section is written with the clock redesign
+
+The clock trees are being redesigned, and this section will describe the new
+ones.
+
+Constraints
+-----------
+
+Each level has one constraint file for each mode of the specification, and a
+flow file (``constraints/egt_tile.sdc``, ``constraints/egt_top.sdc``) that
+leaves ``scan_en`` and test mode free, so that the shift paths get hold
+repair. The files share the clocks (``egt_top_clocks.tcl``,
+``egt_tile_clock.tcl``) and the port budgets (``egt_top_ports.tcl``,
+``egt_tile_ports.tcl``). The hand-off package holds each mode's constraints
+as written against the final netlist.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - clocks (ps)
+     - held
+   * - func
+     - core 941, AXI 1,882, ``tck`` 40,000
+     - ``scan_en`` 0, test mode 0
+   * - shift
+     - core and AXI 10,000, ``tck`` 40,000, every port at 40% of its period
+     - ``scan_en`` 1, test mode 1
+   * - capture
+     - as func
+     - ``scan_en`` 0, test mode 1
+   * - bist
+     - as func
+     - ``scan_en`` 0, test mode 0
+   * - tap
+     - as func
+     - ``scan_en`` 0, test mode free
+
+Test mode is held at the outputs of the second stages of its two
+synchronizers (``hold_test_mode`` in ``egt_top_test.tcl``), which fails when
+it does not find exactly two. The tile has no test mode, and its modes differ
+only in the clock period and ``scan_en``. Its ports take half the period on
+each side, because a register in the spine drives every input and captures
+every output.
+
+.. list-table:: Timing exceptions
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - exception
+     - reason
+     - proof or assertion
+   * - ``set_max_delay`` 6,000 ps from ``scan_en``, flow files of both levels
+     - ``scan_en`` changes only while the clocks run at the shift period, and
+       every other mode holds it constant
+     - the shift mode times the same paths at 10 ns with a 40% input budget;
+       sign-off passes it (run 08, shift setup slack +639.8 ps at SS)
+   * - ``set_max_delay`` 941 ps ``-ignore_clock_latency`` between ``tck`` and
+       the core and AXI clocks, and ``set_false_path -hold`` on the same
+       crossings
+     - the BIST run bit and test mode enter the core and AXI domains through
+       two-flop synchronizers, and BIST ``done`` leaves through one into
+       ``tck``; the bound lets every first stage settle within one core cycle
+     - sign-off's crossing check with the synchronizer entries of
+       ``signoff/egt_top.toml``; the fail flags are a qualified crossing,
+       sampled only after the synchronized ``done``, which the netlist BIST
+       test exercises
+   * - ``set_max_delay`` of one own period from ``core_rst_n``, ``axi_rst_n``
+       and ``trst_n``, and one AXI period from ``core_rst_n`` to the AXI ready
+       outputs
+     - the resets are asynchronous; the bound covers their synchronizers, the
+       test-mode bypass and the handshake outputs that they force low, with
+       the output budget taken off, so a neighbour sees a handshake fall in
+       time for its next edge
+     - sign-off's reset crossing entries; the top bench's ``test=resets``
+       asserts each reset between edges while each handshake is high
+   * - ``set_false_path -hold`` from the three reset ports
+     - the core and AXI resets are released through synchronizers, or in scan
+       with the clocks stopped, and ``trst_n`` is released while ``tck`` is
+       held
+     - the same crossing entries; the integration notes state the release
+       conditions
+   * - ``set_timing_derate`` 0.90 and 1.10 on the SRAM cells
+     - the SRAMs have typical views only
+     - none: a margin, so SRAM timing figures are estimates
+   * - ``set_case_analysis`` on ``scan_en`` and on the test-mode synchronizer
+       outputs
+     - each mode holds its controls
+     - ``hold_test_mode`` fails unless it finds both outputs; sign-off reports
+       18 exceptions with 3,318 excepted endpoints at the top and 5 with none
+       at the tile (runs 08 and 09)
+
+Scan
+----
+
+The scan test description gives the chains, their definitions and the test
+procedure. Each tile is stitched after its first global placement into nine
+segments of 557 flops, each climbing the left half of a vertical stripe of
+the tile and coming back down its right half, so that it starts and ends at
+the tile's south-edge pins. The top's flops are cut into 36 stripes along the
+spine with equal counts. Chain ``k`` starts on a flop beside ``scan_in[k]`` on
+the west edge, runs out along the west half of its stripe towards the upper
+tile of its column, through segment ``k mod 9`` of tiles ``k div 9`` and
+``k div 9 + 4``, and back along the east half of its stripe to ``scan_out[k]``.
+A chain's ``axi_clk`` flops come last in its outward piece, so that one latch
+serves both the clock join and the tile join.
+
+The chains hold 1,310 or 1,311 flops (longest 0.07% over the mean), with 115
+lockup latches: 36 at each of the ``top>tile``, ``tile>tile`` and
+``tile>top`` joins and 7 at ``core_clk>axi_clk`` (run 08 layout). A latch at a
+tile join stands beside the end of its segment, 3 um off the tile's edge, and
+every latch is open while the launching clock is low.
+
+.. figure:: egt_top_scan.png
+   :width: 640
+
+   The top's flops of each chain in one colour, lockup latches in white, tile
+   and SRAM outlines in grey (layout of run 08).
+
+Closure history
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 38 40
+
+   * - class
+     - run
+     - seen
+     - fix and result
+   * - setup at placement
+     - 00, 01
+     - top -744.6 ps (TNS -209 ns), tile -1.4 ps: chains of small buffers
+       left by global placement, a write-data net to all twelve SRAMs without
+       a buffer tree, ``SE`` pins timed at the core period
+     - buffers planned anew after placement, ``repair_timing -setup``, the
+       long nets held to M4 to M7, ``scan_en`` bounded at the shift period;
+       +60.7 ps and +29.0 ps
+   * - hold after routing
+     - 03
+     - tile -1.6 ps at FF on extracted wires
+     - one ECO round of 353 hold buffers; +10.1 ps at sign-off
+   * - hold in shift at the top
+     - 05
+     - shift paths left free by the flow constraints
+     - 4,467 hold buffers after the clock tree, most on ``SI`` pins; +9.4 ps
+   * - global-route overflow
+     - 05
+     - 1,220 edges at the west end, then 4,520 along the spine
+     - no rows in the edge strips; spine from 50 to 62 um; no overflow
+   * - pin access
+     - 05
+     - 1,412 SRAM pins unreachable (DRT-0073)
+     - SRAMs on the 2.16 um common grid; 0 router markers
+   * - clock slew
+     - 05
+     - 85 ps at a ``tck`` trunk buffer, 68 to 83 ps at other trunks, against
+       60 ps; resizing the trunks unbalanced the tree (flat skew 118 ps)
+     - at most 40 um between tree cells; 57.2 ps worst in the flow, 32.3 ps
+       at TT in sign-off, flat skew 80.5 ps
+   * - port buffer
+     - 05
+     - ``axi_rst_n`` reached a held cell without a buffer
+     - the legalize stage buffers such a port
+   * - sign-off configuration
+     - 05 to 08
+     - constant outputs and unread inputs without a reason, two crossing
+       entries matching nothing, the tile's GDS streamed again after its own
+       run, the power recorded without the tiles
+     - entries with the specification's reason, the tile signed off again,
+       the power recorded again; SIGNOFF PASS at both levels
+   * - hand-off
+     - 09
+     - a GDS streamed again from the same DEF differed from the one that
+       sign-off read, by its timestamps alone
+     - GDS written without timestamps; the tile signed off again on it
+
+Known risks
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - risk in the requirements
+     - answer
+     - measured in
+   * - hold in shift at tile-to-top joins and at the divided-clock crossings
+     - a lockup latch at every join; hold repair on the shift paths. The worst
+       hold path in shift (+9.4 ps) lies within a top segment; the worst at a
+       join is +15.3 ps (``top>tile`` lockup), at ``core_clk>axi_clk`` +18.6
+       ps, and at a functional ``axi_clk>core_clk`` crossing +26.8 ps
+     - run 08, FF; ``runs/reports/egt_top_hold.txt``
+   * - north ports, the 288-bit bus and the tag streams through the channels
+       and on M7 beside the SRAM pins
+     - 62 um spine, bus stages at the spine ends, ports over their columns.
+       After repair on global routes 35 horizontal gcell edges exceed the
+       adjusted capacity (15% of tracks kept free) by one or two tracks, each
+       with free tracks left; 20 lie beside the SRAMs of column 1 (x about 190
+       to 200 um) and 7 at the west end of the spine, where the AXI, TAP and
+       scan ports enter. The bus stages keep +80.9 ps (``bus_in``), +173.7 ps
+       (between stages) and +195.7 ps (``bus_out``)
+     - route stage of the run 08 layout; run 08, SS;
+       ``runs/reports/egt_top_congestion.txt``, ``egt_top_bus.txt``
+   * - the 32-way compare under the bump grid
+     - tile at 58% utilization, fed over its M6 pins. Its worst setup paths
+       (+29.8 ps) run from the weighted time into the divider, and the seed,
+       merge, compare and divider registers hold the 200 worst endpoints; the
+       worst drop is 1.89 mV (0.27%), at a clock leaf buffer in the upper
+       middle of the tile
+     - run 09, SS and workload power; ``runs/reports/egt_tile_paths.txt``,
+       ``egt_tile_ir.txt``
+
+Hold at the joins, FF corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../runs/reports/egt_top_hold.txt
+   :literal:
+
+Bus stages and congestion
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../runs/reports/egt_top_bus.txt
+   :literal:
+
+.. include:: ../runs/reports/egt_top_congestion.txt
+   :literal:
+
+Tile paths and drop
+~~~~~~~~~~~~~~~~~~~
+
+.. include:: ../runs/reports/egt_tile_paths.txt
+   :literal:
+
+.. figure:: egt_tile_ir.png
+   :width: 480
+
+   Static drop on VDD in the tile, the worst point of each square micron, from
+   dark blue (none) to red (1.89 mV), run 09.
+
+.. include:: ../runs/reports/egt_tile_ir.txt
+   :literal:
