@@ -329,8 +329,10 @@ Known risks
        adjusted capacity (15% of tracks kept free) by one or two tracks, each
        with free tracks left; 20 lie beside the SRAMs of column 1 (x about 190
        to 200 um) and 7 at the west end of the spine, where the AXI, TAP and
-       scan ports enter. The bus stages keep +80.9 ps (``bus_in``), +173.7 ps
-       (between stages) and +195.7 ps (``bus_out``)
+       scan ports enter. M7, the only signal layer over the tiles, carries
+       55.9 mm (8.3%) of the routed wire and M6 31.2%. The bus stages keep
+       +80.9 ps (``bus_in``), +173.7 ps (between stages) and +195.7 ps
+       (``bus_out``)
      - route stage of the run 08 layout; run 08, SS;
        ``runs/reports/egt_top_congestion.txt``, ``egt_top_bus.txt``
    * - the 32-way compare under the bump grid

@@ -163,7 +163,7 @@ def ir_map(run, label, out, bins_x=12, bins_y=6):
             handle.write("\n")
 
 
-def congestion(report_file, label, out):
+def congestion(report_file, label, run, run_label, out):
     edges = []
     text = pathlib.Path(report_file).read_text()
     for match in re.finditer(r"violation type: (\w+) congestion.*?capacity:(\d+) usage:(\d+) congestion:(\d+).*?"
@@ -180,6 +180,15 @@ def congestion(report_file, label, out):
                                           for direction, _, _, _, x, y in edges)
             table(handle, [(direction.lower(), f"{x}", f"{y}", count) for (direction, x, y), count in regions.most_common()],
                   ("direction", "x um", "y um", "edges"))
+
+        # routed wire of the signed-off layout by layer
+        figures = json.load(open(pathlib.Path(run, "report.json")))["figures"]
+        total = figures.get("wire_length_um") or 1
+        layers = sorted((key for key in figures if re.fullmatch(r"wire_length_M\d+_um", key)),
+                        key=lambda key: int(re.search(r"\d+", key).group()))
+        handle.write(f"{run_label}: routed wire by layer\n")
+        table(handle, [(key.split("_")[2], f"{figures[key]:.0f}", f"{100 * figures[key] / total:.1f}")
+                       for key in layers if figures[key]], ("layer", "um", "%"))
 
 
 def main():
@@ -200,7 +209,7 @@ def main():
                                        "egt_tile_paths.txt", "egt_tile_ir.txt", "egt_top_ir.txt")]
     top_hold(args.top_run, args.top_label, args.chains, written[0])
     top_bus(args.top_run, args.top_label, written[1])
-    congestion(args.congestion, args.route_label, written[2])
+    congestion(args.congestion, args.route_label, args.top_run, args.top_label, written[2])
     tile_paths(args.tile_run, args.tile_label, written[3])
     ir_map(args.tile_run, args.tile_label, written[4])
     ir_map(args.top_run, args.top_label, written[5])
