@@ -214,9 +214,10 @@ Runs cut short
      - what follows
    * - ``trst_n`` low, or Test-Logic-Reset through TMS
      - The run bit clears (at once for ``trst_n``, on the falling edge of
-       ``tck`` for TMS) and reaches the core through its two-stage
-       synchronizer. The controller stops at the next core edge, the collars
-       return to the lookups or the table port, and ``done`` stays 0. The TAP
+       ``tck`` for TMS). It passes its two-stage synchronizer and the register
+       of the load handover, and the controller issues no operation from the
+       edge at which it sees the run bit low. The collars return to the
+       lookups or the table port at that edge, and ``done`` stays 0. The TAP
        is in Test-Logic-Reset with IDCODE selected, and the BIST status reads
        0. The run bit was seen low, so select and start begin a new run at
        once.
