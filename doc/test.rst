@@ -110,7 +110,8 @@ in Test-Logic-Reset (``trst_n`` pulsed low for at least two ``tck`` cycles):
      - 0 while in test
      -
      - ``core_clk`` and ``axi_clk`` must run at least two cycles before the
-       first shift, for the test-mode synchronizers
+       first shift, for the test-mode synchronizers (the shift test waits
+       eight)
 
 TMS must stay 0 (Run-Test/Idle) and ``trst_n`` high for the whole test,
 because Test-Logic-Reset clears test mode. ``core_rst_n`` and ``axi_rst_n``
