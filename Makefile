@@ -146,6 +146,19 @@ doc/%_placed.png: $(BUILD)/%/placed.def flow/image.tcl
 	@$(call run_logged,$*,image,FLOW_BUILD=$(BUILD)/$* FLOW_IMAGE=$@ FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$*) \
 	  FLOW_MACRO_LEFS="$(MACRO_LEFS_$*)" $(IMAGE) flow/image.tcl)
 
+# report excerpts and maps of the implementation document, from the sign-off runs and the final layouts
+.PHONY: excerpts maps
+EXCERPT_LABEL_$(TILE) ?= $(SIGNOFF_RUN_$(TILE))
+EXCERPT_LABEL_$(TOP) ?= $(SIGNOFF_RUN_$(TOP))
+excerpts: $(BUILD)/$(TOP)/final_scan_chains.txt
+	python3 scripts/report_excerpts.py --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(TOP)) \
+	  --tile-label "$(EXCERPT_LABEL_$(TILE))" --top-label "$(EXCERPT_LABEL_$(TOP))" \
+	  --route-label "route stage of $(BUILD)/$(TOP)" --chains $< --congestion $(BUILD)/$(TOP)/reports/route_congestion.rpt
+
+maps: $(BUILD)/$(TOP)/final_scan_chains.txt
+	python3 scripts/layout_maps.py --tile-run $(SIGNOFF_RUN_$(TILE)) --top-def $(BUILD)/$(TOP)/final.def --chains $< \
+	  --lef $(VIEWS)/$(TILE).lef $(foreach lef,$(KIT_MACRO_LEFS),--lef $(lef))
+
 # the placed tile's netlist against its RTL
 equivalence: $(BUILD)/$(TILE)/placed.v
 	$(EQUIVALENCE) $(TILE) $(BUILD)/$(TILE)/placed.v $(RTL_$(TILE))
@@ -153,12 +166,12 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
-# every level to GDS, sign-off of the tile and then the top, and the project's own checks
+# every level to GDS, sign-off of the tile and then the top, the hand-off package, and the project's own checks
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
 	signoff run signoff/$(TILE).toml
 	signoff run signoff/$(TOP).toml
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(BUILD)/$(TOP)/final.def --tile-def $(BUILD)/$(TILE)/final.def
+	$(MAKE) handoff
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
 
@@ -166,6 +179,7 @@ clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
 include flow/backend_top.mk
+include handoff.mk
 
 # static drop of each level's grid before placement, at the estimated power
 .PHONY: ir-early
@@ -180,6 +194,8 @@ OWN_FINAL = $(BUILD)/signoff/$(1)/layout/final.v
 OWN_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
 OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
 OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
+# the SRAM given one stuck cell in the second BIST run, which must show in fail_by_sram bit 10
+BIST_STUCK_RAM := xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram
 .PHONY: own-checks
 own-checks:
 	@status=0; \
@@ -190,4 +206,6 @@ own-checks:
 	tools/xcheck.sh $(OWN)/xcheck_rtl/run.log rtl || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) || status=1; \
 	tools/xcheck.sh $(OWN)/bist_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist || status=1; \
+	XCHECK_SRAM_MODELS=tests/unit/test_logic/fault tools/xcheck.sh $(OWN)/bist_netlist_stuck/run.log \
+	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }

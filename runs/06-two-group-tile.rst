@@ -1,7 +1,7 @@
 The two-group tile
 ==================
 
-Run 10 takes the tile with the two-group tagging rule (commit 97870c2) from its
+Run 11 takes the tile with the two-group tagging rule (commit 97870c2) from its
 first synthesis to the final database, and through the layout and timing checks
 of sign-off. The rule adds a second seed search, a second pass of every
 arithmetic unit in the idle half of its cycle pair, registers that carry each

@@ -26,3 +26,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-26,d1f99b5,egt_top,cts,18.4,0.0,10.0,,,5271.2,placement of run 05; SRAM and tile clock pins fed by arrival from the tiles' clock reports; axi_clk delayed 7 buffers to meet core_clk at the crossings; 3757 hold buffers
 09,2026-12-26,d1f99b5,egt_top,route,44.3,0.0,8.2,0,0,5744.0,3671 hold buffers on global routes; detailed route clean
 09,2026-12-26,d1f99b5,egt_top,eco,49.2,0.0,9.1,,0,5744.0,extracted wires; no round needed; clock slew 48.1 ps; flat core_clk skew 96.5 ps SS 64.3 ps FF (tiles 3 and 5 fed 50 ps late); core/axi offset at crossings under 8 ps
+10,2026-12-26,aeed280,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the layout of run 06 with the GDS streamed without timestamps; SIGNOFF PASS egt_tile (28 checks); the tile's hand-off package gathered from it
