@@ -25,6 +25,7 @@ early() {
   signoff run "signoff/$1.toml" --early "$2"
 }
 
+step model_tests python3 -m pytest -q -p no:cacheprovider model/test_model.py
 step top_design_bench signoff run signoff/egt_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
 step tile_design_bench signoff run signoff/egt_tile.toml --only lock,design,bench --out build/ci/signoff_tile
 step tile_place make egt_tile-place
