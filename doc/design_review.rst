@@ -116,7 +116,8 @@ their plusargs (see the testbench section of the integration notes).
        case is now tagged with D = +2 from the group at pad 200. A cluster
        whose only passing group is a third one stays untagged (row G5).
      - model test ``test_review_s2_group_b_tagged``; bench ``test=directed``
-       case S2; sign-off's bench on the final netlists of both levels
+       case ``review_s2``; sign-off's bench on the final netlists of both
+       levels (gatesim)
    * - S3
      - With LOAD clear, a table write waits with ``awready`` low, and the
        control write that would set LOAD queues behind it on the same channel.
@@ -143,8 +144,9 @@ their plusargs (see the testbench section of the integration notes).
      - The top's slot counter gives each tile clusters an even number of
        cycles apart. The tile asserts the spacing in simulation, and the
        interface notes state the rule for any other use of the tile.
-     - tile unit bench: random traffic at even spacings, and a run at a
-       spacing of three in which the tile's assertion must fire
+     - tile unit bench: random traffic at spacings of 2, 4 and 6, and the run
+       ``odd_spacing`` at a spacing of three, in which the tile's assertion
+       ``cluster_spacing`` must fire once
    * - G2
      - Registers that held a value for two cycles, or one value for both
        groups, give wrong results once group B shares the units: the divisor
@@ -159,9 +161,10 @@ their plusargs (see the testbench section of the integration notes).
      - model tests ``test_review_r2a_divisor_per_group``,
        ``test_review_r2b_group_a_result_held``,
        ``test_review_r2c_expected_time_per_group`` and
-       ``test_review_r2d_full_marks_for_group_b``; the same cases two or four
-       cycles behind another cluster of the tile in bench ``test=directed``
-       and the tile unit bench
+       ``test_review_r2d_full_marks_for_group_b``; bench ``test=directed``
+       cases ``r2a_divisor``, ``r2b_held_result`` and ``r2d_marks`` two
+       cycles behind another cluster of the tile, ``r2c_expected_time`` four
+       cycles behind, and ``r2_triple``; the same pairs in the tile unit bench
    * - G3
      - The size statement kept the one-group depth and count.
      - medium
@@ -185,16 +188,20 @@ their plusargs (see the testbench section of the integration notes).
        ``two_groups_bound`` expects the specified outcome (not tagged)
 
 The review of the two-group rule also worked the following cases through the
-specification without finding a fault. Each is a model test of the same name
-and a case of bench ``test=directed``: no marked entry
-(``test_no_marked_entry``), marks only on group A's pads
-(``test_marked_only_in_group_a_pads``), a zero amplitude sum in one group only
-(``test_zero_sum_in_group_a_only``, ``test_zero_sum_in_group_b_only``), two
-passing groups of equal ``|D|`` (``test_equal_difference_group_a_wins``), seeds
-on adjacent pads and two pads apart (``test_adjacent_pad_never_seeds_group_b``,
+specification without finding a fault. Each is a model test and a case of bench
+``test=directed``: no marked entry (``test_no_marked_entry``), marks only on
+group A's pads (``test_marked_only_in_group_a_pads``, ``marked_only_a``), a zero
+amplitude sum in one group only (``test_zero_sum_in_group_a_only``,
+``test_zero_sum_in_group_b_only``, ``zero_sum_a``, ``zero_sum_b``), two passing
+groups of equal ``|D|`` (``test_equal_difference_group_a_wins``,
+``equal_d_tie``, ``equal_d_tie_swapped``), seeds on adjacent pads and two pads
+apart (``test_adjacent_pad_never_seeds_group_b``,
 ``test_seed_b_two_pads_away_shares_an_entry``,
-``test_seed_b_two_pads_away_both_fail``), pads at both ends of the range
-(``test_pads_do_not_wrap``), one group wrapping and the other not
-(``test_wrap_in_group_b_only``, ``test_wrap_in_group_a_only``), and a hit
-written into the window while group B is evaluated, where the window's guard of
-seven entries is exactly enough (``test_oldest_entry_alone_in_group_b``).
+``test_seed_b_two_pads_away_both_fail``, ``adjacent_no_b``, ``seed_b_shared``,
+``seed_b_shared_fail``), pads at both ends of the range
+(``test_pads_do_not_wrap``, ``pad_0_seed_a``, ``pad_1023_seed_a``), one group
+wrapping and the other not (``test_wrap_in_group_b_only``,
+``test_wrap_in_group_a_only``, ``wrap_b_upper``, ``wrap_b_lower``, ``wrap_a``),
+and a hit written into the window while group B is evaluated, where the
+window's guard of seven entries is exactly enough
+(``test_oldest_entry_alone_in_group_b``, ``guard_oldest_in_b``).
