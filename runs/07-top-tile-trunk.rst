@@ -1,0 +1,74 @@
+The tiles' clock trunk at the top
+=================================
+
+Run 12 takes ``egt_top`` with the two-group tile of run 11 from placement to
+the final database. The first pass kept the clock scheme of run 09, in which
+each tile's clock pin was fed from the builder's tree net nearest it. With the
+deeper tile tree (216 to 245 ps from the pin at SS, against 126 to 163 ps
+before) the nets near the tiles at the ends of the spine came too late, and
+four tiles were fed 60 to 130 ps after their target. Flat core-domain skew read
+170.4 ps at SS and 108.5 ps at FF.
+
+Scheme
+------
+
+The tiles now hang on a trunk of their own, built after the builder's register
+tree. From the clock pin in the middle of the north edge it runs down the
+channel between the two middle tiles and along the spine in the band above the
+SRAMs, with BUFx12 cells at most 65 um apart and one at each tile column. Each
+tile pin gets a feed buffer in the spine beside it. The top's registers sit
+at their tree's mean arrival; each tile's registers sit at its pin's arrival
+plus the tile's own mean insertion (237.0 ps at SS, from the tile's clock
+report). The far tiles cannot be clocked earlier than the trunk allows (251.8
+ps), so the register tree gets delay cells at its root until its mean is late
+enough, and the other tiles get delay cells ahead of their feeds. The routed
+trunk came 9 to 20 ps later than its estimate at placement, so the tiles aim
+15 ps early. Trunk, feed and delay cells are kept out of timing repair.
+
+``axi_clk`` is delayed at its root until its registers at the crossings meet
+the ``core_clk`` registers there (run 09): 11 cells, 1.8 ps apart at SS and
+6.1 ps at FF.
+
+Clock slew
+----------
+
+With the deeper root the finish stage stopped at 62.2 ps on the input of a leaf
+of a tag FIFO entry's gate, 42 um from the gate. A tighter bound on the distance
+between the builder's cells (30 um) cleared it but deepened the whole tree to a
+mean of 603 ps, and setup at the top fell to 0.0 ps with 12,600 hold buffers.
+Instead, the leaves farther than 30 um from their gate now hang on a repeater
+halfway out (46 gates), and the bound stays at 40 um.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - scheme
+     - flat skew SS / FF
+     - tile pins at SS
+     - flow setup / hold
+   * - builder's nets near each pin (run 09's)
+     - 170.4 / 108.5 ps
+     - 191 to 319 ps for a target of 191
+     - +21.4 / +6.7 ps
+   * - own trunk, no allowance for routing
+     - 84.1 / 53.1 ps
+     - 261 to 287 ps routed, for a target of 255
+     - +56.4 / +8.0 ps
+   * - own trunk, 15 ps allowance, repeaters
+     - 78.6 / 50.5 ps
+     - 265 to 270 ps at placement
+     - +10.7 / +8.9 ps
+
+In the last run the top's registers span 481.1 to 550.3 ps at SS and the
+tiles' 481.1 to 539.9 ps, so the tiles now lie inside the top's own spread.
+The earliest registers are the east bus stage (``u_bus.east_q``) and column 3's
+tag FIFO pointers, the latest the tag FIFO entries and cluster ports behind the
+new repeaters. The builder's register tree spreads over 40 ps by itself, and the
+repeaters add about 15 ps to their leaves. The aim of 75 ps at SS is missed by
+3.6 ps.
+
+Hold buffers: 8,010 in run 05, 7,428 in run 09, and 9,538 now (4,915 at the
+tree stage, 4,623 at routing). Where they sit was not analysed.
