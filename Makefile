@@ -167,10 +167,12 @@ ci:
 	scripts/ci.sh
 
 # every level to GDS, sign-off of the tile and then the top, the hand-off package, and the project's own checks
+# SIGNOFF_OPTIONS=--release holds both runs to the release bars
+SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
-	signoff run signoff/$(TILE).toml
-	signoff run signoff/$(TOP).toml
+	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) handoff
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))

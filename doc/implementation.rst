@@ -129,10 +129,58 @@ each SRAM (3 mW for a 256x64, 2 mW for a 256x32), so they are estimates too.
 Clock distribution
 ------------------
 
-.. clock distribution: this section is written with the clock redesign
+The tile has one tree of its own, from its clock pin in the middle of its
+south edge, built by the tree builder with at most 25 ps of skew, 50 ps of slew
+at the registers and at most 20 um between cells of the tree. The bound on the
+distance keeps the leaves of a clock gate whose registers spread over the whole
+tile off one long net (run 11). The tile's registers sit 216 to 245 ps after
+its pin at SS, 237.0 ps on average; the views stage writes these figures for
+each corner beside the tile's Liberty view (``egt_tile_ss.clock``), and the
+top's tree reads them.
 
-The clock trees are being redesigned, and this section will describe the new
-ones.
+The top has three parts, built in ``flow/cts_top.tcl``:
+
+- The register tree. The builder makes one tree of ``core_clk`` for the top's
+  registers, with the SRAM and tile clock pins taken off the net first. Leaves
+  farther than 30 um from their clock gate hang on a repeater halfway out, and
+  the leaves of lockup latches move beside leaves of registers. Each SRAM's
+  clock pin is then fed from the tree net nearby whose arrival meets the mean
+  arrival of the top's registers.
+- The tiles' trunk. From the clock pin in the middle of the north edge, a
+  chain of BUFx12 cells at most 65 um apart runs down the channel between the
+  two middle tiles and along the spine in the band above the SRAMs, with one
+  cell at each tile column. Each tile pin has a feed buffer in the spine beside
+  it and delay cells ahead of that, so that the tile's registers, at the pin's
+  arrival plus the tile's mean insertion, meet the mean arrival of the top's
+  registers. The farthest tile cannot be clocked earlier than the trunk
+  allows, so the register tree is delayed at its root until it is late enough.
+  The trunk, feed and delay cells are kept out of timing repair.
+- ``axi_clk``. It is ``core_clk`` divided outside the block, with aligned
+  rising edges, so both are balanced as one group: the builder's ``axi_clk``
+  tree gets delay cells at its root until its registers at the crossings meet
+  the ``core_clk`` registers there.
+
+Skew is measured flat, over the registers of both levels, by the flat timing
+check of ``make own-checks``.
+
+.. list-table:: Clock figures of run 12 (flow databases; sign-off figures in the README)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - flat ``core_clk`` skew, tile and top registers
+     - 78.6 ps
+     - 50.5 ps
+   * - ``core_clk`` minus ``axi_clk`` at the crossing registers
+     - 1.8 ps
+     - -6.1 ps
+   * - tile registers after the tile pin
+     - 216.1 to 245.3 ps
+     -
+   * - tile pins, for a target of 262.7 ps
+     - 265.0 to 270.0 ps at placement
+     -
 
 Constraints
 -----------

@@ -120,7 +120,7 @@ Streams
      - ``cluster_valid[i]`` and ``cluster_ready[i]``
      - ``cluster_ready[i]`` is high only in tile ``i``'s slot (tiles 0 to 3 in
        even cycles, 4 to 7 in odd cycles of a counter cleared by core reset),
-       with one of the tile's nine credits free, out of reset, LOAD clear and
+       with one of the tile's eleven credits free, out of reset, LOAD clear and
        no BIST
    * - vertex time
      - valid only

@@ -40,9 +40,21 @@ module egt_tile
   assign result_valid = stage_valid[15];
 
   // group B runs three edges behind group A in the same units, so a cluster an odd
-  // number of cycles after another, within the pipeline, meets the earlier one there
-  cluster_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  // number of cycles after another, within the pipeline, meets the earlier one there.
+  // a random start state can hold clusters before the reset reaches the tile's copy
+  // of it, so the check starts with the first reset
+`ifndef SYNTHESIS
+  logic spacing_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spacing_armed <= 1'b1;
+    end
+  end
+
+  cluster_spacing : assert property (@(posedge clk) disable iff (!rst_n || !spacing_armed)
     cluster_valid |-> (stage_valid[14:0] & 15'h5555) == '0);
+`endif
 
   // boundary registers
   logic                      hit_valid_q;

@@ -27,3 +27,11 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 09,2026-12-26,d1f99b5,egt_top,route,44.3,0.0,8.2,0,0,5744.0,3671 hold buffers on global routes; detailed route clean
 09,2026-12-26,d1f99b5,egt_top,eco,49.2,0.0,9.1,,0,5744.0,extracted wires; no round needed; clock slew 48.1 ps; flat core_clk skew 96.5 ps SS 64.3 ps FF (tiles 3 and 5 fed 50 ps late); core/axi offset at crossings under 8 ps
 10,2026-12-26,aeed280,egt_tile,signoff,29.8,0.0,10.1,,0,4441.2,whole run on the layout of run 06 with the GDS streamed without timestamps; SIGNOFF PASS egt_tile (28 checks); the tile's hand-off package gathered from it
+11,2026-12-26,97870c2,egt_tile,synth,,,,,,3677.2,24630 cells at WINDOW_DEPTH 38 (28873 at 48; 25356 at 39 does not fit the outline)
+11,2026-12-26,97870c2,egt_tile,placed,33.7,0.0,17.9,,,,59.7% placed; worst at u_divide.u_stage_8 and u_merge.u_sums
+11,2026-12-26,5a35220,egt_tile,final,33.7,0.0,6.0,,0,,tree cells at most 20 um apart (clock slew 64.3 ps at a gated leaf before); registers 216 to 245 ps after the pin at SS; 2064 and 336 hold buffers
+11,2026-12-26,5a35220,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,layout and timing checks, 18 pass
+11,2026-12-26,55ff50c,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,whole run with --record; SIGNOFF PASS egt_tile (27 checks); 4.19 mW; die 7399.8 um2
+12,2026-12-26,2d1e87b,egt_top,final,21.4,0.0,6.7,0,0,,tile pins fed from the builder's nets near them; flat core_clk skew 170.4 ps SS 108.5 ps FF
+12,2026-12-26,e77ad28,egt_top,final,10.7,0.0,8.9,0,0,,tiles on their own trunk; far gate leaves on repeaters; flat skew 78.6 ps SS 50.5 ps FF; flat setup +0.9 ps hold +1.5 ps
+12,2026-12-26,e77ad28,egt_top,signoff,,,,,,,whole run with --record stopped after gatesim failed: the tile's spacing assertion fired from a random start state before the reset reached the tile

@@ -1,19 +1,19 @@
 name,figure,value
 egt_tile,bench_hits_per_cycle,8
-egt_tile,bench_latency_cycles,15
+egt_tile,bench_latency_cycles,19
 egt_tile,bench_tags_per_cycle,4
-egt_tile,cell_area_um2,4441.16
-egt_tile,core_area_um2,7098.46
-egt_tile,die_area_um2,7488.97
+egt_tile,cell_area_um2,4481.82
+egt_tile,core_area_um2,7011.81
+egt_tile,die_area_um2,7399.76
 egt_tile,excepted_endpoints,0
 egt_tile,exceptions,5
-egt_tile,hold_slack_ns,0.010074
+egt_tile,hold_slack_ns,0.006124
 egt_tile,period_ns,0.941
-egt_tile,power_mw,2.8993
-egt_tile,setup_slack_ns,0.029818
-egt_tile,synth_cells,25195
-egt_tile,timed_endpoints,50800
-egt_tile,wire_length_um,144581
+egt_tile,power_mw,4.18981
+egt_tile,setup_slack_ns,0.03896
+egt_tile,synth_cells,24630
+egt_tile,timed_endpoints,53900
+egt_tile,wire_length_um,138423
 egt_top,bench_hits_per_cycle,8
 egt_top,bench_latency_cycles,15
 egt_top,bench_tags_per_cycle,4
