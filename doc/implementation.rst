@@ -274,7 +274,7 @@ Scan
 
 The scan test description gives the chains, their definitions and the test
 procedure. Each tile is stitched after its first global placement into nine
-segments of 557 flops, each climbing the left half of a vertical stripe of
+segments of 591 or 592 flops, each climbing the left half of a vertical stripe of
 the tile and coming back down its right half, so that it starts and ends at
 the tile's south-edge pins. The top's flops are cut into 36 stripes along the
 spine with equal counts. Chain ``k`` starts on a flop beside ``scan_in[k]`` on
@@ -284,9 +284,9 @@ tile of its column, through segment ``k mod 9`` of tiles ``k div 9`` and
 A chain's ``axi_clk`` flops come last in its outward piece, so that one latch
 serves both the clock join and the tile join.
 
-The chains hold 1,310 or 1,311 flops (longest 0.07% over the mean), with 115
+The chains hold 1,402 to 1,405 flops (longest 0.09% over the mean), with 114
 lockup latches: 36 at each of the ``top>tile``, ``tile>tile`` and
-``tile>top`` joins and 7 at ``core_clk>axi_clk`` (run 08 layout). A latch at a
+``tile>top`` joins and 6 at ``core_clk>axi_clk`` (run 12 layout). A latch at a
 tile join stands beside the end of its segment, 3 um off the tile's edge, and
 every latch is open while the launching clock is low.
 

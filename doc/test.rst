@@ -59,21 +59,21 @@ definitions. ``tests/scan/run.sh final`` shifts a random pattern through every
 chain of the handed-off netlists, with the lengths and polarities that the
 handed-off top definition gives.
 
-.. list-table:: Chains of the layouts of run 08, from ``egt_top_scan_chains.txt``
+.. list-table:: Chains of the layouts of run 12, from ``egt_top_scan_chains.txt``
    :header-rows: 1
 
    * - figure
      - value
    * - chains
-     - 36, 31 of 1,310 flops and 5 of 1,311 (mean 1,310.1, longest 0.07% over)
+     - 36 of 1,402 to 1,405 flops (mean 1,403.7, longest 0.09% over)
    * - flops
-     - 47,165: 40,104 in the tiles (nine segments of 557 in each) and 7,061 of
-       the top, 160 of them on ``axi_clk``
+     - 50,533: 42,592 in the tiles (nine segments of 591 or 592 in each) and
+       7,941 of the top, 160 of them on ``axi_clk``
    * - lockup latches
-     - 115: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 7 at
-       ``core_clk>axi_clk`` in chains 1 to 5, 13 and 14, whose ``axi_clk`` flops end their
-       first piece; the latch at the following ``top>tile`` join also serves
-       the ``axi_clk>core_clk`` join
+     - 114: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 6 at
+       ``core_clk>axi_clk``, in the six chains whose ``axi_clk`` flops end
+       their first piece; the latch at the following ``top>tile`` join also
+       serves the ``axi_clk>core_clk`` join
    * - unscanned
      - the TAP and the registers that it drives, the first stages of
        synchronizers, both stages of the two test-mode synchronizers and the
