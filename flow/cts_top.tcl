@@ -182,6 +182,42 @@ proc mean_arrival {pins clock corner} {
   expr {$sum / [llength $pins]}
 }
 
+# leaves that the builder left well ahead of the register mean get delay buffers at their
+# input, one balance step at a time; the routed tree kept the same leaves early
+set clock [lindex [setting cts balanced_clocks] 0]
+set mean [mean_arrival [all_registers -clock $clock -clock_pins] $clock ss]
+set padded 0
+set pads 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$buffer getName]] || !([leaf_of $buffer registers] || [leaf_of $buffer latches])} {
+    continue
+  }
+  set pins {}
+  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lappend pins [sta::db_to_sta_pin $load]
+    }
+  }
+  if {[get_full_name [get_property [lindex $pins 0] clocks]] ne $clock} {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set count 0
+  while {[mean_arrival $pins $clock ss] < $mean - [setting cts leaf_early] && $count < [setting cts leaf_pads]} {
+    insert_buffer -buffer_cell [setting cts balance_buffer] -load_pins [list [sta::db_to_sta_pin [$buffer findITerm A]]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clkbuf_leaf_pad_$pads -net_name clknet_leaf_pad_$pads
+    incr count
+    incr pads
+    estimate_parasitics -placement
+  }
+  if {$count} {
+    incr padded
+  }
+}
+puts [format "cts: %d leaves of %s more than %s ps before the mean of %.1f ps got %d delay buffers" \
+  $padded $clock [setting cts leaf_early] $mean $pads]
+
 # how far a pin would miss its target once delay buffers make up for what comes early
 proc padded_error {reached target} {
   set early [expr {$target - $reached}]

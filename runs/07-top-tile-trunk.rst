@@ -72,3 +72,74 @@ repeaters add about 15 ps to their leaves. The aim of 75 ps at SS is missed by
 
 Hold buffers: 8,010 in run 05, 7,428 in run 09, and 9,538 now (4,915 at the
 tree stage, 4,623 at routing). Where they sit was not analysed.
+
+Early leaves
+------------
+
+Read register by register, the spread is one of whole leaves. At SS the
+earliest leaves of the top (the east bus stage and column 3's tag FIFO
+pointers) reach their registers at 481 to 484 ps and the latest (tag FIFO
+entries behind the repeaters) at 541 to 550 ps, about a mean of 516 ps. The
+east bus stage hangs two levels higher in the builder's tree than the west one,
+and its leaves were already more than 12 ps early in the estimate at the tree
+stage.
+
+Splitting the wide clock gates before the builder was tried first. A gate whose
+registers reach farther than 30 um from their centre was halved along its wider
+side, up to four groups, and each group past the first got a copy of the gate
+(same cell, clock, enable and scan enable) at its centre. The equivalence,
+structure, RTL and crossing checks of sign-off accepted the 316 copies on 124
+gates, but the tree came out worse: the builder's own skew rose from 40.1 to
+46.5 ps, 75 gates still needed a repeater, flat skew rose to 86.4 ps at SS, and
+the finish stage stopped at 63.4 ps of slew on a copy's clock input. The split
+was dropped. A round of the layout tool's own tree tuning after the repeaters,
+judged by skew, left flat skew at 78.9 ps.
+
+Instead, every leaf of ``core_clk`` whose registers or lockup latches come more
+than 12 ps before the mean arrival of the register tree, in the estimate after
+the repeaters, gets one balance buffer (``BUFx4``, about 21 ps) at its input.
+That is 50 leaves. An 18 ps threshold, on register leaves alone, padded 13 and
+gave 76.4 ps at SS, with a lockup latch then the earliest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - flat skew SS / FF
+     - flow setup / hold
+     - flat setup SS / hold FF
+     - hold buffers
+     - clock slew
+   * - repeaters (above)
+     - 78.6 / 50.5 ps
+     - +10.7 / +8.9 ps
+     - +0.9 / +1.5 ps
+     - 9,538
+     - 52.0 ps
+   * - gates split, no padding
+     - 86.4 / 51.4 ps
+     - +35.7 / +8.7 ps
+     - +29.1 / +8.7 ps
+     - not counted
+     - 63.4 ps (over)
+   * - 13 register leaves padded (18 ps)
+     - 76.4 / 47.5 ps
+     - +23.5 / +9.2 ps
+     - +22.8 / +8.0 ps
+     - not counted
+     - 54.0 ps
+   * - 50 leaves padded (12 ps)
+     - 62.3 / 42.7 ps
+     - +7.7 / +9.4 ps
+     - +8.2 / +8.7 ps
+     - 9,615
+     - 52.8 ps
+
+With the padding the top's registers span 498.9 to 549.9 ps at SS (east bus
+stage 498.9 to 508.5 ps), and the earliest arrival over tiles and top is 487.6
+ps (early) at a column 3 tag FIFO entry. The latest are still the registers
+behind the repeaters, so the next step would be on that side. The flat figures
+are of the functional mode only. On this layout sign-off's structure, equiv,
+rtl, crossings and clocks checks pass (clocks 55 of 55 items), with the tile
+unchanged. The whole run was not repeated, and the clocks check was not run on
+the split gates.
