@@ -143,7 +143,10 @@ The top has three parts, built in ``flow/cts_top.tcl``:
 - The register tree. The builder makes one tree of ``core_clk`` for the top's
   registers, with the SRAM and tile clock pins taken off the net first. Leaves
   farther than 30 um from their clock gate hang on a repeater halfway out, and
-  the leaves of lockup latches move beside leaves of registers. Each SRAM's
+  the leaves of lockup latches move beside leaves of registers. A leaf whose
+  registers come more than 12 ps before the tree's mean gets one delay cell
+  (50 leaves, among them the east bus stage, which the builder hung two levels
+  higher than the west one). Each SRAM's
   clock pin is then fed from the tree net nearby whose arrival meets the mean
   arrival of the top's registers.
 - The tiles' trunk. From the clock pin in the middle of the north edge, a
@@ -163,22 +166,22 @@ The top has three parts, built in ``flow/cts_top.tcl``:
 Skew is measured flat, over the registers of both levels, by the flat timing
 check of ``make own-checks``.
 
-.. list-table:: Clock figures of run 12 (flow databases; sign-off figures in the README)
+.. list-table:: Clock figures of run 12, the last layout (flow databases; sign-off figures in the README)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
    * - flat ``core_clk`` skew, tile and top registers
-     - 78.6 ps
-     - 50.5 ps
+     - 62.3 ps
+     - 42.7 ps
    * - ``core_clk`` minus ``axi_clk`` at the crossing registers
-     - 1.8 ps
-     - -6.1 ps
+     - 6.6 ps
+     - -3.1 ps
    * - tile registers after the tile pin
      - 216.1 to 245.3 ps
      -
-   * - tile pins, for a target of 262.7 ps
+   * - tile pins, for a target of 264.4 ps
      - 265.0 to 270.0 ps at placement
      -
 

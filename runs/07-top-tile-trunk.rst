@@ -67,8 +67,8 @@ tiles' 481.1 to 539.9 ps, so the tiles now lie inside the top's own spread.
 The earliest registers are the east bus stage (``u_bus.east_q``) and column 3's
 tag FIFO pointers, the latest the tag FIFO entries and cluster ports behind the
 new repeaters. The builder's register tree spreads over 40 ps by itself, and the
-repeaters add about 15 ps to their leaves. The aim of 75 ps at SS is missed by
-3.6 ps.
+repeaters add about 15 ps to their leaves. That left the aim of 75 ps at SS
+missed by 3.6 ps, which the padding below mends.
 
 Hold buffers: 8,010 in run 05, 7,428 in run 09, and 9,538 now (4,915 at the
 tree stage, 4,623 at routing). Where they sit was not analysed.

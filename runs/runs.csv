@@ -35,3 +35,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12,2026-12-26,2d1e87b,egt_top,final,21.4,0.0,6.7,0,0,,tile pins fed from the builder's nets near them; flat core_clk skew 170.4 ps SS 108.5 ps FF
 12,2026-12-26,e77ad28,egt_top,final,10.7,0.0,8.9,0,0,,tiles on their own trunk; far gate leaves on repeaters; flat skew 78.6 ps SS 50.5 ps FF; flat setup +0.9 ps hold +1.5 ps
 12,2026-12-26,e77ad28,egt_top,signoff,,,,,,,whole run with --record stopped after gatesim failed: the tile's spacing assertion fired from a random start state before the reset reached the tile
+12,2026-12-26,5665380,egt_top,final,7.7,0.0,9.4,0,0,,50 early leaves padded by one buffer; flat skew 62.3 ps SS 42.7 ps FF; flat setup +8.2 ps hold +8.7 ps; 9615 hold buffers; clock slew 52.8 ps
+13,2026-12-26,7243d72,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,whole run with --record after the spacing check change (netlists unchanged); SIGNOFF PASS egt_tile (27 checks)
