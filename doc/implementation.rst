@@ -9,10 +9,9 @@ AXI slave, the TAP, BIST and the reset logic. Both levels are built by
 ``make`` from the scripts in ``flow/``, with the settings of each level in
 ``flow/egt_tile.cfg`` and ``flow/egt_top.cfg``.
 
-Figures in this document are those of the layouts signed off in run 08 (top,
-commit 606ec54) and run 10 (tile, the same layout as run 06, streamed again),
-and each names its run. They will be replaced after the re-closure. The
-tables taken from reports are written by ``scripts/report_excerpts.py`` into
+Figures in this document are those of the layouts signed off in run 13 (both
+levels, commit bb3359f), unless a figure names another run. The tables taken
+from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
 ``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs
 under ``build/signoff``.
@@ -64,8 +63,8 @@ edge. The floorplan follows that flow.
      - the requirements allow at most 12 um; the channels carry the north
        ports down to the spine and the tag streams out to the south edge
    * - tile
-     - 121.122 x 61.830 um, 2:1, 58% utilization at floorplan (62.9% routed,
-       run 10), pins on the south edge on M5, clock in its middle, routed on M2
+     - 120.204 x 61.560 um, 2:1, 58% utilization at floorplan (59.7% placed,
+       run 11), pins on the south edge on M5, clock in its middle, routed on M2
        to M6
      - the requirements' shape and utilization, with every pin on the spine
        side
@@ -236,7 +235,7 @@ every output.
      - ``scan_en`` changes only while the clocks run at the shift period, and
        every other mode holds it constant
      - the shift mode times the same paths at 10 ns with a 40% input budget;
-       sign-off passes it (run 08, shift setup slack +639.8 ps at SS)
+       sign-off passes it (run 13, flat shift setup slack +648.1 ps at SS)
    * - ``set_max_delay`` 941 ps ``-ignore_clock_latency`` between ``tck`` and
        the core and AXI clocks, and ``set_false_path -hold`` on the same
        crossings
@@ -297,7 +296,7 @@ every latch is open while the launching clock is low.
    :width: 640
 
    The top's flops of each chain in one colour, lockup latches in white, tile
-   and SRAM outlines in grey (layout of run 08).
+   and SRAM outlines in grey (layout of run 12).
 
 Closure history
 ---------------
@@ -352,10 +351,29 @@ Closure history
      - entries with the specification's reason, the tile signed off again,
        the power recorded again; SIGNOFF PASS at both levels
    * - hand-off
-     - 09
+     - 10
      - a GDS streamed again from the same DEF differed from the one that
        sign-off read, by its timestamps alone
      - GDS written without timestamps; the tile signed off again on it
+   * - clock slew in the tile
+     - 11
+     - two-group tile: 64.3 ps at a leaf under the gate of the register that
+       keeps every entry's marks, 22 leaves over 214 um on one net
+     - at most 20 um between tree cells; 50.2 ps, the tile's tree deeper
+       (216 to 245 ps)
+   * - flat skew
+     - 09, 12
+     - 96.5 ps with tile pins fed from nearby tree nets; 170.4 ps with the
+       deeper tile
+     - the tiles' own trunk with delay cells to a target, repeaters for far
+       gate leaves, early leaves padded; 64.7 ps at SS and 42.7 ps at FF in
+       run 13
+   * - gate-level start state
+     - 12
+     - the tile's spacing assertion fired at the first edge from a start
+       state of ones, before the reset reached the tile
+     - the check starts at the first reset; the netlists are unchanged, and
+       gate-level runs pass in run 13
 
 Known risks
 -----------
@@ -369,30 +387,32 @@ Known risks
      - measured in
    * - hold in shift at tile-to-top joins and at the divided-clock crossings
      - a lockup latch at every join; hold repair on the shift paths. The worst
-       hold path in shift (+9.4 ps) lies within a top segment; the worst at a
-       join is +15.3 ps (``top>tile`` lockup), at ``core_clk>axi_clk`` +18.6
-       ps, and at a functional ``axi_clk>core_clk`` crossing +26.8 ps
-     - run 08, FF; ``runs/reports/egt_top_hold.txt``
+       hold path in shift (+9.1 ps) lies within the west bus stage's segment;
+       the worst at a join is +12.0 ps (``top>tile`` lockup), at
+       ``core_clk>axi_clk`` +21.1 ps, and at the functional crossings +25.5 ps
+       (``core_clk>axi_clk``) and +34.8 ps (``axi_clk>core_clk``), now that
+       ``axi_clk`` is balanced to ``core_clk`` at the crossings
+     - run 13, FF; ``runs/reports/egt_top_hold.txt``
    * - north ports, the 288-bit bus and the tag streams through the channels
        and on M7 beside the SRAM pins
      - 62 um spine, bus stages at the spine ends, ports over their columns.
-       After repair on global routes 35 horizontal gcell edges exceed the
-       adjusted capacity (15% of tracks kept free) by one or two tracks, each
-       with free tracks left; 20 lie beside the SRAMs of column 1 (x about 190
-       to 200 um) and 7 at the west end of the spine, where the AXI, TAP and
-       scan ports enter. M7, the only signal layer over the tiles, carries
-       55.9 mm (8.3%) of the routed wire and M6 31.2%. The bus stages keep
-       +80.9 ps (``bus_in``), +173.7 ps (between stages) and +195.7 ps
-       (``bus_out``)
-     - route stage of the run 08 layout; run 08, SS;
+       After repair on global routes 72 horizontal gcell edges exceed the
+       adjusted capacity (15% of tracks kept free) by up to three tracks, each
+       with free tracks left; 69 lie in the band below the SRAMs (y about
+       75 um), most of them beside columns 1 and 2 (x about 175 and 275 um).
+       Their cause was not analysed. Detailed routing leaves no marker. M7, the only signal layer over the
+       tiles, carries 54.7 mm (7.9%) of the routed wire and M6 31.0%. The bus
+       stages keep +33.6 ps (``bus_in``), +112.1 ps (between stages) and
+       +196.7 ps (``bus_out``)
+     - route stage of the run 12 layout; run 13, SS;
        ``runs/reports/egt_top_congestion.txt``, ``egt_top_bus.txt``
    * - the 32-way compare under the bump grid
      - tile at 58% utilization, fed over its M6 pins. Its worst setup paths
-       (+29.8 ps) run from the weighted time into the divider, and the seed,
-       merge, compare and divider registers hold the 200 worst endpoints; the
-       worst drop is 1.89 mV (0.27%), at a clock leaf buffer in the upper
-       middle of the tile
-     - run 10, SS and workload power; ``runs/reports/egt_tile_paths.txt``,
+       (+39.0 ps) run from the cluster boundary register into the compare,
+       then from the merge mask into the sums and through the divider; the
+       worst drop is 1.46 mV (0.21%), at a clock leaf buffer near the south
+       edge of the tile
+     - run 13, SS and workload power; ``runs/reports/egt_tile_paths.txt``,
        ``egt_tile_ir.txt``
 
 Hold at the joins, FF corner
@@ -420,7 +440,7 @@ Tile paths and drop
    :width: 480
 
    Static drop on VDD in the tile, the worst point of each square micron, from
-   dark blue (none) to red (1.89 mV), run 10.
+   dark blue (none) to red (1.46 mV), run 13.
 
 .. include:: ../runs/reports/egt_tile_ir.txt
    :literal:

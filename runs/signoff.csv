@@ -15,18 +15,18 @@ egt_tile,synth_cells,24630
 egt_tile,timed_endpoints,53900
 egt_tile,wire_length_um,138423
 egt_top,bench_hits_per_cycle,8
-egt_top,bench_latency_cycles,15
+egt_top,bench_latency_cycles,19
 egt_top,bench_tags_per_cycle,4
-egt_top,cell_area_um2,5692.95
-egt_top,core_area_um2,97220.8
-egt_top,die_area_um2,102802
+egt_top,cell_area_um2,6322.46
+egt_top,core_area_um2,96298.1
+egt_top,die_area_um2,101844
 egt_top,excepted_endpoints,3318
 egt_top,exceptions,18
-egt_top,hold_slack_ns,0.009383
+egt_top,hold_slack_ns,0.009054
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
-egt_top,power_mw,110.976
-egt_top,setup_slack_ns,0.051503
-egt_top,synth_cells,16926
-egt_top,timed_endpoints,83851
-egt_top,wire_length_um,672292
+egt_top,power_mw,122.598
+egt_top,setup_slack_ns,0.003909
+egt_top,synth_cells,18303
+egt_top,timed_endpoints,92726
+egt_top,wire_length_um,688083
