@@ -173,7 +173,7 @@ cycles, and none after ``done``.
 The first two figures are written by the run ``tools/xcheck.sh
 build/own_checks/bist_netlist/run.log TOP TILE +bist``, which ``make
 own-checks`` starts on the netlists that sign-off writes. The values above come
-from that log on the final netlists of sign-off runs 08 (top) and 09 (tile),
+from that log on the final netlists of sign-off run 13 (both levels),
 and the RTL gives the same counts. Both stay far under the limit of 50,000
 cycles.
 
@@ -281,6 +281,11 @@ no sign-off run: ``make signoff`` runs both and then this target.
        ``egt_tile_ff.lib``
      - the tile's abstract and timing views
      - read by the top's run
+
+The tile is built for the top's cluster slots: it must receive its clusters an
+even number of cycles apart, since its second candidate group uses each unit
+three cycles after the first. Its views do not carry that rule, and the tile's
+simulation model asserts it.
 
 ``build/handoff/manifest.json`` lists every file with its size, SHA-256,
 source and the hash that sign-off saw, the commit and whether the work tree
