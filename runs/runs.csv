@@ -38,3 +38,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12,2026-12-26,5665380,egt_top,final,7.7,0.0,9.4,0,0,,50 early leaves padded by one buffer; flat skew 62.3 ps SS 42.7 ps FF; flat setup +8.2 ps hold +8.7 ps; 9615 hold buffers; clock slew 52.8 ps
 13,2026-12-26,7243d72,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,whole run with --record after the spacing check change (netlists unchanged); SIGNOFF PASS egt_tile (27 checks)
 13,2026-12-26,bb3359f,egt_top,signoff,3.9,0.0,9.1,,0,6322.5,whole run with --record; SIGNOFF PASS egt_top (29 checks); 122.6 mW; IR 1.28%; die 101840 um2; own checks pass: flat setup +2.1 ps hold +5.8 ps skew 64.7 ps SS 42.7 ps FF; scan shift 2351 bits 0 wrong; BIST via TAP 5042 cycles
+14,2026-12-26,745ea97,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 3155 s; SIGNOFF PASS egt_tile (28 checks) with --release; figures equal run 13
+14,2026-12-26,745ea97,egt_top,signoff,3.9,0.0,9.1,,0,6322.5,same command; SIGNOFF PASS egt_top (30 checks) with --release; hand-off package of 28 files; scan shift 2351 bits 0 wrong; own checks pass
