@@ -143,3 +143,16 @@ are of the functional mode only. On this layout sign-off's structure, equiv,
 rtl, crossings and clocks checks pass (clocks 55 of 55 items), with the tile
 unchanged. The whole run was not repeated, and the clocks check was not run on
 the split gates.
+
+Sign-off layout
+---------------
+
+On the netlists and parasitics of sign-off run 13 the flat check reads 64.7 ps
+at SS (486.4 to 551.1 ps, counting the early and late arrivals of both edges)
+and 42.7 ps at FF. By the late rising arrival alone, the pair that sets it is
+``g_column[3].u_tag.g_entry[14].word_q[24]`` (498.1 ps) and
+``g_column[2].u_tag.g_entry[0].word_q[41]`` (547.9 ps) at SS, and the same
+early register (314.0 ps) against ``g_tile[4].u_tile/u_window.g_entry[23]``
+(348.9 ps) at FF. ``core_clk`` leads ``axi_clk`` at the crossing registers by
+6.6 ps at SS and trails it by 3.1 ps at FF (tree stage estimate). Hold buffers:
+8,010 in run 05 with the builder's tree, 9,615 now.
