@@ -152,8 +152,9 @@ Two groups are evaluated, not every candidate. Each group needs the masked sums
 over the whole window, and the sum unit is the tile's largest arithmetic block.
 It runs at half rate for one group, since a tile accepts at most one cluster
 every two cycles, so the idle half serves the second group; a third group would
-need a second sum unit. Synthesized alone, the merge mask, candidate marks and
-sums take 9,077 cells at depth 38, about 37% of the tile. A cluster
+need a second sum unit. Synthesized alone and without constraints, the merge
+mask, candidate marks and sums take 9,077 cells at depth 38, about 37% of the
+tile (an estimate, since the tile's own synthesis is flat). A cluster
 whose only passing group is a third one, with seeds A and B both in failing
 groups, is not tagged. The case is a directed test of the model and the bench
 (``two_groups_bound``) and is listed among the open items of the design review.
