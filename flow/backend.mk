@@ -19,7 +19,7 @@ define backend_stage
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
 	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
-	  $(3) flow/load.tcl flow/corners.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) \
+	  $(3) flow/load.tcl flow/corners.tcl flow/scan_restitch.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) \
 	  $(BLOCK_CLOCKS_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
@@ -27,7 +27,7 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 endef
 
 define backend_rules
-$(call backend_stage,$(1),cts,$(CTS_$(1)),$(BUILD)/$(1)/placed.odb,cts)
+$(call backend_stage,$(1),cts,$(CTS_$(1)),$(BUILD)/$(1)/placed.odb,routing cts)
 $(call backend_stage,$(1),route,flow/route.tcl,$(BUILD)/$(1)/cts.odb,routing route)
 $(call backend_stage,$(1),eco,flow/eco.tcl,$(BUILD)/$(1)/route.odb,routing route eco)
 $(call backend_stage,$(1),final,flow/finish.tcl,$(BUILD)/$(1)/eco.odb,finish)

@@ -32,3 +32,12 @@ proc route_markers {report} {
   close $file
   return $count
 }
+
+# hold repair may use the kit's delay cells, which the flow bars elsewhere with the other
+# narrow cells: a delay cell gives about three buffers' delay in one cell
+proc repair_hold {margin} {
+  set cells [get_lib_cells [setting routing hold_cells]]
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}

@@ -7,11 +7,15 @@ set_wire_rc -clock -layer [setting cts clock_wire_layer]
 estimate_parasitics -placement
 
 # one tree from the clock pin, skew bounded so that the tree does not trade it for slack,
-# edges sharp enough for the clock slew limit at every corner
+# edges sharp enough for the clock slew limit at every corner. Clock gates are copied
+# beside their register groups, so that a gate whose registers spread over the tile no
+# longer needs a deep tree of its own, which every other branch was then delayed to match
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
-  -sink_clustering_size [setting cts cluster_size] \
-  -distance_between_buffers [setting cts buffer_distance]
+  -sink_clustering_size [setting cts cluster_size] -clone_clock_gates -apply_ndr [setting cts ndr]
+
+source flow/scan_restitch.tcl
+restitch_scan_by_leaf
 
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
@@ -23,7 +27,7 @@ report_clock_min_period
 
 # setup at the slow corner, then hold at the fast one with a margin for the routed wires
 repair_timing -setup -setup_margin [setting cts setup_margin]
-repair_timing -hold -hold_margin [setting cts hold_margin]
+repair_hold [setting cts hold_margin]
 detailed_placement
 check_placement
 

@@ -46,14 +46,16 @@ foreach inst [$block getInsts] {
 
 # one tree from the clock pin in the middle of the spine edge, skew bounded so that the
 # tree does not trade it for slack, edges sharp enough for the clock slew limit at every
-# corner; a tree across the top has long trunks, whose routed slew needs cells along them
+# corner; a tree across the top has long trunks, whose routed slew needs cells along them.
+# Clock gates are copied beside their register groups, so that gated branches need no deep
+# tree of their own
 set options {}
 if {[dict exists $::settings cts buffer_distance]} {
   lappend options -distance_between_buffers [setting cts buffer_distance]
 }
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
-  -sink_clustering_size [setting cts cluster_size] {*}$options
+  -sink_clustering_size [setting cts cluster_size] -clone_clock_gates -apply_ndr [setting cts ndr] {*}$options
 
 # leaves far from their clock gate: the builder hangs them straight on the gate's output,
 # and a tag FIFO entry's leaf 40 um from its gate missed the clock slew limit; the far
@@ -101,6 +103,54 @@ foreach gate [$block getInsts] {
   incr repeated
 }
 puts "cts: $repeated clock gates got a repeater for their far leaves"
+
+# the builder sizes a leaf for registers, and leaves that feed a dozen clock gates or their
+# copies gave the gates 65 to 75 ps of slew at SS once routed: those leaves take the
+# largest tree cell
+set sized 0
+set strong [[ord::get_db] findMaster [setting cts gate_feed_buffer]]
+set fed_nets {}
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    set net [[$gate findITerm CLK] getNet]
+    if {$net ne "NULL"} {
+      dict set fed_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $fed_nets {
+  set output [$net getFirstOutput]
+  if {$output eq "NULL"} {
+    continue
+  }
+  set driver [$output getInst]
+  if {[string match BUF* [[$driver getMaster] getName]] && [$driver getMaster] ne $strong} {
+    $driver swapMaster $strong
+    incr sized
+  }
+}
+puts "cts: $sized tree cells that feed clock gates sized up to [setting cts gate_feed_buffer]"
+
+# a clock gate that drives tree cells rather than registers is sized up too: a copied
+# ICGx1 gave its two leaf cells 64 ps of slew at SS
+set sized 0
+foreach gate [$block getInsts] {
+  set master [[$gate getMaster] getName]
+  if {![regexp {^ICGx1(_ASAP7_75t_\w+)$} $master -> flavour]} {
+    continue
+  }
+  set drives_tree 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
+      set drives_tree 1
+    }
+  }
+  if {$drives_tree} {
+    $gate swapMaster [[ord::get_db] findMaster [setting cts gate_size]$flavour]
+    incr sized
+  }
+}
+puts "cts: $sized clock gates that drive tree cells sized up to [setting cts gate_size]"
 
 # the builder names a leaf buffer after the clock net that it serves
 set latches [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]
@@ -357,10 +407,12 @@ foreach {iterm master clock} $fed {
 # every tile's registers, at the pin's arrival plus the tile's own mean insertion, to the
 # mean arrival of the top's registers; when the farthest tile cannot come that early, the
 # register tree is delayed at its root instead.
+create_ndr -name clock_trunk -width *2 -spacing *2
 proc trunk_buffer {block name input x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster [setting cts trunk_buffer]] $name]
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
+  assign_ndr -ndr clock_trunk -net ${name}_net
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
@@ -410,6 +462,11 @@ if {[llength $tiles]} {
   }
   set middle [trunk_buffer $block clkbuf_trunk_$stage $net $port_x $trunk_y]
   incr stage
+
+  # the register tree hangs on the trunk where it reaches the spine, so that paths between
+  # tiles and the top's registers share the trunk down the channel and its derate is credited
+  $register_root disconnect
+  $register_root connect $middle
 
   # along the spine to each side, a stage at each tile column and between columns far apart
   set columns [lsort -integer -unique [lmap {iterm master clock} $tiles {
@@ -563,6 +620,9 @@ foreach clock [lrange [setting cts balanced_clocks] 1 end] {
     $clock $buffers $reference [crossing_offset $reference $clock ss] [crossing_offset $reference $clock ff]]
 }
 
+source flow/scan_restitch.tcl
+restitch_scan_by_leaf
+
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again
 read_constraints
 clock_wires
@@ -572,7 +632,7 @@ report_clock_min_period
 
 # setup at the slow corner, then hold at the fast one with a margin for the routed wires
 repair_timing -setup -setup_margin [setting cts setup_margin]
-repair_timing -hold -hold_margin [setting cts hold_margin]
+repair_hold [setting cts hold_margin]
 detailed_placement
 check_placement
 

@@ -3,7 +3,9 @@ source flow/load.tcl
 open_routed_stage route
 set_wire_rc -clock -layer [setting cts clock_wire_layer]
 
+# port budgets count from a register picked on the extracted wires
 read_extracted route
+read_constraints
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set markers [route_markers $build/reports/route_drc.rpt]
@@ -15,7 +17,7 @@ if {$setup < 0 || $hold < [setting eco hold_floor] || $markers > 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin [setting eco setup_margin]
-  repair_timing -hold -hold_margin [setting eco hold_margin]
+  repair_hold [setting eco hold_margin]
   detailed_placement
   global_route -end_incremental
   filler_placement [setting route fill_cells]

@@ -8,6 +8,7 @@ write_def $build/final.def
 write_verilog $build/final.v
 
 read_extracted final
+read_constraints
 set reports $build/reports
 foreach corner {ss ff} {
   report_checks -scene $corner -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $reports/final_setup_$corner.rpt

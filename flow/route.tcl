@@ -8,13 +8,18 @@ set_routing_layers -signal $layers -clock [setting routing clock_layers]
 set_global_routing_layer_adjustment $layers [setting route layer_adjustment]
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 
-# setup and hold again on the global routes, whose wires are longer than the placement's
+# setup and hold again on the global routes, whose wires are longer than the placement's.
+# The port budgets count from the register nearest the mean clock arrival, which is picked
+# when the constraints are read: read before any wires were estimated, they took a pin that
+# the routed tree reaches early, and hold repair padded every input for the difference
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -setup_margin [setting route setup_margin]
-repair_timing -hold -hold_margin [setting route hold_margin]
+repair_hold [setting route hold_margin]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
