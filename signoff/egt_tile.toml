@@ -52,3 +52,8 @@ reason = "the chains are stitched by placement after synthesis, and the RTL leav
 # it is fed over its M6 supply pins, which the top's M7 straps join
 [power]
 workload = "test=workload"
+
+# release 1.1: the tile's cell area below release 1.0's 4,481.8 um2
+[[goal]]
+figure = "cell_area_um2"
+max = 4481.7

@@ -138,3 +138,29 @@ reason = "the sticky fail flags are stable once BIST is done, and the TAP sample
 # pad of the 50 um array, VDD and VSS alternating, so no source points are listed
 [power]
 workload = "test=workload"
+
+# release 1.1: setup at SS in every mode at least 20 ps (release 1.0: 3.9 ps), and
+# the block's power on the workload below release 1.0's 122.6 mW
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "setup_slack_tap_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "power_mw"
+max = 122.59
