@@ -198,13 +198,21 @@ OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
 OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
 # the SRAM given one stuck cell in the second BIST run, which must show in fail_by_sram bit 10
 BIST_STUCK_RAM := xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram
+# release 1.1's hold buffer targets, counted on the final layouts
+HOLD_BUFFERS_$(TOP) := 4800
+HOLD_BUFFERS_$(TILE) := 1200
+OWN_KIT = KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)"
 .PHONY: own-checks
 own-checks:
-	@status=0; \
-	KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)" tools/flat_timing.sh $(OWN)/flat \
+	@mkdir -p $(OWN); status=0; \
+	$(OWN_KIT) tools/flat_timing.sh $(OWN)/flat \
 	  $(call OWN_FINAL,$(TOP)) $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) \
 	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
 	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(TOP)) || status=1; \
+	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN)/hold_buffers_$(TOP).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
+	  $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) --limit $(HOLD_BUFFERS_$(TOP)) || status=1; \
+	$(OWN_KIT) HOLD_REPORT=$(OWN)/hold_buffers_$(TILE).rpt tools/hold_buffers.sh $(BUILD)/$(TILE) $(TILE) \
+	  $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) --limit $(HOLD_BUFFERS_$(TILE)) || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_rtl/run.log rtl || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) || status=1; \
 	tools/xcheck.sh $(OWN)/bist_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist || status=1; \

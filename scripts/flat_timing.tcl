@@ -23,6 +23,8 @@ set mode [input FLAT_MODE]
 set reports [input FLAT_REPORTS]
 file mkdir $reports
 set limit_skew_ps [input FLAT_SKEW_LIMIT_PS]
+set floor_setup_ps [input FLAT_SETUP_FLOOR_PS]
+set limit_latest_ps [input FLAT_LATEST_LIMIT_PS]
 
 # each level's netlist, and the tile instances that its parasitics describe
 set top_netlist [existing [input FLAT_TOP_NETLIST]]
@@ -94,6 +96,8 @@ close $file
 puts "flat: $mode $corner ${check}_wns_ps [format %.1f $wns] at $endpoint"
 if {$wns < 0} {
   lappend failures "$check slack [format %.1f $wns] ps in $mode at $corner"
+} elseif {$check eq "setup" && $wns < $floor_setup_ps} {
+  lappend failures "setup slack [format %.1f $wns] ps in $mode at $corner, under the release target of $floor_setup_ps ps"
 }
 
 # the same with endpoints inside the tiles, to tell the levels apart
@@ -129,6 +133,9 @@ if {$mode eq "func"} {
     puts "flat: $mode $corner core_clk_skew_ps [format %.1f $skew]"
     if {$skew > $limit_skew_ps} {
       lappend failures "core_clk skew [format %.1f $skew] ps at $corner, above $limit_skew_ps ps"
+    }
+    if {$corner eq "ss" && $latest > $limit_latest_ps} {
+      lappend failures "latest core_clk arrival [format %.1f $latest] ps at $corner, above $limit_latest_ps ps"
     }
   }
 }
