@@ -75,7 +75,7 @@ def scan_sinks(design, pins, net, tiles):
                 found.append((instance, pin, inverted))
             elif master.startswith(LATCH) and pin == "D":
                 found.append((instance, pin, inverted))
-            elif pin == "A" and (master.startswith("BUF") or master.startswith("INV")):
+            elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
                 next_net = pins.get((instance, "Y"))
                 if next_net:
                     pending.append((next_net, inverted ^ master.startswith("INV")))
