@@ -7,12 +7,12 @@ set_wire_rc -clock -layer [setting cts clock_wire_layer]
 estimate_parasitics -placement
 
 # one tree from the clock pin, skew bounded so that the tree does not trade it for slack,
-# edges sharp enough for the clock slew limit at every corner. Clock gates are copied
-# beside their register groups, so that a gate whose registers spread over the tile no
-# longer needs a deep tree of its own, which every other branch was then delayed to match
+# edges sharp enough for the clock slew limit at every corner. No bound on the distance
+# between tree cells: at 20 um the tree was ten levels deep (242 to 262 ps). Copies of the
+# clock gates took another 20 ps off but added a third to the clock power, so there are none
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
-  -sink_clustering_size [setting cts cluster_size] -clone_clock_gates -apply_ndr [setting cts ndr]
+  -sink_clustering_size [setting cts cluster_size]
 
 source flow/scan_restitch.tcl
 restitch_scan_by_leaf

@@ -104,6 +104,63 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $repeated clock gates got a repeater for their far leaves"
 
+# a gate that still drives more registers than a leaf cluster holds: the builder let a tag
+# FIFO entry's gate drive its 64 word registers on one net, which reached them 87 ps after
+# the gate at SS, the latest of the top. The registers are split in halves across the wider
+# side until each group fits a cluster, and each group gets a leaf cell at its centre
+proc split_loads {loads size} {
+  if {[llength $loads] / 3 <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap {load x y} $loads {set x}]
+  set ys [lmap {load x y} $loads {set y}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -stride 3 -index $index $loads]
+  set half [expr {[llength $sorted] / 6 * 3}]
+  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]
+}
+set split 0
+set leaves 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
+      lassign [$load getAvgXY] found x y
+      lappend loads $load $x $y
+    }
+  }
+  if {[llength $loads] / 3 <= [setting cts cluster_size]} {
+    continue
+  }
+  foreach group [split_loads $loads [setting cts cluster_size]] {
+    set sum_x 0
+    set sum_y 0
+    foreach {load x y} $group {
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count_group [expr {[llength $group] / 3}]
+    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [setting cts gate_repeater]] clkbuf_gate_leaf_$leaves]
+    set leaf_net [odb::dbNet_create $block clkbuf_gate_leaf_${leaves}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $net
+    [$leaf findITerm Y] connect $leaf_net
+    foreach {load x y} $group {
+      $load disconnect
+      $load connect $leaf_net
+    }
+    $leaf setLocation [expr {$sum_x / $count_group}] [expr {$sum_y / $count_group}]
+    $leaf setPlacementStatus PLACED
+    incr leaves
+  }
+  incr split
+}
+puts "cts: $split clock gates with more registers than a cluster got $leaves leaf cells"
+
 # the builder sizes a leaf for registers, and leaves that feed a dozen clock gates or their
 # copies gave the gates 65 to 75 ps of slew at SS once routed: those leaves take the
 # largest tree cell
@@ -132,11 +189,12 @@ dict for {name net} $fed_nets {
 puts "cts: $sized tree cells that feed clock gates sized up to [setting cts gate_feed_buffer]"
 
 # a clock gate that drives tree cells rather than registers is sized up too: a copied
-# ICGx1 gave its two leaf cells 64 ps of slew at SS
+# ICGx1 gave its two leaf cells 64 ps of slew at SS, and an ICGx2 its far leaf 62 ps
 set sized 0
+regexp {^ICGx(\d+)$} [setting cts gate_size] -> gate_drive
 foreach gate [$block getInsts] {
   set master [[$gate getMaster] getName]
-  if {![regexp {^ICGx1(_ASAP7_75t_\w+)$} $master -> flavour]} {
+  if {![regexp {^ICGx(\d+)(_ASAP7_75t_\w+)$} $master -> drive flavour] || $drive >= $gate_drive} {
     continue
   }
   set drives_tree 0
@@ -154,13 +212,13 @@ puts "cts: $sized clock gates that drive tree cells sized up to [setting cts gat
 
 # the builder names a leaf buffer after the clock net that it serves
 set latches [lmap cell [all_registers -level_sensitive -cells] {get_full_name $cell}]
-proc leaf_of {buffer kind} {
-  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+proc leaf_of {buffer kind {output Y}} {
+  foreach load [[[$buffer findITerm $output] getNet] getITerms] {
     if {[$load isOutputSignal]} {
       continue
     }
     set inst [$load getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[regexp {^(ICG|BUF|INV)} [[$inst getMaster] getName]]} {
       return 0
     }
     if {([$inst getName] in $::latches) != ($kind eq "latches")} {
@@ -238,23 +296,31 @@ set clock [lindex [setting cts balanced_clocks] 0]
 set mean [mean_arrival [all_registers -clock $clock -clock_pins] $clock ss]
 set padded 0
 set pads 0
+# a clock gate that drives registers itself is a leaf too, padded at its clock input
 foreach buffer [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$buffer getName]] || !([leaf_of $buffer registers] || [leaf_of $buffer latches])} {
+  if {[string match clkbuf_leaf_* [$buffer getName]]} {
+    lassign {A Y} input output
+  } elseif {[string match ICG* [[$buffer getMaster] getName]]} {
+    lassign {CLK GCLK} input output
+  } else {
+    continue
+  }
+  if {!([leaf_of $buffer registers $output] || [leaf_of $buffer latches $output])} {
     continue
   }
   set pins {}
-  foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+  foreach load [[[$buffer findITerm $output] getNet] getITerms] {
     if {[$load isInputSignal]} {
       lappend pins [sta::db_to_sta_pin $load]
     }
   }
-  if {[get_full_name [get_property [lindex $pins 0] clocks]] ne $clock} {
+  if {![llength $pins] || [get_full_name [get_property [lindex $pins 0] clocks]] ne $clock} {
     continue
   }
   lassign [$buffer getLocation] x y
   set count 0
   while {[mean_arrival $pins $clock ss] < $mean - [setting cts leaf_early] && $count < [setting cts leaf_pads]} {
-    insert_buffer -buffer_cell [setting cts balance_buffer] -load_pins [list [sta::db_to_sta_pin [$buffer findITerm A]]] \
+    insert_buffer -buffer_cell [setting cts balance_buffer] -load_pins [list [sta::db_to_sta_pin [$buffer findITerm $input]]] \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name clkbuf_leaf_pad_$pads -net_name clknet_leaf_pad_$pads
     incr count

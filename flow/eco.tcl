@@ -13,7 +13,7 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d router markers" $setup
 
 # a round on the routed database where the extracted wires or the router left misses:
 # repairs on the extracted slack, only the touched nets routed again
-if {$setup < 0 || $hold < [setting eco hold_floor] || $markers > 0} {
+if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $markers > 0} {
   remove_fillers
   global_route -start_incremental
   repair_timing -setup -setup_margin [setting eco setup_margin]
