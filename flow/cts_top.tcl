@@ -49,6 +49,29 @@ foreach inst [$block getInsts] {
 # corner; a tree across the top has long trunks, whose routed slew needs cells along them.
 # Clock gates are copied beside their register groups, so that gated branches need no deep
 # tree of their own
+# only a gate whose registers spread wide is worth copies, since every copy is clocked each
+# cycle: the copies of all gates took 1.45 mW of clock power at the top in sign-off
+set kept 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} {
+      lassign [$load getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] < [micron [setting cts copy_spread]]} {
+    $gate setDoNotTouch 1
+    incr kept
+  }
+}
+puts "cts: $kept clock gates with their registers within [setting cts copy_spread] um kept from copies"
 set options {}
 if {[dict exists $::settings cts buffer_distance]} {
   lappend options -distance_between_buffers [setting cts buffer_distance]
@@ -56,6 +79,13 @@ if {[dict exists $::settings cts buffer_distance]} {
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
   -sink_clustering_size [setting cts cluster_size] -clone_clock_gates -apply_ndr [setting cts ndr] {*}$options
+
+# the gates may be sized by repair again
+foreach gate [$block getInsts] {
+  if {[string match ICG* [[$gate getMaster] getName]]} {
+    $gate setDoNotTouch 0
+  }
+}
 
 # leaves far from their clock gate: the builder hangs them straight on the gate's output,
 # and a tag FIFO entry's leaf 40 um from its gate missed the clock slew limit; the far
@@ -162,8 +192,7 @@ foreach gate [$block getInsts] {
 puts "cts: $split clock gates with more registers than a cluster got $leaves leaf cells"
 
 # the builder sizes a leaf for registers, and leaves that feed a dozen clock gates or their
-# copies gave the gates 65 to 75 ps of slew at SS once routed: those leaves take the
-# largest tree cell
+# copies gave the gates 65 to 75 ps of slew at SS once routed: those leaves are sized up
 set sized 0
 set strong [[ord::get_db] findMaster [setting cts gate_feed_buffer]]
 set fed_nets {}

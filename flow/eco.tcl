@@ -9,13 +9,17 @@ read_constraints
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set markers [route_markers $build/reports/route_drc.rpt]
-puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d router markers" $setup $hold $markers]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d router markers, %d slew or load misses" $setup $hold $markers $electrical]
 
 # a round on the routed database where the extracted wires or the router left misses:
 # repairs on the extracted slack, only the touched nets routed again
-if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $markers > 0} {
+# a routed detour left one input at 372 ps of slew against the library's 320 ps, which
+# sign-off fails, so slew and load misses start a round too
+if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $markers > 0 || $electrical > 0} {
   remove_fillers
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin [setting eco setup_margin]
   repair_hold [setting eco hold_margin]
   detailed_placement

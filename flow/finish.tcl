@@ -41,6 +41,8 @@ foreach {key value} [list \
     clock_pins $pins \
     clock_slew_ps [format %.1f $worst] \
     clock_slew_pin $worst_pin \
+    slew_misses [sta::max_slew_violation_count] \
+    load_misses [sta::max_capacitance_violation_count] \
     router_markers [route_markers $reports/eco_drc.rpt]] {
   puts $summary "$key $value"
   puts "final: $key $value"
@@ -49,6 +51,9 @@ close $summary
 
 if {[route_markers $reports/eco_drc.rpt]} {
   error "final: the router left [route_markers $reports/eco_drc.rpt] markers"
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
+  error "final: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limits missed"
 }
 if {$worst > [setting finish clock_slew_limit]} {
   error "final: clock slew $worst ps at $worst_pin is over [setting finish clock_slew_limit] ps"
