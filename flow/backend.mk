@@ -14,13 +14,16 @@ backend_env = $(call layout_env,$(1)) FLOW_LIBS= FLOW_LIBS_SS="$(KIT_SLOW_LIBS)"
 CTS_$(TILE) := flow/cts.tcl
 CTS_$(TOP) := flow/cts_top.tcl
 
+# scripts that a stage sources besides its own
+STAGE_SCRIPTS_eco := flow/leakage.tcl
+
 # level, stage, script, database it starts from, settings sections
 define backend_stage
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
 	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
-	  $(3) flow/load.tcl flow/corners.tcl flow/scan_restitch.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) \
-	  $(BLOCK_CLOCKS_$(1))
+	  $(3) flow/load.tcl flow/corners.tcl flow/scan_restitch.tcl $(STAGE_SCRIPTS_$(2)) $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) \
+	  $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash
 	@$$(call run_logged,$(1),$(2),$(call backend_env,$(1)) $(PNR_$(1)) $(3))

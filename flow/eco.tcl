@@ -31,9 +31,16 @@ if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $m
   lassign [split [setting routing signal_layers] -] bottom top
   detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
   puts "eco: [route_markers $build/reports/eco_drc.rpt] router markers after the round"
+  read_extracted eco
 } else {
   puts "eco: nothing to mend"
   file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
+}
+
+# leakage recovery, where the level's settings ask for it
+if {[dict exists $::settings eco leakage_margin]} {
+  source flow/leakage.tcl
+  recover_leakage [setting eco leakage_margin] [setting eco leakage_floor]
 }
 
 save_stage eco
