@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work began, and
 again by a second reading of the plan. Rows from L1 on were found by later
 work that changed the floorplan. Rows from G1 on come from the review of the
-two-group tagging rule and its pipeline, before its RTL was written. Each row gives the failing case that the
+two-group tagging rule and its pipeline, before its RTL was written. Rows from C1 on come
+from the review of release 1.1's clock tree, chain order and hold repair, read on the
+layouts of those changes before their sign-off. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -186,6 +188,52 @@ their plusargs (see the testbench section of the integration notes).
        tile. Listed as open in the README.
      - model test ``test_two_groups_bound``; bench ``test=directed`` case
        ``two_groups_bound`` expects the specified outcome (not tagged)
+   * - C1
+     - With copies of every clock gate the tile held +3.5 ps of hold at FF in
+       sign-off (run 15), thinner than release 1.0's +6.1 ps, and its clock
+       power rose from 1.09 to 1.58 mW.
+     - medium
+     - The tile's tree is built without gate copies. Hold +9.6 ps and clock
+       power 1.00 mW in sign-off.
+     - sign-off run 16 of ``egt_tile``
+   * - C2
+     - Chains ordered leaf by leaf after the tree are longer: the tile's scan
+       wiring grows from 13.4 to 20.5 mm (flop-to-flop distance) and the top's
+       from 44.7 to 49.0 mm, with hops up to 60 um. Requirement 6 still holds.
+     - medium
+     - Not fixed. Taking each leaf nearest the last flop put a 520 um hop from
+       the west to the east bus stage into a chain (-370.8 ps on the flow's
+       constraints); taking a leaf in two parts at the run's turn kept the tile
+       at 13.2 mm but cost 215 more hold cells in each tile, and the top built
+       on that tile missed setup by 19.9 ps. Listed as open in the README.
+     - ``scripts/check_scan.py`` on the final layouts; run record 10
+   * - C3
+     - The builder's non-default rule doubles the spacing of tree nets only,
+       not their width, as the settings' comments claimed.
+     - low
+     - Comments corrected. The tiles' trunk has a rule of its own with double
+       width and spacing.
+     - final DEFs (``CTS_NDR_0`` and ``clock_trunk`` rules)
+   * - C4
+     - The implementation document's clock section described release 1.0's
+       tree (20 um cell spacing, trunk of BUFx12 every 65 um, register tree fed
+       from the port).
+     - medium
+     - Rewritten from run 17.
+     - ``doc/implementation.rst``
+   * - C5
+     - The flow times both corners in one session and sign-off one at a time,
+       so the register that the port budgets count from differs between them.
+     - low
+     - None: the budgets' reference differs by at most 0.12 ps.
+     - sign-off port skew
+   * - C6
+     - Gate copies at the top raised its own clock power from 4.53 to 5.99 mW
+       in sign-off, and the block's power to 122.82 mW, over release 1.0's.
+     - medium
+     - Gates whose registers lie within 60 um get no copies, and the cells
+       ahead of the gates are BUFx12.
+     - sign-off run 17 of ``egt_top``, goal ``power_mw``
 
 The review of the two-group rule also worked the following cases through the
 specification without finding a fault. Each is a model test and a case of bench

@@ -9,8 +9,9 @@ AXI slave, the TAP, BIST and the reset logic. Both levels are built by
 ``make`` from the scripts in ``flow/``, with the settings of each level in
 ``flow/egt_tile.cfg`` and ``flow/egt_top.cfg``.
 
-Figures in this document are those of the layouts signed off in run 13 (both
-levels, commit bb3359f), unless a figure names another run. The tables taken
+Figures in this document are those of release 1.1's layouts, signed off in
+run 16 (tile) and run 18 (top, commit 44a3eb2), unless a figure names another
+run. The tables taken
 from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
 ``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs
@@ -129,60 +130,142 @@ Clock distribution
 ------------------
 
 The tile has one tree of its own, from its clock pin in the middle of its
-south edge, built by the tree builder with at most 25 ps of skew, 50 ps of slew
-at the registers and at most 20 um between cells of the tree. The bound on the
-distance keeps the leaves of a clock gate whose registers spread over the whole
-tile off one long net (run 11). The tile's registers sit 216 to 245 ps after
-its pin at SS, 237.0 ps on average; the views stage writes these figures for
+south edge, built by the tree builder with at most 25 ps of skew and 40 ps of
+slew at the registers, and no bound on the distance between its cells. The
+tile's registers sit 139.4 to 164.4 ps after its pin at SS (156.4 ps on
+average) and 83.1 to 105.7 ps at FF; the views stage writes these figures for
 each corner beside the tile's Liberty view (``egt_tile_ss.clock``), and the
-top's tree reads them.
+top's tree reads them. Release 1.0 bounded the distance to 20 um, which made
+the tree ten levels deep (216 to 245 ps). Copies of the clock gates would take
+another 20 ps off but add a third to the tile's clock power, so the tile has
+none (review row C1).
 
 The top has three parts, built in ``flow/cts_top.tcl``:
 
+- The trunk. From the clock pin in the middle of the north edge, BUFx16f
+  cells at most 80 um apart, on nets of double width and spacing, run down
+  the channel between the two middle tiles and along the spine in the band
+  above the SRAMs, with one cell at each tile column. Each tile pin has a feed
+  buffer in the spine beside it and delay cells ahead of that, so that the
+  tile's registers, at the pin's arrival plus the tile's mean insertion, meet
+  the mean arrival of the top's registers. The trunk, feed and delay cells are
+  kept out of timing repair.
 - The register tree. The builder makes one tree of ``core_clk`` for the top's
-  registers, with the SRAM and tile clock pins taken off the net first. Leaves
-  farther than 30 um from their clock gate hang on a repeater halfway out, and
-  the leaves of lockup latches move beside leaves of registers. A leaf whose
-  registers come more than 12 ps before the tree's mean gets one delay cell
-  (50 leaves, among them the east bus stage, which the builder hung two levels
-  higher than the west one). Each SRAM's
-  clock pin is then fed from the tree net nearby whose arrival meets the mean
-  arrival of the top's registers.
-- The tiles' trunk. From the clock pin in the middle of the north edge, a
-  chain of BUFx12 cells at most 65 um apart runs down the channel between the
-  two middle tiles and along the spine in the band above the SRAMs, with one
-  cell at each tile column. Each tile pin has a feed buffer in the spine beside
-  it and delay cells ahead of that, so that the tile's registers, at the pin's
-  arrival plus the tile's mean insertion, meet the mean arrival of the top's
-  registers. The farthest tile cannot be clocked earlier than the trunk
-  allows, so the register tree is delayed at its root until it is late enough.
-  The trunk, feed and delay cells are kept out of timing repair.
+  registers, with the SRAM and tile clock pins taken off the net first, and
+  the tree's root is then hung on the trunk cell where the trunk reaches the
+  spine. Paths between a tile and the top's registers so share the trunk down
+  the channel, and its derate is credited. The builder copies a clock gate
+  beside each group of its registers, except where the registers lie within
+  60 um (half perimeter), since every copy is clocked each cycle. Its cells
+  stand at most 80 um apart, on its own rule of double spacing. After the
+  builder, leaves more than 45 um from their gate hang on a repeater, cells
+  that feed clock gates are BUFx12, gates that drive tree cells are ICGx5, the
+  leaves of lockup latches move beside leaves of registers, and a leaf or a
+  gate whose registers come more than 12 ps before the tree's mean gets a delay
+  cell. Each SRAM's clock pin is then fed from the tree net nearby whose
+  arrival meets the mean arrival of the top's registers.
 - ``axi_clk``. It is ``core_clk`` divided outside the block, with aligned
   rising edges, so both are balanced as one group: the builder's ``axi_clk``
   tree gets delay cells at its root until its registers at the crossings meet
   the ``core_clk`` registers there.
 
-Skew is measured flat, over the registers of both levels, by the flat timing
-check of ``make own-checks``.
+Skew and the latest arrival are measured flat, over the registers of both
+levels, by the flat timing check of ``make own-checks``, which fails over
+75 ps of skew or a latest arrival at SS over 420 ps (release 1.1's targets).
+Release 1.0 fed the register tree from the pin and delayed it at its root by
+104 ps to meet the tiles, whose trunk of BUFx12 every 65 um reached the far
+tile pins at 294 ps (run record 09).
 
-.. list-table:: Clock figures of run 12, the last layout (flow databases; sign-off figures in the README)
+.. list-table:: Clock figures of run 18, the signed-off layout (sign-off's netlists and parasitics)
    :header-rows: 1
 
    * - figure
      - SS
      - FF
-   * - flat ``core_clk`` skew, tile and top registers
-     - 62.3 ps
-     - 42.7 ps
-   * - ``core_clk`` minus ``axi_clk`` at the crossing registers
-     - 6.6 ps
-     - -3.1 ps
-   * - tile registers after the tile pin
-     - 216.1 to 245.3 ps
-     -
-   * - tile pins, for a target of 264.4 ps
-     - 265.0 to 270.0 ps at placement
-     -
+   * - flat ``core_clk`` arrival at the registers, tile and top
+     - 311.7 to 381.6 ps
+     - 200.4 to 251.3 ps
+   * - flat ``core_clk`` skew
+     - 69.9 ps
+     - 50.9 ps
+   * - tile pins (flow estimate at the tree stage, target 166.0 ps)
+     - 165.0 to 179.2 ps
+     - 108.5 to 114.9 ps
+   * - ``core_clk`` minus ``axi_clk`` at the crossing registers (tree stage)
+     - -8.9 ps
+     - -5.0 ps
+
+Hold repair and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at the tree stage (10 ps margin), on global routes (8 ps) and,
+when extracted hold falls under 0 ps, at the ECO stage (5 ps), on top of the
+constraints' 8 ps. Repair may use the kit's HB delay cells, which the flow
+otherwise bars with the other narrow cells. Once the tree stands, each run of
+flops between ports, lockup latches and tiles is ordered again leaf by leaf
+(``flow/scan_restitch.tcl``), so that most shift paths start and end on one
+clock net: 4,522 of 5,315 in the tile and 5,555 of 7,861 at the top, against
+1,305 and 1,727 in placement order. A run keeps its first and last flop and
+its members, so chain lengths, ends and lockups stay as stitched.
+
+.. list-table:: Hold cells on the final layouts, by class (``tools/hold_buffers.sh``)
+   :header-rows: 1
+
+   * - class
+     - top, release 1.0
+     - top, release 1.1
+     - tile, release 1.0
+     - tile, release 1.1
+   * - scan hop within one clock leaf
+     - 18
+     - 7
+     - 1
+     - 5
+   * - scan hop between clock leaves
+     - 4,806
+     - 1,337
+     - 2,145
+     - 355
+   * - chain join at a lockup latch
+     - 394
+     - 200
+     - 0
+     - 0
+   * - functional register to register
+     - 229
+     - 354
+     - 46
+     - 77
+   * - from an input port
+     - 2,822
+     - 1,617
+     - 309
+     - 120
+   * - to an output port
+     - 138
+     - 10
+     - 0
+     - 0
+   * - ``core_clk`` and ``axi_clk`` crossing
+     - 319
+     - 220
+     - 0
+     - 0
+   * - into or out of a tile pin
+     - 428
+     - 274
+     - 0
+     - 0
+   * - SRAM pin
+     - 461
+     - 425
+     - 0
+     - 0
+   * - total
+     - 9,615
+     - 4,444
+     - 2,501
+     - 557
 
 Constraints
 -----------
@@ -235,7 +318,7 @@ every output.
      - ``scan_en`` changes only while the clocks run at the shift period, and
        every other mode holds it constant
      - the shift mode times the same paths at 10 ns with a 40% input budget;
-       sign-off passes it (run 13, flat shift setup slack +648.1 ps at SS)
+       sign-off passes it (run 18, flat shift setup slack +571.1 ps at SS)
    * - ``set_max_delay`` 941 ps ``-ignore_clock_latency`` between ``tck`` and
        the core and AXI clocks, and ``set_false_path -hold`` on the same
        crossings
@@ -285,10 +368,16 @@ tile of its column, through segment ``k mod 9`` of tiles ``k div 9`` and
 ``k div 9 + 4``, and back along the east half of its stripe to ``scan_out[k]``.
 A chain's ``axi_clk`` flops come last in its outward piece, so that one latch
 serves both the clock join and the tile join.
+Once the clock tree stands, the flops between two joins are ordered again leaf
+by leaf (see hold repair and scan order above). The order then follows the
+leaves rather than the stripe's path, and the flop-to-flop distance along the
+chains grows from 13.4 to 20.5 mm in the tile and from 44.7 to 49.0 mm at the
+top (review row C2).
 
-The chains hold 1,402 to 1,405 flops (longest 0.09% over the mean), with 114
+The chains hold 1,402 to 1,405 flops (longest 0.09% over the mean), with 116
 lockup latches: 36 at each of the ``top>tile``, ``tile>tile`` and
-``tile>top`` joins and 6 at ``core_clk>axi_clk`` (run 12 layout). A latch at a
+``tile>top`` joins and 8 at ``core_clk>axi_clk`` (run 18 layout; the top's
+placement moved with the tile's views, and two stripes more hold AXI flops). A latch at a
 tile join stands beside the end of its segment, 3 um off the tile's edge, and
 every latch is open while the launching clock is low.
 
@@ -296,7 +385,7 @@ every latch is open while the launching clock is low.
    :width: 640
 
    The top's flops of each chain in one colour, lockup latches in white, tile
-   and SRAM outlines in grey (layout of run 12).
+   and SRAM outlines in grey (layout of run 18).
 
 Closure history
 ---------------
@@ -374,6 +463,38 @@ Closure history
        state of ones, before the reset reached the tile
      - the check starts at the first reset; the netlists are unchanged, and
        gate-level runs pass in run 13
+   * - clock insertion and hold cells
+     - 15 to 18
+     - release 1.0: latest ``core_clk`` arrival 551.1 ps at SS, 9,615 hold
+       cells at the top and 2,501 in a tile, top setup +3.9 ps (run
+       record 09)
+     - chains ordered by leaf after the tree, delay cells for hold, no cell
+       distance bound in the tile, register tree hung on the trunk, trunk of
+       BUFx16f every 80 um, gate copies at the top; see run record 10
+   * - clock slew at gate inputs
+     - 15
+     - with gate copies, leaves that feed a dozen gates gave them 65 to 75 ps
+       at SS
+     - cells feeding gates sized up, gates that drive tree cells ICGx5;
+       54.6 ps
+   * - flat skew
+     - 15
+     - 80.1 ps at SS: gate repeaters put a stage ahead of the gates' own leaf
+       cells, and the tag FIFO entries behind them came last
+     - repeaters only past 45 um, gates that drive registers padded like
+       leaves; 69.9 ps in run 17
+   * - data slew
+     - 16
+     - sign-off's electrical check: one input of a routed detour at 355 ps
+       against 320 ps
+     - slew and load misses on extracted wires start an ECO round with
+       ``repair_design``, and fail the final stage if any remain
+   * - power goal
+     - 16, 17
+     - 122.82 mW and then 122.61 mW against a goal below release 1.0's
+       122.60 mW: gate copies added 1.45 mW of clock power at the top
+     - copies only of gates whose registers spread over 60 um, BUFx12 ahead
+       of gates, leakage recovery at the ECO stage (13,630 logic cells to RVT)
 
 Known risks
 -----------
@@ -387,32 +508,33 @@ Known risks
      - measured in
    * - hold in shift at tile-to-top joins and at the divided-clock crossings
      - a lockup latch at every join; hold repair on the shift paths. The worst
-       hold path in shift (+9.1 ps) lies within the west bus stage's segment;
-       the worst at a join is +12.0 ps (``top>tile`` lockup), at
-       ``core_clk>axi_clk`` +21.1 ps, and at the functional crossings +25.5 ps
-       (``core_clk>axi_clk``) and +34.8 ps (``axi_clk>core_clk``), now that
-       ``axi_clk`` is balanced to ``core_clk`` at the crossings
-     - run 13, FF; ``runs/reports/egt_top_hold.txt``
+       hold path in shift (+8.7 ps) lies within a lane's segment; the worst at
+       a join is +17.0 ps (``top>tile`` lockup), at ``core_clk>axi_clk``
+       +19.4 ps, and at the functional crossings +39.0 ps
+       (``axi_clk>core_clk``) and +46.3 ps (``core_clk>axi_clk``), with
+       ``axi_clk`` balanced to ``core_clk`` at the crossings
+     - run 18, FF; ``runs/reports/egt_top_hold.txt``
    * - north ports, the 288-bit bus and the tag streams through the channels
        and on M7 beside the SRAM pins
      - 62 um spine, bus stages at the spine ends, ports over their columns.
-       After repair on global routes 72 horizontal gcell edges exceed the
-       adjusted capacity (15% of tracks kept free) by up to three tracks, each
-       with free tracks left; 69 lie in the band below the SRAMs (y about
-       75 um), most of them beside columns 1 and 2 (x about 175 and 275 um).
-       Their cause was not analysed. Detailed routing leaves no marker. M7, the only signal layer over the
-       tiles, carries 54.7 mm (7.9%) of the routed wire and M6 31.0%. The bus
-       stages keep +33.6 ps (``bus_in``), +112.1 ps (between stages) and
-       +196.7 ps (``bus_out``)
-     - route stage of the run 12 layout; run 13, SS;
+       After repair on global routes 86 horizontal gcell edges exceed the
+       adjusted capacity (15% of tracks kept free) by up to three tracks, in
+       the band below the SRAMs (y about 75 um) beside the middle columns
+       (x about 175 to 275 um), where the tag streams, the tile result pins
+       and the trunk's lower branch cross the SRAM pin fields (run record
+       09). Detailed routing leaves no marker. M7, the only signal layer over
+       the tiles, carries 53.5 mm (7.8%) of the routed wire and M6 32.0%. The
+       bus stages keep +93.9 ps (``bus_in``), +39.0 ps (between stages) and
+       +177.3 ps (``bus_out``)
+     - route stage of the run 18 layout; run 18, SS;
        ``runs/reports/egt_top_congestion.txt``, ``egt_top_bus.txt``
    * - the 32-way compare under the bump grid
      - tile at 58% utilization, fed over its M6 pins. Its worst setup paths
-       (+39.0 ps) run from the cluster boundary register into the compare,
-       then from the merge mask into the sums and through the divider; the
-       worst drop is 1.46 mV (0.21%), at a clock leaf buffer near the south
-       edge of the tile
-     - run 13, SS and workload power; ``runs/reports/egt_tile_paths.txt``,
+       (+43.4 ps) run through the divider's stages and the weight's scaling;
+       the worst drop is 1.89 mV (0.27%), at the tile's root clock buffer
+       near its centre, which drives the first level of a tree without a
+       bound on cell distance
+     - run 16, SS and workload power; ``runs/reports/egt_tile_paths.txt``,
        ``egt_tile_ir.txt``
 
 Hold at the joins, FF corner
@@ -440,7 +562,7 @@ Tile paths and drop
    :width: 480
 
    Static drop on VDD in the tile, the worst point of each square micron, from
-   dark blue (none) to red (1.46 mV), run 13.
+   dark blue (none) to red (1.89 mV), run 16.
 
 .. include:: ../runs/reports/egt_tile_ir.txt
    :literal:

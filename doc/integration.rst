@@ -173,7 +173,7 @@ cycles, and none after ``done``.
 The first two figures are written by the run ``tools/xcheck.sh
 build/own_checks/bist_netlist/run.log TOP TILE +bist``, which ``make
 own-checks`` starts on the netlists that sign-off writes. The values above come
-from that log on the final netlists of sign-off run 13 (both levels),
+from that log on the final netlists of sign-off runs 16 and 18,
 and the RTL gives the same counts. Both stay far under the limit of 50,000
 cycles.
 

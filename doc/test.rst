@@ -59,7 +59,7 @@ definitions. ``tests/scan/run.sh final`` shifts a random pattern through every
 chain of the handed-off netlists, with the lengths and polarities that the
 handed-off top definition gives.
 
-.. list-table:: Chains of the layouts of run 12, from ``egt_top_scan_chains.txt``
+.. list-table:: Chains of the layouts of run 18, from ``egt_top_scan_chains.txt``
    :header-rows: 1
 
    * - figure
@@ -70,8 +70,8 @@ handed-off top definition gives.
      - 50,533: 42,592 in the tiles (nine segments of 591 or 592 in each) and
        7,941 of the top, 160 of them on ``axi_clk``
    * - lockup latches
-     - 114: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 6 at
-       ``core_clk>axi_clk``, in the six chains whose ``axi_clk`` flops end
+     - 116: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 8 at
+       ``core_clk>axi_clk``, in the eight chains whose ``axi_clk`` flops end
        their first piece; the latch at the following ``top>tile`` join also
        serves the ``axi_clk>core_clk`` join
    * - unscanned

@@ -40,3 +40,14 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 13,2026-12-26,bb3359f,egt_top,signoff,3.9,0.0,9.1,,0,6322.5,whole run with --record; SIGNOFF PASS egt_top (29 checks); 122.6 mW; IR 1.28%; die 101840 um2; own checks pass: flat setup +2.1 ps hold +5.8 ps skew 64.7 ps SS 42.7 ps FF; scan shift 2351 bits 0 wrong; BIST via TAP 5042 cycles
 14,2026-12-26,745ea97,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 3155 s; SIGNOFF PASS egt_tile (28 checks) with --release; figures equal run 13
 14,2026-12-26,745ea97,egt_top,signoff,3.9,0.0,9.1,,0,6322.5,same command; SIGNOFF PASS egt_top (30 checks) with --release; hand-off package of 28 files; scan shift 2351 bits 0 wrong; own checks pass
+15,2026-12-26,af97ec0,egt_tile,final,,,,,0,,chains ordered by clock leaf after the tree; gate copies; delay cells for hold; 337 hold cells (2501 before); clock slew 56.0 ps; the flow's slack of this build was not kept
+15,2026-12-26,af97ec0,egt_top,final,35.9,0.0,9.7,,0,,trunk of BUFx16f every 80 um; register tree hung on the trunk; gate copies; 3428 hold cells (9615 before); clock slew 54.3 ps
+15,2026-12-26,9a07fe8,egt_tile,signoff,38.4,0.0,3.5,,0,4348.9,whole run with --record; SIGNOFF PASS egt_tile (27 checks); gate copies raised power to 4.68 mW (clock 1.58 mW)
+16,2026-12-26,61d958f,egt_tile,final,35.9,0.0,9.0,,0,,no gate copies in the tile; 557 hold cells; clock slew 56.7 ps
+16,2026-12-26,61d958f,egt_top,final,53.5,0.0,9.4,,0,,ECO setup floor 25 ps; gate repeaters past 45 um; 3770 hold cells; flat skew 64.1 ps SS (flow parasitics)
+16,2026-12-26,61d958f,egt_tile,signoff,43.4,0.0,9.6,,0,4309.9,whole run with --record; SIGNOFF PASS egt_tile (27 checks); 4.09 mW
+16,2026-12-26,61d958f,egt_top,signoff,55.4,0.0,8.5,,0,5982.5,whole run with --record; SIGNOFF FAIL egt_top: electrical (one input at 355 ps slew over 320 ps) and goal power_mw 122.82 mW
+17,2026-12-26,95dbc21,egt_top,final,43.3,0.0,8.5,50,0,,gate copies only past 60 um; BUFx12 ahead of gates; ECO round on slew and load misses; 4444 hold cells; clock slew 54.6 ps
+17,2026-12-26,95dbc21,egt_top,signoff,47.5,0.0,8.7,,0,6043.0,whole run with --record; SIGNOFF FAIL egt_top: goal power_mw 122.61 mW; every other check passed
+18,2026-12-26,44a3eb2,egt_top,final,30.1,0.0,8.5,50,0,,leakage recovery: 13630 logic cells to RVT at the ECO stage
+18,2026-12-26,44a3eb2,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,whole run with --record; SIGNOFF PASS egt_top (29 checks); 122.51 mW
