@@ -141,6 +141,38 @@ Sign-off runs
      - PASS
      - every check and goal: setup +34.7 ps, hold +8.7 ps, 122.51 mW, IR drop 1.25%; own checks pass, scan shift 2,351 bits, 0 wrong
 
+Release run
+-----------
+
+Run 19 is the release run: ``make signoff SIGNOFF_OPTIONS=--release`` from a
+fresh clone of commit 163056e with an empty ``build/``, on 15 cores, in
+36 min 55 s. It rebuilt both levels to GDS (final DEFs and GDS byte-equal to
+those of runs 16 and 18), gave SIGNOFF PASS egt_tile (28 checks) and SIGNOFF
+PASS egt_top (30 checks) with ``--release``, the record check matching the
+figures of runs 16 and 18, gathered the hand-off package (28 files), shifted
+all 36 chains of the handed-off netlists (2,351 bits, 0 wrong) and passed the
+project's own checks::
+
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS egt_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  PASS  goals        10 of 10 items passed, 0 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS egt_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  flat: func ss core_clk_latency_ps 311.7 to 381.6
+  flat: func ss core_clk_skew_ps 69.9
+  flat: func ss setup_wns_ps 32.3 at tag_data[85]
+  flat: func ff core_clk_skew_ps 50.9
+  flat: func ff hold_wns_ps 8.7 at g_lane[3].u_lane.out_valid_q$_SDFF_PP0_
+  hold buffers PASS: 4444
+  hold buffers PASS: 557
+  vt: block    cells  249788  SLVT   43366  LVT   65959  RVT  140463  SLVT share  17.4%
+  scan: 36 chains, longest 1405 flops, 2351 bits checked, 0 wrong
+  own checks PASS
+
+CI from a fresh clone of commit 163056e, with an empty ``HOME``, passed
+(12 passed, 0 failed, 572 s).
+
 Trials that were dropped
 ------------------------
 

@@ -51,3 +51,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 17,2026-12-26,95dbc21,egt_top,signoff,47.5,0.0,8.7,,0,6043.0,whole run with --record; SIGNOFF FAIL egt_top: goal power_mw 122.61 mW; every other check passed
 18,2026-12-26,44a3eb2,egt_top,final,30.1,0.0,8.5,50,0,,leakage recovery: 13630 logic cells to RVT at the ECO stage
 18,2026-12-26,44a3eb2,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,whole run with --record; SIGNOFF PASS egt_top (29 checks); 122.51 mW
+19,2026-12-26,163056e,egt_tile,signoff,43.4,0.0,9.6,,0,4309.9,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 2215 s; SIGNOFF PASS egt_tile (28 checks) with --release; final DEF and GDS byte-equal to run 16
+19,2026-12-26,163056e,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,same command; SIGNOFF PASS egt_top (30 checks) with --release; hand-off package of 28 files; scan shift 2351 bits 0 wrong; own checks pass; final DEF and GDS byte-equal to run 18
