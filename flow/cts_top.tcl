@@ -134,63 +134,6 @@ foreach gate [$block getInsts] {
 }
 puts "cts: $repeated clock gates got a repeater for their far leaves"
 
-# a gate that still drives more registers than a leaf cluster holds: the builder let a tag
-# FIFO entry's gate drive its 64 word registers on one net, which reached them 87 ps after
-# the gate at SS, the latest of the top. The registers are split in halves across the wider
-# side until each group fits a cluster, and each group gets a leaf cell at its centre
-proc split_loads {loads size} {
-  if {[llength $loads] / 3 <= $size} {
-    return [list $loads]
-  }
-  set xs [lmap {load x y} $loads {set x}]
-  set ys [lmap {load x y} $loads {set y}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set sorted [lsort -integer -stride 3 -index $index $loads]
-  set half [expr {[llength $sorted] / 6 * 3}]
-  concat [split_loads [lrange $sorted 0 [expr {$half - 1}]] $size] [split_loads [lrange $sorted $half end] $size]
-}
-set split 0
-set leaves 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  set net [[$gate findITerm GCLK] getNet]
-  set loads {}
-  foreach load [$net getITerms] {
-    if {[$load isInputSignal] && ![regexp {^(BUF|INV|ICG)} [[[$load getInst] getMaster] getName]]} {
-      lassign [$load getAvgXY] found x y
-      lappend loads $load $x $y
-    }
-  }
-  if {[llength $loads] / 3 <= [setting cts cluster_size]} {
-    continue
-  }
-  foreach group [split_loads $loads [setting cts cluster_size]] {
-    set sum_x 0
-    set sum_y 0
-    foreach {load x y} $group {
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set count_group [expr {[llength $group] / 3}]
-    set leaf [odb::dbInst_create $block [[ord::get_db] findMaster [setting cts gate_repeater]] clkbuf_gate_leaf_$leaves]
-    set leaf_net [odb::dbNet_create $block clkbuf_gate_leaf_${leaves}_net]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $net
-    [$leaf findITerm Y] connect $leaf_net
-    foreach {load x y} $group {
-      $load disconnect
-      $load connect $leaf_net
-    }
-    $leaf setLocation [expr {$sum_x / $count_group}] [expr {$sum_y / $count_group}]
-    $leaf setPlacementStatus PLACED
-    incr leaves
-  }
-  incr split
-}
-puts "cts: $split clock gates with more registers than a cluster got $leaves leaf cells"
-
 # the builder sizes a leaf for registers, and leaves that feed a dozen clock gates or their
 # copies gave the gates 65 to 75 ps of slew at SS once routed: those leaves are sized up
 set sized 0
