@@ -1,18 +1,4 @@
-proc input {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
-    error "$name is not set"
-  }
-  return $::env($name)
-}
-
-proc existing {paths} {
-  foreach path $paths {
-    if {![file readable $path]} {
-      error "missing input $path"
-    }
-  }
-  return $paths
-}
+source [file join [file dirname [info script]] inputs.tcl]
 
 if {[catch {
 
