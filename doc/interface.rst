@@ -115,13 +115,14 @@ Streams
      - accepted when
    * - hit lane ``i``
      - valid only
-     - core out of reset, LOAD clear and no BIST; otherwise the hit is dropped
+     - core out of reset, LOAD clear, no BIST and, in release 1.2, bit ``i`` of
+       LANE_ENABLE set as held before the edge; otherwise the hit is dropped
    * - cluster stream ``i``
      - ``cluster_valid[i]`` and ``cluster_ready[i]``
      - ``cluster_ready[i]`` is high only in tile ``i``'s slot (tiles 0 to 3 in
        even cycles, 4 to 7 in odd cycles of a counter cleared by core reset),
-       with one of the tile's eleven credits free, out of reset, LOAD clear and
-       no BIST
+       with one of the tile's eleven credits free, out of reset, LOAD clear,
+       no BIST and, in release 1.2, no lane flush of tile ``i``
    * - vertex time
      - valid only
      - core out of reset
@@ -139,7 +140,7 @@ Streams
        pending; ``arready`` rises one ``axi_clk`` cycle later
 
 The tag word of a cluster accepted at edge ``c`` is presented with
-``tag_valid`` at edge ``c+15`` when its stream was empty, and later under
+``tag_valid`` at edge ``c+19`` when its stream was empty, and later under
 back-pressure. A word presented at ``bus_in`` at edge
 ``n`` is on ``bus_out`` from edge ``n+1``.
 
@@ -174,6 +175,11 @@ Registers
      - read/write
      - 4
      - bits 7:0, the final cut ``K``
+   * - 0x00010
+     - LANE_ENABLE
+     - read/write
+     - 0xFF
+     - bits 7:0, bit ``l`` enables hit lane ``l`` (release 1.2)
    * - 0x10000 + 0x800 * l + 8 * w
      - calibration word ``w`` of lane ``l``, bits 31:0
      - read/write
@@ -190,7 +196,9 @@ Registers
      - none
      - the table word
 
-Reserved bits read 0 and ignore writes. Address bits 1:0 are ignored. A write
+Release 1.1 answers DECERR at 0x00010, and in both releases 0x00014 to
+0x0FFFC answer DECERR. Reserved bits read 0 and ignore writes. Address bits
+1:0 are ignored. A write
 to STATUS is answered OKAY and changes nothing. Where several responses apply,
 DECERR comes first, then SLVERR for a byte strobe, then SLVERR for LOAD, BIST
 or core reset. A lower-half calibration write answered SLVERR leaves the
@@ -267,3 +275,62 @@ Requests that meet
    * - TAP reset during BIST
      - BIST stops and the SRAMs return to lookups or the table port; tables
        must be reloaded
+   * - a LANE_ENABLE write and a hit on its lane at one edge
+     - the hit is decided by the value that the register held before its edge,
+       so the write decides the hits from its take-effect edge ``E`` on and
+       earlier hits keep the old value
+   * - a lane disabled while a flush is pending
+     - the shared count restarts, and every pending tile ends with the new
+       flush, on its edges counted from the new ``E``; a tile already in reset
+       stays in reset without a break
+   * - a lane enabled while a flush is pending
+     - the flush completes as scheduled and the lane's hits are accepted from
+       the write's ``E``; when the flush is the lane's own, those hits that
+       reach the tile before its reset ends are cleared
+   * - several lanes disabled by one write, alone or while a flush is pending
+     - their tiles flush together, and end together with every tile that was
+       already pending
+   * - LANE_ENABLE read or written while LOAD is set
+     - answered as a register access; hits are dropped for LOAD anyway, and a
+       disable starts its flush
+   * - LOAD set or cleared during a flush
+     - the flush runs through LOAD unchanged; ``cluster_ready`` is low while
+       either holds it
+   * - LANE_ENABLE read or written while BIST runs
+     - answered as a register access; BIST ignores LANE_ENABLE and tests every
+       SRAM
+   * - BIST during a flush
+     - the flush runs unchanged, since it resets only the tile
+   * - TAP reset, with no flush
+     - LANE_ENABLE keeps its value
+   * - TAP reset during a flush
+     - the flush runs on unchanged
+   * - core reset, with no flush
+     - LANE_ENABLE keeps its value and the hits of a disabled lane stay
+       dropped after the reset; no flush starts when it ends
+   * - core reset during a flush
+     - the flush ends with its pending flags and count cleared; the reset
+       clears every tile, and ``cluster_ready`` follows its usual rule once the
+       reset ends
+   * - AXI reset, with no flush
+     - LANE_ENABLE takes its reset value at the first AXI edge of the
+       synchronized reset, which enables every lane and starts no flush
+   * - AXI reset during a flush
+     - the flush runs on to its end in the core domain
+   * - the first cycle after a core reset
+     - a hit on a disabled lane is dropped and one on an enabled lane follows
+       the usual rule; the first read of LANE_ENABLE returns the value kept
+       through the reset
+   * - the first cycle after an AXI reset
+     - every lane is enabled; the first read of LANE_ENABLE returns the reset
+       value
+   * - the first cycle after a TAP reset
+     - LANE_ENABLE and a running flush are as they were before the reset
+   * - test mode and scan
+     - the lane enable and the flush are functional only; their registers are
+       in the scan chains, shift in shift mode and take their functional next
+       state in capture; BIST and the TAP ignore them
+
+Rows that name LANE_ENABLE or a flush apply to release 1.2. The edge ``E`` at
+which a write takes effect and the edges of a flush are given in the
+specification, section Lane enable.

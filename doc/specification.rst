@@ -116,9 +116,9 @@ is 38, set within the accepted 24 to 48 from the first synthesis of the
 two-group tile (table below). A cluster accepted at the edge ``c`` of ``core_clk`` is
 compared with the ``WINDOW_DEPTH`` most recent hits of its lane that were
 accepted at edges before ``c``. Fewer entries are compared when fewer hits have
-arrived since the last core reset. Dropped hits (load, BIST or reset) never
-enter the window. With the match cut ``M`` and final cut ``K`` that the cluster
-was accepted with:
+arrived since the tile's last reset, by a core reset or a lane flush. Dropped
+hits (load, BIST, reset or a disabled lane) never enter the window. With the
+match cut ``M`` and final cut ``K`` that the cluster was accepted with:
 
 1. An entry is marked when ``pad_lo <= pad <= pad_hi`` and
    ``|d| <= M``, where ``d = t - t_exp`` as a signed frame difference.
@@ -205,8 +205,9 @@ Hit path
 --------
 
 A hit is never stalled. Each lane accepts one hit a cycle. A hit is accepted at
-an edge where ``hit_valid[i]`` is high, the core domain is out of reset, and
-neither table load nor BIST holds the SRAMs. Otherwise it is dropped.
+an edge where ``hit_valid[i]`` is high, the core domain is out of reset,
+neither table load nor BIST holds the SRAMs and, in release 1.2, lane ``i`` is
+enabled (see Lane enable). Otherwise it is dropped.
 
 .. list-table:: Hit pipeline (edges after acceptance)
    :header-rows: 1
@@ -239,8 +240,9 @@ only in the cycles in which tile ``i`` may be accepted, so a lookup never
 waits. Each tile therefore accepts at most one cluster every two cycles.
 
 ``cluster_ready[i]`` is high when all of the following hold: the core domain is
-out of reset, it is tile ``i``'s slot, tile ``i`` has a free credit, and
-neither table load nor BIST holds the SRAMs. It is driven from a register and
+out of reset, it is tile ``i``'s slot, tile ``i`` has a free credit, neither
+table load nor BIST holds the SRAMs and, in release 1.2, no lane flush holds
+tile ``i``. It is driven from a register and
 is forced low while ``core_rst_n`` is low, without waiting for an edge.
 
 .. list-table:: Cluster pipeline (edges after acceptance)
@@ -433,6 +435,83 @@ after ``arvalid``. When a read and a write reach the same table in one cycle, th
 performed first and the read returns the written data. ``bvalid`` and
 ``rvalid`` stay high until the master takes them.
 
+Lane enable
+-----------
+
+Release 1.2 adds the register LANE_ENABLE at address 0x00010, in which bit
+``l`` enables hit lane ``l``. Release 1.1's netlist answers DECERR at that
+address. LANE_ENABLE is an AXI-domain configuration register like the cuts. It
+gives the responses of every other register and can be read and written while
+LOAD is set or BIST runs. Its reset value is given in the register map.
+
+A write completes its handshake at an AXI edge that coincides with core edge
+``h``. The register holds the new value from core edge ``h+2``, the next AXI
+edge, at which ``axi_bvalid`` rises. A hit on lane ``l`` presented at core edge
+``n`` is accepted only when bit ``l`` is 1 in the value that the register held
+before edge ``n``. A write therefore takes effect at core edge ``E = h+3``. A
+hit of a disabled lane is dropped as a hit during table load is. It never
+enters the window and is counted nowhere. The tables, the cuts and the other
+lanes are not affected.
+
+A window keeps its hits until newer hits replace them, and only the tile's
+reset clears it. To avoid leaving the last hits of a disabled lane in front of
+every later cluster of its tile, disabling lane ``l`` (bit ``l`` from 1 to 0)
+flushes tile ``l``. Enabling a lane needs no flush, and writing a bit with its
+current value does nothing.
+
+.. list-table:: Flush of tile ``l`` (core edges, ``E`` is the edge at which the disable takes effect)
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - ``E``
+     - ``cluster_ready[l]`` is registered low. A cluster presented at this edge
+       is still accepted when ``cluster_ready[l]`` was high before it, and is
+       the last one before the flush.
+   * - ``E+19`` and ``E+20``
+     - the register that drives tile ``l``'s reset (``tile_rst_n_q`` of tile
+       ``l`` in ``egt_top``) is loaded low, so the tile's synchronous reset
+       acts at ``E+20`` and ``E+21``
+   * - ``E+21``
+     - the tile's reset register is loaded high again, and ``cluster_ready[l]``
+       is registered low for the last time
+   * - ``E+22``
+     - ``cluster_ready[l]`` is registered by its usual rule again
+
+``cluster_ready[l]`` is thus low for 22 cycles, whatever its slot, credits or
+LOAD. Every cluster of tile ``l`` accepted at or before ``E`` keeps its result,
+since the result has passed from the tile to the tag stream by edge ``c+19``
+of the cluster pipeline, before the tile's reset acts. The tile's minimum reset
+length is two core edges, because every register that its reset clears has a
+synchronous reset on ``core_clk`` and no synchronizer lies behind it.
+
+From then on tile ``l`` compares its clusters with an empty window. While lane
+``l`` stays disabled, every later cluster of tile ``l`` gives a tag word with
+tagged, matched, weighted difference, seed pad and number of merged hits at 0,
+and with its region and cluster ID as usual. Hits accepted after the lane is
+enabled again fill the window normally.
+
+The flush is run by a sequencer in the core domain. It keeps a core-domain
+copy of each enable bit to see a bit fall. It also keeps a pending flag for
+each tile and one count of core cycles that all tiles share. The count is 0
+after edge ``E`` and advances by one at each edge while any tile is pending. A
+disable that takes effect at edge ``E2`` while a flush is pending restarts
+the count. Every pending tile then ends with the new flush, on the edges of the
+table counted from ``E2``. A tile whose reset had already begun stays in reset
+without a break until then. Several lanes disabled by one write flush together.
+
+When lane ``l`` is enabled again during its own flush, its hits are accepted
+from that write's edge ``E``, and the flush completes as scheduled. The
+flush's tile reset clears those of these hits that reach the tile before it
+ends.
+
+A core reset ends a running flush and clears the pending flags and the count,
+since it clears every tile itself. It leaves LANE_ENABLE as it is, so the hits
+of a disabled lane stay dropped after it. No flush starts when it ends for a
+lane that is disabled then, because the reset has already cleared the windows.
+An AXI reset enables every lane and starts no flush, and a running flush
+continues to its end in the core domain.
+
 Clocks, resets and modes
 ------------------------
 
@@ -454,7 +533,8 @@ Clocks, resets and modes
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Functional flip-flops use the synchronized
-reset synchronously. The tile receives a registered copy of the core reset.
+reset synchronously. The tile receives a registered copy of the core reset,
+which a lane flush also drives in release 1.2.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -466,13 +546,16 @@ reset synchronously. The tile receives a registered copy of the core reset.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - pipelines, windows, slot counter, credits, tag FIFOs, vertex register,
-       BIST controller and fail flags, table-load handover
+       BIST controller and fail flags, table-load handover, and in release 1.2
+       a running lane flush
      - the AXI port accepts no transfer; a table access that the reset cuts off
-       ends with SLVERR; configuration registers keep their values; the TAP's
-       BIST status reads not done
+       ends with SLVERR; configuration registers keep their values, LANE_ENABLE
+       included; the TAP's BIST status reads not done
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 core cycles)
-     - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register
+     - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register, and in
+       release 1.2 sets LANE_ENABLE to 0xFF at the AXI edges of the
+       synchronized reset
      - LOAD falls, so the SRAMs return to lookups once the access in flight is
        done; clusters in flight keep the cuts they were accepted with
    * - ``trst_n``
