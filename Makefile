@@ -66,7 +66,7 @@ $(BUILD)/$(1)/synth.hash: FORCE
 	@$(STAMP) $$@ --text "$(FLOW_LIBS) $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1))" tools/synth.tcl $(SDC_$(1)) $$(RTL_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
-	@$$(call run_logged,$(1),synth,FLOW_TOP=$(1) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
+	@$$(call run_logged,$(1),synth,FLOW_TOP=$(or $(SYNTH_TOP_$(1)),$(1)) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
 	  FLOW_BLACKBOXES="$(BLACKBOXES_$(1))" FLOW_MACRO_LIBS="$(SYNTH_LIBS_$(1))" FLOW_SDC=$(SDC_$(1)) \
 	  FLOW_SDC_DIR=$(SDC_DIR) FLOW_THREADS=$(SYNTH_THREADS) FLOW_STAGES=$(BUILD)/$(1)/synth_stages \
 	  FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_NETLIST=$$@ $(SYNTH))
@@ -181,6 +181,7 @@ clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
 include flow/backend_top.mk
+include flow/eco1.mk
 include handoff.mk
 
 # static drop of each level's grid before placement, at the estimated power
