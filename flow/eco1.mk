@@ -86,7 +86,7 @@ eco-views: $(foreach mode,$(TOP_MODES),$(ECO_VIEWS)/$(TOP)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(corner).spef)
 $(ECO)-final: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.v $(BUILD)/$(ECO)/synth.v eco-views
 
-# picture of the ECO top with the added cells highlighted
-doc/$(ECO)_cells.png: $(ECO_BUILD)/final.odb flow/image_eco.tcl
-	@$(call run_logged,$(ECO),image,FLOW_BUILD=$(ECO_BUILD) FLOW_IMAGE=$@ FLOW_ECO_CELLS=$(ECO_BUILD)/reports/eco_cells.txt \
-	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TOP)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TOP))" $(IMAGE) flow/image_eco.tcl)
+# picture of the ECO top with the added cells drawn over the release's
+doc/$(ECO)_cells.png: $(ECO_BUILD)/final.odb scripts/layout_maps.py
+	python3 scripts/layout_maps.py --eco-def $(ECO_BUILD)/final.def --eco-cells $(ECO_BUILD)/reports/eco_cells.txt \
+	  --lef $(VIEWS)/$(TILE).lef $(foreach lef,$(KIT_MACRO_LEFS),--lef $(lef)) --out doc

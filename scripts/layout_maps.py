@@ -125,6 +125,55 @@ def scan_map(def_file, chains_file, lefs, out, scale):
     print(f"maps: {out}, {len(chains)} chains, {picture.width} x {picture.height} px")
 
 
+def eco_map(def_file, cells_file, lefs, out, scale):
+    design = read_def(def_file)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    picture = Picture(int(die[2] * scale) + 1, int(die[3] * scale) + 1)
+    picture.box(0, 0, picture.width - 1, picture.height - 1, OUTLINE)
+    sizes = macro_sizes(lefs)
+    added = {}
+    for line in open(cells_file):
+        words = line.split()
+        if len(words) == 2:
+            added[words[0].replace("\\", "")] = words[1]
+    if not added:
+        raise SystemExit(f"{cells_file}: no cells")
+
+    # the release's cells dim, tiles and SRAMs as outlines
+    for name, component in design["components"].items():
+        size = sizes.get(component["master"])
+        x0 = int(component["x"] / dbu * scale)
+        y0 = int(component["y"] / dbu * scale)
+        if size:
+            picture.box(x0, y0, x0 + int(size[0] * scale), y0 + int(size[1] * scale), OUTLINE)
+        elif name not in added and not component["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            picture.put(x0, y0, (70, 70, 70))
+
+    # flip-flops red, the delta's logic yellow, repair buffers cyan
+    found = 0
+    for name, master in added.items():
+        component = design["components"].get(name)
+        if component is None:
+            continue
+        found += 1
+        if master.startswith("SDF"):
+            colour = (255, 60, 60)
+        elif name.startswith("eco1_"):
+            colour = (255, 230, 40)
+        else:
+            colour = (60, 220, 255)
+        x = int(component["x"] / dbu * scale)
+        y = int(component["y"] / dbu * scale)
+        for dx in (-1, 0, 1):
+            for dy in (-1, 0, 1):
+                picture.put(x + dx, y + dy, colour)
+    if found != len(added):
+        raise SystemExit(f"{def_file}: {len(added) - found} of the {len(added)} added cells are missing")
+    picture.write(out)
+    print(f"maps: {out}, {found} added cells, {picture.width} x {picture.height} px")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
@@ -132,7 +181,12 @@ def main():
     parser.add_argument("--chains", default="build/egt_top/final_scan_chains.txt")
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the tile and the SRAMs")
     parser.add_argument("--out", default="doc")
+    parser.add_argument("--eco-def", help="an ECO's final DEF: draw only its added cells")
+    parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
     args = parser.parse_args()
+    if args.eco_def:
+        eco_map(args.eco_def, args.eco_cells, args.lef, pathlib.Path(args.out, "egt_top_eco1_cells.png"), 2)
+        return
     ir_map(args.tile_run, "VDD", pathlib.Path(args.out, "egt_tile_ir.png"), 3)
     scan_map(args.top_def, args.chains, args.lef, pathlib.Path(args.out, "egt_top_scan.png"), 2)
 
