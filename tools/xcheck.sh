@@ -2,7 +2,9 @@
 # usage: tools/xcheck.sh LOG rtl [+PLUSARG...]
 #        tools/xcheck.sh LOG TOP_NETLIST TILE_NETLIST [+PLUSARG...]
 # runs tests/xcheck/xcheck_tb.sv in the four-state simulator on the RTL or on
-# the netlists, with the kit's cell models for the netlists
+# the netlists, with the kit's cell models for the netlists. An ECO's check takes
+# the RTL from its design description (XCHECK_DESIGN) and the bench and SRAM
+# models from its patched copy of the sources (XCHECK_SOURCE)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -16,15 +18,22 @@ build=$(dirname "$log")
 mkdir -p "$build"
 cpus=${CHECK_CPUS:-0-3}
 limit=${XCHECK_LIMIT:-3600}
-models=$root/tb/models
+source=${XCHECK_SOURCE:-$root}
+design=${XCHECK_DESIGN:-design.json}
+models=$source/tb/models
 sram_models=${XCHECK_SRAM_MODELS:-$models}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 sources=()
 if [ "$1" = rtl ]; then
   shift
-  for file in $(cd "$root" && python3 scripts/design_files.py design.json); do
-    sources+=("$root/$file")
+  if ! files=$(cd "$root" && python3 scripts/design_files.py "$design") || [ -z "$files" ]; then
+    echo "xcheck FAIL: no RTL files from $design"
+    exit 1
+  fi
+  for file in $files; do
+    [ "${file:0:1}" = / ] || file=$root/$file
+    sources+=("$file")
   done
   sources+=("$models"/{ICGx1,INVx1,AO22x1}_ASAP7_75t_R.sv "$sram_models"/fakeram_256x64.sv "$sram_models"/fakeram7_256x32.sv)
 else
@@ -51,7 +60,13 @@ else
   sources+=("${kit_files[@]}" "$build/cells_L.v" "$build/cells_SL.v" "$sram_models"/fakeram_256x64.sv
     "$sram_models"/fakeram7_256x32.sv "$top" "$tile" -nospecify)
 fi
-sources+=("$root/tests/xcheck/xcheck_tb.sv")
+sources+=("$source/tests/xcheck/xcheck_tb.sv")
+for file in "${sources[@]}"; do
+  if [ "${file:0:1}" != - ] && [ ! -r "$file" ]; then
+    echo "xcheck FAIL: missing $file"
+    exit 1
+  fi
+done
 
 timeout "$limit" taskset -c "$cpus" poppy sim --top xcheck_tb --seed 1 --timescale 1ns/1ps "${sources[@]}" "$@" > "$log" 2>&1
 status=$?
