@@ -166,16 +166,20 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
-# every level to GDS, sign-off of the tile and then the top, the hand-off package, and the project's own checks
-# SIGNOFF_OPTIONS=--release holds both runs to the release bars
+# every level to GDS, release 1.1's top and the ECO top of release 1.2 included, sign-off of the
+# tile and then of each top, the hand-off packages, and the project's own checks of both releases
+# SIGNOFF_OPTIONS=--release holds every run to the release bars
 SIGNOFF_OPTIONS ?=
 signoff:
-	$(MAKE) $(TILE)-final $(TOP)-final
+	$(MAKE) $(TILE)-final $(TOP)-final $(ECO)-final
 	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(ECO).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) handoff
+	$(MAKE) handoff-eco1
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
+	$(MAKE) own-checks-eco1
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
@@ -193,8 +197,8 @@ ir-early: $(BUILD)/$(TILE)/grid.odb $(BUILD)/$(TOP)/grid.odb
 # the project's own checks, on the final netlists and parasitics that sign-off writes
 # and the synthesized netlists; OWN_SIM_TOP and OWN_SIM_TILE move to the final ones
 OWN := $(BUILD)/own_checks
-OWN_FINAL = $(BUILD)/signoff/$(1)/layout/final.v
-OWN_SPEF = $(BUILD)/signoff/$(1)/parasitics/$(2).spef
+OWN_FINAL = $(SIGNOFF_RUN_$(1))/layout/final.v
+OWN_SPEF = $(SIGNOFF_RUN_$(1))/parasitics/$(2).spef
 OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
 OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
 # the SRAM given one stuck cell in the second BIST run, which must show in fail_by_sram bit 10
@@ -220,3 +224,27 @@ own-checks:
 	XCHECK_SRAM_MODELS=tests/unit/test_logic/fault tools/xcheck.sh $(OWN)/bist_netlist_stuck/run.log \
 	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }
+
+# release 1.2's own checks, to release 1.1's bounds: the ECO top with release 1.1's tile, its
+# scan chains and those of its hand-off package, and the four-state check of the patched RTL
+OWN_ECO := $(BUILD)/own_checks_eco1
+OWN_ECO_SIM_TOP ?= $(call OWN_FINAL,$(ECO))
+OWN_ECO_SIM_TILE ?= $(call OWN_FINAL,$(TILE))
+.PHONY: own-checks-eco1
+own-checks-eco1:
+	@mkdir -p $(OWN_ECO); status=0; \
+	$(OWN_KIT) tools/flat_timing.sh $(OWN_ECO)/flat \
+	  $(call OWN_FINAL,$(ECO)) $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) \
+	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
+	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(ECO)) || status=1; \
+	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN_ECO)/hold_buffers_$(ECO).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
+	  $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) --limit $(HOLD_BUFFERS_$(TOP)) --eco $(ECO_BUILD) || status=1; \
+	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
+	  --start $(BUILD)/$(TOP)/final.def || status=1; \
+	WORK=$(OWN_ECO)/scan_shift tests/scan/run.sh final $(HANDOFF_ECO) || status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DESIGN=eco/$(ECO).json tools/xcheck.sh $(OWN_ECO)/xcheck_rtl/run.log rtl || status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/xcheck_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) || status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/bist_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist || status=1; \
+	XCHECK_SOURCE=$(ECO_SRC) XCHECK_SRAM_MODELS=$(ECO_SRC)/tests/unit/test_logic/fault tools/xcheck.sh $(OWN_ECO)/bist_netlist_stuck/run.log \
+	  $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
+	[ $$status -eq 0 ] && echo "own checks of $(ECO) PASS" || { echo "own checks of $(ECO) FAIL"; exit 1; }

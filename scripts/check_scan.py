@@ -17,6 +17,7 @@ EXCLUDED = [r"\.stage1_q", r"^u_test_mode_(core|axi)\.", r"^u_tap\.", r"^u_\w*re
 LOCKUP = "scan_lockup"
 SCAN_FLOP = "SDFH"
 LATCH = "DLL"
+FLOP = re.compile(r"DFF|^SDF")
 OUTPUTS = {"Q", "QN", "Y", "GCLK"}
 COLUMNS = ["kind", "name", "master", "clock", "edge", "polarity", "x", "y", "join"]
 
@@ -226,7 +227,7 @@ def partition(element):
     return element["name"].split("/")[0] if "/" in element["name"] else ""
 
 
-def check(level, settings, chains, scan_flops=None):
+def check(level, settings, chains, scan_flops=None, added=None):
     faults = []
     scan = settings["scan"]
     lengths = {index: sum(element["kind"] == "flop" for element in chain) for index, chain in chains.items()}
@@ -288,6 +289,13 @@ def check(level, settings, chains, scan_flops=None):
         missing = sorted(set(scan_flops) - chained)
         if missing:
             faults.append(f"{len(missing)} scan flops in no chain, such as {missing[0]}")
+    if added is not None:
+        unchained = sorted(name for name in added if name not in chained)
+        print(f"{level}: {len(added)} flops added to the start layout, {len(added) - len(unchained)} of them in chains")
+        if not added:
+            faults.append("no flop added to the start layout")
+        for name in unchained:
+            faults.append(f"added flop {name} ({added[name]}) is in no chain")
     return [f"{level}: {fault}" for fault in faults]
 
 
@@ -298,11 +306,15 @@ def main():
     parser.add_argument("--tile-def")
     parser.add_argument("--definition", help="check a written definition instead of a layout")
     parser.add_argument("--write", help="write the definition traced from the layout")
+    parser.add_argument("--start", help="the layout that an ECO started from: every flop added since must be chained")
     args = parser.parse_args()
+    if args.start and args.definition:
+        parser.error("--start needs a layout, not a definition")
 
     build = os.environ.get("BUILD", "build")
     settings = tomllib.load(open(f"flow/{args.level}.cfg", "rb"))
     scan_flops = None
+    added = None
     if args.definition:
         chains = read_definition(args.definition)
     else:
@@ -325,12 +337,16 @@ def main():
                     scan_flops += [f"{name}/{element['name']}" for segment in segments.values()
                                    for element in segment["cells"] if element["kind"] == "flop"]
         chains = trace(design, tiles)
+        if args.start:
+            start = read_def(args.start)["components"]
+            added = {name: component["master"] for name, component in design["components"].items()
+                     if name not in start and FLOP.search(component["master"])}
         if args.write:
             sources = [def_file] + ([tile_def] if args.level == "egt_top" else [])
             write_definition(args.write, args.level, sources, chains)
             print(f"{args.level}: wrote {args.write}")
 
-    faults = check(args.level, settings, chains, scan_flops)
+    faults = check(args.level, settings, chains, scan_flops, added)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:

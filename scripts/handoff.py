@@ -34,14 +34,15 @@ def load_run(folder):
         return json.load(handle)
 
 
-def package_files(build, runs):
+def package_files(runs, layouts):
     # each entry: level, name in the package, source, and how sign-off saw it.
     # read: the run read the source itself; written: the run wrote it from what it read;
     # derived: the flow made it from files that the run read
     files = []
     for level, run in runs.items():
+        layout = layouts[level]
         gds_judges = [run] + ([runs[TOP]] if level == TILE and TOP in runs else [])
-        files.append((level, f"{level}.gds", f"{build}/{level}/final.gds", "read", gds_judges))
+        files.append((level, f"{level}.gds", f"{layout}/final.gds", "read", gds_judges))
         files.append((level, f"{level}.v", f"{run}/layout/final.v", "written", [run]))
         files.append((level, f"{level}.pg.v", f"{run}/layout/final.pg.v", "written", [run]))
         spefs = sorted(pathlib.Path(run, "parasitics").glob("*.spef"))
@@ -49,20 +50,20 @@ def package_files(build, runs):
             files.append((level, f"{level}_SS.spef", f"{run}/parasitics/SS.spef", "written", [run]))
         for spef in spefs:
             files.append((level, f"{level}_{spef.stem}.spef", str(spef), "written", [run]))
-        views = f"{build}/{level}/views"
+        views = f"{layout}/views"
         for mode in MODES:
             files.append((level, f"{level}_{mode}.sdc", f"{views}/{level}_{mode}.sdc", "derived",
-                          [run, (f"constraints/{level}_{mode}.sdc", run), (f"{build}/{level}/final.def", run)]))
-        scan_from = [(f"{build}/{level}/final.def", run)]
+                          [run, (f"constraints/{level}_{mode}.sdc", run), (f"{layout}/final.def", run)]))
+        scan_from = [(f"{layout}/final.def", run)]
         if level == TOP:
-            scan_from.append((f"{build}/{TILE}/final.def", runs.get(TILE, run)))
-        files.append((level, f"{level}_scan_chains.txt", f"{build}/{level}/final_scan_chains.txt", "derived",
+            scan_from.append((f"{layouts[TILE]}/final.def", runs.get(TILE, run)))
+        files.append((level, f"{level}_scan_chains.txt", f"{layout}/final_scan_chains.txt", "derived",
                       [run] + scan_from))
 
     # the tile's views are read by the top's run; a package of the tile alone has them
     # from the tile's final layout only
     if TILE in runs:
-        views = f"{build}/{TILE}/views"
+        views = f"{layouts[TILE]}/views"
         names = [f"{TILE}.lef"] + [f"{TILE}_{corner}.lib" for corner in VIEW_CORNERS]
         for name in names:
             if TOP in runs:
@@ -100,16 +101,17 @@ def judged_hash(basis, source, judges, reports):
     return sha256(source), None
 
 
-def tool_versions(build, levels):
+def tool_versions(layouts):
     # the first line of every stage log names the program and version that ran it
     versions = {}
-    for level in levels:
-        for log in sorted(pathlib.Path(build, level, "logs").glob("*.log")):
+    for layout in layouts:
+        folder = pathlib.Path(layout)
+        for log in sorted((folder / "logs").glob("*.log")):
             with log.open(errors="replace") as handle:
                 first = handle.readline().strip()
             match = re.match(r"generated-by:\s*(.+)", first)
             if match:
-                versions.setdefault(match.group(1), []).append(f"{level}/{log.stem}")
+                versions.setdefault(match.group(1), []).append(f"{folder.name}/{log.stem}")
     return versions
 
 
@@ -121,9 +123,37 @@ def commit():
     return {"commit": head.stdout.strip(), "clean": status.returncode == 0 and not status.stdout.strip()}
 
 
+def same_tile(folder, earlier):
+    # the tile's files against those of an earlier release's package
+    faults = []
+    path = pathlib.Path(earlier) / MANIFEST
+    if not path.is_file():
+        return [f"{path} is missing, so the tile cannot be compared with it"], None
+    with path.open() as handle:
+        manifest = json.load(handle)
+    before = {entry["path"]: entry["sha256"] for entry in manifest["files"] if entry["path"].startswith(f"{TILE}/")}
+    now = {}
+    for target in sorted(pathlib.Path(folder, TILE).glob("*")):
+        now[f"{TILE}/{target.name}"] = sha256(target)
+    if not before:
+        faults.append(f"{earlier} holds no {TILE} files")
+    for name in sorted(set(before) | set(now)):
+        if name not in now:
+            faults.append(f"{name}: in {earlier} but not here")
+        elif name not in before:
+            faults.append(f"{name}: not in {earlier}")
+        elif now[name] != before[name]:
+            faults.append(f"{name}: differs from the one in {earlier}")
+    return faults, {"package": str(earlier), "release": manifest.get("release")}
+
+
 def gather(args):
+    if not args.release:
+        return ["--release names the release that the package hands over"]
     runs = {TILE: args.tile_run, TOP: args.top_run}
     runs = {level: run for level, run in runs.items() if level in args.levels.split()}
+    names = {TILE: TILE, TOP: args.top_name}
+    layouts = {TILE: f"{args.build}/{TILE}", TOP: args.top_layout or f"{args.build}/{TOP}"}
     out = pathlib.Path(args.out)
 
     # a package from an earlier gather must not look current after this one fails
@@ -138,8 +168,8 @@ def gather(args):
             continue
         if report.get("verdict") != "PASS":
             faults.append(f"{level}: the run in {run} says {report.get('verdict')}, not PASS")
-        if report.get("name") != level:
-            faults.append(f"{level}: the run in {run} judged {report.get('name')}")
+        if report.get("name") != names[level]:
+            faults.append(f"{level}: the run in {run} judged {report.get('name')}, not {names[level]}")
         reports[run] = report
     if faults:
         return faults
@@ -147,7 +177,7 @@ def gather(args):
     if out.exists():
         shutil.rmtree(out)
     entries = []
-    for level, name, source, basis, judges in package_files(args.build, runs):
+    for level, name, source, basis, judges in package_files(runs, layouts):
         expected, reason = judged_hash(basis, source, judges, reports)
         if reason:
             faults.append(f"{level}/{name}: {reason}")
@@ -170,23 +200,37 @@ def gather(args):
     if faults:
         return faults
 
+    tile_from = None
+    if args.tile_from:
+        faults, tile_from = same_tile(out, args.tile_from)
+        if faults:
+            return faults
+
+    # an ECO's layout starts from the release's top, whose stages count too
+    version_folders = [layouts[level] for level in runs]
+    if TOP in runs and layouts[TOP] != f"{args.build}/{TOP}":
+        version_folders.insert(-1, f"{args.build}/{TOP}")
     try:
         klayout_version = importlib.metadata.version("klayout")
     except importlib.metadata.PackageNotFoundError:
         klayout_version = None
     manifest = {
         "design": TOP,
+        "release": args.release,
         "levels": list(runs),
         **commit(),
         "tools": {
-            "stage logs": tool_versions(args.build, runs),
+            "stage logs": tool_versions(version_folders),
             "sign-off": {run: report.get("version") for run, report in reports.items()},
             "python": platform.python_version(),
             "klayout module (GDS stream)": klayout_version,
         },
-        "signoff": {level: {"run": run, "verdict": reports[run]["verdict"]} for level, run in runs.items()},
+        "signoff": {level: {"run": run, "name": reports[run]["name"], "verdict": reports[run]["verdict"],
+                            "release_bars": reports[run].get("release")} for level, run in runs.items()},
         "files": entries,
     }
+    if tile_from:
+        manifest["tile_as_in"] = tile_from
     with open(out / MANIFEST, "w") as handle:
         json.dump(manifest, handle, indent=1)
         handle.write("\n")
@@ -206,6 +250,8 @@ def verify(folder):
         report = load_run(record["run"])
         if report is None or report.get("verdict") != "PASS":
             faults.append(f"{level}: the sign-off run {record['run']} is gone or no longer PASS")
+        elif "name" in record and report.get("name") != record["name"]:
+            faults.append(f"{level}: the sign-off run {record['run']} now judged {report.get('name')}")
         reports[record["run"]] = report
     listed = set()
     for entry in manifest["files"]:
@@ -230,6 +276,8 @@ def verify(folder):
         relative = target.relative_to(folder).as_posix()
         if target.is_file() and relative != MANIFEST and relative not in listed:
             faults.append(f"{relative}: in the package but not in the manifest")
+    if "tile_as_in" in manifest:
+        faults += same_tile(folder, manifest["tile_as_in"]["package"])[0]
     return faults
 
 
@@ -240,6 +288,10 @@ def main():
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
     parser.add_argument("--top-run", default="build/signoff/egt_top")
     parser.add_argument("--levels", default=f"{TILE} {TOP}", help="the levels to hand over")
+    parser.add_argument("--release", help="the release that the package hands over, such as 1.1")
+    parser.add_argument("--top-name", default=TOP, help="the name under which the top's run judged it")
+    parser.add_argument("--top-layout", help="the top's layout folder, build/egt_top by default")
+    parser.add_argument("--tile-from", help="an earlier release's package whose tile files this one must repeat")
     parser.add_argument("--check", action="store_true", help="check a package that is already gathered")
     args = parser.parse_args()
 
@@ -250,8 +302,9 @@ def main():
         print(f"handoff: {len(faults)} faults, the package is not fit to hand over")
         sys.exit(1)
     with open(pathlib.Path(args.out) / MANIFEST) as handle:
-        count = len(json.load(handle)["files"])
-    print(f"handoff: {count} files in {args.out}, each the one that sign-off judged")
+        manifest = json.load(handle)
+    print(f"handoff: release {manifest.get('release')}, {len(manifest['files'])} files in {args.out}, "
+          "each the one that sign-off judged")
 
 
 if __name__ == "__main__":

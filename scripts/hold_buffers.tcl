@@ -9,10 +9,32 @@ set limit [expr {[info exists ::env(HOLD_LIMIT)] ? $::env(HOLD_LIMIT) : ""}]
 set tile_master [expr {[info exists ::env(HOLD_TILE_MASTER)] ? $::env(HOLD_TILE_MASTER) : ""}]
 set sram_pattern fakeram*
 
+# the stage databases in flow order, final last; HOLD_STAGES gives them as NAME=DATABASE
+# where an ECO's stage follows the release's
+set stage_dbs {}
+if {[info exists ::env(HOLD_STAGES)] && [string trim $::env(HOLD_STAGES)] ne ""} {
+  foreach pair $::env(HOLD_STAGES) {
+    if {![regexp {^(\w+)=(.+)$} $pair -> stage path]} {
+      error "HOLD_STAGES: $pair is not NAME=DATABASE"
+    }
+    dict set stage_dbs $stage $path
+  }
+} else {
+  foreach stage {cts route eco final} {
+    dict set stage_dbs $stage $layouts/$stage.odb
+  }
+}
+set stages [dict keys $stage_dbs]
+if {[lindex $stages end] ne "final"} {
+  error "the last stage is [lindex $stages end], not final"
+}
+set columns [lrange $stages 0 end-1]
+set final_db [dict get $stage_dbs final]
+
 # the stage that inserted each buffer: the first database that holds its name
 set first_stage {}
-foreach stage {cts route eco final} {
-  read_db [existing $layouts/$stage.odb]
+dict for {stage path} $stage_dbs {
+  read_db [existing $path]
   set count 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -23,7 +45,11 @@ foreach stage {cts route eco final} {
       }
     }
   }
-  puts "hold buffers: $stage.odb holds $count"
+  if {$path eq "$layouts/$stage.odb"} {
+    puts "hold buffers: $stage.odb holds $count"
+  } else {
+    puts "hold buffers: $stage stage $path holds $count"
+  }
   ord::clear
 }
 
@@ -34,10 +60,10 @@ foreach corner {ss ff} {
     read_liberty -corner $corner $lib
   }
 }
-read_db $layouts/final.odb
+read_db $final_db
 set block [ord::get_db_block]
 if {[$block getName] ne $design} {
-  error "$layouts/final.odb holds [$block getName], not $design"
+  error "$final_db holds [$block getName], not $design"
 }
 set ::clock_tree_built 1
 sta::worst_slack -max
@@ -248,7 +274,7 @@ foreach inst [$block getInsts] {
 
 # the table
 set file [open $report w]
-set line [format "%-34s %7s %7s %7s %7s   %s" class buffers cts route eco "worst corner (endpoints ss/ff)"]
+set line [format "%-34s %7s[string repeat { %7s} [llength $columns]]   %s" class buffers {*}$columns "worst corner (endpoints ss/ff)"]
 puts $line
 puts $file $line
 foreach {class label} $classes {
@@ -259,11 +285,11 @@ foreach {class label} $classes {
     }
   }
   set counts {}
-  foreach stage {cts route eco} {
+  foreach stage $columns {
     lappend counts [expr {[dict exists $by_stage "$class $stage"] ? [dict get $by_stage "$class $stage"] : 0}]
   }
   set total [expr {[dict exists $by_class $class] ? [dict get $by_class $class] : 0}]
-  set line [format "%-34s %7d %7d %7d %7d   %d/%d" $label $total {*}$counts [dict get $corners ss] [dict get $corners ff]]
+  set line [format "%-34s %7d[string repeat { %7d} [llength $columns]]   %d/%d" $label $total {*}$counts [dict get $corners ss] [dict get $corners ff]]
   puts $line
   puts $file $line
 }
@@ -326,16 +352,24 @@ puts $line
 puts $file $line
 
 # endpoints whose slack without their buffers would lie between zero and the stage's
-# margin: the buffers that the margin alone asked for
+# margin: the buffers that the margin alone asked for. An ECO stage (eco1, eco2, ...)
+# repairs hold with the eco stage's margin
 set margins {cts 10 route 8 eco 5}
-set margin_only {cts 0 route 0 eco 0}
-set margin_buffers {cts 0 route 0 eco 0}
+set margin_only {}
+set margin_buffers {}
+foreach stage $columns {
+  dict set margin_only $stage 0
+  dict set margin_buffers $stage 0
+  if {[regexp {^eco\d+$} $stage]} {
+    dict set margins $stage [dict get $margins eco]
+  }
+}
 dict for {key record} $ends {
   if {![dict exists $record class]} {
     continue
   }
-  set stages [lmap inst [dict get $buffers_of $key] {dict get $first_stage [$inst getName]}]
-  set stage [lindex [lsort -command {apply {{a b} {expr {[lsearch {cts route eco final} $a] - [lsearch {cts route eco final} $b]}}}} $stages] end]
+  set stage [lindex [lsort -command [list apply {{order a b} {expr {[lsearch $order $a] - [lsearch $order $b]}}} $stages] \
+    [lmap inst [dict get $buffers_of $key] {dict get $first_stage [$inst getName]}]] end]
   set worst inf
   foreach corner {ss ff} {
     if {[dict exists $record $corner]} {
@@ -348,7 +382,7 @@ dict for {key record} $ends {
     dict incr margin_buffers $stage [llength [dict get $buffers_of $key]]
   }
 }
-set line "endpoints within the margin without their buffers (last stage's margin): [dict get $margin_only cts]/[dict get $margin_only route]/[dict get $margin_only eco] at cts/route/eco, holding [dict get $margin_buffers cts]/[dict get $margin_buffers route]/[dict get $margin_buffers eco] buffers"
+set line "endpoints within the margin without their buffers (last stage's margin): [join [dict values $margin_only] /] at [join $columns /], holding [join [dict values $margin_buffers] /] buffers"
 puts $line
 puts $file $line
 set line "hold buffers: $buffers in final.odb of $design, [dict size $ends] chain ends"
@@ -363,7 +397,7 @@ if {[llength $unparsed]} {
   exit 1
 }
 if {$buffers == 0} {
-  puts "hold buffers FAIL: none found in $layouts/final.odb"
+  puts "hold buffers FAIL: none found in $final_db"
   exit 1
 }
 if {$limit ne "" && $buffers > $limit} {

@@ -1,22 +1,27 @@
 #!/usr/bin/env bash
-# usage: tests/scan/run.sh [placed|final]
+# usage: tests/scan/run.sh [placed|final] [PACKAGE]
+# final shifts the hand-off package in build/handoff, or the one in PACKAGE (build/handoff_eco1);
 # TOP_NETLIST, TILE_NETLIST and CHAINS name other inputs, such as a netlist with a broken chain
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 stage=${1:-placed}
+work=${WORK:-$root/build/scan/sim_$stage}
 
 # the final netlists and chains are those of the hand-off package, so the tester's file is the one shifted here
 if [ "$stage" = final ]; then
-  top_netlist=${TOP_NETLIST:-$root/build/handoff/egt_top/egt_top.v}
-  tile_netlist=${TILE_NETLIST:-$root/build/handoff/egt_tile/egt_tile.v}
-  chains=${CHAINS:-$root/build/handoff/egt_top/egt_top_scan_chains.txt}
+  package=${2:-$root/build/handoff}
+  if [ $# -ge 2 ]; then
+    work=${WORK:-$root/build/scan/sim_final_$(basename "$package")}
+  fi
+  top_netlist=${TOP_NETLIST:-$package/egt_top/egt_top.v}
+  tile_netlist=${TILE_NETLIST:-$package/egt_tile/egt_tile.v}
+  chains=${CHAINS:-$package/egt_top/egt_top_scan_chains.txt}
 else
   top_netlist=${TOP_NETLIST:-$root/build/egt_top/$stage.v}
   tile_netlist=${TILE_NETLIST:-$root/build/egt_tile/$stage.v}
   chains=${CHAINS:-$root/build/egt_top/scan_chains.txt}
 fi
-work=${WORK:-$root/build/scan/sim_$stage}
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 for input in "$top_netlist" "$tile_netlist" "$chains" "$kit"; do
