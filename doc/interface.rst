@@ -285,11 +285,16 @@ Requests that meet
        stays in reset without a break
    * - a lane enabled while a flush is pending
      - the flush completes as scheduled and the lane's hits are accepted from
-       the write's ``E``; when the flush is the lane's own, those hits that
-       reach the tile before its reset ends are cleared
+       the write's ``E``; when the flush is the lane's own, its tile reset
+       clears those accepted up to 18 edges after the flush's last ``E``
+       (Specification, Lane enable)
    * - several lanes disabled by one write, alone or while a flush is pending
      - their tiles flush together, and end together with every tile that was
        already pending
+   * - a read and a write of LANE_ENABLE
+     - a read whose handshake completes at the same AXI edge as the write's,
+       or earlier, returns the old value; a read whose handshake completes
+       later returns the new value
    * - LANE_ENABLE read or written while LOAD is set
      - answered as a register access; hits are dropped for LOAD anyway, and a
        disable starts its flush

@@ -501,9 +501,10 @@ table counted from ``E2``. A tile whose reset had already begun stays in reset
 without a break until then. Several lanes disabled by one write flush together.
 
 When lane ``l`` is enabled again during its own flush, its hits are accepted
-from that write's edge ``E``, and the flush completes as scheduled. The
-flush's tile reset clears those of these hits that reach the tile before it
-ends.
+from that write's edge ``E``, and the flush completes as scheduled. With
+``F`` the edge at which the flush's last disable took effect, the tile's reset
+clears those hits accepted at or before edge ``F+18``, and hits accepted from
+``F+19`` on stay in the window.
 
 A core reset ends a running flush and clears the pending flags and the count,
 since it clears every tile itself. It leaves LANE_ENABLE as it is, so the hits
