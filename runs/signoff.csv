@@ -30,3 +30,22 @@ egt_top,setup_slack_ns,0.034696
 egt_top,synth_cells,18303
 egt_top,timed_endpoints,94071
 egt_top,wire_length_um,686443
+egt_top_eco1,bench_hits_per_cycle,8
+egt_top_eco1,bench_lane_off_hits_per_cycle,7
+egt_top_eco1,bench_lane_off_latency_cycles,19
+egt_top_eco1,bench_lane_off_tags_per_cycle,4
+egt_top_eco1,bench_latency_cycles,19
+egt_top_eco1,bench_tags_per_cycle,4
+egt_top_eco1,cell_area_um2,6075.6
+egt_top_eco1,core_area_um2,96298.1
+egt_top_eco1,die_area_um2,101844
+egt_top_eco1,excepted_endpoints,3492
+egt_top_eco1,exceptions,18
+egt_top_eco1,hold_slack_ns,0.008667
+egt_top_eco1,max_delays_ns,52.823
+egt_top_eco1,period_ns,0.941
+egt_top_eco1,power_mw,122.585
+egt_top_eco1,setup_slack_ns,0.033564
+egt_top_eco1,synth_cells,18431
+egt_top_eco1,timed_endpoints,94361
+egt_top_eco1,wire_length_um,695923
