@@ -6,7 +6,8 @@ again by a second reading of the plan. Rows from L1 on were found by later
 work that changed the floorplan. Rows from G1 on come from the review of the
 two-group tagging rule and its pipeline, before its RTL was written. Rows from C1 on come
 from the review of release 1.1's clock tree, chain order and hold repair, read on the
-layouts of those changes before their sign-off. Each row gives the failing case that the
+layouts of those changes before their sign-off. Rows E1 and E2 come from the review of
+release 1.2's lane enable and its ECO plan, before the patch was written. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -234,6 +235,41 @@ their plusargs (see the testbench section of the integration notes).
      - Gates whose registers lie within 60 um get no copies, and the cells
        ahead of the gates are BUFx12.
      - sign-off run 17 of ``egt_top``, goal ``power_mw``
+
+   * - E1
+     - Lane 2 fills tile 2's window with 38 corrupt hits and LANE_ENABLE is
+       written 0xFB. No hit is written to the window again, and an entry
+       leaves it only when a new hit is written, so the same 38 hits face
+       every later cluster of tile 2. At the reset cuts (M = 16, K = 4) about
+       8% of those clusters could be tagged falsely for as long as the lane
+       stays off, and only a core reset, which stops every tile, clears them.
+     - high
+     - Disabling a lane flushes its tile: ``cluster_ready`` low from the edge
+       at which the write takes effect for 22 cycles, the tile's own reset
+       register loaded low at the 19th and 20th edges after, once every
+       cluster accepted before has left the tile with its result (Specification,
+       Lane enable). Enabling needs no flush.
+     - bench ``test=change,lane_flush`` (each case with a full window of hits
+       on the cluster's pads, the disable in mid-traffic, results of the
+       clusters accepted before it, every later cluster of the tile unmatched,
+       ``cluster_ready`` low for exactly 22 cycles, the other streams at full
+       rate, re-enable, a second disable during a flush, several lanes in one
+       write, LOAD during a flush), ``test=random,lane_disable`` (each lane
+       alone, both slot phases), ``test=resets,lane_resets`` (core and AXI
+       reset during a flush and an access in the first cycle after each),
+       ``test=stalls,lane_rate`` (one lane off at full rate); model tests of
+       the flush; gate-level runs of the ECO netlist in sign-off
+   * - E2
+     - ``[frozen]`` keeps placement and the clock tree. Added cells are not
+       start cells, so ``placement`` reports none of them and only the new
+       flip-flops appear under ``clock_tree``. An ``except`` name that matches
+       no change fails the check, so a list of every ECO cell (gates,
+       repeaters, decode) fails ``frozen``.
+     - medium
+     - ``except`` names only the 29 new flip-flops, which ``clock_tree``
+       reports as added sinks, with their reason. Goals bound ``cells_added``
+       at 400 and ``cells_moved`` and ``cells_removed`` at 0.
+     - sign-off of ``egt_top_eco1``: check ``frozen`` and its goals
 
 The review of the two-group rule also worked the following cases through the
 specification without finding a fault. Each is a model test and a case of bench

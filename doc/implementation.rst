@@ -11,7 +11,8 @@ AXI slave, the TAP, BIST and the reset logic. Both levels are built by
 
 Figures in this document are those of release 1.1's layouts, signed off in
 run 16 (tile) and run 18 (top, commit 44a3eb2), unless a figure names another
-run. The tables taken
+run. The section on release 1.2's functional ECO gives those of its layout,
+signed off in run 21. The tables taken
 from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
 ``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs
@@ -386,6 +387,122 @@ every latch is open while the launching clock is low.
 
    The top's flops of each chain in one colour, lockup latches in white, tile
    and SRAM outlines in grey (layout of run 18).
+
+Functional ECO of release 1.2
+-----------------------------
+
+Release 1.2 adds the lane enable (Specification, Lane enable) to release 1.1's
+routed top as a functional ECO, so that release 1.1's RTL, scripts and tile stay
+as they are and ``make`` still rebuilds release 1.1. The change to the RTL, the
+bench, the reference model and the unit benches is the patch
+``eco/lane_enable.patch``, which ``make eco-source`` applies to a copy of the
+sources in ``build/eco1/src``. The patched RTL is synthesized again
+(``build/egt_top_eco1/synth.v``) as the reference of the sign-off equivalence
+check. The layout does not come from that netlist. It is release 1.1's
+``build/egt_top/final.odb`` with the delta added by ``flow/eco_lane_enable.tcl``,
+then finished by the top's own ``flow/finish.tcl``.
+
+The delta, ``eco/lane_enable_delta.sv``, describes the change against release
+1.1's netlist. Its inputs are the inverted outputs of the AXI slave's state,
+address, strobe and data registers, the synchronized resets and the next states
+that release 1.1's netlist computes for the registers whose function changes.
+Its outputs are their new next states: ``bresp_q``, ``rresp_q``, ``rdata_q[7:0]``
+of the AXI slave, each lane's ``port_valid_q``, each cluster port's ``ready_q``
+and each tile's ``tile_rst_n_q``. It holds the new registers, the
+``u_axi.lane_enable_q`` register (``eco/lane_enable_register.sv``) and the flush
+sequencer ``u_flush``, which is the patched RTL's own ``egt_lane_flush``. It is
+synthesized alone and listed as cells by ``scripts/eco_cells.py``, and its
+flip-flops take the names that resynthesis of the patched RTL gives them, so
+that equivalence pairs every register.
+
+.. list-table:: Steps of the ECO stage
+   :header-rows: 1
+   :widths: 25 75
+
+   * - step
+     - action
+   * - bind
+     - release 1.1's registers are found by their RTL names, each port bit of
+       the delta is joined to its net, and each patched register's data input
+       is moved to a new net that the delta drives from the old one
+   * - place
+     - each new cell starts at the mean of what it connects to, repeated 40
+       times. A gate that drives a register of the release weighs that
+       register 20 times and other registers of the release 4 times, so it
+       sits beside the register and the release's late paths (the BIST mode
+       through ``stop`` to ``ready_q`` and ``port_valid_q``) gain one gate and
+       no wire. With every cell of the release locked, the detailed placer
+       legalizes the new cells in the free sites, fillers removed
+   * - clocks and resets
+     - each flip-flop is joined to the nearest leaf net of its own clock that
+       already clocks scan flip-flops (no clock gate between root and leaf),
+       and each reset pin to the nearest copy of the synchronized reset of the
+       same polarity
+   * - scan
+     - each flip-flop follows the nearest scan flip-flop of the release on its
+       own leaf, so a chain gains a flip-flop of the domain it already has
+       there and no lockup. The 8 AXI flip-flops join one ``axi_clk`` run, the
+       21 of the sequencer ``core_clk`` runs
+   * - first route
+     - the wires of every net whose pins changed are removed and those nets
+       routed again, incremental global route then detailed route, with 90% of
+       the horizontal tracks on M2, M4 and M6 kept free in the spine's lower
+       band (y = 66.7 to 77.8 um), where release 1.1's global route ran over
+       capacity
+   * - repair
+     - on the extracted wires, with every cell and every untouched net of the
+       release held by ``set_dont_touch``: ``repair_design`` (78 slew and load
+       misses after the first route, on the long enable and flush wires), setup repair with a 25 ps
+       margin, hold repair
+   * - second route
+     - the same incremental route for the repair's cells, then fill
+   * - finish
+     - the top's ``flow/finish.tcl``: database, DEF, netlist, extraction and
+       its checks; then GDS, the five modes' constraints and the wires for the
+       hand-off
+
+The ECO added 283 cells to release 1.1's 34,764: 29 flip-flops, 140 cells of the
+delta's logic, 112 repair buffers and 2 hold cells. No cell of the release
+moved, went or changed its master, and 701 nets were routed again. The first
+route, before repair, left 77 slew and 1 load miss on the unbuffered enable and
+flush wires, up to 480 um long. The run record of release 1.2 gives the trials,
+the cells by kind and the slack of the touched paths before and after.
+
+.. list-table:: Release 1.2's ECO top against release 1.1's top (runs 21 and 18)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - setup at SS, every mode but shift, sign-off
+     - +34.7 ps
+     - +33.6 ps
+   * - hold at FF, sign-off
+     - +8.7 ps
+     - +8.7 ps
+   * - block power on the workload
+     - 122.51 mW
+     - 122.585 mW
+   * - placed cells at the top
+     - 34,764
+     - 35,047
+   * - hold cells at the top
+     - 4,444
+     - 4,446
+   * - flat ``core_clk`` skew, SS and FF
+     - 69.9 / 50.9 ps
+     - 69.8 / 50.6 ps
+   * - longest chain (mean)
+     - 1,405 (1,403.7)
+     - 1,412 (1,404.5)
+
+.. figure:: egt_top_eco1_cells.png
+   :width: 640
+
+   The ECO top of run 21: release 1.1's cells grey, the added flip-flops red,
+   the delta's logic yellow and repair buffers cyan. The AXI register stands at
+   the west end, the sequencer among the middle columns, and each lane's and
+   cluster port's gate beside its register.
 
 Closure history
 ---------------

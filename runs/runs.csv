@@ -53,3 +53,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18,2026-12-26,44a3eb2,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,whole run with --record; SIGNOFF PASS egt_top (29 checks); 122.51 mW
 19,2026-12-26,163056e,egt_tile,signoff,43.4,0.0,9.6,,0,4309.9,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 2215 s; SIGNOFF PASS egt_tile (28 checks) with --release; final DEF and GDS byte-equal to run 16
 19,2026-12-26,163056e,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,same command; SIGNOFF PASS egt_top (30 checks) with --release; hand-off package of 28 files; scan shift 2351 bits 0 wrong; own checks pass; final DEF and GDS byte-equal to run 18
+20,2026-12-26,-,egt_top_eco1,eco,-25.6,,4.0,,0,,ECO trial 1 on release 1.1's routed top (working copy before 3efa8ce): new cells at the mean of their neighbours; the flush gate of g_column[3].u_cluster.ready_q[0] midway; 576 cells added
+20,2026-12-26,-,egt_top_eco1,eco,22.6,,4.0,,0,,ECO trial 2: gates beside the registers they drive meant, but their weight read as 0; repairs on the placement estimate buffered release paths: 697 cells added
+20,2026-12-26,-,egt_top_eco1,eco,25.5,,8.5,,0,,ECO trial 3: first route then repairs on extracted wires with the release's cells and untouched nets held; 289 cells added
+20,2026-12-26,-,egt_top_eco1,eco,25.5,,8.5,,0,,ECO trial 4: the lower band's horizontal tracks kept 90% free for the ECO's global routes; ECO wire in the band 431.6 to 392.8 um
+20,2026-12-26,3efa8ce,egt_top_eco1,final,30.0,0.0,8.5,,0,,ECO trial 5: supply nets left out of the nets routed again; 283 cells added; clock slew 55.0 ps
+21,2026-12-26,3efa8ce,egt_top_eco1,signoff,33.6,0.0,8.7,,0,6075.6,whole run with --record on the layout of trial 5 with the bench cases of an earlier state of the patch of 7e39154; SIGNOFF PASS egt_top_eco1 (30 checks); 122.585 mW; cells added 283 moved 0 removed 0 resized 0; 701 nets rerouted
+22,2026-12-26,10de852,egt_top_eco1,signoff,33.6,0.0,8.7,,0,6075.6,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 4133 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) egt_top_eco1 (30) with --release (lock not applicable: no lock folder beside the clone); record checks match runs 16 18 21; both hand-off packages of 28 files; scan shift 2351 and 2574 bits 0 wrong; own checks pass on both tops; final DEFs and GDS byte-equal to runs 16 18 21
