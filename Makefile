@@ -182,7 +182,7 @@ signoff:
 	$(MAKE) own-checks-eco1
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(BUILD)/egt_top_eco1 $(BUILD)/eco1 $(BUILD)/lane_enable_delta
 include flow/backend.mk
 include flow/backend_top.mk
 include flow/eco1.mk
