@@ -20,6 +20,7 @@
     "rtl/egt_cluster_port.sv",
     "rtl/egt_tag_stream.sv",
     "rtl/egt_track_bus.sv",
+    "rtl/egt_lane_flush.sv",
     "rtl/egt_load_control.sv",
     "rtl/egt_table_access.sv",
     "rtl/egt_axi_slave.sv",
@@ -75,15 +76,15 @@
     "plusargs": [
       "+test=workload",
       "+test=directed",
-      "+test=axi +seed=1",
+      "+test=axi,lane_register +seed=1",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
+      "+test=stalls,lane_rate +seed=2",
       "+test=resets +seed=1",
-      "+test=resets +seed=2",
+      "+test=resets,lane_resets +seed=2",
       "+test=reset_transfer +seed=1",
       "+test=bist",
-      "+test=change +seed=1",
-      "+test=random +seed=3",
+      "+test=change,lane_flush +seed=1",
+      "+test=random,lane_disable +seed=3",
       "+test=random +seed=4"
     ]
   },

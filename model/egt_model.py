@@ -29,6 +29,7 @@ CONTROL = 0x00000
 STATUS = 0x00004
 MATCH_CUT = 0x00008
 FINAL_CUT = 0x0000C
+LANE_ENABLE = 0x00010
 CALIBRATION_BASE = 0x10000
 CALIBRATION_LANE_STRIDE = 0x800
 TABLE_BASE = 0x20000
@@ -40,6 +41,18 @@ DECERR = 3
 
 MATCH_CUT_RESET = 16
 FINAL_CUT_RESET = 4
+LANE_ENABLE_RESET = 0xFF
+
+# lane enable timing in core edges: a write whose handshake is at edge h is held
+# from h+2 and decides hits from h+3 (E); a disable holds cluster_ready low after
+# edges E to E+21 and loads the tile's reset register low at E+19 and E+20
+WRITE_HOLD = 2
+WRITE_EFFECT = 3
+FLUSH_EDGES = 22
+FLUSH_RESET = (19, 20)
+FLUSH_RESET_END = 21
+# a hit accepted at edge n enters the tile's boundary register at n+3
+HIT_TO_TILE = 3
 
 
 def frame_difference(a, b):
@@ -231,12 +244,22 @@ class Tile:
     def __init__(self, index, depth=WINDOW_DEPTH):
         self.index = index
         self.window = deque(maxlen=depth)
+        self.edges = deque(maxlen=depth)
 
-    def reset(self):
+    def reset(self, keep_from=None):
+        """Clears the window. Hits accepted at edge keep_from or later are still in the top's
+        lane pipeline when the tile's own reset acts, so they stay."""
+        kept = []
+        if keep_from is not None:
+            kept = [(edge, hit) for edge, hit in zip(self.edges, self.window) if edge >= keep_from]
         self.window.clear()
+        self.edges.clear()
+        for edge, hit in kept:
+            self.add_hit(hit, edge)
 
-    def add_hit(self, hit):
+    def add_hit(self, hit, edge=0):
         self.window.append(hit)
+        self.edges.append(edge)
 
     def cluster(self, region, cluster_id, table_word, vertex, match_cut, final_cut):
         pad_low, pad_high, flight = unpack_table(table_word)
@@ -246,10 +269,77 @@ class Tile:
         return Tag(tagged, matched, self.index, region, cluster_id, difference, seed_pad, count)
 
 
+class LaneEnable:
+    """LANE_ENABLE in the AXI domain and the flush sequencer in the core domain, edge by edge."""
+
+    def __init__(self):
+        self.register = LANE_ENABLE_RESET
+        self.writes = {}
+        self.seen = LANE_ENABLE_RESET
+        self.pending = 0
+        self.count = None
+        self.tile_reset = 0
+
+    def axi_reset(self):
+        self.register = LANE_ENABLE_RESET
+        self.writes.clear()
+
+    def core_reset(self):
+        self.pending = 0
+        self.count = None
+        self.tile_reset = 0
+        self.seen = self.register
+
+    def write(self, handshake, data):
+        self.writes[handshake + WRITE_HOLD] = data & 0xFF
+
+    @property
+    def hold(self):
+        """Tiles whose cluster_ready the flush holds low after the last edge."""
+        return self.pending
+
+    def edge(self, number, core_reset=False, axi_reset=False):
+        """Core edge number; axi_reset marks an AXI edge with the synchronized AXI reset asserted.
+
+        Returns the lanes that accept hits at this edge and the tiles whose own reset acts at it.
+        """
+        held = self.register
+        resetting = self.tile_reset
+        if core_reset:
+            self.core_reset()
+            accepting = 0
+        else:
+            disabled = self.seen & ~held & 0xFF
+            if disabled:
+                self.pending |= disabled
+                self.count = 0
+            elif self.pending:
+                self.count += 1
+                if self.count == FLUSH_EDGES:
+                    self.pending = 0
+                    self.count = None
+            self.seen = held
+            low = 0
+            for tile in range(TILES):
+                if not (self.pending >> tile) & 1:
+                    continue
+                begun = (self.tile_reset >> tile) & 1 and self.count < FLUSH_RESET_END
+                if self.count in FLUSH_RESET or begun:
+                    low |= 1 << tile
+            self.tile_reset = low
+            accepting = held
+        if axi_reset:
+            self.axi_reset()
+        elif number in self.writes:
+            self.register = self.writes.pop(number)
+        return accepting, resetting
+
+
 class Tagger:
     """The block at transaction level: AXI accesses, hits, clusters and resets.
 
-    Uninitialised SRAM words read as None until written.
+    Every hit and cluster takes one core edge of its own, and step() presents several at
+    one edge. Uninitialised SRAM words read as None until written.
     """
 
     def __init__(self, depth=WINDOW_DEPTH):
@@ -257,6 +347,8 @@ class Tagger:
         self.calibration = [[None] * 256 for _ in range(TILES)]
         self.tables = [[None] * 256 for _ in range(COLUMNS)]
         self.bist_active = False
+        self.edge = 0
+        self.lanes = LaneEnable()
         self.axi_reset()
         self.core_reset()
 
@@ -266,16 +358,66 @@ class Tagger:
             tile.reset()
         self.vertex = 0
         self.bist_active = False
+        self.lanes.core_reset()
 
     def axi_reset(self):
         self.load = False
         self.match_cut = MATCH_CUT_RESET
         self.final_cut = FINAL_CUT_RESET
         self.staging = 0
+        self.lanes.axi_reset()
+
+    # core edges
+    def step(self, hits=None, clusters=None, core_reset=False, axi_reset=False):
+        """One core edge with hits {lane: word} and clusters {tile: word} presented.
+
+        Returns the accepted lanes and the tag word of every cluster. A cluster offered while
+        its cluster_ready is low raises ValueError. axi_reset marks an AXI edge at which the
+        synchronized AXI reset is asserted.
+        """
+        hits = hits or {}
+        clusters = clusters or {}
+        self.edge += 1
+        hold = self.lanes.hold
+        accepting, resetting = self.lanes.edge(self.edge, core_reset, axi_reset)
+        for tile in range(TILES):
+            if (resetting >> tile) & 1:
+                self.tiles[tile].reset(keep_from=self.edge - HIT_TO_TILE + 1)
+        if core_reset:
+            for tile in self.tiles:
+                tile.reset()
+            self.vertex = 0
+            self.bist_active = False
+            if clusters:
+                raise ValueError("cluster offered in core reset")
+        tags = {}
+        for tile, word in clusters.items():
+            if (hold >> tile) & 1:
+                raise ValueError(f"cluster offered to tile {tile} while its flush holds cluster_ready low")
+            tags[tile] = self._cluster(tile, word)
+        accepted = set()
+        for lane, word in hits.items():
+            if (accepting >> lane) & 1 and self._hit(lane, word):
+                accepted.add(lane)
+        if axi_reset:
+            self.axi_reset()
+        return accepted, tags
+
+    def idle(self, count):
+        for _ in range(count):
+            self.step()
+
+    def flush_idle(self):
+        """Edges until no flush is pending."""
+        while self.lanes.pending or self.lanes.writes:
+            self.step()
 
     # ports
     def hit(self, lane, word):
         """A hit presented at a port edge; returns whether it was accepted."""
+        return lane in self.step(hits={lane: word})[0]
+
+    def _hit(self, lane, word):
         if self.load or self.bist_active:
             return False
         pad, time, amplitude = unpack_hit(word)
@@ -283,17 +425,23 @@ class Tagger:
         if record_word is None:
             raise ValueError(f"lane {lane} calibration word {pad >> 2} not loaded")
         record = calibration_record(record_word, pad)
-        self.tiles[lane].add_hit(Hit(pad, corrected_time(time, amplitude, record), amplitude))
+        self.tiles[lane].add_hit(Hit(pad, corrected_time(time, amplitude, record), amplitude), self.edge)
         return True
 
     def set_vertex(self, vertex):
         self.vertex = vertex & 0xFFFF
 
-    def cluster_ready(self):
+    def cluster_ready(self, tile=None):
+        """Whether cluster_ready may be high before the next edge (slots and credits aside)."""
+        if tile is not None and (self.lanes.hold >> tile) & 1:
+            return False
         return not (self.load or self.bist_active)
 
     def cluster(self, tile, word):
         """A cluster accepted at a port edge; returns its tag word."""
+        return self.step(clusters={tile: word})[1][tile]
+
+    def _cluster(self, tile, word):
         if not self.cluster_ready():
             raise ValueError("cluster offered while the SRAMs are held")
         region, cluster_id, _ = unpack_cluster(word)
@@ -308,7 +456,7 @@ class Tagger:
     @staticmethod
     def decode(address):
         """Returns (kind, index, word, half) or None for an unmapped address."""
-        if address in (CONTROL, STATUS, MATCH_CUT, FINAL_CUT):
+        if address in (CONTROL, STATUS, MATCH_CUT, FINAL_CUT, LANE_ENABLE):
             return ("register", address, 0, 0)
         if CALIBRATION_BASE <= address < CALIBRATION_BASE + TILES * CALIBRATION_LANE_STRIDE:
             offset = address - CALIBRATION_BASE
@@ -328,7 +476,10 @@ class Tagger:
     def table_port_open(self):
         return self.load and not self.bist_active
 
-    def write(self, address, data, strobe=0xF):
+    def write(self, address, data, strobe=0xF, handshake=None):
+        """An AXI write. A LANE_ENABLE write given its handshake edge takes effect as the core
+        edges pass; without one, its handshake is the next edge and the write returns once it
+        has taken effect and any flush it started has ended."""
         target = self.decode(address)
         if target is None:
             return DECERR
@@ -337,7 +488,14 @@ class Tagger:
         kind, index, word, half = target
         data &= 0xFFFFFFFF
         if kind == "register":
-            if index == CONTROL:
+            if index == LANE_ENABLE:
+                if handshake is None:
+                    self.lanes.write(self.edge + 1, data)
+                    self.idle(1 + WRITE_EFFECT)
+                    self.flush_idle()
+                else:
+                    self.lanes.write(handshake, data)
+            elif index == CONTROL:
                 self.load = bool(data & 1)
             elif index == MATCH_CUT:
                 self.match_cut = data & 0xFF
@@ -367,6 +525,8 @@ class Tagger:
                 return OKAY, int(self.table_port_open()) | (int(self.bist_active) << 1)
             if index == MATCH_CUT:
                 return OKAY, self.match_cut
+            if index == LANE_ENABLE:
+                return OKAY, self.lanes.register
             return OKAY, self.final_cut
         if not self.table_port_open():
             return SLVERR, 0

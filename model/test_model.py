@@ -1,7 +1,7 @@
 import pytest
 
-from egt_model import (WINDOW_DEPTH, DECERR, OKAY, SLVERR, CONTROL, FINAL_CUT, MATCH_CUT, STATUS, Hit, Tag,
-                       Tagger, calibration_address, corrected_time, evaluate, evaluate_groups,
+from egt_model import (WINDOW_DEPTH, DECERR, OKAY, SLVERR, CONTROL, FINAL_CUT, LANE_ENABLE, MATCH_CUT, STATUS,
+                       TILES, Hit, Tag, Tagger, calibration_address, corrected_time, evaluate, evaluate_groups,
                        frame_difference, hardware_numerator, make_record, pack_cluster,
                        pack_hit, pack_table, pack_tag, table_address, unpack_tag)
 
@@ -330,7 +330,8 @@ def test_register_map():
     assert tagger.write(FINAL_CUT, 9, strobe=0x7) == SLVERR
     assert tagger.read(FINAL_CUT) == (OKAY, 4)
     # unmapped
-    assert tagger.write(0x00010, 1) == DECERR
+    assert tagger.write(0x00014, 1) == DECERR
+    assert tagger.read(0x00014) == (DECERR, 0)
     assert tagger.read(0x14000)[0] == DECERR
     assert tagger.read(0x21000)[0] == DECERR
     # table accesses with LOAD clear
@@ -394,3 +395,323 @@ def test_oldest_entry_alone_in_group_b():
     tagger.hit(2, pack_hit(1023, 0, 0))
     tag = unpack_tag(tagger.cluster(2, pack_cluster(4, 0x0B0B)))
     assert (tag.tagged, tag.difference, tag.seed_pad, tag.count) == (False, 39, 100, 2)
+
+
+# lane enable
+# every lane calibrated with zero records on pads 0 to 63, so the corrected time is the
+# hit's time; region 1 of every table covers those pads with F = 100, and the vertex is 0
+EXPECTED_TIME = 100
+
+
+def lane_tagger():
+    tagger = Tagger()
+    tagger.write(CONTROL, 1)
+    for lane in range(TILES):
+        for word in range(16):
+            tagger.write(calibration_address(lane, word, 0), 0)
+            tagger.write(calibration_address(lane, word, 1), 0)
+    for column in range(4):
+        tagger.write(table_address(column, 1), pack_table(0, 63, EXPECTED_TIME))
+    tagger.write(CONTROL, 0)
+    return tagger
+
+
+def near_hit(pad, difference=5, amplitude=1000):
+    return pack_hit(pad, EXPECTED_TIME + difference, amplitude)
+
+
+def fill(tagger, lanes, count=WINDOW_DEPTH):
+    for index in range(count):
+        tagger.step(hits={lane: near_hit(index % 60 + 2) for lane in lanes})
+
+
+def probe(tile):
+    return pack_cluster(1, 0x1000 + tile)
+
+
+def test_lane_enable_register():
+    tagger = Tagger()
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFF)
+    assert tagger.write(LANE_ENABLE, 0xFFFFFF5A) == OKAY
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0x5A)
+    for strobe in (0x7, 0xE, 0x1, 0x0):
+        assert tagger.write(LANE_ENABLE, 0xFF, strobe=strobe) == SLVERR
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0x5A)
+    assert tagger.write(0x00014, 0xFF) == DECERR
+    assert tagger.read(0x00014) == (DECERR, 0)
+    assert tagger.read(0x0FFFC) == (DECERR, 0)
+    # a register access, so LOAD does not refuse it
+    assert tagger.write(CONTROL, 1) == OKAY
+    assert tagger.write(LANE_ENABLE, 0xC3) == OKAY
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xC3)
+    tagger.core_reset()
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xC3)
+    tagger.axi_reset()
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFF)
+
+
+def accepted_edges(tagger, lane, count):
+    edges = []
+    for _ in range(count):
+        if lane in tagger.step(hits={lane: near_hit(3)})[0]:
+            edges.append(tagger.edge)
+    return edges
+
+
+def test_disable_takes_effect_at_h_plus_3():
+    tagger = lane_tagger()
+    handshake = tagger.edge + 1
+    assert tagger.write(LANE_ENABLE, 0xFB, handshake=handshake) == OKAY
+    assert accepted_edges(tagger, 2, 6) == [handshake, handshake + 1, handshake + 2]
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFB)
+
+
+def test_register_held_from_h_plus_2():
+    tagger = lane_tagger()
+    handshake = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0x7F, handshake=handshake)
+    tagger.idle(2)
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFF)
+    tagger.idle(1)
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0x7F)
+
+
+def test_enable_takes_effect_at_h_plus_3():
+    tagger = lane_tagger()
+    tagger.write(LANE_ENABLE, 0xFB)
+    handshake = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFF, handshake=handshake)
+    assert accepted_edges(tagger, 2, 6) == [handshake + 3, handshake + 4, handshake + 5]
+    assert not tagger.lanes.pending
+
+
+def flush_trace(tagger, edges, lanes=range(TILES)):
+    """cluster_ready hold and tile reset register after each of the next edges."""
+    hold = {lane: [] for lane in lanes}
+    reset = {lane: [] for lane in lanes}
+    for _ in range(edges):
+        tagger.step()
+        for lane in lanes:
+            if (tagger.lanes.hold >> lane) & 1:
+                hold[lane].append(tagger.edge)
+            if (tagger.lanes.tile_reset >> lane) & 1:
+                reset[lane].append(tagger.edge)
+    return hold, reset
+
+
+def test_review_e1_flush_edges():
+    tagger = lane_tagger()
+    handshake = tagger.edge + 1
+    start = handshake + 3
+    tagger.write(LANE_ENABLE, 0xDF, handshake=handshake)
+    hold, reset = flush_trace(tagger, 40)
+    assert hold[5] == list(range(start, start + 22))
+    assert reset[5] == [start + 19, start + 20]
+    assert all(not hold[lane] and not reset[lane] for lane in range(TILES) if lane != 5)
+
+
+def test_review_e1_cluster_at_e_is_the_last():
+    # the hit at E-1 is the last one accepted and seeds the cluster accepted at E;
+    # clusters after it wait for E+22 and find an empty window
+    tagger = lane_tagger()
+    fill(tagger, [5])
+    handshake = tagger.edge + 1
+    start = handshake + 3
+    tagger.write(LANE_ENABLE, 0xDF, handshake=handshake)
+    tagger.step(hits={5: near_hit(9)})
+    tagger.step(hits={5: near_hit(9)})
+    assert 5 in tagger.step(hits={5: near_hit(40, 0)})[0]
+    assert tagger.edge == start - 1
+    accepted, tags = tagger.step(hits={5: near_hit(41, 0)}, clusters={5: probe(5)})
+    assert 5 not in accepted
+    tag = unpack_tag(tags[5])
+    assert tag.tagged and tag.seed_pad == 40
+    for _ in range(22):
+        with pytest.raises(ValueError):
+            tagger.step(hits={5: near_hit(3)}, clusters={5: probe(5)})
+    assert tagger.edge == start + 22
+    tag = unpack_tag(tagger.cluster(5, probe(5)))
+    assert (tag.tagged, tag.matched, tag.difference, tag.seed_pad, tag.count) == (False, False, 0, 0, 0)
+    assert (tag.tile, tag.region, tag.cluster_id) == (5, 1, 0x1005)
+
+
+def test_review_e1_transaction_level():
+    # a full window of matching hits, the lane disabled: every later cluster is unmatched,
+    # and hits accepted after the lane is enabled again match
+    tagger = lane_tagger()
+    fill(tagger, [2])
+    assert unpack_tag(tagger.cluster(2, probe(2))).matched
+    tagger.write(LANE_ENABLE, 0xFB)
+    fill(tagger, [2])
+    for _ in range(3):
+        assert not unpack_tag(tagger.cluster(2, probe(2))).matched
+    tagger.write(LANE_ENABLE, 0xFF)
+    assert tagger.hit(2, near_hit(30, 1))
+    tag = unpack_tag(tagger.cluster(2, probe(2)))
+    assert (tag.tagged, tag.seed_pad, tag.count, tag.difference) == (True, 30, 1, 1)
+
+
+def test_other_lanes_unaffected_by_a_flush():
+    tagger = lane_tagger()
+    fill(tagger, range(TILES))
+    tagger.write(LANE_ENABLE, 0xEF, handshake=tagger.edge + 1)
+    for _ in range(30):
+        accepted, tags = tagger.step(hits={lane: near_hit(7) for lane in range(TILES)},
+                                     clusters={tile: probe(tile) for tile in range(TILES) if tile != 4})
+        assert all(unpack_tag(word).matched for word in tags.values())
+    assert accepted == set(range(TILES)) - {4}
+
+
+def test_several_lanes_flush_together():
+    tagger = lane_tagger()
+    fill(tagger, range(TILES))
+    handshake = tagger.edge + 1
+    start = handshake + 3
+    tagger.write(LANE_ENABLE, 0x5A, handshake=handshake)
+    hold, reset = flush_trace(tagger, 40)
+    for lane in range(TILES):
+        if lane in (0, 2, 5, 7):
+            assert hold[lane] == list(range(start, start + 22))
+            assert reset[lane] == [start + 19, start + 20]
+        else:
+            assert not hold[lane] and not reset[lane]
+    for tile in range(TILES):
+        assert unpack_tag(tagger.cluster(tile, probe(tile))).matched == (tile in (1, 3, 4, 6))
+
+
+def test_restart_before_the_reset_began():
+    # lane 1 off at E1, lane 6 off at E2 = E1+10: both end together
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFD, handshake=first)
+    tagger.write(LANE_ENABLE, 0xBD, handshake=first + 10)
+    hold, reset = flush_trace(tagger, 60, lanes=[1, 6])
+    start, restart = first + 3, first + 13
+    assert hold[1] == list(range(start, restart + 22))
+    assert hold[6] == list(range(restart, restart + 22))
+    assert reset[1] == reset[6] == [restart + 19, restart + 20]
+
+
+def test_restart_after_the_reset_began():
+    # lane 1 off at E1, lane 6 off at E2 = E1+20: tile 1 stays in reset without a break
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFD, handshake=first)
+    tagger.write(LANE_ENABLE, 0xBD, handshake=first + 20)
+    hold, reset = flush_trace(tagger, 70, lanes=[1, 6])
+    start, restart = first + 3, first + 23
+    assert hold[1] == list(range(start, restart + 22))
+    assert reset[1] == list(range(start + 19, restart + 21))
+    assert reset[6] == [restart + 19, restart + 20]
+
+
+def test_writing_the_current_value():
+    tagger = lane_tagger()
+    tagger.write(LANE_ENABLE, 0xFF, handshake=tagger.edge + 1)
+    hold, reset = flush_trace(tagger, 30)
+    assert not any(hold.values()) and not any(reset.values())
+    tagger.write(LANE_ENABLE, 0xF7)
+    tagger.write(LANE_ENABLE, 0xF7, handshake=tagger.edge + 1)
+    hold, reset = flush_trace(tagger, 30)
+    assert not any(hold.values()) and not any(reset.values())
+
+
+def test_enable_during_own_flush():
+    # hits of the lane are accepted from the enable's E3; those that reach the tile
+    # (three edges later) before its reset ends at E+21 are cleared
+    tagger = lane_tagger()
+    fill(tagger, [3])
+    first = tagger.edge + 1
+    start = first + 3
+    tagger.write(LANE_ENABLE, 0xF7, handshake=first)
+    tagger.write(LANE_ENABLE, 0xFF, handshake=first + 8)
+    accepted = []
+    for index in range(30):
+        if 3 in tagger.step(hits={3: near_hit(index + 2, 1)})[0]:
+            accepted.append(tagger.edge)
+    assert accepted == [first, first + 1, first + 2] + list(range(start + 8, tagger.edge + 1))
+    assert list(tagger.tiles[3].edges) == list(range(start + 19, tagger.edge + 1))
+    assert (tagger.lanes.hold >> 3) & 1 == 0
+    tag = unpack_tag(tagger.cluster(3, probe(3)))
+    assert tag.matched and tag.count >= 1
+
+
+def test_enable_during_flush_hold_unchanged():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xF7, handshake=first)
+    tagger.write(LANE_ENABLE, 0xFF, handshake=first + 8)
+    hold, reset = flush_trace(tagger, 40, lanes=[3])
+    assert hold[3] == list(range(first + 3, first + 25))
+    assert reset[3] == [first + 22, first + 23]
+
+
+def test_core_reset_ends_a_flush():
+    tagger = lane_tagger()
+    fill(tagger, [4])
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xEF, handshake=first)
+    tagger.idle(8)
+    assert (tagger.lanes.hold >> 4) & 1
+    for _ in range(16):
+        tagger.step(hits={4: near_hit(5)}, core_reset=True)
+    assert tagger.lanes.hold == 0 and tagger.lanes.tile_reset == 0
+    # no flush starts for the lane that is still disabled, and its hits stay dropped
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xEF)
+    assert 4 not in tagger.step(hits={4: near_hit(5)})[0]
+    assert not unpack_tag(tagger.cluster(4, probe(4))).matched
+    hold, reset = flush_trace(tagger, 30)
+    assert not any(hold.values()) and not any(reset.values())
+
+
+def test_core_reset_between_handshake_and_effect():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xEF, handshake=first)
+    tagger.step()
+    for _ in range(16):
+        tagger.step(core_reset=True)
+    hold, reset = flush_trace(tagger, 30)
+    assert not any(hold.values()) and not any(reset.values())
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xEF)
+
+
+def test_axi_reset_during_a_flush():
+    # the register is 0xFF from the reset's AXI edge and the lane takes hits from the
+    # next edge; the flush runs on, and its tile reset clears the hits that reach the tile first
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    start = first + 3
+    tagger.write(LANE_ENABLE, 0xBF, handshake=first)
+    tagger.idle(3)
+    accepted, _ = tagger.step(hits={6: near_hit(2)}, axi_reset=True)
+    assert tagger.edge == start and not accepted
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFF)
+    assert tagger.match_cut == 16
+    edges = accepted_edges(tagger, 6, 30)
+    assert edges == list(range(start + 1, tagger.edge + 1))
+    assert list(tagger.tiles[6].edges) == list(range(start + 19, tagger.edge + 1))
+    assert tagger.lanes.hold == 0
+
+
+def test_axi_reset_starts_no_flush():
+    tagger = lane_tagger()
+    tagger.write(LANE_ENABLE, 0x00)
+    tagger.step(axi_reset=True)
+    hold, reset = flush_trace(tagger, 30)
+    assert not any(hold.values()) and not any(reset.values())
+    assert accepted_edges(tagger, 0, 1) == [tagger.edge]
+
+
+def test_flush_runs_through_load():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFE, handshake=first)
+    tagger.idle(5)
+    tagger.write(CONTROL, 1)
+    hold, reset = flush_trace(tagger, 30, lanes=[0])
+    assert hold[0] == list(range(first + 5, first + 25))
+    assert reset[0] == [first + 22, first + 23]
+    assert not tagger.cluster_ready(1)
+    tagger.write(CONTROL, 0)
+    assert tagger.cluster_ready(0) and tagger.cluster_ready(1)

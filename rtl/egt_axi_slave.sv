@@ -30,6 +30,7 @@ module egt_axi_slave
   output logic                   load,
   output logic [CUT_W-1:0]       match_cut,
   output logic [CUT_W-1:0]       final_cut,
+  output logic [TILES-1:0]       lane_enable,
 
   // status from the core
   input  logic                   load_active,
@@ -56,6 +57,7 @@ module egt_axi_slave
 
   localparam logic [CUT_W-1:0] MATCH_CUT_RESET = 8'd16;
   localparam logic [CUT_W-1:0] FINAL_CUT_RESET = 8'd4;
+  localparam logic [AXI_ADDR_W-1:0] LANE_ENABLE_ADDRESS = 18'h00010;
 
   typedef enum logic [1:0] {
     ACCESS_IDLE,
@@ -67,6 +69,7 @@ module egt_axi_slave
   // decoded address
   typedef struct packed {
     logic                   register_space;
+    logic                   lane_enable;
     logic                   calibration;
     logic                   cluster_table;
     logic [1:0]             register_index;
@@ -78,6 +81,7 @@ module egt_axi_slave
   function automatic decode_t decode(input logic [AXI_ADDR_W-1:0] address);
     decode_t result;
     result.register_space = address[AXI_ADDR_W-1:4] == '0;
+    result.lane_enable = address[AXI_ADDR_W-1:2] == LANE_ENABLE_ADDRESS[AXI_ADDR_W-1:2];
     result.calibration = address[AXI_ADDR_W-1:14] == 4'b0100;
     result.cluster_table = address[AXI_ADDR_W-1:12] == 6'b100000;
     result.register_index = address[3:2];
@@ -90,6 +94,7 @@ module egt_axi_slave
   logic                   control_load_q;
   logic [CUT_W-1:0]       match_cut_q;
   logic [CUT_W-1:0]       final_cut_q;
+  logic [TILES-1:0]       lane_enable_q;
   logic [AXI_DATA_W-1:0]  staging_q;
   logic                   table_allowed;
 
@@ -148,6 +153,7 @@ module egt_axi_slave
       control_load_q <= 1'b0;
       match_cut_q <= MATCH_CUT_RESET;
       final_cut_q <= FINAL_CUT_RESET;
+      lane_enable_q <= '1;
       staging_q <= '0;
     end else begin
       case (write_state_q)
@@ -160,7 +166,7 @@ module egt_axi_slave
           write_state_q <= ACCESS_RESPONSE;
           bvalid_q <= 1'b1;
           bresp_q <= OKAY;
-          if (!write_decode.register_space && !write_decode.calibration && !write_decode.cluster_table) begin
+          if (!write_decode.register_space && !write_decode.lane_enable && !write_decode.calibration && !write_decode.cluster_table) begin
             bresp_q <= DECERR;
           end else if (!write_strobes_q) begin
             bresp_q <= SLVERR;
@@ -171,6 +177,8 @@ module egt_axi_slave
               2'd3:    final_cut_q <= write_data_q[CUT_W-1:0];
               default: ;
             endcase
+          end else if (write_decode.lane_enable) begin
+            lane_enable_q <= write_data_q[TILES-1:0];
           end else if (!table_allowed) begin
             bresp_q <= SLVERR;
           end else if (write_decode.calibration && !write_decode.upper_half) begin
@@ -251,10 +259,12 @@ module egt_axi_slave
           rvalid_q <= 1'b1;
           rresp_q <= OKAY;
           rdata_q <= '0;
-          if (!read_decode.register_space && !read_decode.calibration && !read_decode.cluster_table) begin
+          if (!read_decode.register_space && !read_decode.lane_enable && !read_decode.calibration && !read_decode.cluster_table) begin
             rresp_q <= DECERR;
           end else if (read_decode.register_space) begin
             rdata_q <= register_data;
+          end else if (read_decode.lane_enable) begin
+            rdata_q <= AXI_DATA_W'(lane_enable_q);
           end else if (!table_allowed) begin
             rresp_q <= SLVERR;
           end else begin
@@ -302,6 +312,7 @@ module egt_axi_slave
   assign load = control_load_q;
   assign match_cut = match_cut_q;
   assign final_cut = final_cut_q;
+  assign lane_enable = lane_enable_q;
 
   assign write_request = write_request_q;
   assign write_target = write_decode.target;

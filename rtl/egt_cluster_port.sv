@@ -6,6 +6,7 @@ module egt_cluster_port
   input  logic                       port_rst_n,
   input  logic                       scan_en,
   input  logic                       stop,
+  input  logic [1:0]                 flush,
 
   // cluster ports of the column's two tiles, upper row first
   input  logic [1:0]                 cluster_valid,
@@ -80,7 +81,7 @@ module egt_cluster_port
       if (!rst_n) begin
         ready_q[tile] <= 1'b0;
       end else begin
-        ready_q[tile] <= (slot_q == (tile == 0)) && (credits_q[tile] != CREDIT_W'(port_valid_q[tile])) && !stop;
+        ready_q[tile] <= (slot_q == (tile == 0)) && (credits_q[tile] != CREDIT_W'(port_valid_q[tile])) && !stop && !flush[tile];
       end
     end
 

@@ -5,6 +5,7 @@ module egt_lane
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    stop,
+  input  logic                    enable,
 
   // hit port
   input  logic                    hit_valid,
@@ -72,7 +73,7 @@ module egt_lane
     if (!rst_n) begin
       port_valid_q <= 1'b0;
     end else begin
-      port_valid_q <= hit_valid && !stop;
+      port_valid_q <= hit_valid && !stop && enable;
     end
   end
 

@@ -68,6 +68,12 @@ module egt_top
   logic [CUT_W-1:0]               match_cut;
   logic [CUT_W-1:0]               final_cut;
 
+  // lane enable and the flush of a disabled lane's tile
+  logic [TILES-1:0]               lane_enable;
+  logic [TILES-1:0]               hold_clusters;
+  logic [TILES-1:0]               tile_reset;
+  logic [TILES-1:0]               tile_in_reset;
+
   // table accesses
   logic                           write_request;
   logic [3:0]                     write_target;
@@ -162,6 +168,7 @@ module egt_top
       .rst_n          (core_reset_n),
       .scan_en        (scan_en),
       .stop           (stop),
+      .enable         (lane_enable[lane]),
       .hit_valid      (hit_valid[lane]),
       .hit_data       (hit_data[HIT_W*lane +: HIT_W]),
       .tile_hit_valid (tile_hit_valid[lane]),
@@ -192,6 +199,7 @@ module egt_top
       .port_rst_n         (core_rst_n),
       .scan_en            (scan_en),
       .stop               (stop),
+      .flush              ({hold_clusters[column + COLUMNS], hold_clusters[column]}),
       .cluster_valid      ({cluster_valid[column + COLUMNS], cluster_valid[column]}),
       .cluster_data       ({cluster_data[CLUSTER_W*(column + COLUMNS) +: CLUSTER_W], cluster_data[CLUSTER_W*column +: CLUSTER_W]}),
       .cluster_ready      ({cluster_ready[column + COLUMNS], cluster_ready[column]}),
@@ -234,13 +242,16 @@ module egt_top
     );
   end
 
-  // tiles, each with its own registered copy of the core reset
+  // tiles, each with its own registered copy of the core reset, which the
+  // flush of a disabled lane also pulls low
   for (genvar tile = 0; tile < TILES; tile++) begin : g_tile
     logic tile_rst_n_q;
 
     always_ff @(posedge core_clk) begin
-      tile_rst_n_q <= core_reset_n;
+      tile_rst_n_q <= core_reset_n && !tile_reset[tile];
     end
+
+    assign tile_in_reset[tile] = !tile_rst_n_q;
 
     egt_tile u_tile (
       .clk           (core_clk),
@@ -256,6 +267,15 @@ module egt_top
       .scan_out      ()
     );
   end
+
+  egt_lane_flush u_flush (
+    .clk           (core_clk),
+    .rst_n         (core_reset_n),
+    .lane_enable   (lane_enable),
+    .tile_in_reset (tile_in_reset),
+    .hold_clusters (hold_clusters),
+    .tile_reset    (tile_reset)
+  );
 
   // table load handover and BIST start
   sync_2ff u_bist_run_sync (
@@ -331,6 +351,7 @@ module egt_top
     .load            (control_load),
     .match_cut       (match_cut),
     .final_cut       (final_cut),
+    .lane_enable     (lane_enable),
     .load_active     (table_mode),
     .bist_active     (bist_mode),
     .write_request   (write_request),

@@ -24,6 +24,17 @@ module egt_tb;
   localparam logic [17:0] STATUS = 18'h00004;
   localparam logic [17:0] MATCH_CUT = 18'h00008;
   localparam logic [17:0] FINAL_CUT = 18'h0000C;
+  localparam logic [17:0] LANE_ENABLE = 18'h00010;
+
+  // lane enable timing in core edges from the write handshake h: held from h+2,
+  // in effect from E = h+3; cluster_ready low after E to E+21, the tile's reset
+  // register low after E+19 and E+20; a hit reaches its tile three edges after it
+  localparam int WRITE_EFFECT = 3;
+  localparam int FLUSH_EDGES = 22;
+  localparam int FLUSH_RESET_FIRST = 19;
+  localparam int FLUSH_RESET_END = 21;
+  localparam int HIT_TO_TILE = 3;
+  localparam longint NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -183,6 +194,7 @@ module egt_tb;
     int pad;
     int time_value;
     int amplitude;
+    longint accepted;
   } hit_record;
 
   typedef struct {
@@ -241,6 +253,39 @@ module egt_tb;
   bit file_pending [TILES];
   logic [63:0] file_word [TILES];
   bit no_clusters_expected = 0;
+
+  // LANE_ENABLE as the AXI domain holds it before the current edge, a write due at an
+  // AXI edge, and the core domain's copy and flush sequencer
+  int axi_parity = -1;
+  logic [7:0] lane_enable_held = 8'hFF;
+  logic [7:0] lane_enable_due;
+  longint lane_enable_due_edge = -1;
+  longint lane_write_edge = -1;
+  logic [7:0] lane_seen = 8'hFF;
+  logic [7:0] flush_pending = '0;
+  logic [7:0] flush_reset = '0;
+  logic [7:0] flush_hold = '0;
+  int flush_count = 0;
+  longint flush_start = -1;
+  longint flush_end = -1;
+  longint flush_begin [TILES];
+
+  // cluster_ready against its whole rule (slot, credits, flush), checked where a test asks
+  bit ready_rule = 0;
+  int slot_parity = -1;
+  int outstanding_last [TILES];
+  int outstanding_now [TILES];
+
+  // clusters that must report unmatched, and the expected word of a tile's first cluster after an edge
+  longint unmatched_from [TILES];
+  longint unmatched_until [TILES];
+  longint watch_after [TILES];
+  bit watch_done [TILES];
+  logic [63:0] watch_word [TILES];
+  longint watch_edge [TILES];
+  longint matched_by_tile [TILES];
+  longint measured_lane_hits [TILES];
+  longint measured_tile_tags [TILES];
 
   function automatic int frame_difference(input int a, input int b);
     int value;
@@ -391,6 +436,11 @@ module egt_tb;
     bit in_reset;
     bit uncertain;
     expect_record record;
+    logic [7:0] enable_before;
+    logic [7:0] hold_before;
+    logic [7:0] disabled;
+    logic [7:0] reset_next;
+    bit ready_want;
     cycle++;
     in_reset = (core_rst_n !== 1'b1);
 
@@ -414,6 +464,53 @@ module egt_tb;
         fail($sformatf("unknown handshake cluster_ready %b tag_valid %b", cluster_ready, tag_valid));
     end
 
+    // lane enable and flush, as held before this edge
+    enable_before = lane_enable_held;
+    hold_before = flush_hold;
+    for (int tile = 0; tile < TILES; tile++) begin
+      outstanding_last[tile] = outstanding_now[tile];
+      outstanding_now[tile] = expected[tile].size();
+    end
+    if (in_reset) begin
+      flush_pending = '0;
+      flush_reset = '0;
+      flush_hold = '0;
+      lane_seen = enable_before;
+      slot_parity = -1;
+    end else begin
+      // a tile's own reset acting at this edge clears the hits that have reached it
+      for (int tile = 0; tile < TILES; tile++)
+        if (flush_reset[tile])
+          while (window[tile].size() != 0 && window[tile][0].accepted <= cycle - HIT_TO_TILE) void'(window[tile].pop_front());
+      disabled = lane_seen & ~enable_before;
+      if (disabled != '0) begin
+        for (int tile = 0; tile < TILES; tile++)
+          if (disabled[tile] && !flush_pending[tile]) flush_begin[tile] = cycle;
+        flush_pending |= disabled;
+        flush_count = 0;
+        flush_start = cycle;
+      end else if (flush_pending != '0) begin
+        flush_count++;
+        if (flush_count == FLUSH_EDGES) begin
+          flush_pending = '0;
+          flush_end = cycle;
+        end
+      end
+      lane_seen = enable_before;
+      reset_next = '0;
+      for (int tile = 0; tile < TILES; tile++)
+        if (flush_pending[tile] && (flush_count == FLUSH_RESET_FIRST || flush_count == FLUSH_RESET_FIRST + 1
+                                    || (flush_reset[tile] && flush_count < FLUSH_RESET_END)))
+          reset_next[tile] = 1;
+      flush_reset = reset_next;
+      flush_hold = flush_pending;
+    end
+
+    // slots: tiles 0 to 3 share one parity of edges, tiles 4 to 7 the other
+    if (!in_reset && !uncertain && slot_parity < 0)
+      for (int tile = 0; tile < TILES; tile++)
+        if (cluster_ready[tile] === 1'b1) slot_parity = int'((cycle + (tile >= COLUMNS)) % 2);
+
     // vertex
     if (vertex_valid === 1'b1 && !in_reset) begin
       if (uncertain) fail("bench drove vertex_valid next to a core reset release");
@@ -424,6 +521,17 @@ module egt_tb;
     for (int index = 0; index < TILES; index++) begin
       if (cluster_ready[index] === 1'b1 && cluster_ready[(index + 4) % TILES] === 1'b1)
         fail($sformatf("cluster_ready of tiles %0d and %0d together", index, (index + 4) % TILES));
+      if (hold_before[index] && cluster_ready[index] !== 1'b0)
+        fail($sformatf("cluster_ready[%0d] %b after edge %0d, in the flush from edge %0d (last disable at edge %0d)",
+                       index, cluster_ready[index], cycle - 1, flush_begin[index], flush_start));
+      if (ready_rule && !in_reset && !uncertain && hit_mode == 0 && !no_clusters_expected && slot_parity >= 0) begin
+        ready_want = !hold_before[index] && ((cycle + (index >= COLUMNS)) % 2 == slot_parity)
+                     && outstanding_last[index] < CREDITS;
+        if (cluster_ready[index] !== ready_want)
+          fail($sformatf("cluster_ready[%0d] %b after edge %0d, expected %b (slot %0d, %0d credits in use, flush hold %b)",
+                         index, cluster_ready[index], cycle - 1, ready_want, (cycle + (index >= COLUMNS)) % 2 == slot_parity,
+                         outstanding_last[index], hold_before[index]));
+      end
       if (cluster_valid[index] && cluster_ready[index] === 1'b1 && !in_reset) begin
         if (no_clusters_expected) fail($sformatf("tile %0d accepted a cluster while the SRAMs are held", index));
         record.word = expect_tag(index, cluster_data[40 * index +: 40], match_cut, final_cut);
@@ -438,12 +546,18 @@ module egt_tb;
         accepted_count[index]++;
         if (record.word[63]) tagged_count++;
         if (record.word[62]) matched_count++;
+        if (record.word[62]) matched_by_tile[index]++;
+        if (watch_after[index] >= 0 && cycle > watch_after[index] && !watch_done[index]) begin
+          watch_word[index] = record.word;
+          watch_edge[index] = cycle;
+          watch_done[index] = 1;
+        end
       end
     end
 
     // hits
     for (int lane = 0; lane < TILES; lane++) begin
-      if (hit_valid[lane] && !in_reset) begin
+      if (hit_valid[lane] && !in_reset && enable_before[lane]) begin
         if (uncertain || hit_mode == 2) fail($sformatf("bench drove lane %0d where acceptance is not known", lane));
         else if (hit_mode == 0) begin
           hit_record hit;
@@ -452,9 +566,11 @@ module egt_tb;
           hit.pad = int'(hit_data[36 * lane + 26 +: 10]);
           hit.time_value = corrected(lane, hit_data[36 * lane +: 36]);
           hit.amplitude = int'(hit_data[36 * lane +: 14]);
+          hit.accepted = cycle;
           window[lane].push_back(hit);
           if (window[lane].size() > window_depth) void'(window[lane].pop_front());
           if (measuring) measured_hits++;
+          if (measuring) measured_lane_hits[lane]++;
         end
       end
     end
@@ -486,6 +602,10 @@ module egt_tb;
         else if (expected[tile].size() == 0) fail($sformatf("stream %0d: tag word %h with no cluster outstanding on tile %0d", column, word, tile));
         else begin
           record = expected[tile].pop_front();
+          if (measuring) measured_tile_tags[tile]++;
+          if (record.accepted >= unmatched_from[tile] && record.accepted <= unmatched_until[tile] && word[62] !== 1'b0)
+            fail($sformatf("tile %0d cluster of cycle %0d matched (tag %h) with its lane disabled since edge %0d",
+                           tile, record.accepted, word, unmatched_from[tile] - 1));
           if (word !== record.word && !(record.has_alternative && word === record.alternative))
             fail($sformatf("tile %0d cluster of cycle %0d: tag %h, expected %h%s", tile, record.accepted, word, record.word,
                            record.has_alternative ? $sformatf(" or %h", record.alternative) : ""));
@@ -509,7 +629,35 @@ module egt_tb;
     bus_history[0] = bus_in;
     if (bus_history_count < 2) bus_history_count++;
 
+    // LANE_ENABLE at an AXI edge: the reset, a write due now, a write handshake
+    if (axi_parity >= 0 && cycle % 2 == axi_parity) begin
+      if (axi_rst_n !== 1'b1) begin
+        lane_enable_held = 8'hFF;
+        lane_enable_due_edge = -1;
+      end else begin
+        if (lane_enable_due_edge == cycle) begin
+          lane_enable_held = lane_enable_due;
+          lane_enable_due_edge = -1;
+        end
+        if (core_rst_n === 1'b1 && axi_awvalid === 1'b1 && axi_awready === 1'b1 && axi_wvalid === 1'b1
+            && axi_wready === 1'b1 && axi_awaddr[17:2] == LANE_ENABLE[17:2]) begin
+          lane_write_edge = cycle;
+          if (axi_wstrb == 4'hF) begin
+            lane_enable_due = axi_wdata[7:0];
+            lane_enable_due_edge = cycle + 2;
+          end
+        end
+      end
+    end
+
     if (measuring) measured_cycles++;
+  end
+
+  // the parity of the core edges that are AXI edges
+  initial begin
+    @(posedge core_clk);
+    #(quarter_ns);
+    axi_parity = int'(axi_clk === 1'b1 ? cycle % 2 : (cycle + 1) % 2);
   end
 
   // AXI monitor
@@ -547,6 +695,8 @@ module egt_tb;
   int stall_left [COLUMNS];
   logic [15:0] vertex_driven = '0;
   int region_limit = 0;
+  int hit_region [TILES];
+  int cluster_region [TILES];
 
   function automatic logic [35:0] make_hit(input int lane, input int pad, input int target, input int amplitude);
     logic [15:0] record;
@@ -568,6 +718,30 @@ module egt_tb;
     target = (int'(vertex_driven[11:0]) + 70 + random_below(101)) & 12'hFFF;
     amplitude = random_below(20) == 0 ? 0 : random_below(16384);
     return make_hit(lane, pad, target, amplitude);
+  endfunction
+
+  // a hit on a pad of a cluster region at a given difference from its expected time
+  function automatic logic [35:0] region_hit(input int lane, input int region, input int pad, input int difference,
+                                             input int amplitude);
+    logic [31:0] table_word;
+    table_word = table_mirror[lane % COLUMNS][region];
+    return make_hit(lane, pad, int'(vertex_driven[11:0]) + int'(table_word[11:0]) + difference, amplitude);
+  endfunction
+
+  // random pad of the region up to pad_last, marked under the match cut but never at a difference below 3
+  function automatic logic [35:0] random_region_hit(input int lane, input int region, input int pad_last = 1023);
+    logic [31:0] table_word;
+    int pad;
+    int spread;
+    int difference;
+    table_word = table_mirror[lane % COLUMNS][region];
+    if (pad_last > int'(table_word[21:12])) pad_last = int'(table_word[21:12]);
+    pad = int'(table_word[31:22]) + random_below(pad_last - int'(table_word[31:22]) + 1);
+    spread = match_cut > 22 ? 20 : match_cut - 2;
+    if (spread < 4) spread = 4;
+    difference = 3 + random_below(spread - 2);
+    if (random_below(2) == 0) difference = -difference;
+    return region_hit(lane, region, pad, difference, 100 + random_below(2000));
   endfunction
 
   function automatic logic [15:0] random_vertex();
@@ -599,7 +773,8 @@ module egt_tb;
       for (int lane = 0; lane < TILES; lane++) begin
         if (hit_lanes[lane]) begin
           hit_valid[lane] = random_below(100) < hit_percent;
-          hit_data[36 * lane +: 36] = random_hit(lane);
+          if (hit_region[lane] < 0) hit_data[36 * lane +: 36] = random_hit(lane);
+          else hit_data[36 * lane +: 36] = random_region_hit(lane, hit_region[lane]);
         end
       end
       if (random_below(100) < vertex_percent) begin
@@ -616,7 +791,10 @@ module egt_tb;
         if (cluster_tiles[tile] && (cluster_taken[tile] || !cluster_valid[tile])) begin
           cluster_taken[tile] = 0;
           cluster_valid[tile] = random_below(100) < cluster_percent;
-          cluster_data[40 * tile +: 40] = {8'(random_below(region_limit)), 16'(random32()), 16'(random32())};
+          if (cluster_region[tile] < 0)
+            cluster_data[40 * tile +: 40] = {8'(random_below(region_limit)), 16'(random32()), 16'(random32())};
+          else
+            cluster_data[40 * tile +: 40] = {8'(cluster_region[tile]), 16'(random32()), 16'(random32())};
         end
       end
     end
@@ -1095,7 +1273,21 @@ module egt_tb;
       accepted_count[tile] = 0;
       cluster_taken[tile] = 0;
       file_pending[tile] = 0;
+      hit_region[tile] = -1;
+      cluster_region[tile] = -1;
+      unmatched_from[tile] = NEVER;
+      unmatched_until[tile] = -1;
+      watch_after[tile] = -1;
+      watch_done[tile] = 0;
+      matched_by_tile[tile] = 0;
+      measured_lane_hits[tile] = 0;
+      measured_tile_tags[tile] = 0;
     end
+    exact_latency = 0;
+    ready_rule = 0;
+    no_clusters_expected = 0;
+    cuts_uncertain = 0;
+    measuring = 0;
     for (int lane = 0; lane < TILES; lane++)
       for (int word = 0; word < 256; word++) calibration_known[lane][word] = 0;
     for (int column = 0; column < COLUMNS; column++)
@@ -1317,13 +1509,13 @@ module egt_tb;
     read_expect(CONTROL, 0, OKAY);
 
     // unmapped addresses
-    write_expect(18'h00010, 1, 4'hF, DECERR);
+    write_expect(18'h00014, 1, 4'hF, DECERR);
     write_expect(18'h0FFFC, 1, 4'hF, DECERR);
     write_expect(18'h14000, 1, 4'hF, DECERR);
     write_expect(18'h1FFFC, 1, 4'hF, DECERR);
     write_expect(18'h21000, 1, 4'hF, DECERR);
     write_expect(18'h3FFFC, 1, 4'hF, DECERR);
-    read_expect(18'h00010, 0, DECERR);
+    read_expect(18'h00014, 0, DECERR);
     read_expect(18'h14000, 0, DECERR);
     read_expect(18'h21000, 0, DECERR);
     read_expect(18'h3FFFC, 0, DECERR);
@@ -2163,9 +2355,888 @@ module egt_tb;
     $display("random: %0d clusters checked, %0d tagged", tag_count, tagged_count);
   endtask
 
+  // lane enable
+  function automatic int pad_low_of(input int tile, input int region);
+    return int'(table_mirror[tile % COLUMNS][region][31:22]);
+  endfunction
+
+  function automatic int pad_high_of(input int tile, input int region);
+    return int'(table_mirror[tile % COLUMNS][region][21:12]);
+  endfunction
+
+  // the edge E of the next LANE_ENABLE write after the one whose handshake was 'previous'
+  task automatic wait_effect(input longint previous, output longint start);
+    for (int waited = 0; waited < 100 && lane_write_edge == previous; waited++) core_cycles(1);
+    while (cycle < lane_write_edge + WRITE_EFFECT) core_cycles(1);
+    start = lane_write_edge + WRITE_EFFECT;
+  endtask
+
+  // a LANE_ENABLE write with its handshake at a chosen AXI edge: the ready outputs rise one
+  // AXI cycle after the valids are seen, so the valids go out four core edges before it
+  task automatic lane_write_at(input logic [7:0] value, input longint handshake);
+    longint previous;
+    int waited;
+    if (handshake - 4 < cycle || (handshake % 2) != axi_parity)
+      fail($sformatf("LANE_ENABLE write asked for at edge %0d from edge %0d", handshake, cycle));
+    while (cycle < handshake - 4) core_cycles(1);
+    previous = lane_write_edge;
+    axi_awaddr = LANE_ENABLE;
+    axi_wdata = 32'(value);
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1;
+    axi_wvalid = 1;
+    for (waited = 0; waited < 40 && lane_write_edge == previous; waited++) core_cycles(1);
+    axi_awvalid = 0;
+    axi_wvalid = 0;
+    if (lane_write_edge != handshake)
+      fail($sformatf("LANE_ENABLE write handshake at edge %0d, expected %0d from valids at edge %0d",
+                     lane_write_edge, handshake, handshake - 4));
+    axi_bready = 1;
+    waited = 0;
+    forever begin
+      @(posedge axi_clk);
+      if (axi_bvalid === 1'b1) break;
+      waited++;
+      if (waited > 50) break;
+    end
+    if (axi_bvalid !== 1'b1 || axi_bresp !== OKAY)
+      fail($sformatf("LANE_ENABLE write of %h at edge %0d: bvalid %b, response %b", value, handshake, axi_bvalid, axi_bresp));
+    #(quarter_ns);
+    axi_bready = 0;
+  endtask
+
+  // the next AXI edge at least 'ahead' core edges from now
+  function automatic longint axi_edge_after(input int ahead);
+    longint edge_number;
+    edge_number = cycle + ahead;
+    if (edge_number % 2 != axi_parity) edge_number++;
+    return edge_number;
+  endfunction
+
+  // the first cluster of a tile accepted after the watched edge, as the scoreboard expects it
+  task automatic check_watch(input int tile, input int pad, input int count, input int difference, input string what);
+    for (int waited = 0; waited < 40 && !watch_done[tile]; waited++) core_cycles(1);
+    if (!watch_done[tile]) fail($sformatf("tile %0d took no cluster after edge %0d (%s)", tile, watch_after[tile], what));
+    else if (watch_word[tile][63:62] != 2'b11 || watch_word[tile][22:13] != 10'(pad) || watch_word[tile][12:7] != 6'(count)
+             || watch_word[tile][34:23] != 12'(difference))
+      fail($sformatf("tile %0d cluster of edge %0d is expected as %h, not seeded at pad %0d with %0d hits and D %0d (%s)",
+                     tile, watch_edge[tile], watch_word[tile], pad, count, difference, what));
+    watch_after[tile] = -1;
+  endtask
+
+  // after a core reset a tile's cluster_ready must rise with that of a tile in the same slots
+  task automatic same_return(input int tile, input int mate);
+    longint first [2];
+    @(posedge core_rst_n);
+    first[0] = -1;
+    first[1] = -1;
+    for (int waited = 0; waited < 40 && (first[0] < 0 || first[1] < 0); waited++) begin
+      core_cycles(1);
+      if (first[0] < 0 && cluster_ready[tile] === 1'b1) first[0] = cycle;
+      if (first[1] < 0 && cluster_ready[mate] === 1'b1) first[1] = cycle;
+    end
+    if (first[0] < 0 || first[0] != first[1])
+      fail($sformatf("after the core reset cluster_ready[%0d] rose after edge %0d, cluster_ready[%0d] after edge %0d",
+                     tile, first[0], mate, first[1]));
+  endtask
+
+  task automatic reload_tables();
+    for (int lane = 0; lane < TILES; lane++)
+      for (int word = 0; word < 256; word++)
+        if (calibration_known[lane][word]) write_calibration(lane, word, calibration_mirror[lane][word]);
+    for (int column = 0; column < COLUMNS; column++)
+      for (int word = 0; word < 256; word++)
+        if (table_known[column][word]) write_table(column, word, table_mirror[column][word]);
+  endtask
+
+  // every tile on a region of its own, and every lane's hits on that region's pads
+  task automatic own_regions();
+    for (int tile = 0; tile < TILES; tile++) begin
+      cluster_region[tile] = tile;
+      hit_region[tile] = tile;
+    end
+  endtask
+
+  // LANE_ENABLE, restoring every lane; clusters accepted up to its E stay unmatched where asked
+  task automatic enable_all();
+    write_expect(LANE_ENABLE, 32'hFF, 4'hF, OKAY);
+    for (int tile = 0; tile < TILES; tile++)
+      if (unmatched_until[tile] == NEVER) unmatched_until[tile] = lane_write_edge + WRITE_EFFECT;
+  endtask
+
+  task automatic run_lane_register();
+    start_up(32, 16, 3);
+    tap_reset();
+
+    // reset value, read-back, reserved bits
+    read_expect(LANE_ENABLE, 32'hFF, OKAY);
+    write_expect(LANE_ENABLE, 32'hFFFFFF5A, 4'hF, OKAY);
+    read_expect(LANE_ENABLE, 32'h5A, OKAY);
+    read_expect(LANE_ENABLE | 18'h3, 32'h5A, OKAY);
+    for (int lane = 0; lane < TILES; lane++) begin
+      write_expect(LANE_ENABLE, 32'h1 << lane, 4'hF, OKAY);
+      read_expect(LANE_ENABLE, 32'h1 << lane, OKAY);
+    end
+    write_expect(LANE_ENABLE, 32'h0000_0100, 4'hF, OKAY);
+    read_expect(LANE_ENABLE, 32'h0, OKAY);
+    write_expect(LANE_ENABLE, 32'h3C, 4'hF, OKAY);
+
+    // strobes
+    write_expect(LANE_ENABLE, 32'hFF, 4'h7, SLVERR);
+    write_expect(LANE_ENABLE, 32'hFF, 4'hE, SLVERR);
+    write_expect(LANE_ENABLE, 32'hFF, 4'h1, SLVERR);
+    write_expect(LANE_ENABLE, 32'hFF, 4'h0, SLVERR);
+    read_expect(LANE_ENABLE, 32'h3C, OKAY);
+
+    // the rest of the register page stays unmapped
+    write_expect(18'h00014, 32'h0, 4'hF, DECERR);
+    read_expect(18'h00014, 0, DECERR);
+    write_expect(18'h00018, 32'h0, 4'hF, DECERR);
+    read_expect(18'h0001C, 0, DECERR);
+    write_expect(18'h0FFFC, 32'h0, 4'hF, DECERR);
+    read_expect(18'h0FFFC, 0, DECERR);
+    read_expect(LANE_ENABLE, 32'h3C, OKAY);
+    read_expect(MATCH_CUT, 16, OKAY);
+    read_expect(FINAL_CUT, 4, OKAY);
+    read_expect(CONTROL, 0, OKAY);
+
+    // a register access, so LOAD does not refuse it
+    set_load(1);
+    write_expect(LANE_ENABLE, 32'hC3, 4'hF, OKAY);
+    read_expect(LANE_ENABLE, 32'hC3, OKAY);
+    set_load(0);
+
+    // the first access after each reset
+    axi_rst_n = 0;
+    axi_cycles(8);
+    axi_rst_n = 1;
+    read_expect(LANE_ENABLE, 32'hFF, OKAY);
+    write_expect(LANE_ENABLE, 32'hA5, 4'hF, OKAY);
+    core_rst_n = 0;
+    core_cycles(16);
+    core_rst_n = 1;
+    read_expect(LANE_ENABLE, 32'hA5, OKAY);
+    core_cycles(RESET_GUARD);
+    tap_port_reset(2);
+    read_expect(LANE_ENABLE, 32'hA5, OKAY);
+    check_idcode("after trst_n with lanes disabled");
+
+    // write and read presented together: the read returns the old or the new value
+    for (int trial = 0; trial < 4; trial++) begin
+      logic [1:0] response;
+      logic [1:0] read_response;
+      logic [31:0] data;
+      logic [7:0] held;
+      logic [7:0] value;
+      held = lane_enable_held;
+      value = 8'(random32());
+      fork
+        axi_write(LANE_ENABLE, 32'(value), 4'hF, response);
+        axi_read(LANE_ENABLE, data, read_response);
+      join
+      if (response !== OKAY || read_response !== OKAY) fail("LANE_ENABLE write and read together not OKAY");
+      else if (data !== 32'(held) && data !== 32'(value))
+        fail($sformatf("LANE_ENABLE read beside a write of %h returned %h, held %h before", value, data, held));
+      read_expect(LANE_ENABLE, 32'(value), OKAY);
+    end
+    write_expect(LANE_ENABLE, 32'hFF, 4'hF, OKAY);
+    core_cycles(30);
+    $display("lane_register: LANE_ENABLE reset value, read-back, strobes, neighbours and resets checked");
+  endtask
+
+  // one lane disabled in mid-traffic with a full window of hits on its tile's cluster region,
+  // then enabled again; at_start tells whether the tile's last cluster before the flush came at E
+  task automatic disable_lane_case(input int lane, output bit at_start);
+    int region;
+    int pad_low;
+    int pad_high;
+    longint previous;
+    longint handshake;
+    longint start;
+    longint counts [TILES];
+    longint matched_before;
+    expect_record last;
+    at_start = 0;
+    region = random_below(WORKLOAD_REGIONS);
+    pad_low = pad_low_of(lane, region);
+    pad_high = pad_high_of(lane, region);
+    cluster_region[lane] = region;
+    hit_lanes[lane] = 0;
+    hit_valid[lane] = 1;
+    for (int count = 0; count < window_depth + 8; count++) begin
+      hit_data[36 * lane +: 36] = random_region_hit(lane, region, pad_high - 2);
+      core_cycles(1);
+    end
+
+    // disabled: the hit of E-1 is the only one at difference 0 and alone on its pads, so a
+    // cluster at E keeps it as a group of one
+    previous = lane_write_edge;
+    handshake = -1;
+    start = -1;
+    fork
+      write_expect(LANE_ENABLE, 32'(~(8'h01 << lane)), 4'hF, OKAY);
+      begin
+        for (int waited = 0; waited < 200 && (start < 0 || cycle < start + 30); waited++) begin
+          if (handshake < 0 && lane_write_edge != previous) handshake = lane_write_edge;
+          // driven now, presented at edge cycle+1
+          if (handshake >= 0 && cycle + 1 == handshake + WRITE_EFFECT - 1)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_high, 0, 16383);
+          else if (handshake >= 0 && cycle + 1 == handshake + WRITE_EFFECT)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_low, 0, 16383);
+          else
+            hit_data[36 * lane +: 36] = random_region_hit(lane, region, pad_high - 2);
+          if (handshake >= 0 && cycle == handshake + WRITE_EFFECT) begin
+            start = cycle;
+            for (int tile = 0; tile < TILES; tile++) counts[tile] = accepted_count[tile];
+            unmatched_from[lane] = start + 1;
+            unmatched_until[lane] = NEVER;
+            if (expected[lane].size() == 0) fail($sformatf("tile %0d has no cluster in flight at E (edge %0d)", lane, start));
+            else begin
+              last = expected[lane][expected[lane].size() - 1];
+              if (last.accepted == start) begin
+                at_start = 1;
+                if (last.word[63:62] != 2'b11 || last.word[22:13] != 10'(pad_high) || last.word[12:7] != 6'd1
+                    || last.word[34:23] != 12'd0)
+                  fail($sformatf("lane %0d: the cluster of E (edge %0d) is expected as %h, not as the hit of E-1 at pad %0d alone",
+                                 lane, start, last.word, pad_high));
+              end else if (last.accepted != start - 1)
+                fail($sformatf("tile %0d took its last cluster before the flush at edge %0d, expected E-1 or E (%0d)",
+                               lane, last.accepted, start));
+            end
+          end
+          core_cycles(1);
+        end
+      end
+    join
+    if (start < 0) begin
+      fail($sformatf("lane %0d: no LANE_ENABLE handshake seen", lane));
+      return;
+    end
+
+    // the other streams at full rate, and this tile back in its first slot from E+22
+    for (int tile = 0; tile < TILES; tile++)
+      if (accepted_count[tile] - counts[tile] != (tile == lane ? 4 : 15))
+        fail($sformatf("lane %0d disabled at edge %0d: tile %0d took %0d clusters in the next 30 edges, expected %0d",
+                       lane, start, tile, accepted_count[tile] - counts[tile], tile == lane ? 4 : 15));
+    if (window[lane].size() != 0) fail($sformatf("bench: tile %0d window holds %0d hits after its flush", lane, window[lane].size()));
+
+    // enabled again: the hit of E-1 is dropped and the hit of E is the window's only one
+    previous = lane_write_edge;
+    handshake = -1;
+    start = -1;
+    fork
+      write_expect(LANE_ENABLE, 32'hFF, 4'hF, OKAY);
+      begin
+        for (int waited = 0; waited < 200 && (start < 0 || cycle < start + 4); waited++) begin
+          if (handshake < 0 && lane_write_edge != previous) handshake = lane_write_edge;
+          hit_valid[lane] = handshake < 0 || cycle + 1 == handshake + WRITE_EFFECT - 1 || cycle + 1 == handshake + WRITE_EFFECT;
+          if (handshake < 0)
+            hit_data[36 * lane +: 36] = random_region_hit(lane, region);
+          else if (cycle + 1 == handshake + WRITE_EFFECT - 1)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_low, 0, 16383);
+          else
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_high, 1, 16383);
+          if (handshake >= 0 && cycle == handshake + WRITE_EFFECT) begin
+            start = cycle;
+            unmatched_until[lane] = start;
+            watch_after[lane] = start;
+            watch_done[lane] = 0;
+          end
+          core_cycles(1);
+        end
+      end
+    join
+    check_watch(lane, pad_high, 1, 1, $sformatf("lane %0d enabled at edge %0d", lane, start));
+
+    // hits fill the window again
+    matched_before = matched_by_tile[lane];
+    hit_valid[lane] = 1;
+    for (int count = 0; count < 24; count++) begin
+      hit_data[36 * lane +: 36] = random_region_hit(lane, region);
+      core_cycles(1);
+    end
+    if (matched_by_tile[lane] == matched_before) fail($sformatf("tile %0d matched nothing after lane %0d was enabled again", lane, lane));
+    hit_lanes[lane] = 1;
+    cluster_region[lane] = -1;
+  endtask
+
+  // a core reset that moves the slots to the other parity of AXI edges
+  task automatic flip_slots();
+    int phase;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      phase = slot_parity ^ axi_parity;
+      core_reset(16 + attempt);
+      vertex_driven = 0;
+      core_cycles(8);
+      if (slot_parity >= 0 && (slot_parity ^ axi_parity) != phase) return;
+    end
+    fail("the slots kept their parity to the AXI edges through three core resets");
+  endtask
+
+  task automatic run_lane_disable();
+    int at_start [TILES];
+    bit last_at_start;
+    start_up(32, 16, 3);
+    load_workload_tables();
+    set_cuts(24, 6);
+    full_traffic();
+    vertex_percent = 2;
+    core_cycles(200);
+    vertex_percent = 0;
+    ready_rule = 1;
+    exact_latency = 1;
+    for (int lane = 0; lane < TILES; lane++) at_start[lane] = 0;
+
+    // the flush starts at a non-AXI edge, so each phase of the slots gives half the tiles a last cluster at E
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) flip_slots();
+      for (int lane = 0; lane < TILES; lane++) begin
+        disable_lane_case(lane, last_at_start);
+        at_start[lane] += int'(last_at_start);
+      end
+    end
+    for (int lane = 0; lane < TILES; lane++)
+      if (at_start[lane] != 1)
+        fail($sformatf("tile %0d took a cluster at E in %0d of the two slot phases, expected one", lane, at_start[lane]));
+    drain(200);
+    $display("lane_disable: each lane disabled and enabled in both slot phases, %0d clusters checked, %0d tagged",
+             tag_count, tagged_count);
+  endtask
+
+  // lane off, then (other >= 0) lane and other off 'gap' edges later, or as soon as the next
+  // write can follow with gap 0, restarting the flush; lane on again inside the flush. Hits of
+  // lane reach its tile from the enable on, and only those of F+19 and later outlive the
+  // tile's reset (F the last disable): here two on one pad at +2 and +4 after hits at 0 on another.
+  task automatic flush_with_enable(input int lane, input int other, input int gap);
+    int region;
+    int pad_low;
+    int pad_high;
+    longint first;
+    longint last;
+    longint enabled;
+    logic [7:0] value;
+    region = cluster_region[lane];
+    pad_low = pad_low_of(lane, region);
+    pad_high = pad_high_of(lane, region);
+    hit_lanes[lane] = 0;
+    hit_valid[lane] = 1;
+    first = -1;
+    last = -1;
+    enabled = -1;
+    fork
+      begin
+        value = 8'hFF & ~(8'h01 << lane);
+        write_expect(LANE_ENABLE, 32'(value), 4'hF, OKAY);
+        first = lane_write_edge + WRITE_EFFECT;
+        unmatched_from[lane] = first + 1;
+        unmatched_until[lane] = NEVER;
+        if (other >= 0) begin
+          value &= ~(8'h01 << other);
+          if (gap > 0) lane_write_at(value, lane_write_edge + gap);
+          else write_expect(LANE_ENABLE, 32'(value), 4'hF, OKAY);
+          last = lane_write_edge + WRITE_EFFECT;
+          unmatched_from[other] = last + 1;
+          unmatched_until[other] = NEVER;
+        end else last = first;
+        value |= 8'h01 << lane;
+        write_expect(LANE_ENABLE, 32'(value), 4'hF, OKAY);
+        enabled = lane_write_edge + WRITE_EFFECT;
+        unmatched_until[lane] = last + FLUSH_RESET_FIRST + 1;
+        watch_after[lane] = last + FLUSH_RESET_FIRST + 1;
+        watch_done[lane] = 0;
+      end
+      begin
+        for (int waited = 0; waited < 300 && !(enabled >= 0 && cycle >= last + FLUSH_RESET_FIRST + 1); waited++) begin
+          if (enabled >= 0 && cycle + 1 == last + FLUSH_RESET_FIRST)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_high, 2, 8000);
+          else if (enabled >= 0 && cycle + 1 == last + FLUSH_RESET_FIRST + 1)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_high, 4, 8000);
+          else
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_low, 0, 8000);
+          core_cycles(1);
+        end
+        hit_valid[lane] = 0;
+      end
+    join
+    $display("lane_flush: lane %0d off at edge %0d, %s at edge %0d, lane %0d on at edge %0d", lane, first,
+             other >= 0 ? $sformatf("lanes %0d and %0d off", lane, other) : "no restart", last, lane, enabled);
+    if (enabled < 0 || enabled > last + FLUSH_RESET_FIRST - 3)
+      fail($sformatf("lane %0d enabled at edge %0d, not inside the flush of edge %0d", lane, enabled, last));
+    if (other >= 0 && gap > 0 && last != first + gap)
+      fail($sformatf("the restart came at edge %0d, %0d edges after the first disable, expected %0d", last, last - first, gap));
+    check_watch(lane, pad_high, 2, 3, $sformatf("lane %0d enabled during the flush of edge %0d", lane, last));
+    hit_lanes[lane] = 1;
+    enable_all();
+    core_cycles(window_depth + 10);
+  endtask
+
+  task automatic run_lane_flush();
+    longint start;
+    longint previous;
+    longint resumed;
+    longint counts [TILES];
+    longint matched_before [TILES];
+    logic [63:0] status;
+    logic [63:0] data;
+    bit done;
+    start_up(32, 16, 3);
+    tap_reset();
+    load_workload_tables();
+    set_cuts(24, 6);
+    full_traffic();
+    vertex_percent = 2;
+    core_cycles(150);
+    vertex_percent = 0;
+    own_regions();
+    ready_rule = 1;
+    exact_latency = 1;
+    core_cycles(window_depth + 10);
+
+    // lanes 0, 2, 5 and 7 by one write flush together
+    previous = lane_write_edge;
+    fork
+      write_expect(LANE_ENABLE, 32'h5A, 4'hF, OKAY);
+      begin
+        wait_effect(previous, start);
+        for (int tile = 0; tile < TILES; tile++) counts[tile] = accepted_count[tile];
+      end
+    join
+    for (int tile = 0; tile < TILES; tile++)
+      if (!(8'h5A >> tile & 1)) begin
+        unmatched_from[tile] = start + 1;
+        unmatched_until[tile] = NEVER;
+      end
+    while (cycle < start + 40) core_cycles(1);
+    for (int tile = 0; tile < TILES; tile++)
+      if (accepted_count[tile] - counts[tile] != (8'h5A >> tile & 1 ? 20 : 9))
+        fail($sformatf("lanes 0, 2, 5 and 7 off at edge %0d: tile %0d took %0d clusters in the next 40 edges", start, tile,
+                       accepted_count[tile] - counts[tile]));
+    for (int tile = 0; tile < TILES; tile++) matched_before[tile] = matched_by_tile[tile];
+    enable_all();
+    core_cycles(window_depth + 20);
+    for (int tile = 0; tile < TILES; tile++)
+      if (matched_by_tile[tile] == matched_before[tile]) fail($sformatf("tile %0d matched nothing after the lanes were enabled", tile));
+
+    // a second disable before the first flush's tile reset, and one just after it began
+    flush_with_enable(1, 6, 0);
+    flush_with_enable(3, 4, 20);
+
+    // enabled inside its own flush
+    flush_with_enable(5, -1, 0);
+
+    // tag stream 0 stopped from before E to E+40: tile 0 keeps no free credit at E+22, so its
+    // cluster_ready rises only in the first slot after tag_ready returns a credit
+    ready_mode[0] = 4;
+    previous = lane_write_edge;
+    fork
+      write_expect(LANE_ENABLE, 32'hFE, 4'hF, OKAY);
+      begin
+        wait_effect(previous, start);
+        unmatched_from[0] = start + 1;
+        unmatched_until[0] = NEVER;
+        while (cycle < start + 40) core_cycles(1);
+        if (expected[0].size() != CREDITS) fail($sformatf("tile 0 holds %0d credits with its stream stopped", expected[0].size()));
+        ready_mode[0] = 0;
+      end
+    join
+    core_cycles(60);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // disabled while LOAD holds the SRAMs and LOAD cleared at once: the flush runs on after it
+    ready_rule = 0;
+    stop_hits();
+    hit_mode = 2;
+    write_expect(CONTROL, 1, 4'hF, OKAY);
+    wait_status(1, 1, "LOAD_ACTIVE");
+    hit_mode = 1;
+    no_clusters_expected = 1;
+    traffic_hits = 1;
+    write_expect(LANE_ENABLE, 32'hFB, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[2] = start + 1;
+    unmatched_until[2] = NEVER;
+    stop_hits();
+    no_clusters_expected = 0;
+    hit_mode = 2;
+    write_expect(CONTROL, 0, 4'hF, OKAY);
+    resumed = -1;
+    for (int waited = 0; waited < 60 && resumed < 0; waited++) begin
+      core_cycles(1);
+      if ((cluster_ready & 8'hFB) != 0) resumed = cycle;
+    end
+    $display("lane_flush: lane 2 off at edge %0d under LOAD, the other tiles ready again after edge %0d (E+%0d)",
+             start, resumed, resumed - start);
+    read_expect(LANE_ENABLE, 32'hFB, OKAY);
+    wait_status(1, 0, "LOAD_ACTIVE clear");
+    core_cycles(SETTLE_CYCLES);
+    hit_mode = 0;
+    traffic_hits = 1;
+    ready_rule = 1;
+    while (cycle < start + 60) core_cycles(1);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // BIST with lane 4 disabled while it runs: the flush clears tile 4, BIST passes
+    drain(200);
+    tap_instruction(4'b0100);
+    hit_mode = 2;
+    tap_data(14, 64'h1, data);
+    wait_status(2, 2, "BIST_ACTIVE");
+    no_clusters_expected = 1;
+    hit_mode = 1;
+    full_traffic();
+    vertex_percent = 0;
+    write_expect(LANE_ENABLE, 32'hEF, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[4] = start + 1;
+    unmatched_until[4] = NEVER;
+    read_expect(LANE_ENABLE, 32'hEF, OKAY);
+    write_expect(LANE_ENABLE, 32'h0, 4'h3, SLVERR);
+    read_expect(LANE_ENABLE, 32'hEF, OKAY);
+    core_cycles(40);
+    stop_hits();
+    stop_clusters();
+    hit_mode = 2;
+    write_expect(CONTROL, 1, 4'hF, OKAY);
+    done = 0;
+    for (int poll = 0; poll < 200 && !done; poll++) begin
+      tap_data(14, 64'h1, status);
+      done = status[13];
+    end
+    if (!done) fail("BIST never done with lane 4 disabled");
+    else if (status[12] !== 1'b0 || status[11:0] !== 12'h000) fail($sformatf("BIST status %b with lane 4 disabled", status[13:0]));
+    no_clusters_expected = 0;
+    wait_status(3, 1, "LOAD_ACTIVE after BIST");
+    hit_mode = 1;
+    reload_tables();
+    set_load(0);
+    full_traffic();
+    vertex_percent = 0;
+    ready_rule = 1;
+    core_cycles(100);
+    enable_all();
+    core_cycles(100);
+    drain(200);
+    $display("lane_flush: %0d clusters checked, %0d tagged", tag_count, tagged_count);
+  endtask
+
+  task automatic run_lane_resets();
+    longint counts [TILES];
+    int region;
+    int pad_low;
+    int pad_high;
+    longint enabled;
+    longint handshake;
+    longint start;
+    longint matched_before;
+    logic [7:0] value;
+    int lane;
+    start_up(32, 16, 3);
+    tap_reset();
+    load_workload_tables();
+    // the cuts stay at their reset values, so an AXI reset leaves them unchanged
+    full_traffic();
+    vertex_percent = 2;
+    core_cycles(150);
+    vertex_percent = 0;
+    own_regions();
+    ready_rule = 1;
+    exact_latency = 1;
+    core_cycles(window_depth + 10);
+
+    // AXI reset alone in mid-traffic with lanes 2 and 5 disabled: the register is 0xFF from the
+    // reset's first AXI edge, so a hit there is dropped and one at the next edge accepted
+    write_expect(LANE_ENABLE, 32'hDB, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[2] = start + 1;
+    unmatched_from[5] = start + 1;
+    unmatched_until[2] = NEVER;
+    unmatched_until[5] = NEVER;
+    while (cycle < start + 30) core_cycles(1);
+    region = cluster_region[2];
+    pad_low = pad_low_of(2, region);
+    pad_high = pad_high_of(2, region);
+    matched_before = matched_by_tile[5];
+    hit_lanes[2] = 0;
+    hit_valid[2] = 1;
+    enabled = -1;
+    fork
+      axi_reset(8);
+      begin
+        @(posedge axi_rst_n);
+        #(quarter_ns);
+        read_expect(LANE_ENABLE, 32'hFF, OKAY);
+      end
+      begin
+        // the reset asserts half a core cycle after an AXI edge, two core edges before the next one
+        for (int waited = 0; waited < 100 && (enabled < 0 || cycle < enabled + 1); waited++) begin
+          if (enabled < 0 && axi_rst_n === 1'b0) enabled = cycle + 1;
+          if (enabled < 0) hit_data[36 * 2 +: 36] = random_region_hit(2, region);
+          else if (cycle + 1 == enabled) hit_data[36 * 2 +: 36] = region_hit(2, region, pad_low, 0, 16383);
+          else hit_data[36 * 2 +: 36] = region_hit(2, region, pad_high, 1, 16383);
+          core_cycles(1);
+        end
+        hit_valid[2] = 0;
+        unmatched_until[2] = enabled + 1;
+        unmatched_until[5] = enabled + 1;
+        watch_after[2] = enabled + 1;
+        watch_done[2] = 0;
+      end
+    join
+    check_watch(2, pad_high, 1, 1, $sformatf("AXI reset with its first AXI edge at %0d", enabled));
+    hit_lanes[2] = 1;
+    core_cycles(window_depth + 10);
+    if (matched_by_tile[5] == matched_before) fail("tile 5 matched nothing after the AXI reset enabled lane 5");
+
+    // AXI reset during a flush: lane 3 takes hits again from the reset, the flush runs on
+    region = cluster_region[3];
+    pad_low = pad_low_of(3, region);
+    pad_high = pad_high_of(3, region);
+    hit_lanes[3] = 0;
+    hit_valid[3] = 1;
+    start = -1;
+    fork
+      begin
+        write_expect(LANE_ENABLE, 32'hF7, 4'hF, OKAY);
+        start = lane_write_edge + WRITE_EFFECT;
+        unmatched_from[3] = start + 1;
+        unmatched_until[3] = start + FLUSH_RESET_FIRST + 1;
+        watch_after[3] = start + FLUSH_RESET_FIRST + 1;
+        watch_done[3] = 0;
+      end
+      begin
+        for (int waited = 0; waited < 100 && (start < 0 || cycle < start); waited++) core_cycles(1);
+        fork
+          axi_reset(8);
+          begin
+            @(posedge axi_rst_n);
+            #(quarter_ns);
+            read_expect(LANE_ENABLE, 32'hFF, OKAY);
+          end
+        join
+      end
+      begin
+        for (int waited = 0; waited < 200 && !(start >= 0 && cycle >= start + FLUSH_RESET_FIRST + 1); waited++) begin
+          if (start >= 0 && cycle + 1 == start + FLUSH_RESET_FIRST)
+            hit_data[36 * 3 +: 36] = region_hit(3, region, pad_high, 2, 8000);
+          else if (start >= 0 && cycle + 1 == start + FLUSH_RESET_FIRST + 1)
+            hit_data[36 * 3 +: 36] = region_hit(3, region, pad_high, 4, 8000);
+          else
+            hit_data[36 * 3 +: 36] = region_hit(3, region, pad_low, 0, 8000);
+          core_cycles(1);
+        end
+        hit_valid[3] = 0;
+      end
+    join
+    check_watch(3, pad_high, 2, 3, $sformatf("AXI reset during the flush of edge %0d", start));
+    hit_lanes[3] = 1;
+    core_cycles(window_depth + 10);
+
+    // core reset alone in mid-traffic with lane 6 disabled: no flush starts after it
+    write_expect(LANE_ENABLE, 32'hBF, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[6] = start + 1;
+    unmatched_until[6] = NEVER;
+    while (cycle < start + 30) core_cycles(1);
+    for (int waited = 0; waited < 50 && !(|(cluster_ready & cluster_valid) && |tag_valid); waited++) core_cycles(1);
+    fork
+      core_reset(16);
+      begin
+        @(posedge core_rst_n);
+        #(quarter_ns);
+        read_expect(LANE_ENABLE, 32'hBF, OKAY);
+      end
+      same_return(6, 7);
+    join
+    vertex_driven = 0;
+    core_cycles(window_depth + 10);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // core reset in each cycle from the handshake of a disable to the first edges of its flush
+    for (int offset = 0; offset < 6; offset++) begin
+      lane = offset;
+      value = 8'hFF & ~(8'h01 << lane);
+      handshake = axi_edge_after(8);
+      unmatched_from[lane] = handshake + 16;
+      unmatched_until[lane] = NEVER;
+      fork
+        lane_write_at(value, handshake);
+        begin
+          while (cycle < handshake + offset - 1) core_cycles(1);
+          fork
+            core_reset(16);
+            begin
+              @(posedge core_rst_n);
+              #(quarter_ns);
+              read_expect(LANE_ENABLE, 32'(value), OKAY);
+            end
+            same_return(lane, lane ^ 1);
+          join
+        end
+      join
+      vertex_driven = 0;
+      core_cycles(window_depth + 10);
+      enable_all();
+      core_cycles(window_depth + 10);
+    end
+
+    // TAP reset during a flush
+    write_expect(LANE_ENABLE, 32'h7F, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[7] = start + 1;
+    unmatched_until[7] = NEVER;
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    #5;
+    trst_n = 1;
+    tap_idle(1);
+    check_idcode("after trst_n during a flush");
+    read_expect(LANE_ENABLE, 32'h7F, OKAY);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // AXI and core reset together at their minimum lengths during a flush of lanes 0 and 4
+    write_expect(LANE_ENABLE, 32'hEE, 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[0] = start + 1;
+    unmatched_from[4] = start + 1;
+    unmatched_until[0] = NEVER;
+    unmatched_until[4] = NEVER;
+    fork
+      core_reset(16);
+      begin
+        @(posedge axi_clk);
+        #(2 * quarter_ns);
+        axi_rst_n = 0;
+        axi_cycles(8);
+        axi_rst_n = 1;
+      end
+      begin
+        @(posedge axi_rst_n);
+        #(quarter_ns);
+        read_expect(LANE_ENABLE, 32'hFF, OKAY);
+      end
+      same_return(0, 3);
+      same_return(4, 7);
+      begin
+        @(posedge core_rst_n);
+        unmatched_until[0] = cycle;
+        unmatched_until[4] = cycle;
+      end
+    join
+    vertex_driven = 0;
+    for (int tile = 0; tile < TILES; tile++) counts[tile] = matched_by_tile[tile];
+    core_cycles(window_depth + 40);
+    for (int tile = 0; tile < TILES; tile++)
+      if (matched_by_tile[tile] == counts[tile]) fail($sformatf("tile %0d matched nothing after the AXI and core reset", tile));
+    drain(200);
+    $display("lane_resets: %0d clusters checked, %0d tagged", tag_count, tagged_count);
+  endtask
+
+  // the workload with one lane disabled
+  task automatic run_lane_rate();
+    int lane;
+    longint start;
+    real hits_per_cycle;
+    real tags_per_cycle;
+    start_up(32, 16, 3);
+    load_workload_tables();
+    set_cuts(24, 6);
+    exact_latency = 1;
+    ready_rule = 1;
+    full_traffic();
+    vertex_percent = 2;
+    core_cycles(300);
+    lane = random_below(TILES);
+    write_expect(LANE_ENABLE, 32'(~(8'h01 << lane)), 4'hF, OKAY);
+    start = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[lane] = start + 1;
+    unmatched_until[lane] = NEVER;
+    core_cycles(100);
+    measured_hits = 0;
+    measured_tags = 0;
+    measured_cycles = 0;
+    measured_latency = 0;
+    tagged_count = 0;
+    matched_count = 0;
+    tag_count = 0;
+    measuring = 1;
+    core_cycles(3000);
+    measuring = 0;
+    drain(200);
+    hits_per_cycle = real'(measured_hits) / real'(measured_cycles);
+    tags_per_cycle = real'(measured_tags) / real'(measured_cycles);
+    $display("lane_rate: lane %0d disabled, %0d cycles, %0d hits, %0d tags (%0d from tile %0d), %0d tagged, %0d matched",
+             lane, measured_cycles, measured_hits, measured_tags, measured_tile_tags[lane], lane, tagged_count, matched_count);
+    $display("FIGURE lane_off_hits_per_cycle %0.3f", hits_per_cycle);
+    $display("FIGURE lane_off_tags_per_cycle %0.3f", tags_per_cycle);
+    $display("FIGURE lane_off_latency_cycles %0d", measured_latency);
+    for (int other = 0; other < TILES; other++)
+      if (other != lane && measured_lane_hits[other] != measured_cycles)
+        fail($sformatf("lane %0d took %0d hits in %0d cycles", other, measured_lane_hits[other], measured_cycles));
+    if (measured_lane_hits[lane] != 0) fail($sformatf("disabled lane %0d took %0d hits", lane, measured_lane_hits[lane]));
+    if (hits_per_cycle < 7.0) fail("fewer than seven hits a cycle with one lane disabled");
+    if (tags_per_cycle < 3.99) fail("fewer than four tag words a cycle with one lane disabled");
+    if (2 * measured_tile_tags[lane] < measured_cycles - 2) fail($sformatf("tile %0d gave fewer than one tag word every two cycles", lane));
+    if (measured_latency > LATENCY_LIMIT) fail("latency over the limit with one lane disabled");
+    if (tagged_count < 100) fail("the workload tags too few clusters to check anything");
+  endtask
+
+  // a run may name several tests, as in +test=axi,lane_register, which run one after the other
+  string tests [$];
+
+  initial begin
+    int from;
+    #1;
+    from = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        tests.push_back(test_name.substr(from, index - 1));
+        from = index + 1;
+      end
+  end
+
+  // the bench's build inlines every task into the initial block that calls it, and the C++
+  // compiler takes far longer on one very large function than on several, so the lane tests
+  // run from initial blocks of their own
+  int lane_test = 0;
+
+  initial forever begin
+    wait (lane_test == 1);
+    run_lane_register();
+    lane_test = 0;
+  end
+
+  initial forever begin
+    wait (lane_test == 2);
+    run_lane_disable();
+    lane_test = 0;
+  end
+
+  initial forever begin
+    wait (lane_test == 3);
+    run_lane_flush();
+    lane_test = 0;
+  end
+
+  initial forever begin
+    wait (lane_test == 4);
+    run_lane_resets();
+    lane_test = 0;
+  end
+
+  initial forever begin
+    wait (lane_test == 5);
+    run_lane_rate();
+    lane_test = 0;
+  end
+
   // watchdog
   initial begin
-    #150us;
+    #2;
+    repeat (tests.size()) #150us;
     $display("watchdog: simulation time limit");
     $display("BENCH FAIL");
     $finish;
@@ -2174,19 +3245,41 @@ module egt_tb;
   initial begin
     #2;
     $display("test=%s seed=%0d period_ns=%0.3f", test_name, seed, period_ns);
-    case (test_name)
-      "workload": run_workload();
-      "directed": run_directed();
-      "axi": run_axi();
-      "stalls": run_stalls();
-      "resets": run_resets();
-      "reset_transfer": run_reset_transfer();
-      "bist": run_bist();
-      "change": run_change();
-      "random": run_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    drain(400);
+    foreach (tests[index]) begin
+      case (tests[index])
+        "workload": run_workload();
+        "directed": run_directed();
+        "axi": run_axi();
+        "stalls": run_stalls();
+        "resets": run_resets();
+        "reset_transfer": run_reset_transfer();
+        "bist": run_bist();
+        "change": run_change();
+        "random": run_random();
+        "lane_register": begin
+          lane_test = 1;
+          wait (lane_test == 0);
+        end
+        "lane_disable": begin
+          lane_test = 2;
+          wait (lane_test == 0);
+        end
+        "lane_flush": begin
+          lane_test = 3;
+          wait (lane_test == 0);
+        end
+        "lane_resets": begin
+          lane_test = 4;
+          wait (lane_test == 0);
+        end
+        "lane_rate": begin
+          lane_test = 5;
+          wait (lane_test == 0);
+        end
+        default: fail($sformatf("unknown test %s", tests[index]));
+      endcase
+      drain(400);
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

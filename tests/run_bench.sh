@@ -7,18 +7,20 @@ period_ns=${PERIOD_NS:-0.941}
 jobs=${JOBS:-4}
 cpus=${CPUS:-0-3}
 
+# sign-off takes twelve runs at most, so a run may name several tests, which run one
+# after the other
 runs=(
   "+test=workload"
   "+test=directed"
-  "+test=axi +seed=1"
+  "+test=axi,lane_register +seed=1"
   "+test=stalls +seed=1"
-  "+test=stalls +seed=2"
+  "+test=stalls,lane_rate +seed=2"
   "+test=resets +seed=1"
-  "+test=resets +seed=2"
+  "+test=resets,lane_resets +seed=2"
   "+test=reset_transfer +seed=1"
   "+test=bist"
-  "+test=change +seed=1"
-  "+test=random +seed=3"
+  "+test=change,lane_flush +seed=1"
+  "+test=random,lane_disable +seed=3"
   "+test=random +seed=4"
 )
 # one run from the command line, as in: tests/run_bench.sh "+test=stalls +seed=3"
@@ -35,7 +37,7 @@ sources+=("$root"/tb/models/*.sv "$root/tb/egt_tb.sv")
 
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps --top-module egt_tb --x-assign unique --x-initial unique \
-    --threads 1 --build-jobs "$jobs" -CFLAGS -O2 \
+    --threads 1 --build-jobs "$jobs" --output-split-cfuncs 1000 -CFLAGS -O1 \
     --Mdir "$build/obj" -o egt_tb "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -n 40 "$build/build.log"
   echo "0 passed, 1 failed"

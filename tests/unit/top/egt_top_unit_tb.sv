@@ -311,6 +311,7 @@ module egt_top_unit_tb;
     read_expect(18'h00008, 32'd16);
     read_expect(18'h0000C, 32'd4);
     read_expect(18'h00004, 32'd0);
+    read_expect(18'h00010, 32'hFF);
     write_ok(18'h00008, 32'hFFFF_FF14);
     read_expect(18'h00008, 32'd20);
 
@@ -319,8 +320,8 @@ module egt_top_unit_tb;
     check(response == SLVERR, "table write with LOAD clear not SLVERR");
     axi_read(calibration_address(2, 0, 0), data, response);
     check(response == SLVERR && data == 0, "calibration read with LOAD clear not SLVERR");
-    axi_read(18'h00010, data, response);
-    check(response == DECERR && data == 0, "read at 0x00010 not DECERR");
+    axi_read(18'h00014, data, response);
+    check(response == DECERR && data == 0, "read at 0x00014 not DECERR");
     axi_read(18'h14000, data, response);
     check(response == DECERR, "read at 0x14000 not DECERR");
     axi_write(18'h21000, 32'h1, 4'hf, response);

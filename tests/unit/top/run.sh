@@ -16,4 +16,5 @@ verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
 }
 
 "$build/obj/Vegt_top_unit_tb" | tee "$build/run.log"
-tail -1 "$build/run.log" | grep -q '^BENCH PASS$'
+# the simulator reports after $finish, so the verdict is the last line before its report
+grep -v '^- ' "$build/run.log" | tail -1 | grep -q '^BENCH PASS$'
