@@ -66,7 +66,7 @@ $(BUILD)/$(1)/synth.hash: FORCE
 	@$(STAMP) $$@ --text "$(FLOW_LIBS) $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1))" tools/synth.tcl $(SDC_$(1)) $$(RTL_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
-	@$$(call run_logged,$(1),synth,FLOW_TOP=$(or $(SYNTH_TOP_$(1)),$(1)) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
+	@$$(call run_logged,$(1),synth,FLOW_TOP=$(1) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
 	  FLOW_BLACKBOXES="$(BLACKBOXES_$(1))" FLOW_MACRO_LIBS="$(SYNTH_LIBS_$(1))" FLOW_SDC=$(SDC_$(1)) \
 	  FLOW_SDC_DIR=$(SDC_DIR) FLOW_THREADS=$(SYNTH_THREADS) FLOW_STAGES=$(BUILD)/$(1)/synth_stages \
 	  FLOW_REPORTS=$(BUILD)/$(1)/reports FLOW_NETLIST=$$@ $(SYNTH))
@@ -166,26 +166,21 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
-# every level to GDS, release 1.1's top and the ECO top of release 1.2 included, sign-off of the
-# tile and then of each top, the hand-off packages, and the project's own checks of both releases
-# SIGNOFF_OPTIONS=--release holds every run to the release bars
+# every level to GDS, sign-off of the tile and then of the top, the hand-off package,
+# scan shift and the project's own checks; SIGNOFF_OPTIONS=--release holds each run to the release bars
 SIGNOFF_OPTIONS ?=
 signoff:
-	$(MAKE) $(TILE)-final $(TOP)-final $(ECO)-final
+	$(MAKE) $(TILE)-final $(TOP)-final
 	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/$(ECO).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) handoff
-	$(MAKE) handoff-eco1
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
-	$(MAKE) own-checks-eco1
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(BUILD)/egt_top_eco1 $(BUILD)/eco1 $(BUILD)/lane_enable_delta
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
 include flow/backend_top.mk
-include flow/eco1.mk
 include handoff.mk
 
 # static drop of each level's grid before placement, at the estimated power
@@ -203,7 +198,7 @@ OWN_SIM_TOP ?= $(BUILD)/$(TOP)/synth.v
 OWN_SIM_TILE ?= $(BUILD)/$(TILE)/synth.v
 # the SRAM given one stuck cell in the second BIST run, which must show in fail_by_sram bit 10
 BIST_STUCK_RAM := xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram
-# release 1.1's hold buffer targets, counted on the final layouts
+# hold buffer targets, counted on the final layouts
 HOLD_BUFFERS_$(TOP) := 4800
 HOLD_BUFFERS_$(TILE) := 1200
 OWN_KIT = KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)"
@@ -224,27 +219,3 @@ own-checks:
 	XCHECK_SRAM_MODELS=tests/unit/test_logic/fault tools/xcheck.sh $(OWN)/bist_netlist_stuck/run.log \
 	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }
-
-# release 1.2's own checks, to release 1.1's bounds: the ECO top with release 1.1's tile, its
-# scan chains and those of its hand-off package, and the four-state check of the patched RTL
-OWN_ECO := $(BUILD)/own_checks_eco1
-OWN_ECO_SIM_TOP ?= $(call OWN_FINAL,$(ECO))
-OWN_ECO_SIM_TILE ?= $(call OWN_FINAL,$(TILE))
-.PHONY: own-checks-eco1
-own-checks-eco1:
-	@mkdir -p $(OWN_ECO); status=0; \
-	$(OWN_KIT) tools/flat_timing.sh $(OWN_ECO)/flat \
-	  $(call OWN_FINAL,$(ECO)) $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) \
-	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
-	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(ECO)) || status=1; \
-	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN_ECO)/hold_buffers_$(ECO).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
-	  $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) --limit $(HOLD_BUFFERS_$(TOP)) --eco $(ECO_BUILD) || status=1; \
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def || status=1; \
-	WORK=$(OWN_ECO)/scan_shift tests/scan/run.sh final $(HANDOFF_ECO) || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DESIGN=eco/$(ECO).json tools/xcheck.sh $(OWN_ECO)/xcheck_rtl/run.log rtl || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/xcheck_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/bist_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_SRAM_MODELS=$(ECO_SRC)/tests/unit/test_logic/fault tools/xcheck.sh $(OWN_ECO)/bist_netlist_stuck/run.log \
-	  $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
-	[ $$status -eq 0 ] && echo "own checks of $(ECO) PASS" || { echo "own checks of $(ECO) FAIL"; exit 1; }

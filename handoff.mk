@@ -17,28 +17,9 @@ $(BUILD)/$(TOP)/final_scan_chains.txt: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TILE
 
 .PHONY: handoff handoff-check
 handoff: $(TILE)-final $(TOP)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(BUILD)/$(TOP)/final_scan_chains.txt
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --release 1.1 --levels "$(HANDOFF_LEVELS)" \
+	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --release 1.3 --levels "$(HANDOFF_LEVELS)" \
 	  --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(TOP))
 
 # the package as it stands against its manifest and the runs
 handoff-check:
 	python3 scripts/handoff.py --out $(HANDOFF) --check
-
-# release 1.2: the ECO top as its own run judged it, and the tile exactly as release 1.1
-# handed it over, so release 1.1's package is gathered first
-HANDOFF_ECO := $(BUILD)/handoff_eco1
-SIGNOFF_RUN_$(ECO) ?= $(BUILD)/signoff/$(ECO)
-
-# every flop that the ECO added must be in a chain
-$(ECO_BUILD)/final_scan_chains.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TILE)/final.odb scripts/check_scan.py
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def --write $@ || { rm -f $@; exit 1; }
-
-.PHONY: handoff-eco1 handoff-eco1-check
-handoff-eco1: $(TILE)-final $(ECO)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(ECO_BUILD)/final_scan_chains.txt
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_ECO) --release 1.2 \
-	  --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(ECO)) --top-name $(ECO) --top-layout $(ECO_BUILD) \
-	  --tile-from $(HANDOFF)
-
-handoff-eco1-check:
-	python3 scripts/handoff.py --out $(HANDOFF_ECO) --check

@@ -38,10 +38,5 @@ step top_floorplan_check python3 scripts/check_floorplan.py egt_top
 step top_scan_check python3 scripts/check_scan.py egt_top
 step top_early early egt_top build/egt_top/placed.def
 
-# release 1.2: the patched copy of the sources, and its bench
-step eco_source make eco-source
-step eco_model_tests python3 -m pytest -q -p no:cacheprovider build/eco1/src/model/test_model.py
-step eco_design_bench signoff run signoff/egt_top_eco1.toml --only design,bench,coverage,mutants --out build/ci/signoff_eco1
-
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -125,7 +125,7 @@ def scan_map(def_file, chains_file, lefs, out, scale):
     print(f"maps: {out}, {len(chains)} chains, {picture.width} x {picture.height} px")
 
 
-def eco_map(def_file, cells_file, lefs, out, scale):
+def eco_map(def_file, cells_file, lefs, out, scale, prefix):
     design = read_def(def_file)
     dbu = design["dbu"]
     die = [value / dbu for value in design["die"]]
@@ -159,7 +159,7 @@ def eco_map(def_file, cells_file, lefs, out, scale):
         found += 1
         if master.startswith("SDF"):
             colour = (255, 60, 60)
-        elif name.startswith("eco1_"):
+        elif name.startswith(prefix):
             colour = (255, 230, 40)
         else:
             colour = (60, 220, 255)
@@ -183,9 +183,12 @@ def main():
     parser.add_argument("--out", default="doc")
     parser.add_argument("--eco-def", help="an ECO's final DEF: draw only its added cells")
     parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
+    parser.add_argument("--eco-name", default="egt_top_eco1", help="the ECO's layout, which names the picture")
+    parser.add_argument("--eco-prefix", default="eco1_", help="name prefix of the ECO's own logic cells")
     args = parser.parse_args()
     if args.eco_def:
-        eco_map(args.eco_def, args.eco_cells, args.lef, pathlib.Path(args.out, "egt_top_eco1_cells.png"), 2)
+        eco_map(args.eco_def, args.eco_cells, args.lef, pathlib.Path(args.out, f"{args.eco_name}_cells.png"), 2,
+                args.eco_prefix)
         return
     ir_map(args.tile_run, "VDD", pathlib.Path(args.out, "egt_tile_ir.png"), 3)
     scan_map(args.top_def, args.chains, args.lef, pathlib.Path(args.out, "egt_top_scan.png"), 2)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # usage: tests/scan/run.sh [placed|final] [PACKAGE]
-# final shifts the hand-off package in build/handoff, or the one in PACKAGE (build/handoff_eco1);
+# final shifts the hand-off package in build/handoff, or the one in PACKAGE;
 # TOP_NETLIST, TILE_NETLIST and CHAINS name other inputs, such as a netlist with a broken chain
 set -euo pipefail
 
