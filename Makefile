@@ -76,7 +76,7 @@ endef
 define layout_rules
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" --text "$(FLOW_LIBS) $(FLOW_DONT_USE)" \
-	  $(3) flow/load.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+	  $(3) flow/load.tcl flow/check_spares.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 
 $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 	@$$(call run_logged,$(1),$(2),$(call layout_env,$(1)) FLOW_START=$(basename $(notdir $(4))) $(PNR_$(1)) $(3))
@@ -90,7 +90,8 @@ $(call layout_rules,$(1),tapcell,flow/tapcell.tcl,$(BUILD)/$(1)/scan.odb,tapcell
 $(call layout_rules,$(1),grid,flow/grid_$(KIND_$(1)).tcl,$(BUILD)/$(1)/tapcell.odb,grid)
 $(call layout_rules,$(1),global,flow/place.tcl,$(BUILD)/$(1)/grid.odb,place)
 $(if $(filter stitch,$(BEFORE_LEGALIZE_$(1))),$(call layout_rules,$(1),stitch,$(STITCH_$(1)),$(BUILD)/$(1)/global.odb,scan))
-$(call layout_rules,$(1),legal,flow/legalize.tcl,$(BUILD)/$(1)/$(BEFORE_LEGALIZE_$(1)).odb,place)
+$(call layout_rules,$(1),spares,flow/spares.tcl,$(BUILD)/$(1)/$(BEFORE_LEGALIZE_$(1)).odb,floorplan spares)
+$(call layout_rules,$(1),legal,flow/legalize.tcl,$(BUILD)/$(1)/spares.odb,place)
 $(call layout_rules,$(1),placed,flow/timing_repair.tcl,$(BUILD)/$(1)/legal.odb,place)
 
 $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/placed.odb
@@ -111,6 +112,15 @@ endef
 
 $(eval $(call level_rules,$(TILE)))
 $(eval $(call level_rules,$(TOP)))
+
+# the spare checks, each seen to fail on a spoilt copy of the final layout: the stage check
+# in a session on the tile's database, and the checks of the final DEF and scan of both levels
+.PHONY: spare-tests
+spare-tests: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	@$(call run_logged,$(TILE),spare_test,$(call layout_env,$(TILE)) $(PNR_$(TILE)) tests/spares/spoilt.tcl)
+	@grep '^spare test' $(BUILD)/$(TILE)/logs/spare_test.log
+	BUILD=$(BUILD) tests/spares/run.sh $(TILE)
+	BUILD=$(BUILD) tests/spares/run.sh $(TOP)
 
 # abstract of the routed tile for the top
 $(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb FORCE

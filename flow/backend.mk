@@ -22,7 +22,7 @@ define backend_stage
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
 	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
-	  $(3) flow/load.tcl flow/corners.tcl flow/scan_restitch.tcl $(STAGE_SCRIPTS_$(2)) $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) \
+	  $(3) flow/load.tcl flow/check_spares.tcl flow/corners.tcl flow/scan_restitch.tcl $(STAGE_SCRIPTS_$(2)) $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) \
 	  $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).hash

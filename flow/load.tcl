@@ -85,7 +85,12 @@ proc open_stage {stage} {
   read_constraints
 }
 
+# the stages after the spare stage keep every spare as it was made
+source flow/check_spares.tcl
 proc save_stage {stage} {
+  if {$stage in {legal placed cts route eco final}} {
+    check_spares
+  }
   write_db $::build/$stage.odb
 }
 

@@ -71,9 +71,24 @@ foreach {key value} [list \
 }
 close $summary
 
-# every endpoint timed
+# every endpoint timed; the spare flops alone have no clock, since theirs is tied low
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock -verbose}
-if {[string trim $unconstrained] ne ""} {
+set spare_clocks 0
+set untimed {}
+foreach line [split $unconstrained "\n"] {
+  set text [string trim $line]
+  if {$text eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $text]} {
+    continue
+  }
+  if {[regexp {^spare_\w+_flop_\w+/CLK$} $text]} {
+    incr spare_clocks
+    continue
+  }
+  lappend untimed $text
+}
+set spare_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_flop_*]]
+puts "placed: $spare_clocks unclocked spare flops of $spare_flops"
+if {[llength $untimed] || $spare_clocks != $spare_flops} {
   puts $unconstrained
   lappend failures "unconstrained endpoints or unclocked registers"
 }

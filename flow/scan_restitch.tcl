@@ -6,7 +6,7 @@
 
 proc scan_input {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock]} {
+  if {[$master isBlock] || [string match spare_* [$inst getName]]} {
     return ""
   }
   set name [$master getName]
@@ -41,7 +41,7 @@ proc scan_successor {net} {
       continue
     }
     set function [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $function] && $pin eq "A"} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} $function] && $pin eq "A"} {
       set next [scan_successor [[$inst findITerm Y] getNet]]
       if {[llength $next]} {
         lappend found {*}$next
@@ -156,7 +156,7 @@ proc restitch_scan_by_leaf {} {
         incr loads
       }
     }
-    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+    if {$loads || $driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
       continue
     }
     set input [[$driver findITerm A] getNet]

@@ -10,6 +10,9 @@ set segments [setting scan segments]
 
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match ${scan_flop}* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
     lappend flops [list $inst $x $y]

@@ -48,7 +48,7 @@ proc clock_root {net} {
 # scan flops with their place and clock
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match ${scan_flop}* [[$inst getMaster] getName]]} {
+  if {![string match ${scan_flop}* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set skip 0

@@ -6,6 +6,7 @@ import sys
 import tomllib
 
 from check_floorplan import read_def
+from check_spares import expected_flops, grid, read_rows, tile_size_of
 
 # the specification's scan targets
 CHAIN_BALANCE = 0.05
@@ -19,6 +20,8 @@ SCAN_FLOP = "SDFH"
 LATCH = "DLL"
 FLOP = re.compile(r"DFF|^SDF")
 OUTPUTS = {"Q", "QN", "Y", "GCLK"}
+# repair may put the kit's clock inverters on a data net too
+INVERTERS = ("INV", "CKINV")
 COLUMNS = ["kind", "name", "master", "clock", "edge", "polarity", "x", "y", "join"]
 
 
@@ -48,7 +51,7 @@ def clock_of(design, pins, instance, pin="CLK"):
         if cell == "PIN":
             return output, inverted
         master = design["components"][cell]["master"]
-        if master.startswith("INV"):
+        if master.startswith(INVERTERS):
             inverted ^= 1
         net = pins.get((cell, "CLK" if master.startswith("ICG") else "A"))
     return None, inverted
@@ -76,10 +79,10 @@ def scan_sinks(design, pins, net, tiles):
                 found.append((instance, pin, inverted))
             elif master.startswith(LATCH) and pin == "D":
                 found.append((instance, pin, inverted))
-            elif pin == "A" and master.startswith(("BUF", "INV", "HB")):
+            elif pin == "A" and master.startswith(("BUF", "HB") + INVERTERS):
                 next_net = pins.get((instance, "Y"))
                 if next_net:
-                    pending.append((next_net, inverted ^ master.startswith("INV")))
+                    pending.append((next_net, inverted ^ master.startswith(INVERTERS)))
     return found
 
 
@@ -227,7 +230,7 @@ def partition(element):
     return element["name"].split("/")[0] if "/" in element["name"] else ""
 
 
-def check(level, settings, chains, scan_flops=None, added=None):
+def check(level, settings, chains, scan_flops=None, added=None, spares=None):
     faults = []
     scan = settings["scan"]
     lengths = {index: sum(element["kind"] == "flop" for element in chain) for index, chain in chains.items()}
@@ -254,6 +257,8 @@ def check(level, settings, chains, scan_flops=None, added=None):
             name = element["name"].split("/")[-1]
             if any(pattern.search(name) for pattern in excluded):
                 faults.append(f"chain {index} holds {element['name']}, which stays out of scan")
+            if name.startswith("spare_"):
+                faults.append(f"chain {index} holds the spare {element['name']}")
             if element["kind"] == "flop":
                 chained.add(element["name"])
                 if not element["master"].startswith(SCAN_FLOP):
@@ -285,6 +290,11 @@ def check(level, settings, chains, scan_flops=None, added=None):
                 distance = abs(flop["x"] - port["x"]) + abs(flop["y"] - port["y"])
                 if distance > END_DISTANCE:
                     faults.append(f"chain {index}: {flop['name']} lies {distance:.1f} um from {port['name']}")
+    if spares is not None:
+        found, expected = spares
+        print(f"{level}: {found} spare flops outside the chains, {expected} on the spare grid")
+        if found != expected:
+            faults.append(f"{found} spare flops, not the {expected} that the spare grid gives")
     if scan_flops is not None:
         missing = sorted(set(scan_flops) - chained)
         if missing:
@@ -315,13 +325,19 @@ def main():
     settings = tomllib.load(open(f"flow/{args.level}.cfg", "rb"))
     scan_flops = None
     added = None
+    spares = None
     if args.definition:
         chains = read_definition(args.definition)
     else:
         def_file = args.def_file or f"{build}/{args.level}/placed.def"
         design = read_def(def_file)
         scan_flops = [name for name, component in design["components"].items()
-                      if component["master"].startswith(SCAN_FLOP)]
+                      if component["master"].startswith(SCAN_FLOP) and not name.startswith("spare_")]
+        # spare flops stand apart from the chains, one set in each group of the grid
+        found = sum(1 for name, component in design["components"].items()
+                    if name.startswith("spare_") and FLOP.search(component["master"]))
+        groups = grid(args.level, settings, design, read_rows(def_file), tile_size_of(build, args.level))
+        spares = (found, expected_flops(settings, groups))
         tiles = {}
         if args.level == "egt_top":
             tile_def = args.tile_def or f"{build}/egt_tile/placed.def"
@@ -346,7 +362,7 @@ def main():
             write_definition(args.write, args.level, sources, chains)
             print(f"{args.level}: wrote {args.write}")
 
-    faults = check(args.level, settings, chains, scan_flops, added)
+    faults = check(args.level, settings, chains, scan_flops, added, spares)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:
