@@ -15,8 +15,13 @@ $(BUILD)/$(TOP)/final_scan_chains.txt: $(BUILD)/$(TOP)/final.odb $(BUILD)/$(TILE
 	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(BUILD)/$(TOP)/final.def \
 	  --tile-def $(BUILD)/$(TILE)/final.def --write $@ || { rm -f $@; exit 1; }
 
+# spare cells for a later metal-only fix: group, name, master, place, checked on the final layouts
+$(BUILD)/%/final_spares.txt: $(BUILD)/%/final.odb scripts/check_spares.py
+	BUILD=$(BUILD) python3 scripts/check_spares.py $* --def $(BUILD)/$*/final.def --write $@ || { rm -f $@; exit 1; }
+
 .PHONY: handoff handoff-check
-handoff: $(TILE)-final $(TOP)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(BUILD)/$(TOP)/final_scan_chains.txt
+handoff: $(TILE)-final $(TOP)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(BUILD)/$(TOP)/final_scan_chains.txt \
+  $(BUILD)/$(TILE)/final_spares.txt $(BUILD)/$(TOP)/final_spares.txt
 	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF) --release 1.3 --levels "$(HANDOFF_LEVELS)" \
 	  --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(TOP))
 

@@ -21,6 +21,10 @@ set flops 0
 set scan_flops 0
 set taps 0
 set macros 0
+set spare_cells 0
+set spare_area 0.0
+set spare_flops 0
+set spare_registers 0
 set by_vt [dict create R 0 L 0 SL 0]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
@@ -32,6 +36,17 @@ foreach inst [$block getInsts] {
   }
   if {[string match TAPCELL* $name]} {
     incr taps
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isSequential]} {
+      incr spare_registers
+      if {![string match DLL* $name]} {
+        incr spare_flops
+      }
+    }
     continue
   }
   incr cells
@@ -53,9 +68,14 @@ set summary [open $reports/placed_summary.txt w]
 foreach {key value} [list \
     level $level \
     cells $cells \
+    cells_with_spares [expr {$cells + $spare_cells}] \
+    spare_cells $spare_cells \
+    spare_flops $spare_flops \
     cell_area_um2 [format %.1f $area] \
+    cell_area_with_spares_um2 [format %.1f [expr {$area + $spare_area}]] \
     core_area_um2 [format %.1f $core_area] \
     utilization_pct [format %.1f [expr {100.0 * $area / $core_area}]] \
+    utilization_with_spares_pct [format %.1f [expr {100.0 * ($area + $spare_area) / $core_area}]] \
     scan_flops $scan_flops \
     plain_flops $flops \
     taps $taps \
@@ -71,7 +91,7 @@ foreach {key value} [list \
 }
 close $summary
 
-# every endpoint timed; the spare flops alone have no clock, since theirs is tied low
+# every endpoint timed; the spare flops and latch alone have no clock, since theirs is tied low
 with_output_to_variable unconstrained {check_setup -unconstrained_endpoints -no_clock -verbose}
 set spare_clocks 0
 set untimed {}
@@ -80,15 +100,14 @@ foreach line [split $unconstrained "\n"] {
   if {$text eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $text]} {
     continue
   }
-  if {[regexp {^spare_\w+_flop_\w+/CLK$} $text]} {
+  if {[regexp {^spare_\w+/CLK$} $text]} {
     incr spare_clocks
     continue
   }
   lappend untimed $text
 }
-set spare_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*_flop_*]]
-puts "placed: $spare_clocks unclocked spare flops of $spare_flops"
-if {[llength $untimed] || $spare_clocks != $spare_flops} {
+puts "placed: $spare_clocks unclocked spare registers of $spare_registers"
+if {[llength $untimed] || $spare_clocks != $spare_registers} {
   puts $unconstrained
   lappend failures "unconstrained endpoints or unclocked registers"
 }

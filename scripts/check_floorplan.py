@@ -155,11 +155,11 @@ def core_box(design, sizes):
     ]
 
 
-def cell_area(design, sizes):
+def cell_area(design, sizes, spares=True):
     area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = component["master"]
-        if master.startswith("TAPCELL") or master not in sizes:
+        if master.startswith("TAPCELL") or master not in sizes or (not spares and name.startswith("spare_")):
             continue
         width, height = sizes[master]
         if height > 1.0:
@@ -182,9 +182,11 @@ def check_tile(settings, design, sizes):
     if abs(height - TILE_ASPECT * width) > 2 * row:
         fail(f"egt_tile: core {width:.2f} x {height:.2f} um is not 2:1")
     utilization = 100.0 * cell_area(design, sizes) / (width * height)
+    without = 100.0 * cell_area(design, sizes, spares=False) / (width * height)
     low = TILE_UTILIZATION - floorplan["utilization_tolerance"]
     high = TILE_UTILIZATION + settings["place"].get("utilization_growth", 8.0)
-    print(f"egt_tile: core {width:.2f} x {height:.2f} um, placed utilization {utilization:.1f}%")
+    print(f"egt_tile: core {width:.2f} x {height:.2f} um, placed utilization {utilization:.1f}% "
+          f"({without:.1f}% without the spare cells)")
     if not low <= utilization <= high:
         fail(f"egt_tile: placed utilization {utilization:.1f}% outside {low:.1f} to {high:.1f}%")
     clock = design["pins"].get(floorplan["clock_port"])
@@ -281,15 +283,19 @@ def check_scan(level, settings, design):
     excluded = [re.compile(pattern) for pattern in scan["exclude"]]
     plain = []
     scanned = {}
+    spares = 0
     for name, component in design["components"].items():
         master = component["master"]
+        if name.startswith("spare_"):
+            spares += bool(re.match(r"S?DFF|SDF", master))
+            continue
         if master.startswith(scan["flop"]) and not any(pattern.search(name) for pattern in excluded):
             plain.append(name)
         if master.startswith(scan["scan_flop"]):
             scanned[name] = component
     if plain:
         fail(f"{level}: {len(plain)} flops left without scan, such as {plain[0]}")
-    print(f"{level}: {len(scanned)} scan flops")
+    print(f"{level}: {len(scanned)} scan flops, {spares} spare flops apart")
 
     # chains, balance and lockups are held to the targets by check_scan.py
 

@@ -59,6 +59,8 @@ def package_files(runs, layouts):
             scan_from.append((f"{layouts[TILE]}/final.def", runs.get(TILE, run)))
         files.append((level, f"{level}_scan_chains.txt", f"{layout}/final_scan_chains.txt", "derived",
                       [run] + scan_from))
+        files.append((level, f"{level}_spares.txt", f"{layout}/final_spares.txt", "derived",
+                      [run, (f"{layout}/final.def", run)]))
 
     # the tile's views are read by the top's run; a package of the tile alone has them
     # from the tile's final layout only

@@ -60,6 +60,13 @@ what = "latch"
 names = ["*scan_lockup*"]
 reason = "a lockup latch holds the last bit of one chain segment for half a cycle, so shift keeps hold across clock trees"
 
+# the west spare group's lockup latch, for a later metal-only join between clock domains;
+# its inputs are on the group's tie-low cell and its output is open
+[[allow]]
+what = "latch"
+names = ["spare_west_dllx1*"]
+reason = "a spare lockup latch for a later metal-only fix, tied low and unconnected until then"
+
 [[allow]]
 what = "constant_output"
 names = [
