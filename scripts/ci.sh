@@ -32,10 +32,12 @@ step tile_place make egt_tile-place
 step tile_equivalence make equivalence
 step tile_floorplan_check python3 scripts/check_floorplan.py egt_tile
 step tile_scan_check python3 scripts/check_scan.py egt_tile
+step tile_spare_check python3 scripts/check_spares.py egt_tile --def build/egt_tile/placed.def
 step tile_early early egt_tile build/egt_tile/placed.def
 step top_place make egt_top-place
 step top_floorplan_check python3 scripts/check_floorplan.py egt_top
 step top_scan_check python3 scripts/check_scan.py egt_top
+step top_spare_check python3 scripts/check_spares.py egt_top --def build/egt_top/placed.def
 step top_early early egt_top build/egt_top/placed.def
 
 echo "$passed passed, $failed failed"
