@@ -165,6 +165,12 @@ excerpts: $(BUILD)/$(TOP)/final_scan_chains.txt
 	  --tile-label "$(EXCERPT_LABEL_$(TILE))" --top-label "$(EXCERPT_LABEL_$(TOP))" \
 	  --route-label "route stage of $(BUILD)/$(TOP)" --chains $< --congestion $(BUILD)/$(TOP)/reports/route_congestion.rpt
 
+# both levels with their spare groups marked
+.PHONY: spare-maps
+spare-maps: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
+	python3 scripts/layout_maps.py --spares $(TILE) $(BUILD)/$(TILE)/final.def --spares $(TOP) $(BUILD)/$(TOP)/final.def \
+	  --lef $(VIEWS)/$(TILE).lef $(foreach lef,$(KIT_MACRO_LEFS),--lef $(lef))
+
 maps: $(BUILD)/$(TOP)/final_scan_chains.txt
 	python3 scripts/layout_maps.py --tile-run $(SIGNOFF_RUN_$(TILE)) --top-def $(BUILD)/$(TOP)/final.def --chains $< \
 	  --lef $(VIEWS)/$(TILE).lef $(foreach lef,$(KIT_MACRO_LEFS),--lef $(lef))

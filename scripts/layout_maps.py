@@ -8,6 +8,7 @@ import zlib
 
 from check_floorplan import read_def
 from check_scan import read_definition
+from check_spares import kit_lefs
 
 BACKGROUND = (24, 24, 24)
 OUTLINE = (150, 150, 150)
@@ -174,6 +175,50 @@ def eco_map(def_file, cells_file, lefs, out, scale, prefix):
     print(f"maps: {out}, {found} added cells, {picture.width} x {picture.height} px")
 
 
+def spare_map(def_file, lefs, out, scale):
+    design = read_def(def_file)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    picture = Picture(int(die[2] * scale) + 1, int(die[3] * scale) + 1)
+    picture.box(0, 0, picture.width - 1, picture.height - 1, OUTLINE)
+    sizes = macro_sizes(lefs)
+
+    # the design's cells dim, macros as outlines, then each spare cell over them
+    spares = []
+    for name, component in design["components"].items():
+        master = component["master"]
+        x0 = int(component["x"] / dbu * scale)
+        y0 = int(component["y"] / dbu * scale)
+        if name.startswith("spare_"):
+            spares.append((name, master, x0, y0))
+        elif master in sizes and max(sizes[master]) > 5.0:
+            picture.box(x0, y0, x0 + int(sizes[master][0] * scale), y0 + int(sizes[master][1] * scale), OUTLINE)
+        elif not master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            picture.put(x0, y0, (70, 70, 70))
+
+    # each group as a yellow mark a few pixels wide, its flops red inside it
+    groups = {}
+    for name, master, x0, y0 in spares:
+        group = "_".join(name.split("_")[:2])
+        width = max(1, int(sizes[master][0] * scale)) if master in sizes else 1
+        box = groups.get(group, (x0, y0, x0 + width, y0 + 1))
+        groups[group] = (min(box[0], x0), min(box[1], y0), max(box[2], x0 + width), max(box[3], y0 + 1))
+    for x0, y0, x1, y1 in groups.values():
+        middle_x, middle_y = (x0 + x1) // 2, (y0 + y1) // 2
+        half = max(3, (x1 - x0) // 2 + 1)
+        for x in range(middle_x - half, middle_x + half + 1):
+            for y in range(middle_y - half, middle_y + half + 1):
+                picture.put(x, y, (255, 230, 40))
+    for name, master, x0, y0 in spares:
+        if "_flop_" in name:
+            for dx in (-1, 0, 1):
+                picture.put(x0 + dx, y0, (255, 40, 40))
+    if not spares:
+        raise SystemExit(f"{def_file}: no spare cells")
+    picture.write(out)
+    print(f"maps: {out}, {len(groups)} spare groups, {len(spares)} spare cells, {picture.width} x {picture.height} px")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
@@ -182,10 +227,16 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="abstracts of the tile and the SRAMs")
     parser.add_argument("--out", default="doc")
     parser.add_argument("--eco-def", help="an ECO's final DEF: draw only its added cells")
+    parser.add_argument("--spares", nargs=2, metavar=("LEVEL", "DEF"), action="append", default=[],
+                        help="draw a level's spare cells over its layout")
     parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
     parser.add_argument("--eco-name", default="egt_top_eco1", help="the ECO's layout, which names the picture")
     parser.add_argument("--eco-prefix", default="eco1_", help="name prefix of the ECO's own logic cells")
     args = parser.parse_args()
+    if args.spares:
+        for level, def_file in args.spares:
+            spare_map(def_file, args.lef + kit_lefs(), pathlib.Path(args.out, f"{level}_spares.png"), 6 if level == "egt_tile" else 2)
+        return
     if args.eco_def:
         eco_map(args.eco_def, args.eco_cells, args.lef, pathlib.Path(args.out, f"{args.eco_name}_cells.png"), 2,
                 args.eco_prefix)
