@@ -49,12 +49,18 @@ foreach {key value} [list \
 }
 close $summary
 
+# the database was saved ahead of these checks, so a miss takes it away again and make
+# does not take the stage as built
+proc refuse {message} {
+  file delete -force $::build/final.odb $::build/final.def $::build/final.v
+  error "final: $message"
+}
 if {[route_markers $reports/eco_drc.rpt]} {
-  error "final: the router left [route_markers $reports/eco_drc.rpt] markers"
+  refuse "the router left [route_markers $reports/eco_drc.rpt] markers"
 }
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]} {
-  error "final: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limits missed"
+  refuse "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load limits missed"
 }
 if {$worst > [setting finish clock_slew_limit]} {
-  error "final: clock slew $worst ps at $worst_pin is over [setting finish clock_slew_limit] ps"
+  refuse "clock slew $worst ps at $worst_pin is over [setting finish clock_slew_limit] ps"
 }

@@ -9,9 +9,47 @@ remove_buffers
 estimate_parasitics -placement
 buffer_ports
 
+# an output that synthesis ties to a constant gets a tie cell of its own at its pin: one tie
+# cell served 33 tag bits along the south edge, and repair buffered that net into a slew miss
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+set block [ord::get_db_block]
+set tied 0
+foreach net [$block getNets] {
+  set ports [$net getBTerms]
+  if {![llength $ports] || [$net getITermCount] != 1} {
+    continue
+  }
+  set driver [[lindex [$net getITerms] 0] getInst]
+  if {![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]]} {
+    continue
+  }
+  foreach bterm [lrange $ports 1 end] {
+    set name [regsub -all {\W} [$bterm getName] _]
+    set tie [odb::dbInst_create $block [$driver getMaster] tie_$name]
+    set own [odb::dbNet_create $block ${name}_tied]
+    $bterm disconnect
+    $bterm connect $own
+    [output_pin $tie] connect $own
+    lassign [$bterm getFirstPinLocation] found x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr tied
+  }
+  lassign [[lindex $ports 0] getFirstPinLocation] found x y
+  $driver setLocation $x $y
+  incr tied
+}
+puts "legal: $tied tied outputs with a tie cell each at the pin"
+
 # buffer_ports passes by an input whose net reaches a held cell (the reset bypass), so
 # such a port gets its buffer here, the held cells released for the reconnection only
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
