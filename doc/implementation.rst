@@ -388,6 +388,101 @@ every latch is open while the launching clock is low.
    The top's flops of each chain in one colour, lockup latches in white, tile
    and SRAM outlines in grey (layout of run 18).
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry groups of spare cells, so that a fault
+found after the base layers are made can be fixed in metal alone. A group
+holds 14 RVT cells: one ``SDFHx1`` (the chains' flip-flop), two ``NAND2x1``,
+two ``NOR2x1``, two ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``BUFx24`` (the strongest buffer that the repair stage uses), ``HB1xp67`` and
+``HB4xp67`` (delay cells of the hold repair's kind) and ``TIELOx1``. The west
+group of the top adds an ``SDFHx1`` for ``axi_clk``, a ``DFFASRHQNx1`` for
+``tck`` (the kind of the TAP's registers, with asynchronous clear, review row
+B5) and a ``DLLx1`` lockup latch (the kind of the chain joins, review row B4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - grid
+     - groups
+     - cells
+     - reach
+   * - tile
+     - 6 x 3 points over the core, 19.7 x 19.8 um
+     - 18
+     - 252
+     - 15 um
+   * - top
+     - 13 x 3 points over the spine, 40.0 x 20.7 um; three points beside each
+       tile row up each of the three channels; the west group at the spine's
+       west end
+     - 58
+     - 815
+     - 25 um
+
+The spare stage (``flow/spares.tcl``) runs after the scan stitch and before
+legalization. It makes each group by name, ``spare_<group>_<cell>``, with the
+group named after its grid point (``spare_c03r1`` is column 3, row 1 of the
+grid, ``spare_v1n2`` the third point up channel 1 beside the upper tile row).
+Each group stands on three rows as near its grid point as the rows, the macros
+with a 2 um clearance and the tap cells allow, and is fixed there, so the
+detailed placer legalizes the design's cells around it. Every logic input and
+the flip-flops' ``D``, ``SI``, ``SE`` and clock pins are on the group's own
+``TIELOx1`` (net ``spare_<group>_low``), and every output is open. The gates,
+buffer, delay cells, latch and tie cell are ``dont_touch``, so that no repair,
+hold or leakage step uses, sizes or swaps them. The flip-flops are not, since
+the clock tree builder stops on a held flip-flop; they have no clock and no
+timing path, so no step has reason to touch them. The grid points at the top
+that fall on an SRAM move to the nearest rows that hold the group, in the bands
+or the logic gaps between the SRAMs.
+
+The channels were added to the plan's grid over the spine because the port
+buffers and their repeaters stand in the three channels between the tiles and
+at the die's north and south edges, up to 72 um from the nearest spine group.
+
+Spare flip-flops are made after the stitch and stay out of every chain: the
+stitch, restitch and scan check leave ``spare_*`` out by name, and the scan
+check counts the spare flip-flops apart (18 in the tile, 60 at the top) against
+the number that the grid gives (review row B1). Every stage after the spare
+stage compares each spare's master, place, orientation, fixed status,
+``dont_touch`` and tie connection with ``build/<level>/spares.txt`` before it
+saves its database (``flow/check_spares.tcl``), and ``scripts/check_spares.py``
+checks the same on the final DEF together with the reach: every register and
+logic cell, clock tree cells and physical cells aside, lies within 15 um (tile)
+or 25 um (top) of a group. The hand-off package lists each level's spares by
+group, name, master and place.
+
+The spares are ordinary cells to sign-off: they are placed, their tie nets
+routed, and DRC, LVS and power include them. Equivalence sees them as
+unobservable. The placed summary gives cells, area and utilization with and
+without them.
+
+Rules for a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that uses the spares keeps the base layers (``keep = base_layers``): no
+cell is added, moved or removed, and only wires and vias change.
+
+- A spare gate is taken off its tie net input by input, and its output joins
+  the net it drives. The group's other cells stay tied.
+- A spare flip-flop is connected to the nearest leaf of its clock, never to a
+  trunk or a balance buffer, and joins a scan chain only at a hop whose two
+  ends hang on that same leaf, so that the hop needs no lockup latch and the
+  leaf's skew is unchanged.
+- Where the new hop or a new path needs hold, the group's ``HB1xp67`` or
+  ``HB4xp67`` goes on it. Hold at FF is thin at the top, and release 1.2's ECO
+  already needed two hold cells on scan hops.
+- An ``axi_clk`` flip-flop put into a ``core_clk`` run needs the west group's
+  lockup latch, open on the low phase of the launching clock.
+- A ``tck`` register uses the west group's ``DFFASRHQNx1`` with its clear on
+  ``trst_n`` and, for the falling edge, the group's inverter on its clock; it
+  stays out of scan like the TAP.
+- The fix is judged by sign-off with ``[frozen]`` keeping the base layers and
+  the spare check of the changed layout, which then lists the used spares as
+  connected.
+
 Functional ECO of release 1.2
 -----------------------------
 
