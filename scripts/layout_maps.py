@@ -3,6 +3,7 @@ import argparse
 import colorsys
 import csv
 import pathlib
+import re
 import struct
 import zlib
 
@@ -174,6 +175,52 @@ def eco_map(def_file, cells_file, lefs, out, scale):
     print(f"maps: {out}, {found} added cells, {picture.width} x {picture.height} px")
 
 
+def read_congestion(path):
+    edges = []
+    text = open(path).read()
+    for entry in text.split("violation type:")[1:]:
+        capacity = re.search(r"capacity:(\d+) usage:(\d+)", entry)
+        box = re.search(r"bbox = \((\S+), (\S+)\) - \((\S+), (\S+)\)", entry)
+        if capacity is None or box is None:
+            raise SystemExit(f"{path}: cannot read the entry '{entry.strip()[:60]}'")
+        usage = int(capacity.group(2)) - int(capacity.group(1))
+        edges.append((entry.split()[0], [float(value) for value in box.groups()], usage))
+    return edges
+
+
+def congestion_map(def_file, report, lefs, out, scale):
+    design = read_def(def_file)
+    dbu = design["dbu"]
+    die = [value / dbu for value in design["die"]]
+    picture = Picture(int(die[2] * scale) + 1, int(die[3] * scale) + 1)
+    picture.box(0, 0, picture.width - 1, picture.height - 1, OUTLINE)
+    sizes = macro_sizes(lefs)
+
+    # standard cells dim, tiles and SRAMs as outlines
+    for component in design["components"].values():
+        if component["x"] is None:
+            continue
+        x0 = int(component["x"] / dbu * scale)
+        y0 = int(component["y"] / dbu * scale)
+        size = sizes.get(component["master"])
+        if size:
+            picture.box(x0, y0, x0 + int(size[0] * scale), y0 + int(size[1] * scale), OUTLINE)
+        elif not component["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            picture.put(x0, y0, (70, 70, 70))
+
+    # each gcell over its capacity, yellow at one track over, red at three or more. The report
+    # sums capacity and usage over the layers, so a gcell with one layer over can sum to less
+    edges = read_congestion(report)
+    colours = {2: (255, 140, 0), 3: (255, 40, 40)}
+    for kind, (x0, y0, x1, y1), over in sorted(edges, key=lambda edge: edge[2]):
+        colour = colours.get(min(over, 3), (255, 230, 40))
+        for x in range(int(x0 * scale) - 1, int(x1 * scale) + 2):
+            for y in range(int(y0 * scale) - 1, int(y1 * scale) + 2):
+                picture.put(x, y, colour)
+    picture.write(out)
+    print(f"maps: {out}, {len(edges)} gcells over capacity, {picture.width} x {picture.height} px")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
@@ -183,7 +230,13 @@ def main():
     parser.add_argument("--out", default="doc")
     parser.add_argument("--eco-def", help="an ECO's final DEF: draw only its added cells")
     parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
+    parser.add_argument("--congestion", help="a global route's congestion report: draw its gcells over --def")
+    parser.add_argument("--def", dest="def_file", help="the placed DEF under the congestion map")
+    parser.add_argument("--congestion-png", default="egt_top_congestion.png")
     args = parser.parse_args()
+    if args.congestion:
+        congestion_map(args.def_file, args.congestion, args.lef, pathlib.Path(args.out, args.congestion_png), 2)
+        return
     if args.eco_def:
         eco_map(args.eco_def, args.eco_cells, args.lef, pathlib.Path(args.out, "egt_top_eco1_cells.png"), 2)
         return
