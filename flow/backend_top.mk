@@ -35,3 +35,11 @@ doc/$(TOP)_routed.png: $(BUILD)/$(TOP)/final.odb flow/image_routed.tcl
 	  FLOW_IMAGE_RESOLUTION=$(IMAGE_RESOLUTION_$(TOP)) FLOW_MACRO_LEFS="$(MACRO_LEFS_$(TOP))" $(IMAGE) flow/image_routed.tcl)
 
 .PHONY: $(TOP)-route $(TOP)-final top-views
+
+# the route stage's first global route alone, from the tree's database, with the guides and
+# the nets that scripts/congestion_nets.py reads
+$(TOP)-global-route: $(BUILD)/$(TOP)/cts.odb
+	@$(call run_logged,$(TOP),global_route,$(call backend_env,$(TOP)) FLOW_START=cts \
+	  FLOW_OUT=$(BUILD)/$(TOP)/global_route $(PNR_$(TOP)) scripts/global_route.tcl)
+
+.PHONY: $(TOP)-global-route
