@@ -143,6 +143,54 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $trimmed rows trimmed off the edge strips"
 
+# no rows in the lower band under the SRAMs. Below M5 the band is the only way past a
+# column's SRAMs, whose read pins lie at their lower end, and the cells placed there, half
+# of them buffers of the nets that cross the column, took the tracks that those nets need
+set halo [expr {round([setting floorplan sram_halo] * $dbu)}]
+set spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in [list [setting floorplan lane_sram] [setting floorplan table_sram]]} {
+    set box [$inst getBBox]
+    lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+}
+set spans [lsort -integer -index 0 $spans]
+set sram_bottom [expr {round($sram_y * $dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $bottom || [$box yMax] > $sram_bottom} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set origin [$box xMin]
+  set end [$box xMax]
+  set site_width [$site getWidth]
+  odb::dbRow_destroy $row
+  incr cut
+  set x $origin
+  set part 0
+  foreach span [concat $spans [list [list $end $end]]] {
+    lassign $span left right
+    if {$right <= $x} {
+      continue
+    }
+    set sites [expr {(min($left, $end) - $x) / $site_width}]
+    if {$sites > 0} {
+      odb::dbRow_create $block ${name}_$part $site $x $y $orient HORIZONTAL $sites $site_width
+      incr part
+    }
+    set x [expr {$origin + int(ceil(double($right - $origin) / $site_width)) * $site_width}]
+    if {$x >= $end} {
+      break
+    }
+  }
+}
+puts "floorplan: $cut rows of the lower band cut under the SRAMs"
+
 # ports: each lane, cluster stream and tag stream over its column, the rest where the spine meets the edges
 proc column_region {edge column} {
   set x [lindex $::column_x $column]
