@@ -46,6 +46,40 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "legal: $name buffered by hand"
 }
+
+# a port buffer joins the region of the cells that it serves when they all lie in one, as at
+# the bus registers. Left out, the bus input buffers were placed east of the west region,
+# beyond lane 0's SRAM once the lower band had no rows there, and every bus input crossed it twice
+set joined 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 1} {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if {![string match {BUF*} [[$buffer getMaster] getName]] || [$buffer getGroup] ne "NULL"} {
+    continue
+  }
+  set groups {}
+  foreach iterm [$buffer getITerms] {
+    set other [$iterm getNet]
+    if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach neighbour [$other getITerms] {
+      if {[$neighbour getInst] ne $buffer} {
+        lappend groups [[$neighbour getInst] getGroup]
+      }
+    }
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] == 1 && $groups ne "NULL"} {
+    $groups addInst $buffer
+    incr joined
+  }
+}
+puts "legal: $joined port buffers joined the region of their cells"
+
 global_connect
 repair_design -slew_margin [setting place slew_margin] -cap_margin [setting place cap_margin]
 detailed_placement
