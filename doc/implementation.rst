@@ -93,6 +93,20 @@ SRAMs also stand on the common grid of the rows and the M4 tracks (2.16 um),
 since their pins lie on M4 at multiples of its pitch from the macro edge and
 the router could not reach 1,412 of them from the row grid alone.
 
+Lower band
+~~~~~~~~~~
+
+The band between the lower tile row and the SRAMs has no rows under the SRAMs
+and their 2 um halos. Below M5 it is the only way past a column's SRAMs,
+whose read pins lie in the lowest 18 um of their pin edge, and with rows there
+it held about 3,200 cells under the SRAMs, half of them buffers of the nets
+that cross the column. The top's first global route then left 78 gcell edges
+over capacity, most of them in that band at the middle columns, and 20 with
+the band emptied (run record "Release 1.3: the spine's lower band at global
+route"). The input buffers of the pass-through bus, and of the scan chains
+that start at its registers, stand in the west bus region, so that a bus input
+does not pass lane 0's SRAM on its way to its register.
+
 Power grid
 ----------
 

@@ -60,3 +60,10 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20,2026-12-26,3efa8ce,egt_top_eco1,final,30.0,0.0,8.5,,0,,ECO trial 5: supply nets left out of the nets routed again; 283 cells added; clock slew 55.0 ps
 21,2026-12-26,3efa8ce,egt_top_eco1,signoff,33.6,0.0,8.7,,0,6075.6,whole run with --record on the layout of trial 5 with the bench cases of an earlier state of the patch of 7e39154; SIGNOFF PASS egt_top_eco1 (30 checks); 122.585 mW; cells added 283 moved 0 removed 0 resized 0; 701 nets rerouted
 22,2026-12-26,10de852,egt_top_eco1,signoff,33.6,0.0,8.7,,0,6075.6,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 4133 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) egt_top_eco1 (30) with --release (lock not applicable: no lock folder beside the clone); record checks match runs 16 18 21; both hand-off packages of 28 files; scan shift 2351 and 2574 bits 0 wrong; own checks pass on both tops; final DEFs and GDS byte-equal to runs 16 18 21
+23,2026-12-26,e82f9ce,egt_top,route,33.4,,9.5,114,0,,revision B baseline with the folded RTL; first global route 78 edges over; 945 setup buffers and 3388 hold cells at routing
+23,2026-12-26,e82f9ce,egt_top,final,20.8,0.0,9.2,114,0,5983.3,37194 cells; final stage stops on clock slew 61.1 ps at clkbuf_leaf_3__09196_/A
+23,2026-12-26,-,egt_top,route,25.7,,9.2,87,0,,attempt 1: bus ports and end registers from the SRAM row's lower edge up; first global route 35 (31 of 34 reported gcells at the west end)
+23,2026-12-26,e6d8aef,egt_top,route,41.0,,10.0,20,0,,attempt 2: no rows in the lower band under the SRAMs; first global route 20 all at the west end; 2098 hold cells no setup buffers
+23,2026-12-26,e6d8aef,egt_top,final,30.2,0.0,8.7,20,0,5823.4,34277 cells; final stage stops on clock slew 65.0 ps at clkbuf_trunk_5/A
+23,2026-12-26,808f539,egt_top,route,31.6,,10.1,24,0,,attempt 3: bus and scan input buffers in the west bus region; first global route 20; one track over at SRAM edges in the SRAM rows; 2182 hold cells no setup buffers
+23,2026-12-26,808f539,egt_top,final,30.1,0.0,7.8,24,0,5826.2,34395 cells; final stage stops on clock slew 68.1 ps at clkbuf_trunk_5/A (trunk partly on M2 and M3 in the upper band)
