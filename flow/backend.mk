@@ -45,8 +45,13 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb scripts/stream_gds.py $(KIT_CEL
 	  --lef $(KIT_TECH_LEF) $(foreach lef,$(KIT_CELL_LEFS) $(MACRO_LEFS_$(1)),--lef $(lef)) \
 	  $(foreach gds,$(KIT_CELL_GDS) $(MACRO_GDS_$(1)),--gds $(gds)) $(GDS_OPTIONS_$(1)) --out $$@)
 
+# clock slew at the typical corner, where sign-off sets its limit, in a session of its own
+$(BUILD)/$(1)/reports/clock_slew_tt.txt: $(BUILD)/$(1)/final.odb flow/clock_slew.tcl
+	@$$(call run_logged,$(1),clock_slew,$(call layout_env,$(1)) FLOW_LIBS="$(KIT_TYPICAL_LIBS)" \
+	  FLOW_MACRO_LIBS="$(MACRO_LIBS_TT_$(1))" $(PNR_$(1)) flow/clock_slew.tcl)
+
 $(1)-route: $(BUILD)/$(1)/route.odb
-$(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v
+$(1)-final: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/reports/clock_slew_tt.txt
 endef
 
 $(eval $(call backend_rules,$(TILE)))

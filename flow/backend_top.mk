@@ -7,6 +7,7 @@ GDS_OPTIONS_$(TOP) := --black-box 'fakeram*'
 # the SRAMs' typical views at both corners, the tile's view of each corner
 MACRO_LIBS_SS_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ss.lib
 MACRO_LIBS_FF_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_ff.lib
+MACRO_LIBS_TT_$(TOP) := $(KIT_MACRO_LIBS) $(VIEWS)/$(TILE)_tt.lib
 
 # the tree drives each tile's clock pin from the arrival inside the tile at both corners
 BLOCK_CLOCKS_$(TOP) := $(VIEWS)/$(TILE)_ss.clock $(VIEWS)/$(TILE)_ff.clock

@@ -498,13 +498,16 @@ if {[llength $tiles]} {
     incr stage
     set y [expr {max($trunk_y, $y - $step)}]
   }
+  set above $net
   set middle [trunk_buffer $block clkbuf_trunk_$stage $net $port_x $trunk_y]
   incr stage
 
-  # the register tree hangs on the trunk where it reaches the spine, so that paths between
-  # tiles and the top's registers share the trunk down the channel and its derate is credited
+  # the register tree hangs on the trunk in the channel, just above the spine, so that paths
+  # between tiles and the top's registers share the trunk down the channel and its derate is
+  # credited. Hung on the spine's middle stage, its root's wire up the channel loaded the
+  # stage that feeds both spine branches, and the far branch's buffer saw 62 ps of clock slew
   $register_root disconnect
-  $register_root connect $middle
+  $register_root connect $above
 
   # along the spine to each side, a stage at each tile column and between columns far apart
   set columns [lsort -integer -unique [lmap {iterm master clock} $tiles {

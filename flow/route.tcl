@@ -18,7 +18,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_timing -setup -setup_margin [setting route setup_margin]
+# the finish of the repair sizes every cell together before detailed routing; at the top it once
+# added 8,698 buffers there and left -45 ps where its own rows had reached +31 ps
+repair_timing -setup -setup_margin [setting route setup_margin] -skip_last_gasp
 repair_hold [setting route hold_margin]
 detailed_placement
 global_route -end_incremental

@@ -300,10 +300,20 @@ if {[dict exists $settings spares channel_pitch]} {
   }
 }
 
+# single groups where the grid leaves cells out of reach, in um from the region's lower left corner
+if {[dict exists $settings spares extra_points]} {
+  set number 0
+  foreach {x y} [setting spares extra_points] {
+    make_group spare_e$number $cells [expr {$x0 + [micron $x]}] [expr {$y0 + [micron $y]}]
+    incr number
+    incr groups
+  }
+}
+
 # the west group adds clock-domain flops and a lockup latch to the usual cells
 if {[dict exists $settings spares west_flops]} {
   set x [expr {$x0 + [micron [setting spares west_x]]}]
-  set y [expr {($y0 + $y1) / 2}]
+  set y [expr {$y0 + [micron [setting spares west_y]]}]
   set west [group_cells [concat [setting spares flops] [setting spares west_flops]] \
     [concat [setting spares gates] [setting spares west_gates]]]
   make_group spare_west $west $x $y

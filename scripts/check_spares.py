@@ -105,7 +105,7 @@ def grid(level, settings, design, rows, tile_size):
         for bottom in sorted({tile[1] for tile in tiles}):
             row = sorted(tile for tile in tiles if tile[1] == bottom)
             groups += (len(row) - 1) * max(1, round((row[0][3] - bottom) / (spares["channel_pitch"] * dbu)))
-    return groups + ("west_flops" in spares)
+    return groups + len(spares.get("extra_points", [])) // 2 + ("west_flops" in spares)
 
 
 def expected_flops(settings, groups):
