@@ -7,7 +7,9 @@ work that changed the floorplan. Rows from G1 on come from the review of the
 two-group tagging rule and its pipeline, before its RTL was written. Rows from C1 on come
 from the review of release 1.1's clock tree, chain order and hold repair, read on the
 layouts of those changes before their sign-off. Rows E1 and E2 come from the review of
-release 1.2's lane enable and its ECO plan, before the patch was written. Each row gives the failing case that the
+release 1.2's lane enable and its ECO plan, before the patch was written. Rows B1 to B5
+come from the review of revision B (release 1.3: the lane enable folded into the RTL and
+spare cells at both levels), read before the spare stage was written. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -270,6 +272,87 @@ their plusargs (see the testbench section of the integration notes).
        reports as added sinks, with their reason. Goals bound ``cells_added``
        at 400 and ``cells_moved`` and ``cells_removed`` at 0.
      - sign-off of ``egt_top_eco1``: check ``frozen`` and its goals
+   * - B1
+     - The stitch scripts take every instance whose master is a scan flip-flop.
+       A spare made before the stitch joins a chain with its clock and scan
+       enable tied low, so about 24 of the 36 chains read a constant; made
+       after it, the scan check lists it as a scan flip-flop in no chain.
+     - high
+     - Spares are made after the stitch. The stitch, restitch and scan check
+       leave ``spare_*`` out by name, and the scan check counts the spare
+       flip-flops apart and compares the count with the grid (18 in the tile,
+       61 at the top) and fails on a spare in a chain.
+     - scan check and scan shift through all 36 chains on release 1.3's final
+       netlists; ``tests/spares/run.sh`` (a spare flip-flop put into a chain
+       fails the scan check at both levels)
+   * - B2
+     - The patch adds ``rtl/egt_lane_flush.sv`` but not the design's file
+       list, so synthesis, the bench and the four-state check stop on an
+       unknown module, and with the file added the five combined lane runs
+       still live only in the ECO's design description.
+     - high
+     - The fold commit (e82f9ce) adds the file and the five combined runs to
+       ``design.json``; the ECO steps leave CI, the Makefile, the hand-off and
+       the own checks (42f8fe6).
+     - sign-off's bench, coverage (98.2% of lines) and mutants (29 of 30, 19 of
+       20, the two survivors that ``tb/mutants.rst`` argues) on the folded
+       RTL, one lane off at 7.0 hits a cycle; gate-level runs of the final
+       netlists in sign-off
+   * - B3
+     - The leakage step skips only dont_touch, sequential and clock cells, and
+       a spare gate without a load has no slack, so every spare gate would be
+       swapped. SLVT spares would cost about 0.04 mW against a margin of
+       0.015 mW, and dont_touch on the spare flip-flops stops the tree builder.
+     - medium
+     - Every spare is RVT. The gates, buffer, delay cells, latch and tie cell
+       are dont_touch, the flip-flops are not. Every stage after the spare
+       stage compares each spare's master, place, orientation, fixed status,
+       dont_touch and tie with the spare stage's list before it saves its
+       database.
+     - the spare check at each stage and on the final DEF
+       (``flow/check_spares.tcl``, ``scripts/check_spares.py``), each seen to
+       fail on a moved, resized and connected spare (``make spare-tests``);
+       the power goal in sign-off
+   * - B4
+     - A spare stands at a fixed point, and its nearest clock leaf need not be
+       that of the chain hop beside it. Release 1.2's ECO needed two hold
+       cells on scan hops, hold at FF is thin at the top, and no cell can be
+       added under base layers. An ``axi_clk`` spare stitched into a
+       ``core_clk`` run needs a lockup latch.
+     - medium
+     - Two delay cells (``HB1xp67``, ``HB4xp67``) in every group, a ``DLLx1``
+       in the west group, and the rule that a later fix stitches a spare only
+       into a hop whose two ends hang on its own leaf (implementation document,
+       Spare cells).
+     - the metal-only fix that uses the spares, with hold at FF in sign-off
+       and requirement 6 in the scan check (not yet made)
+   * - B5
+     - The TAP's registers are cleared by ``trst_n`` and all but the state are
+       clocked on the falling edge of ``tck``. A test-control bit made from a
+       rising-edge scan flip-flop without reset stays unknown after ``trst_n``
+       alone.
+     - medium
+     - The west group's ``tck`` spare is a ``DFFASRHQNx1``, the kind of the
+       TAP's registers, with the group's inverter for the falling edge, and
+       stays out of scan like the TAP.
+     - the four-state check after ``trst_n`` on any fix that uses it (not yet
+       made)
+
+The review of revision B also made three smaller points. Clock tree buffers
+stand in the channels, far from any spine row, so the reach rule counts
+registers and logic cells only (``scripts/check_spares.py`` leaves out the
+cells that drive a clock net and the physical cells). The locked die area
+leaves the lower band no room to grow, so its overflow was taken at its cause
+(run record "Release 1.3: the spine's lower band at global route"). Releases
+1.0 to 1.2 fail the lock in the project's checkout once the lock holds the
+folded RTL, so they are rebuilt from their own commits in a clone without the
+lock folder beside it, as the README gives.
+
+The spare stage then found that the port buffers and their repeaters stand in
+the channels as well, up to 72 um from the spine's grid. The top's grid got
+three groups beside each tile row up each channel, and a second group at the
+spine's west end, where the pass-through registers and their port buffers
+fill the spine's whole height.
 
 The review of the two-group rule also worked the following cases through the
 specification without finding a fault. Each is a model test and a case of bench
