@@ -183,7 +183,8 @@ ci:
 	scripts/ci.sh
 
 # every level to GDS, sign-off of the tile and then of the top, the hand-off package,
-# scan shift and the project's own checks; SIGNOFF_OPTIONS=--release holds each run to the release bars
+# scan shift, the project's own checks and the spare tests; SIGNOFF_OPTIONS=--release
+# holds each run to the release bars
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
@@ -192,6 +193,7 @@ signoff:
 	$(MAKE) handoff
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
+	$(MAKE) spare-tests
 
 clean:
 	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
@@ -225,6 +227,8 @@ own-checks:
 	  $(call OWN_FINAL,$(TOP)) $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) \
 	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
 	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(TOP)) || status=1; \
+	BUILD=$(BUILD) python3 scripts/check_spares.py $(TILE) || status=1; \
+	BUILD=$(BUILD) python3 scripts/check_spares.py $(TOP) || status=1; \
 	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN)/hold_buffers_$(TOP).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
 	  $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) --limit $(HOLD_BUFFERS_$(TOP)) || status=1; \
 	$(OWN_KIT) HOLD_REPORT=$(OWN)/hold_buffers_$(TILE).rpt tools/hold_buffers.sh $(BUILD)/$(TILE) $(TILE) \

@@ -430,10 +430,10 @@ B5) and a ``DLLx1`` lockup latch (the kind of the chain joins, review row B4).
      - 15 um
    * - top
      - 13 x 3 points over the spine, 40.0 x 20.7 um; three points beside each
-       tile row up each of the three channels; the west group at the spine's
-       west end
-     - 58
-     - 815
+       tile row up each of the three channels; the west group and one more
+       group at the spine's west end
+     - 59
+     - 829
      - 25 um
 
 The spare stage (``flow/spares.tcl``) runs after the scan stitch and before
@@ -455,10 +455,14 @@ or the logic gaps between the SRAMs.
 The channels were added to the plan's grid over the spine because the port
 buffers and their repeaters stand in the three channels between the tiles and
 at the die's north and south edges, up to 72 um from the nearest spine group.
+The pass-through registers and their port buffers fill the spine's west end
+from its bottom to its top, so the west group stands 10 um above the spine's
+lower edge and one more group 31 um above it. The farthest register or logic
+cell lies 12.9 um from a group in the tile and 21.6 um at the top.
 
 Spare flip-flops are made after the stitch and stay out of every chain: the
 stitch, restitch and scan check leave ``spare_*`` out by name, and the scan
-check counts the spare flip-flops apart (18 in the tile, 60 at the top) against
+check counts the spare flip-flops apart (18 in the tile, 61 at the top) against
 the number that the grid gives (review row B1). Every stage after the spare
 stage compares each spare's master, place, orientation, fixed status,
 ``dont_touch`` and tie connection with ``build/<level>/spares.txt`` before it
