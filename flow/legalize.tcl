@@ -30,6 +30,12 @@ foreach net [$block getNets] {
   if {![regexp {^TIE(LO|HI)} [[$driver getMaster] getName]]} {
     continue
   }
+  # the port whose name the net bears stays on it, since a reader takes a net of a port's
+  # name for that port's net
+  set kept [lsearch -exact [lmap bterm $ports {$bterm getName}] [$net getName]]
+  if {$kept > 0} {
+    set ports [concat [lindex $ports $kept] [lreplace $ports $kept $kept]]
+  }
   foreach bterm [lrange $ports 1 end] {
     set name [regsub -all {\W} [$bterm getName] _]
     set tie [odb::dbInst_create $block [$driver getMaster] tie_$name]
