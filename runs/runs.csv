@@ -67,3 +67,17 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 23,2026-12-26,e6d8aef,egt_top,final,30.2,0.0,8.7,20,0,5823.4,34277 cells; final stage stops on clock slew 65.0 ps at clkbuf_trunk_5/A
 23,2026-12-26,808f539,egt_top,route,31.6,,10.1,24,0,,attempt 3: bus and scan input buffers in the west bus region; first global route 20; one track over at SRAM edges in the SRAM rows; 2182 hold cells no setup buffers
 23,2026-12-26,808f539,egt_top,final,30.1,0.0,7.8,24,0,5826.2,34395 cells; final stage stops on clock slew 68.1 ps at clkbuf_trunk_5/A (trunk partly on M2 and M3 in the upper band)
+24,2026-12-26,e82f9ce,egt_top,bench,,,,,,,fold: signoff --only lock design bench coverage mutants on the folded RTL; 8.0 hits 4.0 tags per cycle latency 19; one lane off 7.0 hits; coverage 98.16% lines 97.60% branches; mutants 29/30 and 19/20
+24,2026-12-26,d58d89d,egt_tile,signoff,28.3,0.0,7.1,0,0,4322.6,whole run without --record on the tile with 18 spare groups (252 cells); SIGNOFF PASS; 4.083 mW
+24,2026-12-26,4ad08f5,egt_top,final,25.9,0.0,10.1,50,0,,spares before the band work: 58 groups 815 cells; first global route 72 over
+24,2026-12-26,4ad08f5,egt_top,signoff,27.2,0.0,9.6,50,0,,whole run: SIGNOFF FAIL on electrical (one tie cell on 33 tag bits buffered to 0.506 ns slew) and power 123.04 mW
+24,2026-12-26,9a04347,egt_top,final,30.3,0.0,7.5,18,0,,band work merged; a tie cell per tied output; first global route 15 over
+24,2026-12-26,-,egt_top,final,-2.1,-2.1,9.5,23,0,,west spare group lowered: the route stage's repair finish resized 16182 cells and added 8698 buffers (route -44.9 ps)
+24,2026-12-26,-,egt_top,final,30.2,0.0,9.7,21,0,,route stage repair without its finish; clock slew 67.6 ps SS 62.0 ps TT at clkbuf_trunk_5/A; sign-off clocks 39.4 ps and 88.998 mW without the tiles' own power
+24,2026-12-26,-,egt_top,final,30.3,0.0,10.0,17,0,,trunk buffers BUFx24 (not kept): clock slew 70.4 ps SS
+24,2026-12-26,-,egt_top,final,30.1,0.0,9.1,13,0,,trunk step 60 um (not kept): clock slew 55.6 ps TT; register mean arrival 408.5 ps
+24,2026-12-26,-,egt_top,final,30.1,0.0,8.8,20,0,,register tree on the channel's trunk stage: clock slew 59.0 ps SS 54.5 ps TT; register mean 339.0 ps
+24,2026-12-26,d2a7147,egt_top,final,29.1,0.0,10.1,13,0,,second west spare group: 59 groups 829 cells; farthest cell 21.6 um from a group
+24,2026-12-26,d2a7147,egt_tile,signoff,44.5,0.0,7.9,0,0,4327.5,whole run with --record; SIGNOFF PASS; 4.098 mW
+24,2026-12-26,d2a7147,egt_top,signoff,32.0,0.0,9.9,13,0,6126.2,whole run with --record; SIGNOFF FAIL on structure (net tag_data[0] on another port) and power 122.61 mW
+24,2026-12-26,255c704,egt_top,final,23.4,0.0,9.2,21,0,,tile leakage recovery (15854 cells to RVT); first global route 28 over; clock slew 47.8 ps TT; power checks 4.067 mW tile and 121.45 mW block

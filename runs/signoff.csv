@@ -2,34 +2,37 @@ name,figure,value
 egt_tile,bench_hits_per_cycle,8
 egt_tile,bench_latency_cycles,19
 egt_tile,bench_tags_per_cycle,4
-egt_tile,cell_area_um2,4309.91
+egt_tile,cell_area_um2,4327.48
 egt_tile,core_area_um2,7011.81
 egt_tile,die_area_um2,7399.76
 egt_tile,excepted_endpoints,0
 egt_tile,exceptions,5
-egt_tile,hold_slack_ns,0.009629
+egt_tile,hold_slack_ns,0.007923
 egt_tile,period_ns,0.941
-egt_tile,power_mw,4.09092
-egt_tile,setup_slack_ns,0.043404
+egt_tile,power_mw,4.06696
+egt_tile,setup_slack_ns,0.035417
 egt_tile,synth_cells,24630
 egt_tile,timed_endpoints,53900
-egt_tile,wire_length_um,141650
+egt_tile,wire_length_um,141150
 egt_top,bench_hits_per_cycle,8
+egt_top,bench_lane_off_hits_per_cycle,7
+egt_top,bench_lane_off_latency_cycles,19
+egt_top,bench_lane_off_tags_per_cycle,4
 egt_top,bench_latency_cycles,19
 egt_top,bench_tags_per_cycle,4
-egt_top,cell_area_um2,6043
+egt_top,cell_area_um2,5937.88
 egt_top,core_area_um2,96298.1
 egt_top,die_area_um2,101844
-egt_top,excepted_endpoints,3318
+egt_top,excepted_endpoints,3492
 egt_top,exceptions,18
-egt_top,hold_slack_ns,0.008674
+egt_top,hold_slack_ns,0.008955
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
-egt_top,power_mw,122.511
-egt_top,setup_slack_ns,0.034696
-egt_top,synth_cells,18303
-egt_top,timed_endpoints,94071
-egt_top,wire_length_um,686443
+egt_top,power_mw,121.451
+egt_top,setup_slack_ns,0.029402
+egt_top,synth_cells,18431
+egt_top,timed_endpoints,94416
+egt_top,wire_length_um,700339
 egt_top_eco1,bench_hits_per_cycle,8
 egt_top_eco1,bench_lane_off_hits_per_cycle,7
 egt_top_eco1,bench_lane_off_latency_cycles,19
