@@ -15,8 +15,16 @@ puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d router markers, %d sle
 # a round on the routed database where the extracted wires or the router left misses:
 # repairs on the extracted slack, only the touched nets routed again
 # a routed detour left one input at 372 ps of slew against the library's 320 ps, which
-# sign-off fails, so slew and load misses start a round too
-if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $markers > 0 || $electrical > 0} {
+# sign-off fails, so slew and load misses start a round too. The wires of a round can
+# leave a miss of their own (a scan hop across the die came out at -1.9 ps), so a second
+# round follows where the first left one
+set rounds 0
+while {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $markers > 0 || $electrical > 0} {
+  if {$rounds == [setting eco rounds]} {
+    puts [format "eco: %d rounds left setup %.1f ps, hold %.1f ps, %d router markers, %d slew or load misses" \
+      $rounds $setup $hold $markers $electrical]
+    break
+  }
   remove_fillers
   global_route -start_incremental
   repair_design
@@ -30,9 +38,16 @@ if {$setup < [setting eco setup_floor] || $hold < [setting eco hold_floor] || $m
 
   lassign [split [setting routing signal_layers] -] bottom top
   detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
-  puts "eco: [route_markers $build/reports/eco_drc.rpt] router markers after the round"
+  incr rounds
   read_extracted eco
-} else {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  set markers [route_markers $build/reports/eco_drc.rpt]
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts [format "eco: round %d, setup %.1f ps, hold %.1f ps, %d router markers, %d slew or load misses" \
+    $rounds $setup $hold $markers $electrical]
+}
+if {$rounds == 0} {
   puts "eco: nothing to mend"
   file copy -force $build/reports/route_drc.rpt $build/reports/eco_drc.rpt
 }
