@@ -11,7 +11,8 @@ AXI slave, the TAP, BIST and the reset logic. Both levels are built by
 
 Figures in this document are those of release 1.1's layouts, signed off in
 run 16 (tile) and run 18 (top, commit 44a3eb2), unless a figure names another
-run. The section on release 1.2's functional ECO gives those of its layout,
+run. The sections on the lower band, the spare cells and the clock tree's
+changes give release 1.3's, from runs 25 (tile) and 26 (top). The section on release 1.2's functional ECO gives those of its layout,
 signed off in run 21. The tables taken
 from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
@@ -167,9 +168,13 @@ The top has three parts, built in ``flow/cts_top.tcl``:
   kept out of timing repair.
 - The register tree. The builder makes one tree of ``core_clk`` for the top's
   registers, with the SRAM and tile clock pins taken off the net first, and
-  the tree's root is then hung on the trunk cell where the trunk reaches the
-  spine. Paths between a tile and the top's registers so share the trunk down
-  the channel, and its derate is credited. The builder copies a clock gate
+  the tree's root is then hung on the trunk's last net in the channel, just
+  above the spine (from release 1.3; release 1.1 hung it on the spine's middle
+  trunk cell, whose net then carried the root's wire up the channel as well as
+  both spine branches). Paths between a tile and the top's registers so share
+  the trunk down the channel, and its derate is credited. Delay cells at the
+  root bring the registers to the tiles, whose routed trunk is allowed 40 ps
+  over its estimate at placement (release 1.1: 15 ps). The builder copies a clock gate
   beside each group of its registers, except where the registers lie within
   60 um (half perimeter), since every copy is clocked each cycle. Its cells
   stand at most 80 um apart, on its own rule of double spacing. After the

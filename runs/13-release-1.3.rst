@@ -4,9 +4,10 @@ Release 1.3: revision B with the lane enable folded in and spare cells
 Release 1.3 rebuilds both levels from the folded RTL, with spare-cell groups
 at both levels and the spine's lower band emptied under the SRAMs (run record
 "Release 1.3: the spine's lower band at global route"). Run 24 covers the fold's
-bench and the builds of the flow that decided the release's settings, run 25
-the whole sign-off of both levels with ``--record``, and run 26 the release run
-from a fresh clone. Figures from the flow are the route stage's and the final
+bench and the builds of the flow that decided the release's settings. Run 25
+signed off both levels with ``--record``; its tile is the release's, and its top
+failed the project's flat timing. Run 26 covers the top that mends it and its
+sign-off, and run 27 the release run from a fresh clone. Figures from the flow are the route stage's and the final
 stage's own (setup at SS, hold at FF, extracted); sign-off's are named as such.
 
 Fold
@@ -120,6 +121,16 @@ Closure
      - +32.4 / +9.8 ps
      - +23.4 / +9.2 ps
      - 56.6 / 47.8 ps
+   * - trunk allowance 40 ps (run 26)
+     - 24 / 32
+     - +39.5 / +9.8 ps
+     - -1.9 / +9.4 ps
+     - 57.0 / 47.7 ps
+   * - and a second ECO round (190addd, run 26)
+     - 24 / 32
+     - +39.5 / +9.8 ps
+     - +27.2 / +9.4 ps
+     - 57.0 / 47.7 ps
 
 Tied outputs. The first whole sign-off of the top with spares failed its
 electrical check: one ``TIELOx1`` drove 33 reserved tag bits along the south
@@ -157,11 +168,28 @@ tile now recovers leakage on its routed database as the top does (15,854 cells
 to RVT, 1,045 taken back), which took the tile from 4.098 to 4.067 mW and the
 block's estimate to 121.45 mW (power checks of run 24).
 
+Flat timing. Run 25's top passed sign-off (setup +29.4 ps, hold +9.0 ps,
+121.45 mW), but the project's flat timing across the hierarchy failed: setup
++13.6 ps at SS into an input port's clock gate (``cluster_valid[1]`` to a clone
+of ``g_column[1]``'s port gate) and hold -1.2 ps at FF at ``bus_out[197]``. Both
+count from the register nearest the mean clock arrival, which flat timing takes
+over all 50,970 registers. The tiles' registers arrived up to 395 ps at SS,
+where the tree had estimated 356 ps at placement, so the top's registers were
+about 50 ps early against them: the trunk, now routed through the busier upper
+band, added 40 ps to its estimate where release 1.1's added 9 to 20 ps. The
+trunk allowance follows the measurement (40 ps), the register tree takes three
+delay buffers at its root (register mean 373.8 ps at placement), and flat timing
+on the flow's netlists reads +27.2 ps at SS and +9.4 ps at FF, skew 62.8 and
+42.2 ps, latest arrival 403.3 ps. The first ECO round of that build left a scan
+hop across the die (``u_bus.west_q[254]`` to ``g_lane[7]``, nine slew buffers)
+at -2.1 ps after its routing, so the ECO stage now runs a second round where
+the first leaves a miss (+26.1 ps). The power check of run 26 gave 121.95 mW.
+
 Not run or not met
 ------------------
 
 The lower band's target of no gcell edge over capacity is not met: the release
-layout has 28 edges over at the first global route and 21 after repair, each
+layout has 24 edges over at the first global route and 32 after repair, each
 one track over, at SRAM edges inside the SRAM rows (run 23 gives the cause),
 against 78 and 114 before the band work. The count moves between 13 and 31
 with small changes of the placement. The tile has none. No attempt was made at

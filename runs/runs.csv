@@ -81,3 +81,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 24,2026-12-26,d2a7147,egt_tile,signoff,44.5,0.0,7.9,0,0,4327.5,whole run with --record; SIGNOFF PASS; 4.098 mW
 24,2026-12-26,d2a7147,egt_top,signoff,32.0,0.0,9.9,13,0,6126.2,whole run with --record; SIGNOFF FAIL on structure (net tag_data[0] on another port) and power 122.61 mW
 24,2026-12-26,255c704,egt_top,final,23.4,0.0,9.2,21,0,,tile leakage recovery (15854 cells to RVT); first global route 28 over; clock slew 47.8 ps TT; power checks 4.067 mW tile and 121.45 mW block
+25,2026-12-26,255c704,egt_tile,signoff,35.4,0.0,7.9,0,0,4327.5,whole run with --record; SIGNOFF PASS (27 checks); 4.067 mW; the release's tile
+25,2026-12-26,255c704,egt_top,signoff,29.4,0.0,9.0,21,0,5937.9,whole run with --record; SIGNOFF PASS (29 checks); 121.45 mW; own checks failed flat timing: setup 13.6 ps at SS and hold -1.2 ps at FF (bus_out[197]); scan shift 2358 bits 0 wrong; hand-off 30 files
+26,2026-12-26,-,egt_top,final,-1.9,-1.9,9.4,32,0,,trunk allowance 40 ps: three delay buffers at the register tree's root; the ECO round's wires left a scan hop across the die at -1.9 ps
+26,2026-12-26,190addd,egt_top,final,27.2,0.0,9.4,32,0,,second ECO round (+26.1 ps); flat on the flow's netlists +27.2 ps SS +9.4 ps FF skew 62.8/42.2 ps latest 403.3 ps; power check 121.95 mW

@@ -20,19 +20,19 @@ egt_top,bench_lane_off_latency_cycles,19
 egt_top,bench_lane_off_tags_per_cycle,4
 egt_top,bench_latency_cycles,19
 egt_top,bench_tags_per_cycle,4
-egt_top,cell_area_um2,5937.88
+egt_top,cell_area_um2,6036.76
 egt_top,core_area_um2,96298.1
 egt_top,die_area_um2,101844
 egt_top,excepted_endpoints,3492
 egt_top,exceptions,18
-egt_top,hold_slack_ns,0.008955
+egt_top,hold_slack_ns,0.009191
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
-egt_top,power_mw,121.451
-egt_top,setup_slack_ns,0.029402
+egt_top,power_mw,121.948
+egt_top,setup_slack_ns,0.029288
 egt_top,synth_cells,18431
 egt_top,timed_endpoints,94416
-egt_top,wire_length_um,700339
+egt_top,wire_length_um,708232
 egt_top_eco1,bench_hits_per_cycle,8
 egt_top_eco1,bench_lane_off_hits_per_cycle,7
 egt_top_eco1,bench_lane_off_latency_cycles,19
