@@ -185,12 +185,37 @@ hop across the die (``u_bus.west_q[254]`` to ``g_lane[7]``, nine slew buffers)
 at -2.1 ps after its routing, so the ECO stage now runs a second round where
 the first leaves a miss (+26.1 ps). The power check of run 26 gave 121.95 mW.
 
+Release run
+-----------
+
+Run 27 cloned commit 6dd768a into a folder with no lock folder beside it and
+ran ``make signoff SIGNOFF_OPTIONS=--release`` with an empty ``build/``, at the
+flow's pinned thread counts. It ended with exit 0 after 2,863 s: SIGNOFF PASS
+egt_tile (27 checks) and egt_top (29 checks), both with ``--release`` and their
+record checks matching runs 25 and 26, the lock check not applicable for want
+of the lock folder (``signoff lock`` passes in the checkout); the hand-off
+package of 30 files, each the one that sign-off judged, with both spare lists;
+scan shift of 2,358 bits through all 36 chains, none wrong; the own checks and
+the spare tests. The final DEF and GDS of both levels are byte-equal to those
+that runs 25 (tile) and 26 (top) signed off. Excerpts of both sign-off runs
+and of the own checks are in ``runs/reports/release-1.3_*.txt``.
+
+CI from a fresh clone of the same commit with an empty ``HOME`` passed its 14
+steps in 912 s.
+
+.. figure:: ../doc/egt_top_congestion_release.png
+   :width: 640
+
+   Gcells over capacity after repair at the route stage of run 26's top, the
+   release layout (32 gcells, each one track over), drawn by
+   ``scripts/layout_maps.py --congestion`` from the route stage's report.
+
 Not run or not met
 ------------------
 
 The lower band's target of no gcell edge over capacity is not met: the release
 layout has 24 edges over at the first global route and 32 after repair, each
 one track over, at SRAM edges inside the SRAM rows (run 23 gives the cause),
-against 78 and 114 before the band work. The count moves between 13 and 31
+against 78 and 114 before the band work. The count moves between 13 and 32
 with small changes of the placement. The tile has none. No attempt was made at
 the SRAM row's place, the tiles' result pin order or the tag streams' layers.

@@ -85,3 +85,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 25,2026-12-26,255c704,egt_top,signoff,29.4,0.0,9.0,21,0,5937.9,whole run with --record; SIGNOFF PASS (29 checks); 121.45 mW; own checks failed flat timing: setup 13.6 ps at SS and hold -1.2 ps at FF (bus_out[197]); scan shift 2358 bits 0 wrong; hand-off 30 files
 26,2026-12-26,-,egt_top,final,-1.9,-1.9,9.4,32,0,,trunk allowance 40 ps: three delay buffers at the register tree's root; the ECO round's wires left a scan hop across the die at -1.9 ps
 26,2026-12-26,190addd,egt_top,final,27.2,0.0,9.4,32,0,,second ECO round (+26.1 ps); flat on the flow's netlists +27.2 ps SS +9.4 ps FF skew 62.8/42.2 ps latest 403.3 ps; power check 121.95 mW
+26,2026-12-26,6dd768a,egt_top,signoff,29.3,0.0,9.2,32,0,6036.8,whole run with --record; SIGNOFF PASS (29 checks); 121.95 mW; own checks pass: flat +29.6 ps SS +9.2 ps FF skew 60.2/44.6 ps latest 402.4 ps; hold cells 4025 top 427 tile; scan shift 2358 bits 0 wrong; BIST 5042 TAP cycles
+27,2026-12-26,6dd768a,egt_top,signoff,29.3,0.0,9.2,32,0,6036.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 2863 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) with --release (lock not applicable: no lock folder beside the clone); hand-off 30 files; scan shift 2358 bits 0 wrong; own checks and spare tests pass; final DEF and GDS byte-equal to runs 25 and 26; CI from a fresh clone 14 passed in 912 s
