@@ -59,25 +59,26 @@ definitions. ``tests/scan/run.sh final`` shifts a random pattern through every
 chain of the handed-off netlists, with the lengths and polarities that the
 handed-off top definition gives.
 
-.. list-table:: Chains of the layouts of run 18, from ``egt_top_scan_chains.txt``
+.. list-table:: Chains of release 1.3's layouts (runs 25 and 26), from ``egt_top_scan_chains.txt``
    :header-rows: 1
 
    * - figure
      - value
    * - chains
-     - 36 of 1,402 to 1,405 flops (mean 1,403.7, longest 0.09% over)
+     - 36 of 1,403 to 1,406 flops (mean 1,404.5, longest 0.11% over)
    * - flops
-     - 50,533: 42,592 in the tiles (nine segments of 591 or 592 in each) and
-       7,941 of the top, 160 of them on ``axi_clk``
+     - 50,562: 42,592 in the tiles (nine segments of 591 or 592 in each) and
+       7,970 of the top, 168 of them on ``axi_clk``
    * - lockup latches
-     - 116: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 8 at
-       ``core_clk>axi_clk``, in the eight chains whose ``axi_clk`` flops end
+     - 117: 36 ``top>tile``, 36 ``tile>tile``, 36 ``tile>top``, and 9 at
+       ``core_clk>axi_clk``, in the nine chains whose ``axi_clk`` flops end
        their first piece; the latch at the following ``top>tile`` join also
        serves the ``axi_clk>core_clk`` join
    * - unscanned
      - the TAP and the registers that it drives, the first stages of
-       synchronizers, both stages of the two test-mode synchronizers and the
-       reset synchronizers
+       synchronizers, both stages of the two test-mode synchronizers, the
+       reset synchronizers, and the spare flip-flops (18 in each tile, 61 at
+       the top), which have no clock and stay out of every chain
 
 Every lockup latch is clocked by the launching side of its join and is open
 while that clock is low, so it holds the last bit of a segment for half a
