@@ -87,3 +87,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 26,2026-12-26,190addd,egt_top,final,27.2,0.0,9.4,32,0,,second ECO round (+26.1 ps); flat on the flow's netlists +27.2 ps SS +9.4 ps FF skew 62.8/42.2 ps latest 403.3 ps; power check 121.95 mW
 26,2026-12-26,6dd768a,egt_top,signoff,29.3,0.0,9.2,32,0,6036.8,whole run with --record; SIGNOFF PASS (29 checks); 121.95 mW; own checks pass: flat +29.6 ps SS +9.2 ps FF skew 60.2/44.6 ps latest 402.4 ps; hold cells 4025 top 427 tile; scan shift 2358 bits 0 wrong; BIST 5042 TAP cycles
 27,2026-12-26,6dd768a,egt_top,signoff,29.3,0.0,9.2,32,0,6036.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 2863 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) with --release (lock not applicable: no lock folder beside the clone); hand-off 30 files; scan shift 2358 bits 0 wrong; own checks and spare tests pass; final DEF and GDS byte-equal to runs 25 and 26; CI from a fresh clone 14 passed in 912 s
+28,2026-12-26,10de852,egt_top_eco1,signoff,,,,,,,release 1.2 built again after release 1.3: make signoff SIGNOFF_OPTIONS=--release from a fresh clone of 10de852 with no lock folder beside it; exit 0 in 3888 s; SIGNOFF PASS egt_tile egt_top egt_top_eco1 with --release; both hand-off packages; scan shift; own checks of both tops pass
