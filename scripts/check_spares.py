@@ -129,7 +129,32 @@ def read_list(path):
     return listed
 
 
-def check(level, settings, design, rows, listed, macros, clocks, tile_size):
+def read_used(path):
+    # the spares that a metal-only fix connects: instance pin net, "-" for an open pin
+    if not os.path.exists(path):
+        raise SystemExit(f"{path} is missing")
+    used = {}
+    for number, line in enumerate(open(path), 1):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.replace("\\", "").split()
+        if len(words) != 3:
+            raise SystemExit(f"{path}:{number}: cannot read '{line.strip()}'")
+        name, pin, net = words
+        if pin in used.get(name, {}):
+            raise SystemExit(f"{path}:{number}: {name}/{pin} is listed twice")
+        used.setdefault(name, {})[pin] = net
+    if not used:
+        raise SystemExit(f"{path}: no used spare listed")
+    return used
+
+
+def is_tie_net(net):
+    return net.startswith("spare_") and net.endswith("_low")
+
+
+def check(level, settings, design, rows, listed, macros, clocks, tile_size, used=None):
+    used = used or {}
     faults = []
     dbu = design["dbu"]
     components = design["components"]
@@ -159,17 +184,37 @@ def check(level, settings, design, rows, listed, macros, clocks, tile_size):
                 continue
             group = listed[instance]["group"]
             seen[(instance, pin)] = net
-            if net != f"{group}_low":
+            if net != f"{group}_low" and instance not in used:
                 faults.append(f"{instance}/{pin} is on {net}")
-        if net.startswith("spare_") and net.endswith("_low"):
+        if is_tie_net(net):
             for instance, pin in members:
                 if instance == "PIN" or not instance.startswith(net[:-4] + "_"):
                     faults.append(f"{net} reaches {instance}/{pin}")
+    for name in used:
+        if name not in listed:
+            faults.append(f"{name} is in the table of used spares but not in the spare list")
     for name, spare in listed.items():
         pins = macros.get(spare["master"], {}).get("pins")
         if not pins:
             faults.append(f"{name}: no pins known for {spare['master']}")
             continue
+
+        # a used spare: the table's net on every signal pin, and no output on a tie net
+        if name in used:
+            for pin, direction in pins.items():
+                want = used[name].get(pin)
+                got = seen.get((name, pin), "-")
+                if want is None:
+                    faults.append(f"{name}/{pin} is not in the table of used spares")
+                elif got != want:
+                    faults.append(f"{name}/{pin} is on {'no net' if got == '-' else got}, not {want} as the table lists")
+                elif direction != "INPUT" and name != f"{spare['group']}_tie" and is_tie_net(got):
+                    faults.append(f"{name}/{pin} drives the tie net {got}")
+            for pin in used[name]:
+                if pin not in pins:
+                    faults.append(f"{name} has no signal pin {pin}, which the table lists")
+            continue
+
         for pin, direction in pins.items():
             tie = name == f"{spare['group']}_tie"
             if direction == "INPUT" or tie:
@@ -215,6 +260,10 @@ def check(level, settings, design, rows, listed, macros, clocks, tile_size):
     print(f"{level}: {len(boxes)} spare groups, {len(listed)} spare cells, {flops} spare flops; "
           f"{counted} registers and logic cells, farthest {worst[0]:.1f} um from a group ({worst[1]}), "
           f"{len(beyond)} beyond {reach} um")
+    if used:
+        touched = [listed[name]["group"] for name in used if name in listed]
+        print(f"{level}: {len(touched)} spare cells used, in {len(set(touched))} of the {len(boxes)} groups; "
+              f"every group counts for reach, used or not")
     if beyond:
         faults.append(f"{len(beyond)} cells lie beyond {reach} um of a spare group, such as {beyond[0]}")
     expected = grid(level, settings, design, rows, tile_size)
@@ -238,6 +287,7 @@ def main():
     parser.add_argument("level", choices=["egt_tile", "egt_top"])
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--list", help="the spare stage's list")
+    parser.add_argument("--used", help="the table of spares that a metal-only fix connects")
     parser.add_argument("--write", help="the hand-off list of spare cells, in um")
     args = parser.parse_args()
 
@@ -245,16 +295,21 @@ def main():
     settings = tomllib.load(open(f"flow/{args.level}.cfg", "rb"))
     def_file = args.def_file or f"{build}/{args.level}/final.def"
     listed = read_list(args.list or f"{build}/{args.level}/spares.txt")
+    used = read_used(args.used) if args.used else {}
     design = read_def(def_file)
     faults = check(args.level, settings, design, read_rows(def_file), listed, lef_macros(kit_lefs()), clock_nets(def_file),
-                   tile_size_of(build, args.level))
+                   tile_size_of(build, args.level), used)
     if args.write and not faults:
         dbu = design["dbu"]
         with open(args.write, "w") as handle:
-            handle.write(f"# spare cells of {args.level} from {def_file}: group name master x y (um, lower left) orientation\n")
+            handle.write(f"# spare cells of {args.level} from {def_file}: group name master x y (um, lower left) orientation use\n")
+            if used:
+                handle.write(f"# use: used for the {len(used)} cells that {args.used} connects, free for the tied ones\n")
+            else:
+                handle.write("# use: free for every cell, since none is connected\n")
             for name, spare in sorted(listed.items(), key=lambda item: (item[1]["group"], item[0])):
                 handle.write(f"{spare['group']} {name} {spare['master']} {spare['x'] / dbu:.3f} {spare['y'] / dbu:.3f} "
-                             f"{spare['orient']}\n")
+                             f"{spare['orient']} {'used' if name in used else 'free'}\n")
         print(f"{args.level}: wrote {args.write}")
     for fault in faults[:20]:
         print(f"FAIL {fault}")

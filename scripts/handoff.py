@@ -34,7 +34,7 @@ def load_run(folder):
         return json.load(handle)
 
 
-def package_files(runs, layouts):
+def package_files(runs, layouts, documents=()):
     # each entry: level, name in the package, source, and how sign-off saw it.
     # read: the run read the source itself; written: the run wrote it from what it read;
     # derived: the flow made it from files that the run read
@@ -62,6 +62,10 @@ def package_files(runs, layouts):
         files.append((level, f"{level}_spares.txt", f"{layout}/final_spares.txt", "derived",
                       [run, (f"{layout}/final.def", run)]))
 
+    # documents that go with the top: the integration notes with TAP and BIST access
+    for source in documents:
+        files.append((TOP, f"{TOP}_{pathlib.Path(source).name}", source, "document", []))
+
     # the tile's views are read by the top's run; a package of the tile alone has them
     # from the tile's final layout only
     if TILE in runs:
@@ -88,6 +92,10 @@ def judged_hash(basis, source, judges, reports):
         if len(seen) != 1:
             return None, f"the runs read different copies of {source}"
         return seen.pop(), None
+    if basis == "document":
+        if not os.path.isfile(source):
+            return None, f"{source} is missing"
+        return sha256(source), None
     if basis == "written":
         if not os.path.isfile(source):
             return None, f"{source} is missing from the run folder"
@@ -179,7 +187,12 @@ def gather(args):
     if out.exists():
         shutil.rmtree(out)
     entries = []
-    for level, name, source, basis, judges in package_files(runs, layouts):
+    for source in args.document:
+        if args.idcode and args.idcode not in pathlib.Path(source).read_text():
+            faults.append(f"{source} does not give the release's IDCODE {args.idcode}")
+    if faults:
+        return faults
+    for level, name, source, basis, judges in package_files(runs, layouts, args.document):
         expected, reason = judged_hash(basis, source, judges, reports)
         if reason:
             faults.append(f"{level}/{name}: {reason}")
@@ -196,7 +209,7 @@ def gather(args):
             "sha256": sha256(target),
             "source": source,
             "basis": basis,
-            "judged_by": judges[0] if basis != "read" else judges,
+            "judged_by": judges if basis in ("read", "document") else judges[0],
             "judged_sha256": expected,
         })
     if faults:
@@ -294,6 +307,8 @@ def main():
     parser.add_argument("--top-name", default=TOP, help="the name under which the top's run judged it")
     parser.add_argument("--top-layout", help="the top's layout folder, build/egt_top by default")
     parser.add_argument("--tile-from", help="an earlier release's package whose tile files this one must repeat")
+    parser.add_argument("--document", action="append", default=[], help="a document handed over with the top")
+    parser.add_argument("--idcode", help="the IDCODE that the documents must give, such as 0x2E670001")
     parser.add_argument("--check", action="store_true", help="check a package that is already gathered")
     args = parser.parse_args()
 

@@ -2,6 +2,10 @@
 import argparse
 import pathlib
 import re
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parents[2] / "scripts"))
+from check_spares import kit_lefs, lef_macros
 
 
 def moved(text, name):
@@ -50,6 +54,46 @@ def chained(text, flop, spare):
     return head + nets
 
 
+def read_used(path):
+    rows = [line.split() for line in open(path) if line.strip() and not line.startswith("#")]
+    assert rows, path
+    return rows
+
+
+def first_used(rows):
+    # a spare that the table connects to a net of the design, not only to its tie net
+    for name, pin, net in rows:
+        if net != "-" and not net.endswith("_low"):
+            return name
+    raise SystemExit("the table of used spares connects no spare to a net of the design")
+
+
+def unlisted(rows, name):
+    # every row of the spare is dropped, while the layout keeps its connections
+    kept = [row for row in rows if row[0] != name]
+    return "# spare pins that the ECO connects: instance pin net\n" + "".join(" ".join(row) + "\n" for row in kept)
+
+
+def tied(text, name):
+    # the spare's pins back on its group's tie net as the spare stage left them: inputs tied, outputs open
+    master = re.search(r"\n    - " + re.escape(name) + r" (\S+) ", text).group(1)
+    pins = lef_macros(kit_lefs())[master]["pins"]
+    group = "_".join(name.split("_")[:2])
+    nets_at = text.index("\nNETS")
+    head, nets = text[:nets_at], text[nets_at:]
+    statements = nets.split(";\n")
+    found = 0
+    for index, statement in enumerate(statements):
+        statement = re.sub(r"\( " + re.escape(name) + r" \S+ \) ?", "", statement)
+        if re.match(r"\s*- " + re.escape(group) + r"_low ", statement):
+            inputs = "".join(f"( {name} {pin} ) " for pin, direction in pins.items() if direction == "INPUT")
+            statement = statement.replace(f"- {group}_low ", f"- {group}_low {inputs}", 1)
+            found += 1
+        statements[index] = statement
+    assert found == 1, group
+    return head + ";\n".join(statements)
+
+
 def first_flop(text):
     # a chained flop of the design, by its QN on a net
     match = re.search(r"\n    - (\S+) SDFH\w+ ", text)
@@ -62,6 +106,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--out", required=True)
     parser.add_argument("--group", required=True, help="the spare group whose cells are spoilt")
+    parser.add_argument("--used", help="the table of spares that a metal-only fix connects")
     args = parser.parse_args()
     text = pathlib.Path(args.def_file).read_text()
     gate = f"{args.group}_nand2x1_1"
@@ -74,6 +119,12 @@ def main():
     (out / "connected.def").write_text(connected_to_chain(text, gate, chained_flop))
     (out / "chained.def").write_text(chained(text, chained_flop, flop))
     print(f"bad layouts: {gate} moved, resized and connected, {flop} chained after {chained_flop}, in {out}")
+    if args.used:
+        rows = read_used(args.used)
+        spare = first_used(rows)
+        (out / "unlisted.txt").write_text(unlisted(rows, spare))
+        (out / "tied.def").write_text(tied(text, spare))
+        print(f"bad layouts: {spare} left out of the table and tied again, in {out}")
 
 
 if __name__ == "__main__":

@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # usage: tests/spares/run.sh [LEVEL]
-# the spare and scan checks pass on the level's final layout and fail on each spoilt copy of it
+# the spare and scan checks pass on the level's final layout and fail on each spoilt copy of it.
+# a metal-only fix's layout (egt_top_eco2) is checked with its table of used spares against
+# the spare list of the level that it started from
 set -uo pipefail
 
 level=${1:-egt_tile}
@@ -22,19 +24,36 @@ expect() {
   fi
 }
 
+base=${level%_eco*}
+spares=()
+bad=()
+if [ "$base" != "$level" ]; then
+  used=$build/$level/used_spares.txt
+  spares=(--list "$build/$base/spares.txt")
+  bad=(--used "$used")
+fi
+
 mkdir -p "$work"
-python3 tests/spares/bad_layouts.py "$build/$level/final.def" --out "$work" --group "$group" || exit 1
+python3 tests/spares/bad_layouts.py "$build/$level/final.def" --out "$work" --group "$group" "${bad[@]}" || exit 1
 tile=()
-if [ "$level" = egt_top ]; then
+if [ "$base" = egt_top ]; then
   tile=(--tile-def "$build/egt_tile/final.def")
 fi
 
-expect pass python3 scripts/check_spares.py "$level" --def "$build/$level/final.def"
-expect pass python3 scripts/check_scan.py "$level" --def "$build/$level/final.def" "${tile[@]}"
+if [ "$base" = "$level" ]; then
+  expect pass python3 scripts/check_spares.py "$base" --def "$build/$level/final.def"
+else
+  expect pass python3 scripts/check_spares.py "$base" --def "$build/$level/final.def" "${spares[@]}" --used "$used"
+  expect fail python3 scripts/check_spares.py "$base" --def "$build/$level/final.def" "${spares[@]}"
+  expect fail python3 scripts/check_spares.py "$base" --def "$build/$level/final.def" "${spares[@]}" --used "$work/unlisted.txt"
+  expect fail python3 scripts/check_spares.py "$base" --def "$work/tied.def" "${spares[@]}" --used "$used"
+  spares+=(--used "$used")
+fi
+expect pass python3 scripts/check_scan.py "$base" --def "$build/$level/final.def" "${tile[@]}"
 for copy in moved resized connected; do
-  expect fail python3 scripts/check_spares.py "$level" --def "$work/$copy.def"
+  expect fail python3 scripts/check_spares.py "$base" --def "$work/$copy.def" "${spares[@]}"
 done
-expect fail python3 scripts/check_scan.py "$level" --def "$work/chained.def" "${tile[@]}"
+expect fail python3 scripts/check_scan.py "$base" --def "$work/chained.def" "${tile[@]}"
 
 if [ "$failures" -ne 0 ]; then
   echo "spare tests FAIL: $failures"

@@ -29,6 +29,75 @@ $gate swapMaster $master
 $gate setDoNotTouch 1
 check_spares
 
+# with a table of used spares: one used spare left out of it, then tied again as the spare stage left it
+if {$::spares_used ne ""} {
+  set file [open $::spares_used]
+  set rows [split [string trim [read $file]] "\n"]
+  close $file
+  set spare ""
+  foreach row $rows {
+    lassign [regexp -all -inline {\S+} $row] name pin net
+    if {[string index $row 0] ne "#" && $net ne "-" && ![string match *_low $net]} {
+      set spare $name
+      break
+    }
+  }
+  if {$spare eq ""} {
+    error "spare test: $::spares_used connects no spare to a net of the design"
+  }
+
+  set table $::spares_used
+  set channel [file tempfile unlisted]
+  foreach row $rows {
+    if {[lindex [regexp -all -inline {\S+} $row] 0] ne $spare} {
+      puts $channel $row
+    }
+  }
+  close $channel
+  set ::spares_used $unlisted
+  set caught [catch check_spares message]
+  set ::spares_used $table
+  file delete $unlisted
+  if {!$caught} {
+    error "spare test: a used spare missing from the table passed"
+  }
+  puts "spare test: used spare missing from the table caught"
+
+  set inst [$block findInst $spare]
+  set tie [$block findNet "[join [lrange [split $spare _] 0 1] _]_low"]
+  set connections {}
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lappend connections $iterm [$iterm getNet]
+    $iterm disconnect
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tie
+    }
+  }
+  $inst setDoNotTouch $touch
+  $tie setDoNotTouch 1
+  if {![catch check_spares message]} {
+    error "spare test: a used spare left tied passed"
+  }
+  puts "spare test: used spare left tied caught"
+  $inst setDoNotTouch 0
+  $tie setDoNotTouch 0
+  foreach {iterm net} $connections {
+    $iterm disconnect
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+  }
+  $inst setDoNotTouch $touch
+  $tie setDoNotTouch 1
+  check_spares
+}
+
 # released and its output connected
 set net [odb::dbNet_create $block spare_test_load]
 $gate setDoNotTouch 0
