@@ -30,6 +30,11 @@ Bring-up sequence
 4. Write MATCH_CUT and FINAL_CUT if the reset values (16 and 4) do not suit.
 5. Write CONTROL.LOAD = 0. Clusters are accepted and hits taken from then on.
 
+A lane disabled in LANE_ENABLE flushes its tile. In release 1.4, software that
+enables the lane again soon after should first read STATUS until FLUSH_ACTIVE
+is 0, and then write LANE_ENABLE, so that no hit is lost to the flush. The rule
+and its edges are given in the specification, section Lane enable.
+
 TAP
 ---
 
@@ -52,7 +57,8 @@ and the run and test-mode bits take their new values on the falling edge of
      - IDCODE, selected in Test-Logic-Reset
      - identification
      - 32
-     - ``0x1E670001``; an update does nothing
+     - ``0x2E670001`` in release 1.4, ``0x1E670001`` before; an update does
+       nothing
    * - 0100
      - BIST
      - BIST control and status
@@ -78,7 +84,7 @@ and the run and test-mode bits take their new values on the falling edge of
      - value
    * - 31:28
      - version
-     - 1
+     - 2 in release 1.4, 1 in earlier releases
    * - 27:12
      - part number
      - ``0xE670``
@@ -88,6 +94,11 @@ and the run and test-mode bits take their new values on the falling edge of
    * - 0
      - fixed
      - 1
+
+Release 1.4 is the first metal revision of revision B (release 1.3), and only
+the version field tells the two apart. A tester that compares the whole IDCODE
+must expect ``0x2E670001`` on a release 1.4 part, with the manufacturer field
+that chip integration has set.
 
 BIST through the TAP
 --------------------

@@ -164,7 +164,8 @@ Registers
      - STATUS
      - read
      - 0
-     - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE
+     - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE, bit 2
+       FLUSH_ACTIVE (a lane flush pending, release 1.4)
    * - 0x00008
      - MATCH_CUT
      - read/write
@@ -196,8 +197,9 @@ Registers
      - none
      - the table word
 
-Release 1.1 answers DECERR at 0x00010, and in both releases 0x00014 to
-0x0FFFC answer DECERR. Reserved bits read 0 and ignore writes. Address bits
+Release 1.1 answers DECERR at 0x00010, and in every release 0x00014 to
+0x0FFFC answer DECERR. Before release 1.4, STATUS bit 2 is reserved. Reserved
+bits read 0 and ignore writes. Address bits
 1:0 are ignored. A write
 to STATUS is answered OKAY and changes nothing. Where several responses apply,
 DECERR comes first, then SLVERR for a byte strobe, then SLVERR for LOAD, BIST
@@ -321,21 +323,51 @@ Requests that meet
      - LANE_ENABLE takes its reset value at the first AXI edge of the
        synchronized reset, which enables every lane and starts no flush
    * - AXI reset during a flush
-     - the flush runs on to its end in the core domain
+     - the flush runs on to its end in the core domain, and the AXI reset does
+       not change FLUSH_ACTIVE
    * - the first cycle after a core reset
      - a hit on a disabled lane is dropped and one on an enabled lane follows
        the usual rule; the first read of LANE_ENABLE returns the value kept
-       through the reset
+       through the reset, and the first read of STATUS returns FLUSH_ACTIVE = 0
    * - the first cycle after an AXI reset
      - every lane is enabled; the first read of LANE_ENABLE returns the reset
        value
    * - the first cycle after a TAP reset
      - LANE_ENABLE and a running flush are as they were before the reset
+   * - a STATUS read and a LANE_ENABLE write that disables a lane
+     - a read whose handshake completes at the same AXI edge as the write's,
+       or earlier, returns FLUSH_ACTIVE as it was before the write; a read
+       whose handshake completes at a later AXI edge returns 1 until the flush
+       ends, so a read issued after the write response returns 1 unless the
+       flush has ended
+   * - a STATUS read at the end of a flush
+     - with ``F`` the edge ``E`` of the flush's last disable, a read whose
+       handshake completes at ``F+19`` returns FLUSH_ACTIVE = 1 and one at
+       ``F+21`` returns 0
+   * - a STATUS read and a LANE_ENABLE write that enables a lane or writes a
+       bit unchanged
+     - FLUSH_ACTIVE does not change, and a flush in progress ends as scheduled
+   * - a STATUS read and a core reset
+     - a read accepted before the reset asserts is answered OKAY; with its
+       handshake at ``r``, it returns FLUSH_ACTIVE = 0 when ``core_rst_n`` fell
+       between ``r`` and ``r+1``, even though ``cluster_ready`` is low for the
+       reset, and the bit as before when it fell between ``r+1`` and ``r+2``;
+       no read is accepted while the reset lasts, and FLUSH_ACTIVE stays 0
+       after it until a disable takes effect
+   * - a STATUS read during LOAD
+     - the bits are independent: a flush that runs under LOAD reads 0x5 while
+       LOAD_ACTIVE is 1, and 0x1 once it has ended
+   * - a STATUS read while BIST runs
+     - the bits are independent: with LOAD clear, a flush during BIST reads 0x6,
+       and 0x2 once it has ended
    * - test mode and scan
      - the lane enable and the flush are functional only; their registers are
        in the scan chains, shift in shift mode and take their functional next
-       state in capture; BIST and the TAP ignore them
+       state in capture; BIST and the TAP ignore them and do not use
+       FLUSH_ACTIVE
 
-Rows that name LANE_ENABLE or a flush apply to release 1.2. The edge ``E`` at
-which a write takes effect and the edges of a flush are given in the
-specification, section Lane enable.
+Rows that name LANE_ENABLE or a flush apply to release 1.2 and later, and rows
+that name FLUSH_ACTIVE to release 1.4. The edge ``E`` at which a write takes
+effect, the edges of a flush and those of FLUSH_ACTIVE are given in the
+specification, section Lane enable, and the sampling edge of a STATUS read in
+its section Configuration and table load.

@@ -435,6 +435,13 @@ after ``arvalid``. When a read and a write reach the same table in one cycle, th
 performed first and the read returns the written data. ``bvalid`` and
 ``rvalid`` stay high until the master takes them.
 
+A register read whose address handshake completes at an AXI edge that
+coincides with core edge ``r`` is answered with ``axi_rvalid`` from core edge
+``r+2``, the next AXI edge, which is the read's sampling edge. STATUS returns
+the core-domain status bits as they stood before the sampling edge, that is as
+loaded at edge ``r+1`` or earlier. A core reset does not cut off a register
+read, so a STATUS read accepted before the reset asserts is answered OKAY.
+
 Lane enable
 -----------
 
@@ -513,6 +520,60 @@ lane that is disabled then, because the reset has already cleared the windows.
 An AXI reset enables every lane and starts no flush, and a running flush
 continues to its end in the core domain.
 
+Flush status
+~~~~~~~~~~~~
+
+Release 1.4 adds STATUS bit 2, FLUSH_ACTIVE, which is 1 while a flush of any
+tile is pending. In earlier releases the bit is reserved and reads 0. It is the
+OR of the sequencer's pending flags, which are core-domain registers, and a
+STATUS read returns it as it stood before the read's sampling edge (see
+Configuration and table load), as it does LOAD_ACTIVE. Other STATUS bits and
+every response are unchanged, and BIST, scan and the TAP do not use the bit.
+
+.. list-table:: FLUSH_ACTIVE in the core domain (``F`` is the edge at which the last disable of the flush took effect)
+   :header-rows: 1
+
+   * - edge
+     - FLUSH_ACTIVE
+   * - ``E`` of a disable
+     - loaded 1, at the edge that registers ``cluster_ready[l]`` low
+   * - ``E`` of a further disable while a flush is pending
+     - stays 1, and the flush now ends on the edges counted from it
+   * - ``F+21``
+     - loaded 0, at the edge that loads the tile's reset register high again
+       and registers ``cluster_ready[l]`` low for the last time
+   * - first core edge at which ``core_rst_n`` is low
+     - loaded 0 with the pending flags, and held at 0 through the reset
+
+``E`` is never an AXI edge, because the write's handshake edge ``h`` is one
+and ``E = h+3``. A STATUS read whose address handshake completes at core edge
+``r`` therefore returns FLUSH_ACTIVE = 1 for every ``r`` from ``E-1`` to
+``F+19``, and 0 from ``F+21`` on, until the next disable. A read whose
+handshake completes at the same AXI edge as the disabling write's, or earlier,
+returns the bit as it was before the write. Enabling a lane, or writing a bit
+with its current value, changes nothing, and a flush in progress ends as
+scheduled.
+
+Software relies on the following rule. A STATUS read whose address handshake
+completes after the write response of a LANE_ENABLE write that disables a lane
+returns FLUSH_ACTIVE = 1 unless that flush has ended. ``axi_bvalid`` rises at
+``h+2``, so such a read completes its handshake at ``h+4`` or later and samples
+at ``h+6`` or later, three edges after ``E``. A read that returns 0 means that
+no flush is pending. Its sampling edge is then ``F+23`` or later, so a
+LANE_ENABLE write whose handshake completes after that read's response takes
+effect at ``F+30`` or later, and the tile's reset, which clears hits accepted
+up to ``F+18``, clears none of the hits that the enable admits.
+
+A core reset clears FLUSH_ACTIVE at its first core edge, since it ends the
+flush, and no flush starts when the reset ends, so the bit reads 0 until a
+disable takes effect after the reset. A STATUS read whose handshake completed
+at ``r`` before the reset asserted returns 0 when ``core_rst_n`` fell between
+edges ``r`` and ``r+1``, and the bit as it was before the reset when it fell
+between ``r+1`` and ``r+2``. In the first case the read can return 0 while
+``cluster_ready`` is still low for the reset, so a read of 0 says only that no
+flush is pending, not that the tiles accept clusters. An AXI reset does not
+change the bit, since the flush runs on in the core domain.
+
 Clocks, resets and modes
 ------------------------
 
@@ -547,8 +608,8 @@ which a lane flush also drives in release 1.2.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - pipelines, windows, slot counter, credits, tag FIFOs, vertex register,
-       BIST controller and fail flags, table-load handover, and in release 1.2
-       a running lane flush
+       BIST controller and fail flags, table-load handover, in release 1.2
+       a running lane flush, and in release 1.4 FLUSH_ACTIVE with it
      - the AXI port accepts no transfer; a table access that the reset cuts off
        ends with SLVERR; configuration registers keep their values, LANE_ENABLE
        included; the TAP's BIST status reads not done
@@ -632,7 +693,7 @@ register. TDO changes on the falling edge of ``tck``.
      - data register
    * - 0001
      - IDCODE (after reset)
-     - 32 bits, ``0x1E670001``
+     - 32 bits, ``0x2E670001`` in release 1.4, ``0x1E670001`` before
    * - 0100
      - BIST
      - 14 bits
@@ -643,8 +704,10 @@ register. TDO changes on the falling edge of ``tck``.
      - BYPASS
      - 1 bit
 
-The IDCODE has version 1, part number ``0xE670``, bit 0 set and a manufacturer
-field of zero, which chip integration replaces with its own code.
+The IDCODE has part number ``0xE670``, bit 0 set and a manufacturer field of
+zero, which chip integration replaces with its own code. Its version field is 2
+in release 1.4, the first metal revision of revision B (release 1.3), and 1
+in earlier releases.
 
 The BIST data register captures ``{done, fail, fail_by_sram[11:0]}`` (bit 13
 first to bit 0) and its update stage loads bit 0 as the run bit. ``fail_by_sram``
