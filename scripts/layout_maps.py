@@ -266,6 +266,93 @@ def spare_map(def_file, lefs, out, scale):
     print(f"maps: {out}, {len(groups)} spare groups, {len(spares)} spare cells, {picture.width} x {picture.height} px")
 
 
+def net_wires(def_file, names):
+    # routed segments of the named nets, in database units
+    wires = {name: [] for name in names}
+    current = None
+    inside = False
+    with open(def_file) as handle:
+        for line in handle:
+            if line.startswith("NETS"):
+                inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not inside:
+                continue
+            words = line.split()
+            if words and words[0] == "-":
+                current = words[1].replace("\\", "")
+                current = current if current in wires else None
+                continue
+            if current is None or ("ROUTED" not in words and "NEW" not in words):
+                continue
+            points = []
+            last = [0, 0]
+            for found in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", line):
+                point = [last[index] if value == "*" else int(value) for index, value in enumerate(found.groups())]
+                points.append(point)
+                last = point
+            wires[current].extend(zip(points, points[1:]))
+    return wires
+
+
+def eco_spare_map(def_file, used_file, out, scale, margin):
+    design = read_def(def_file)
+    dbu = design["dbu"]
+    used = {}
+    for line in open(used_file):
+        if line.strip() and not line.startswith("#"):
+            instance, pin, net = line.split()
+            used.setdefault(instance, []).append(net)
+    new_nets = sorted({net for nets in used.values() for net in nets if net != "-" and not net.endswith("_low")})
+    if not used:
+        raise SystemExit(f"{used_file}: no used spare")
+
+    # a window round the used spares
+    places = [(design["components"][name]["x"] / dbu, design["components"][name]["y"] / dbu) for name in used]
+    x_low = min(x for x, _ in places) - margin
+    y_low = min(y for _, y in places) - margin
+    x_high = max(x for x, _ in places) + margin
+    y_high = max(y for _, y in places) + margin
+    picture = Picture(int((x_high - x_low) * scale) + 1, int((y_high - y_low) * scale) + 1)
+    picture.box(0, 0, picture.width - 1, picture.height - 1, OUTLINE)
+
+    def pixel(x, y):
+        return int((x / dbu - x_low) * scale), int((y / dbu - y_low) * scale)
+
+    for name, component in design["components"].items():
+        if component["master"].startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        x0, y0 = pixel(component["x"], component["y"])
+        if name in used:
+            continue
+        colour = (255, 230, 40) if name.startswith("spare_") else (70, 70, 70)
+        for dx in range(2):
+            for dy in range(2):
+                picture.put(x0 + dx, y0 + dy, colour)
+
+    # the wires of every net that a used spare joins, then the used spares over them
+    wires = net_wires(def_file, new_nets)
+    segments = 0
+    for net, pieces in wires.items():
+        for start, end in pieces:
+            x0, y0 = pixel(*start)
+            x1, y1 = pixel(*end)
+            steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+            for step in range(steps + 1):
+                picture.put(x0 + (x1 - x0) * step // steps, y0 + (y1 - y0) * step // steps, (230, 60, 230))
+            segments += 1
+    for name in used:
+        x0, y0 = pixel(design["components"][name]["x"], design["components"][name]["y"])
+        for dx in range(-3, 4):
+            for dy in range(-3, 4):
+                picture.put(x0 + dx, y0 + dy, (60, 220, 255))
+    picture.write(out)
+    print(f"maps: {out}, {len(used)} used spares, {len(new_nets)} nets with {segments} wire segments, "
+          f"window {x_low:.0f} {y_low:.0f} {x_high:.0f} {y_high:.0f} um, {picture.width} x {picture.height} px")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-run", default="build/signoff/egt_tile")
@@ -279,10 +366,16 @@ def main():
     parser.add_argument("--eco-cells", help="the ECO stage's list of added cells")
     parser.add_argument("--eco-name", default="egt_top_eco1", help="the ECO's layout, which names the picture")
     parser.add_argument("--eco-prefix", default="eco1_", help="name prefix of the ECO's own logic cells")
+    parser.add_argument("--eco-spares", nargs=3, metavar=("NAME", "DEF", "USED"),
+                        help="a metal-only ECO: its used spares and the wires of their nets")
     parser.add_argument("--congestion", help="a global route's congestion report: draw its gcells over --def")
     parser.add_argument("--def", dest="def_file", help="the placed DEF under the congestion map")
     parser.add_argument("--congestion-png", default="egt_top_congestion.png")
     args = parser.parse_args()
+    if args.eco_spares:
+        name, def_file, used_file = args.eco_spares
+        eco_spare_map(def_file, used_file, pathlib.Path(args.out, f"{name}_spares.png"), 4, 30.0)
+        return
     if args.congestion:
         congestion_map(args.def_file, args.congestion, args.lef, pathlib.Path(args.out, args.congestion_png), 2)
         return
