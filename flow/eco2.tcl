@@ -158,7 +158,7 @@ foreach rewire $eco_rewired {
 
 # the table of used spares: every signal pin with its net
 set table [open $build/used_spares.txt w]
-puts $table "# spare pins that the ECO connects: instance pin net"
+puts $table "# written by flow/eco2.tcl: spare pins that the ECO connects, instance pin net"
 foreach entry $used {
   set inst [lindex $entry 0]
   foreach iterm [$inst getITerms] {
