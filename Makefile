@@ -262,7 +262,7 @@ own-checks-eco2:
 	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN_ECO)/hold_buffers_$(ECO).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
 	  $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) --limit $(HOLD_BUFFERS_$(TOP)) --eco $(ECO_BUILD) || status=1; \
 	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def || status=1; \
+	  --start $(BUILD)/$(TOP)/final.def --metal-only || status=1; \
 	WORK=$(OWN_ECO)/scan_shift tests/scan/run.sh final $(HANDOFF_ECO) || status=1; \
 	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DESIGN=eco/$(ECO).json tools/xcheck.sh $(OWN_ECO)/xcheck_rtl/run.log rtl || status=1; \
 	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/xcheck_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) || status=1; \

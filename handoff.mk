@@ -37,7 +37,7 @@ ECO_IDCODE := 0x2E670001
 
 $(ECO_BUILD)/final_scan_chains.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TILE)/final.odb scripts/check_scan.py
 	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def --write $@ || { rm -f $@; exit 1; }
+	  --start $(BUILD)/$(TOP)/final.def --metal-only --write $@ || { rm -f $@; exit 1; }
 
 # the ECO's spare list marks the spares that it uses
 $(ECO_BUILD)/final_spares.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/spares.txt scripts/check_spares.py

@@ -230,7 +230,7 @@ def partition(element):
     return element["name"].split("/")[0] if "/" in element["name"] else ""
 
 
-def check(level, settings, chains, scan_flops=None, added=None, spares=None):
+def check(level, settings, chains, scan_flops=None, added=None, spares=None, metal_only=None):
     faults = []
     scan = settings["scan"]
     lengths = {index: sum(element["kind"] == "flop" for element in chain) for index, chain in chains.items()}
@@ -302,8 +302,12 @@ def check(level, settings, chains, scan_flops=None, added=None, spares=None):
     if added is not None:
         unchained = sorted(name for name in added if name not in chained)
         print(f"{level}: {len(added)} flops added to the start layout, {len(added) - len(unchained)} of them in chains")
-        if not added:
+        if metal_only and added:
+            faults.append(f"{len(added)} flops added by a metal-only fix, such as {sorted(added)[0]}")
+        elif not metal_only and not added:
             faults.append("no flop added to the start layout")
+        if metal_only == "differ":
+            faults.append("a metal-only fix changed the chains of the start layout")
         for name in unchained:
             faults.append(f"added flop {name} ({added[name]}) is in no chain")
     return [f"{level}: {fault}" for fault in faults]
@@ -317,6 +321,8 @@ def main():
     parser.add_argument("--definition", help="check a written definition instead of a layout")
     parser.add_argument("--write", help="write the definition traced from the layout")
     parser.add_argument("--start", help="the layout that an ECO started from: every flop added since must be chained")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="with --start: a metal-only fix adds no flop and leaves every chain as the start's")
     args = parser.parse_args()
     if args.start and args.definition:
         parser.error("--start needs a layout, not a definition")
@@ -326,6 +332,7 @@ def main():
     scan_flops = None
     added = None
     spares = None
+    metal_only = None
     if args.definition:
         chains = read_definition(args.definition)
     else:
@@ -357,12 +364,16 @@ def main():
             start = read_def(args.start)["components"]
             added = {name: component["master"] for name, component in design["components"].items()
                      if name not in start and FLOP.search(component["master"])}
+            if args.metal_only:
+                same = trace(read_def(args.start), tiles) == chains
+                print(f"{args.level}: chains {'the same as' if same else 'differ from'} those of {args.start}")
+                metal_only = "same" if same else "differ"
         if args.write:
             sources = [def_file] + ([tile_def] if args.level == "egt_top" else [])
             write_definition(args.write, args.level, sources, chains)
             print(f"{args.level}: wrote {args.write}")
 
-    faults = check(args.level, settings, chains, scan_flops, added, spares)
+    faults = check(args.level, settings, chains, scan_flops, added, spares, metal_only)
     for fault in faults:
         print(f"FAIL {fault}")
     if faults:

@@ -54,6 +54,12 @@ for copy in moved resized connected; do
   expect fail python3 scripts/check_spares.py "$base" --def "$work/$copy.def" "${spares[@]}"
 done
 expect fail python3 scripts/check_scan.py "$base" --def "$work/chained.def" "${tile[@]}"
+if [ "$base" != "$level" ]; then
+  expect pass python3 scripts/check_scan.py "$base" --def "$build/$level/final.def" "${tile[@]}" \
+    --start "$build/$base/final.def" --metal-only
+  expect fail python3 scripts/check_scan.py "$base" --def "$work/chained.def" "${tile[@]}" \
+    --start "$build/$base/final.def" --metal-only
+fi
 
 if [ "$failures" -ne 0 ]; then
   echo "spare tests FAIL: $failures"
