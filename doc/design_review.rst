@@ -9,7 +9,9 @@ from the review of release 1.1's clock tree, chain order and hold repair, read o
 layouts of those changes before their sign-off. Rows E1 and E2 come from the review of
 release 1.2's lane enable and its ECO plan, before the patch was written. Rows B1 to B5
 come from the review of revision B (release 1.3: the lane enable folded into the RTL and
-spare cells at both levels), read before the spare stage was written. Each row gives the failing case that the
+spare cells at both levels), read before the spare stage was written. Rows M1 to M4 come
+from the review of release 1.4's metal-only ECO (STATUS.FLUSH_ACTIVE and IDCODE version 2),
+read before its patch was written. Each row gives the failing case that the
 review showed, its severity, the fix that the specification now carries or the
 reason for none, and the test or run that covers it. Bench runs are named by
 their plusargs (see the testbench section of the integration notes).
@@ -324,8 +326,11 @@ their plusargs (see the testbench section of the integration notes).
        in the west group, and the rule that a later fix stitches a spare only
        into a hop whose two ends hang on its own leaf (implementation document,
        Spare cells).
-     - the metal-only fix that uses the spares, with hold at FF in sign-off
-       and requirement 6 in the scan check (not yet made)
+     - a metal-only fix that uses a spare flip-flop or delay cell, with hold at
+       FF in sign-off and requirement 6 in the scan check; release 1.4's fix
+       used gates and one buffer only, and its hold at FF passed without a
+       delay cell, so the flip-flop, latch and delay-cell rules are not yet
+       exercised
    * - B5
      - The TAP's registers are cleared by ``trst_n`` and all but the state are
        clocked on the falling edge of ``tck``. A test-control bit made from a
@@ -335,8 +340,66 @@ their plusargs (see the testbench section of the integration notes).
      - The west group's ``tck`` spare is a ``DFFASRHQNx1``, the kind of the
        TAP's registers, with the group's inverter for the falling edge, and
        stays out of scan like the TAP.
-     - the four-state check after ``trst_n`` on any fix that uses it (not yet
-       made)
+     - the four-state check after ``trst_n`` on any fix that uses it;
+       release 1.4's IDCODE change needed no register, so not yet exercised
+   * - M1
+     - The own check of BIST through the TAP runs the four-state bench, which
+       shifts IDCODE out after ``trst_n`` and compares it with ``0x1E670001``.
+       On the ECO netlist it reads ``0x2E670001``, the check fails and no
+       release can be made. The TAP and top unit benches compare IDCODE and
+       STATUS with exact values in the same way.
+     - medium
+     - ``eco/flush_status.patch`` also changes ``tests/xcheck/xcheck_tb.sv``,
+       ``tests/unit/test_logic/tap_tb.sv`` and
+       ``tests/unit/top/egt_top_unit_tb.sv``, and the ECO's own checks run
+       the four-state check and BIST through the TAP from the patched copy
+       (``XCHECK_SOURCE``).
+     - ``make own-checks-eco2`` (four-state check and BIST through the TAP
+       with an IDCODE read of ``0x2E670001`` on the ECO netlist); the unit
+       benches on the patched copy; each seen to fail on release 1.3's RTL
+   * - M2
+     - With the new rows only in the patch, the register map shows STATUS
+       without FLUSH_ACTIVE and the integration notes give ``0x1E670001``. A
+       tester programmed from the handed-over TAP description rejects every
+       release 1.4 part at its IDCODE check, and the bench has no written
+       edges for the new bit.
+     - medium
+     - The specification, the interface description and the integration
+       notes carry the release 1.4 rows at the head (401eb83, ahead of the
+       patch). The ECO's hand-off package holds the integration notes and its
+       gathering fails unless they give ``0x2E670001``.
+     - bench ``test=change,lane_flush,flush_status`` and the model tests
+       ``test_flush_active_*`` and ``test_idcode``, written from those rows;
+       ``make handoff-eco2``
+   * - M3
+     - The database refuses to connect a dont_touch spare, so the ECO stage
+       stops at its first connection. With dont_touch cleared, the stage
+       check, the final spare check, the spare tests and the hand-off list
+       each fail on a spare that has lost dont_touch or drives a net.
+     - low
+     - The ECO stage clears dont_touch on each spare it uses, and on its
+       group's tie net, connects it and sets both again. Every spare reader
+       takes the ECO's table of used spares (instance, pin, net); each listed
+       spare must have exactly the listed connections, every other spare
+       stays tied, and the hand-off list marks the used ones.
+     - the spare check on the ECO's final DEF and database, seen to fail on a
+       used spare missing from the table and on a listed spare left tied
+       (``make eco-spare-tests``)
+   * - M4
+     - A flush is pending, a STATUS read completes its handshake at ``r`` and
+       ``core_rst_n`` falls before ``r+1``. The pending flags clear at
+       ``r+1`` and the read returns FLUSH_ACTIVE = 0 while ``cluster_ready``
+       stays low through the reset, so a 0 does not mean that every flushed
+       tile accepts clusters again.
+     - low
+     - The rule is stated as "no flush is pending", and the specification
+       gives the bit's behaviour across a core reset (Lane enable, Flush
+       status).
+     - bench ``test=change,lane_flush,flush_status`` (a core reset falling in
+       the cycle after the read's handshake reads 0 with ``cluster_ready``
+       low, one cycle later reads the bit, the first read after the reset
+       reads 0), on the patched RTL and in sign-off's gate-level runs of the
+       ECO netlist; model test ``test_flush_active_core_reset``
 
 The review of revision B also made three smaller points. Clock tree buffers
 stand in the channels, far from any spine row, so the reach rule counts

@@ -622,6 +622,92 @@ the cells by kind and the slack of the touched paths before and after.
    the west end, the sequencer among the middle columns, and each lane's and
    cluster port's gate beside its register.
 
+Metal-only ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds STATUS.FLUSH_ACTIVE and IDCODE version 2 (Specification, Flush
+status, and the TAP table) to release 1.3's routed top in metal alone, with the
+spare gates that release 1.3 placed. No cell is added, moved, removed or
+resized, and the tile is release 1.3's. The change to the RTL, the reference
+model and the benches is ``eco/flush_status.patch``, which ``make eco-source``
+applies to a copy of the sources in ``build/eco2/src``. The patched RTL is
+synthesized (``build/egt_top_eco2/synth.v``) as the reference of sign-off's
+equivalence check and as the source of the new functions.
+
+``scripts/eco2_patch.py`` compares the next state of every register of the AXI
+slave, the TAP and the flush unit in release 1.3's final netlist with the
+patched netlist's, by simulation of their cones over random patterns in which
+the bits of one bus share a bias, so that wide address decodes are met. Exactly
+``u_axi.rdata_q[2]``, ``u_tap.dr_q[28]`` and ``u_tap.dr_q[29]`` differ. The
+script then finds, by function, the nets of the released netlist that the new
+gates read, places the gates into a copy of that netlist with the library's
+own cell functions, and compares every register again over three pattern sets.
+Sign-off's equivalence check proves the result.
+
+.. list-table:: New functions and the released nets they read
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - register
+     - new next state
+     - released nets read
+   * - ``u_axi.rdata_q[2]``
+     - the released function OR (register decode AND AXI reset released AND
+       index 1 AND any flush pending)
+     - read state DECODE with a register-space address (``_11302_``), the AXI
+       reset synchronizer's bypass select, address bits 3 and 2, and the two
+       four-flag "no flush pending" terms of the flush unit's count logic
+   * - ``u_tap.dr_q[28]``
+     - the released function AND NOT (Capture-DR AND IDCODE selected)
+     - Capture-DR (``_18144_``), IDCODE decode (``_18328_``), the released D
+   * - ``u_tap.dr_q[29]``
+     - the released function OR (Capture-DR AND IDCODE selected)
+     - as for bit 28
+
+The new term of ``rdata_q[2]`` joins the single-literal input of the AO221 that
+forms the register's next state, not the register's D pin. The D pin's path
+already runs from the table-read handshake through a hold cell with 189 ps of
+setup slack at SS, which a gate pair behind the hold cell used up (-122 ps
+with the gates 24 um away, -22 ps beside the register). At the AO221's C
+input the new gates sit off that path.
+
+.. list-table:: Spare gates used (``build/egt_top_eco2/used_spares.txt``, committed as ``runs/reports/egt_top_eco2_used_spares.txt``)
+   :header-rows: 1
+
+   * - group
+     - cells
+     - function
+   * - ``spare_c02r2``
+     - 2 ``NAND2x1``, ``NOR2x1``
+     - STATUS select, beside the AXI slave's decode
+   * - ``spare_c04r2``
+     - ``NAND2x1``
+     - FLUSH_ACTIVE, beside the flush unit's count logic
+   * - ``spare_c04r1``
+     - ``BUFx24``; 2 ``NAND2x1``, 2 ``INVx1``, ``AOI22x1``
+     - repeater of the STATUS select (about 160 um); the IDCODE bits
+   * - ``spare_c05r0``
+     - ``AOI22x1``, ``INVx1``
+     - the OR into ``rdata_q[2]``'s next state, beside its AO221
+
+The stage (``flow/eco2.tcl``) takes each gate in order to the nearest free
+spare of its kind, measured from the cells that drive its inputs and the placed
+gates that read it, or from the cell it feeds where it lies on a register's
+input path. It clears dont_touch on the spare and on its group's tie net,
+moves the pins and sets dont_touch on both again, writes the table of used
+spares, destroys the wires of the 27 nets whose pins changed and routes them
+again incrementally. No repair, sizing, buffering or placement command runs, and a
+miss stops the stage. The top's ``flow/finish.tcl`` then writes the database,
+DEF, netlist and parasitics, and every stage's spare check reads the table.
+
+.. figure:: egt_top_eco2_spares.png
+   :width: 640
+
+   The ECO's window of the top (x 71 to 251 um, y 47 to 152 um), drawn by
+   ``make doc/egt_top_eco2_spares.png`` from the ECO's final DEF: cells grey,
+   free spares yellow, used spares cyan and the wires of every net they join
+   magenta. The SRAMs are the empty columns.
+
 Closure history
 ---------------
 

@@ -52,3 +52,22 @@ egt_top_eco1,setup_slack_ns,0.033564
 egt_top_eco1,synth_cells,18431
 egt_top_eco1,timed_endpoints,94361
 egt_top_eco1,wire_length_um,695923
+egt_top_eco2,bench_hits_per_cycle,8
+egt_top_eco2,bench_lane_off_hits_per_cycle,7
+egt_top_eco2,bench_lane_off_latency_cycles,19
+egt_top_eco2,bench_lane_off_tags_per_cycle,4
+egt_top_eco2,bench_latency_cycles,19
+egt_top_eco2,bench_tags_per_cycle,4
+egt_top_eco2,cell_area_um2,6036.76
+egt_top_eco2,core_area_um2,96298.1
+egt_top_eco2,die_area_um2,101844
+egt_top_eco2,excepted_endpoints,3492
+egt_top_eco2,exceptions,18
+egt_top_eco2,hold_slack_ns,0.009191
+egt_top_eco2,max_delays_ns,52.823
+egt_top_eco2,period_ns,0.941
+egt_top_eco2,power_mw,121.95
+egt_top_eco2,setup_slack_ns,0.029287
+egt_top_eco2,synth_cells,18476
+egt_top_eco2,timed_endpoints,94416
+egt_top_eco2,wire_length_um,708643
