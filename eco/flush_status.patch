@@ -408,7 +408,7 @@ diff -ruN a/tb/egt_tb.sv bench/tb/egt_tb.sv
        end
      end
  
-@@ -3184,6 +3226,320 @@
+@@ -3184,6 +3226,321 @@
      if (tagged_count < 100) fail("the workload tags too few clusters to check anything");
    endtask
  
@@ -535,6 +535,7 @@ diff -ruN a/tb/egt_tb.sv bench/tb/egt_tb.sv
 +        lane_write_at(8'hBE, handshake + 10);
 +      end
 +      begin
++        status_read_at(first + 3, flush_status(first + 3, first, restart), "E+3, lane 0 alone");
 +        status_read_at(first + 13, flush_status(first + 13, first, restart), "E+13 before a restart at E+10");
 +        status_read_at(first + 21, flush_status(first + 21, first, restart), "E+21 after a restart at E+10");
 +        status_read_at(restart + 21, flush_status(restart + 21, first, restart), "F+21 of a restarted flush");
@@ -729,7 +730,7 @@ diff -ruN a/tb/egt_tb.sv bench/tb/egt_tb.sv
    // a run may name several tests, as in +test=axi,lane_register, which run one after the other
    string tests [$];
  
-@@ -3233,6 +3589,12 @@
+@@ -3233,6 +3590,12 @@
      lane_test = 0;
    end
  
@@ -742,7 +743,7 @@ diff -ruN a/tb/egt_tb.sv bench/tb/egt_tb.sv
    // watchdog
    initial begin
      #2;
-@@ -3276,6 +3638,10 @@
+@@ -3276,6 +3639,10 @@
            lane_test = 5;
            wait (lane_test == 0);
          end
@@ -753,6 +754,76 @@ diff -ruN a/tb/egt_tb.sv bench/tb/egt_tb.sv
          default: fail($sformatf("unknown test %s", tests[index]));
        endcase
        drain(400);
+diff -ruN a/tb/mutants.rst bench/tb/mutants.rst
+--- a/tb/mutants.rst
++++ bench/tb/mutants.rst
+@@ -56,3 +56,66 @@
+ between them. A core reset clears the acknowledge, and an AXI reset of the
+ minimum length of 8 AXI cycles outlasts it. The term matters only for a core
+ clock slower than the AXI clock, which the specification does not allow.
++
++Release 1.4 flush status
++------------------------
++
++The random draw of the sign-off run did not reach the lines that release 1.4
++changes, so each of them was mutated by hand, one edit at a time. Every mutant
++ran the bench runs ``+test=change,lane_flush,flush_status +seed=1`` and
++``+test=bist`` and the top unit bench. The IDCODE mutants also ran the
++four-state check on RTL, with and without ``+bist``, and the test-logic unit
++benches. The unchanged sources pass all of these runs.
++
++.. list-table:: Mutants of release 1.4
++   :header-rows: 1
++
++   * - module
++     - change
++     - first failure
++   * - ``egt_lane_flush``
++     - ``flush_active = pending_q[0]``
++     - flush_status: STATUS 0x0 with lane 1 off, read at ``E+5``
++   * - ``egt_lane_flush``
++     - ``flush_active = |pending_q[7:1]``
++     - flush_status: STATUS 0x0 with lane 0 alone off, read at ``E+3``
++   * - ``egt_lane_flush``
++     - ``flush_active = &pending_q``
++     - flush_status: STATUS 0x0 with lane 1 off, read at ``E+5``
++   * - ``egt_lane_flush``
++     - ``flush_active = |(pending_q | disable_now)``
++     - none, equivalent (see below)
++   * - ``egt_lane_flush``
++     - ``flush_active`` taken from a register loaded with ``|pending_q``
++     - flush_status: STATUS 0x0 with lane 3 off, read at ``E-1``
++   * - ``egt_axi_slave``
++     - STATUS bits 1 and 2 exchanged
++     - lane_flush and bist: STATUS 0x4 with no flush pending
++   * - ``egt_tap``
++     - ``IDCODE_VALUE = 32'h3E67_0001``
++     - flush_status: IDCODE 0x3E670001 after five TMS cycles at 1
++   * - ``egt_tap``
++     - ``IDCODE_VALUE = 32'h2E67_0000``
++     - flush_status: IDCODE 0x2E670000 after five TMS cycles at 1
++
++A flush of lane 0 alone is seen only by the read at ``E+3`` of the restart
++case, before lane 6 joins it. Without that read every STATUS read during a flush
++meets a pending flag of lanes 1 to 7, and the second mutant passes. The
++delayed FLUSH_ACTIVE is seen only by the read at ``E-1``, because its late fall
++at ``F+22`` lies on a core edge that no STATUS read samples. The top unit bench
++misses both of these mutants, and the four-state check finds the IDCODE
++mutants only with ``+bist``.
++
++Flush status one edge early
++~~~~~~~~~~~~~~~~~~~~~~~~~~~
++
++``egt_lane_flush``: ``disable_now`` ORed into ``flush_active``.
++
++``disable_now`` differs from the pending flags only in the core cycle from edge
++``E-1`` to edge ``E``, because the pending flag is loaded from it at ``E``.
++STATUS is sampled on AXI edges, and ``E`` is never one (Specification, Flush
++status). A read sampled at ``E-1`` sees the value before that edge, when
++``disable_now`` is still low, and a read sampled at ``E+1`` sees the pending
++flag. A core reset clears ``enable_q`` and an AXI reset only enables lanes, so
++``disable_now`` stays low through both. The two clocks are equal only in scan
++shift, where no AXI transfer runs.
 diff -ruN a/tests/run_bench.sh bench/tests/run_bench.sh
 --- a/tests/run_bench.sh
 +++ bench/tests/run_bench.sh

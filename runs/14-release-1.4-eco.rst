@@ -169,3 +169,14 @@ The new cases failed on release 1.3's RTL (40 errors, among them the IDCODE
 ``1e670001`` after ``trst_n`` and every read that expects 1), and on two RTL
 mutants of the bit (cleared two edges late and not by a core reset; bits 1
 and 2 swapped). The model's 67 tests pass, 10 of them new.
+
+Sign-off's random draw of mutants did not reach the lines that the patch
+changes, so eight mutants of them were run by hand on the patched bench
+(``tb/mutants.rst`` in the patch, section Release 1.4 flush status). Six were
+caught at once. ``flush_active = |pending_q[7:1]`` survived, because every
+STATUS read during a flush met a pending flag of lanes 1 to 7; a read at
+``E+3`` of the restart case, while lane 0 flushes alone, now catches it, and the
+bench passes with it (58 STATUS reads, 20 at 1). ``flush_active =
+|(pending_q | disable_now)`` differs only between ``E-1`` and ``E``, which no
+STATUS read samples, and is argued equivalent there. Seven more prepared
+mutants of the same lines were not run.
