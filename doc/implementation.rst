@@ -13,7 +13,8 @@ Figures in this document are those of release 1.1's layouts, signed off in
 run 16 (tile) and run 18 (top, commit 44a3eb2), unless a figure names another
 run. The sections on the lower band, the spare cells and the clock tree's
 changes give release 1.3's, from runs 25 (tile) and 26 (top). The section on release 1.2's functional ECO gives those of its layout,
-signed off in run 21. The tables taken
+signed off in run 21, and the section on release 1.4's metal-only ECO those of
+its layout, signed off in runs 30 and 31. The tables taken
 from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
 ``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs

@@ -288,6 +288,10 @@ no sign-off run: ``make signoff`` runs both and then this target.
    * - ``LEVEL_scan_chains.txt``
      - chain definitions (see the scan test description)
      - traced from the final DEF, which the run read
+   * - ``LEVEL_spares.txt``
+     - spare cells with group, master, place and orientation, each marked used
+       or free
+     - checked on the final DEF, which the run read
    * - ``egt_tile.lef``, ``egt_tile_ss.lib``, ``egt_tile_tt.lib``,
        ``egt_tile_ff.lib``
      - the tile's abstract and timing views
@@ -297,6 +301,12 @@ The tile is built for the top's cluster slots: it must receive its clusters an
 even number of cycles apart, since its second candidate group uses each unit
 three cycles after the first. Its views do not carry that rule, and the tile's
 simulation model asserts it.
+
+Release 1.4's package, ``make handoff-eco2`` in ``build/handoff_eco2/``, holds
+the ECO top (``egt_top_eco2``'s run) under the name ``egt_top`` with the same
+files, release 1.3's tile files byte-equal to release 1.3's package, and these
+integration notes as ``egt_top_integration.rst``. Its gathering fails unless
+the notes give the release's IDCODE, ``0x2E670001``.
 
 ``build/handoff/manifest.json`` lists every file with its size, SHA-256,
 source and the hash that sign-off saw, the commit and whether the work tree

@@ -59,6 +59,9 @@ definitions. ``tests/scan/run.sh final`` shifts a random pattern through every
 chain of the handed-off netlists, with the lengths and polarities that the
 handed-off top definition gives.
 
+Release 1.4 adds no flip-flop, and its top's chains are release 1.3's (scan
+check with ``--metal-only`` in run 30).
+
 .. list-table:: Chains of release 1.3's layouts (runs 25 and 26), from ``egt_top_scan_chains.txt``
    :header-rows: 1
 

@@ -180,3 +180,32 @@ bench passes with it (58 STATUS reads, 20 at 1). ``flush_active =
 |(pending_q | disable_now)`` differs only between ``E-1`` and ``E``, which no
 STATUS read samples, and is argued equivalent there. Seven more prepared
 mutants of the same lines were not run.
+
+Release run
+-----------
+
+Run 31 made release 1.4 by one command from a fresh clone of commit 5e2fb8d
+with an empty ``build/``: ``make signoff SIGNOFF_OPTIONS=--release``, exit 0
+in 4,319 s (71 min 59 s). It rebuilt the tile and release 1.3's top with
+final DEFs and GDS byte-equal to run 27 (release 1.3), and the ECO top with
+final DEF, GDS, netlist and table of used spares byte-equal to run 30's. It
+gave SIGNOFF PASS egt_tile (27 checks), egt_top (29 checks) and egt_top_eco2
+(30 checks, record check matching run 30's figures), each with ``--release``;
+the clone had no lock folder beside it, so the lock check was not applicable
+there, and ``signoff lock`` passes in the checkout. It gathered release 1.3's
+package (30 files) and release 1.4's (31 files), shifted all 36 chains through
+both, passed the own checks of both tops and the spare tests of both levels
+and of the ECO. CI from a fresh clone of the same commit with an empty
+``HOME``: 17 passed, 0 failed, 850 s. Excerpts: ``runs/reports/release-1.4_egt_top_eco2_signoff.txt``
+and ``runs/reports/release-1.4_own_checks_eco2.txt``.
+
+Not done or open
+----------------
+
+- The ECO stage was judged on one layout, release 1.3's, which is the only one
+  it applies to.
+- The incremental route reports no gcell overflow figure for the ECO.
+- No spare flip-flop, latch or delay cell was used, so the rules for them
+  (review rows B4 and B5) are still not exercised.
+- The random check of the plan missed the reset term with its first two
+  pattern sets; sign-off's equivalence check is the proof.

@@ -90,3 +90,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28,2026-12-26,10de852,egt_top_eco1,signoff,,,,,,,release 1.2 built again after release 1.3: make signoff SIGNOFF_OPTIONS=--release from a fresh clone of 10de852 with no lock folder beside it; exit 0 in 3888 s; SIGNOFF PASS egt_tile egt_top egt_top_eco1 with --release; both hand-off packages; scan shift; own checks of both tops pass
 29,2026-12-26,e7de9a5,egt_top_eco2,eco,27.2,0.0,9.4,,0,6036.8,metal-only ECO stage builds on release 1.3's final top (flow's figures): 12 spare gates in 4 groups; 27 nets routed again; 0 router markers; rdata_q[2] join +61.2/+116.2 ps; trials -122.3 and -21.8 ps at the D pin and 380 ps of slew before the join moved to the AO221 input and a BUFx24 repeater; sign-off --only logic and --only timing/layout/decks pass
 30,2026-12-26,484a88c,egt_top_eco2,signoff,29.3,0.0,9.2,,0,6036.8,whole run with --record; SIGNOFF PASS egt_top_eco2 (30 checks); cells added/removed/moved/resized 0; nets_rerouted 33; 121.95 mW; own checks of the ECO pass: flat +29.6 ps SS +9.2 ps FF skew 60.1/44.6 ps latest 402.3 ps; hold cells 4025; SLVT 8.2% top; chains as release 1.3; scan shift 2358 bits 0 wrong; BIST 5042 TAP cycles with IDCODE 0x2E670001; hand-off 31 files
+31,2026-12-26,5e2fb8d,egt_top_eco2,signoff,29.3,0.0,9.2,,0,6036.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 4319 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) egt_top_eco2 (30) with --release (lock not applicable: no lock folder beside the clone); hand-off 30 and 31 files; scan shift of both tops 2358 bits 0 wrong; own checks of both tops and spare tests pass; tile and release 1.3 top final DEF and GDS byte-equal to run 27; ECO top byte-equal to run 30; CI from a fresh clone of 5e2fb8d with an empty HOME 17 passed in 850 s
