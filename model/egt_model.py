@@ -39,6 +39,16 @@ OKAY = 0
 SLVERR = 2
 DECERR = 3
 
+# STATUS bits
+LOAD_ACTIVE = 1 << 0
+BIST_ACTIVE = 1 << 1
+FLUSH_ACTIVE = 1 << 2
+
+# TAP identification: version 2 is release 1.4
+IDCODE_VERSION = 2
+IDCODE_PART = 0xE670
+IDCODE = (IDCODE_VERSION << 28) | (IDCODE_PART << 12) | 1
+
 MATCH_CUT_RESET = 16
 FINAL_CUT_RESET = 4
 LANE_ENABLE_RESET = 0xFF
@@ -53,6 +63,10 @@ FLUSH_RESET = (19, 20)
 FLUSH_RESET_END = 21
 # a hit accepted at edge n enters the tile's boundary register at n+3
 HIT_TO_TILE = 3
+# FLUSH_ACTIVE is loaded 1 at E and 0 at F+21, F the last disable's E; a read whose
+# handshake is at edge r samples it at r+2, as loaded at r+1 or earlier
+FLUSH_ACTIVE_END = 21
+READ_SAMPLE = 2
 
 
 def frame_difference(a, b):
@@ -298,6 +312,11 @@ class LaneEnable:
         """Tiles whose cluster_ready the flush holds low after the last edge."""
         return self.pending
 
+    @property
+    def flush_active(self):
+        """FLUSH_ACTIVE as the core domain holds it after the last edge."""
+        return bool(self.pending) and self.count < FLUSH_ACTIVE_END
+
     def edge(self, number, core_reset=False, axi_reset=False):
         """Core edge number; axi_reset marks an AXI edge with the synchronized AXI reset asserted.
 
@@ -513,7 +532,13 @@ class Tagger:
         self.tables[index][word] = data
         return OKAY
 
+    def status(self):
+        return (LOAD_ACTIVE * int(self.table_port_open()) | BIST_ACTIVE * int(self.bist_active)
+                | FLUSH_ACTIVE * int(self.lanes.flush_active))
+
     def read(self, address):
+        """An AXI read. STATUS gives the core-domain bits after the last edge, which a read
+        whose handshake is READ_SAMPLE - 1 edges before the next edge returns."""
         target = self.decode(address)
         if target is None:
             return DECERR, 0
@@ -522,7 +547,7 @@ class Tagger:
             if index == CONTROL:
                 return OKAY, int(self.load)
             if index == STATUS:
-                return OKAY, int(self.table_port_open()) | (int(self.bist_active) << 1)
+                return OKAY, self.status()
             if index == MATCH_CUT:
                 return OKAY, self.match_cut
             if index == LANE_ENABLE:

@@ -1,7 +1,8 @@
 import pytest
 
 from egt_model import (WINDOW_DEPTH, DECERR, OKAY, SLVERR, CONTROL, FINAL_CUT, LANE_ENABLE, MATCH_CUT, STATUS,
-                       TILES, Hit, Tag, Tagger, calibration_address, corrected_time, evaluate, evaluate_groups,
+                       IDCODE, READ_SAMPLE, TILES, Hit, Tag, Tagger, calibration_address, corrected_time,
+                       evaluate, evaluate_groups,
                        frame_difference, hardware_numerator, make_record, pack_cluster,
                        pack_hit, pack_table, pack_tag, table_address, unpack_tag)
 
@@ -715,3 +716,143 @@ def test_flush_runs_through_load():
     assert not tagger.cluster_ready(1)
     tagger.write(CONTROL, 0)
     assert tagger.cluster_ready(0) and tagger.cluster_ready(1)
+
+
+# flush status, release 1.4
+def status_read(tagger, handshake):
+    """STATUS as a read whose address handshake completes at the given core edge returns it."""
+    assert tagger.edge < handshake + READ_SAMPLE - 1
+    while tagger.edge < handshake + READ_SAMPLE - 1:
+        tagger.step()
+    return tagger.read(STATUS)
+
+
+def flush_active_trace(tagger, edges):
+    """Edges after which FLUSH_ACTIVE is held."""
+    active = []
+    for _ in range(edges):
+        tagger.step()
+        if tagger.lanes.flush_active:
+            active.append(tagger.edge)
+    return active
+
+
+def test_idcode():
+    assert IDCODE == 0x2E670001
+    assert (IDCODE >> 28, (IDCODE >> 12) & 0xFFFF, (IDCODE >> 1) & 0x7FF, IDCODE & 1) == (2, 0xE670, 0, 1)
+
+
+def test_flush_active_edges():
+    tagger = lane_tagger()
+    handshake = tagger.edge + 1
+    start = handshake + 3
+    tagger.write(LANE_ENABLE, 0xDF, handshake=handshake)
+    assert flush_active_trace(tagger, 40) == list(range(start, start + 21))
+
+
+def test_flush_active_reads_through_a_flush():
+    # handshakes at AXI edges, which have the parity of h; E = h+3 has the other
+    base = lane_tagger().edge + 8
+    for offset in range(-4, 30, 2):
+        tagger = lane_tagger()
+        handshake = base
+        start = handshake + 3
+        tagger.write(LANE_ENABLE, 0xFB, handshake=handshake)
+        if handshake + offset + READ_SAMPLE - 1 <= tagger.edge:
+            continue
+        want = 4 if start - 1 <= handshake + offset <= start + 19 else 0
+        assert status_read(tagger, handshake + offset) == (OKAY, want), offset
+
+
+def test_flush_active_after_the_write_response():
+    # bvalid rises at h+2, so the first read after the response has its handshake at h+4
+    tagger = lane_tagger()
+    handshake = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0x7F, handshake=handshake)
+    assert status_read(tagger, handshake + 4) == (OKAY, 4)
+    assert status_read(tagger, handshake + 3 + 19) == (OKAY, 4)
+    assert status_read(tagger, handshake + 3 + 21) == (OKAY, 0)
+
+
+def test_flush_active_restart():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFD, handshake=first)
+    tagger.write(LANE_ENABLE, 0xBD, handshake=first + 10)
+    assert flush_active_trace(tagger, 60) == list(range(first + 3, first + 13 + 21))
+
+
+def test_flush_active_enable_during_flush():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xF7, handshake=first)
+    tagger.write(LANE_ENABLE, 0xFF, handshake=first + 8)
+    tagger.write(LANE_ENABLE, 0xFF, handshake=first + 12)
+    assert flush_active_trace(tagger, 40) == list(range(first + 3, first + 24))
+
+
+def test_flush_active_core_reset():
+    # the first reset edge clears it, and no flush starts after the reset
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xEF, handshake=first)
+    tagger.idle(8)
+    assert tagger.read(STATUS) == (OKAY, 4)
+    tagger.step(core_reset=True)
+    assert tagger.read(STATUS) == (OKAY, 0)
+    for _ in range(15):
+        tagger.step(core_reset=True)
+    assert flush_active_trace(tagger, 30) == []
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xEF)
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xEE, handshake=first)
+    assert flush_active_trace(tagger, 30) == list(range(first + 3, first + 24))
+
+
+def test_flush_active_axi_reset():
+    tagger = lane_tagger()
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xBF, handshake=first)
+    tagger.idle(5)
+    tagger.step(axi_reset=True)
+    assert tagger.read(LANE_ENABLE) == (OKAY, 0xFF)
+    assert tagger.read(STATUS) == (OKAY, 4)
+    active = flush_active_trace(tagger, 30)
+    assert active == list(range(tagger.edge - 30 + 1, first + 24))
+
+
+def test_flush_active_with_load_and_bist():
+    tagger = lane_tagger()
+    tagger.write(CONTROL, 1)
+    assert tagger.read(STATUS) == (OKAY, 1)
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFE, handshake=first)
+    assert status_read(tagger, first + 2) == (OKAY, 5)
+    assert status_read(tagger, first + 24) == (OKAY, 1)
+    tagger.write(CONTROL, 0)
+    tagger.bist_active = True
+    first = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xFC, handshake=first)
+    assert status_read(tagger, first + 2) == (OKAY, 6)
+    assert status_read(tagger, first + 24) == (OKAY, 2)
+
+
+def test_enable_after_a_read_of_zero_keeps_every_hit():
+    # the lane is enabled by a write after the first STATUS read of 0: every hit that the
+    # enable admits stays in the window
+    tagger = lane_tagger()
+    fill(tagger, [3])
+    handshake = tagger.edge + 1
+    tagger.write(LANE_ENABLE, 0xF7, handshake=handshake)
+    read = handshake + 4
+    while status_read(tagger, read) != (OKAY, 0):
+        read += 8
+    assert handshake + 3 + 21 <= read < handshake + 3 + 21 + 8
+    enable = read + READ_SAMPLE + 4
+    tagger.write(LANE_ENABLE, 0xFF, handshake=enable)
+    accepted = []
+    for index in range(40):
+        if 3 in tagger.step(hits={3: near_hit(index % 60 + 2, 1)})[0]:
+            accepted.append(tagger.edge)
+    assert accepted[0] == enable + 3
+    assert list(tagger.tiles[3].edges) == accepted

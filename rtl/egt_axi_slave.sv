@@ -35,6 +35,7 @@ module egt_axi_slave
   // status from the core
   input  logic                   load_active,
   input  logic                   bist_active,
+  input  logic                   flush_active,
 
   // table accesses, executed in the core domain
   output logic                   write_request,
@@ -234,7 +235,7 @@ module egt_axi_slave
   always_comb begin
     case (read_decode.register_index)
       2'd0:    register_data = AXI_DATA_W'(control_load_q);
-      2'd1:    register_data = AXI_DATA_W'({bist_active, load_active});
+      2'd1:    register_data = AXI_DATA_W'({flush_active, bist_active, load_active});
       2'd2:    register_data = AXI_DATA_W'(match_cut_q);
       default: register_data = AXI_DATA_W'(final_cut_q);
     endcase

@@ -6,7 +6,8 @@ module egt_lane_flush
   input  logic [TILES-1:0] lane_enable,
   input  logic [TILES-1:0] tile_in_reset,
   output logic [TILES-1:0] hold_clusters,
-  output logic [TILES-1:0] tile_reset
+  output logic [TILES-1:0] tile_reset,
+  output logic             flush_active
 );
 
   // the last cluster accepted before the flush leaves its tile at count 18, so
@@ -44,6 +45,9 @@ module egt_lane_flush
   end
 
   assign hold_clusters = pending_q | disable_now;
+
+  // STATUS.FLUSH_ACTIVE: a flush of some tile is pending
+  assign flush_active = |pending_q;
 
   // a disable during a flush restarts the shared count, and a tile already in
   // reset then stays there until the common end

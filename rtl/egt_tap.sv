@@ -15,7 +15,7 @@ module egt_tap
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] BIST = 4'b0100;
   localparam logic [3:0] SCAN_CTRL = 4'b0101;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1E67_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2E67_0001;
   localparam int BIST_DR_W = SRAMS + 2;
 
   typedef enum logic [3:0] {

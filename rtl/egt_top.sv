@@ -72,6 +72,7 @@ module egt_top
   logic [TILES-1:0]               lane_enable;
   logic [TILES-1:0]               hold_clusters;
   logic [TILES-1:0]               tile_reset;
+  logic                           flush_active;
   logic [TILES-1:0]               tile_in_reset;
 
   // table accesses
@@ -274,7 +275,8 @@ module egt_top
     .lane_enable   (lane_enable),
     .tile_in_reset (tile_in_reset),
     .hold_clusters (hold_clusters),
-    .tile_reset    (tile_reset)
+    .tile_reset    (tile_reset),
+    .flush_active  (flush_active)
   );
 
   // table load handover and BIST start
@@ -354,6 +356,7 @@ module egt_top
     .lane_enable     (lane_enable),
     .load_active     (table_mode),
     .bist_active     (bist_mode),
+    .flush_active    (flush_active),
     .write_request   (write_request),
     .write_target    (write_target),
     .write_word      (write_word),

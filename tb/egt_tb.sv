@@ -18,7 +18,7 @@ module egt_tb;
   localparam int EXPECTED_MAX = 1024;
   localparam int DEPTH_MIN = 24;
   localparam int DEPTH_MAX = 48;
-  localparam logic [31:0] IDCODE = 32'h1E670001;
+  localparam logic [31:0] IDCODE = 32'h2E670001;
 
   localparam logic [17:0] CONTROL = 18'h00000;
   localparam logic [17:0] STATUS = 18'h00004;
@@ -35,6 +35,14 @@ module egt_tb;
   localparam int FLUSH_RESET_END = 21;
   localparam int HIT_TO_TILE = 3;
   localparam longint NEVER = 64'sh7FFF_FFFF_FFFF_FFFF;
+
+  // STATUS.FLUSH_ACTIVE is loaded 1 at E and 0 at F+21, F the E of the flush's last
+  // disable; a read whose handshake is at edge r returns it as loaded at r+1 or earlier
+  localparam int FLUSH_ACTIVE_END = 21;
+  localparam int READ_SAMPLE = 2;
+  localparam logic [31:0] LOAD_ACTIVE = 32'h1;
+  localparam logic [31:0] BIST_ACTIVE = 32'h2;
+  localparam logic [31:0] FLUSH_ACTIVE = 32'h4;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -270,6 +278,15 @@ module egt_tb;
   longint flush_end = -1;
   longint flush_begin [TILES];
 
+  // FLUSH_ACTIVE as the core domain holds it after an edge, and the STATUS read in flight
+  bit flush_active = 0;
+  longint flush_active_end = -1;
+  longint status_sample_edge = -1;
+  bit status_due = 0;
+  bit status_want = 0;
+  int status_checks = 0;
+  int status_ones = 0;
+
   // cluster_ready against its whole rule (slot, credits, flush), checked where a test asks
   bit ready_rule = 0;
   int slot_parity = -1;
@@ -464,6 +481,24 @@ module egt_tb;
         fail($sformatf("unknown handshake cluster_ready %b tag_valid %b", cluster_ready, tag_valid));
     end
 
+    // a STATUS read returns FLUSH_ACTIVE as held before its sampling edge
+    if (axi_rst_n !== 1'b1) begin
+      status_sample_edge = -1;
+      status_due = 0;
+    end
+    if (status_due && cycle > status_sample_edge && axi_rvalid === 1'b1) begin
+      status_due = 0;
+      status_checks++;
+      if (status_want) status_ones++;
+      if (axi_rresp !== OKAY || axi_rdata[2] !== status_want || axi_rdata[31:3] !== '0)
+        fail($sformatf("STATUS read sampled at edge %0d: response %b, data %h, expected FLUSH_ACTIVE %b",
+                       status_sample_edge, axi_rresp, axi_rdata, status_want));
+    end
+    if (status_sample_edge == cycle) begin
+      status_want = flush_active;
+      status_due = 1;
+    end
+
     // lane enable and flush, as held before this edge
     enable_before = lane_enable_held;
     hold_before = flush_hold;
@@ -477,6 +512,8 @@ module egt_tb;
       flush_hold = '0;
       lane_seen = enable_before;
       slot_parity = -1;
+      flush_active = 0;
+      flush_active_end = -1;
     end else begin
       // a tile's own reset acting at this edge clears the hits that have reached it
       for (int tile = 0; tile < TILES; tile++)
@@ -489,6 +526,8 @@ module egt_tb;
         flush_pending |= disabled;
         flush_count = 0;
         flush_start = cycle;
+        flush_active = 1;
+        flush_active_end = cycle + FLUSH_ACTIVE_END;
       end else if (flush_pending != '0) begin
         flush_count++;
         if (flush_count == FLUSH_EDGES) begin
@@ -496,6 +535,7 @@ module egt_tb;
           flush_end = cycle;
         end
       end
+      if (cycle == flush_active_end) flush_active = 0;
       lane_seen = enable_before;
       reset_next = '0;
       for (int tile = 0; tile < TILES; tile++)
@@ -647,6 +687,8 @@ module egt_tb;
             lane_enable_due_edge = cycle + 2;
           end
         end
+        if (axi_arvalid === 1'b1 && axi_arready === 1'b1 && axi_araddr[17:2] == STATUS[17:2])
+          status_sample_edge = cycle + READ_SAMPLE;
       end
     end
 
@@ -3184,6 +3226,321 @@ module egt_tb;
     if (tagged_count < 100) fail("the workload tags too few clusters to check anything");
   endtask
 
+  // flush status
+  // a STATUS read with its address handshake at a chosen AXI edge, placed as lane_write_at places a write
+  task automatic status_read_at(input longint handshake, input logic [31:0] want, input string what);
+    longint taken;
+    bit ready;
+    int waited;
+    if (handshake - 4 < cycle || (handshake % 2) != axi_parity)
+      fail($sformatf("STATUS read asked for at edge %0d from edge %0d (%s)", handshake, cycle, what));
+    while (cycle < handshake - 4) core_cycles(1);
+    axi_araddr = STATUS;
+    axi_arvalid = 1;
+    taken = -1;
+    for (waited = 0; waited < 20 && taken < 0; waited++) begin
+      @(posedge axi_clk);
+      ready = axi_arready === 1'b1;
+      #(quarter_ns);
+      if (ready) taken = cycle;
+    end
+    axi_arvalid = 0;
+    if (taken != handshake) begin
+      fail($sformatf("STATUS read handshake at edge %0d, expected %0d (%s)", taken, handshake, what));
+      return;
+    end
+    axi_rready = 1;
+    for (waited = 0; waited < 20; waited++) begin
+      @(posedge axi_clk);
+      if (axi_rvalid === 1'b1) break;
+    end
+    if (axi_rvalid !== 1'b1 || axi_rresp !== OKAY || axi_rdata !== want)
+      fail($sformatf("STATUS read with its handshake at edge %0d: rvalid %b, response %b, data %h, expected %h (%s)",
+                     handshake, axi_rvalid, axi_rresp, axi_rdata, want, what));
+    #(quarter_ns);
+    axi_rready = 0;
+  endtask
+
+  // STATUS as the specification gives it for a read with its handshake at r, F being the E
+  // of the flush's last disable
+  function automatic logic [31:0] flush_status(input longint read, input longint first, input longint last);
+    return read >= first - 1 && read <= last + FLUSH_ACTIVE_END - 2 ? FLUSH_ACTIVE : 32'h0;
+  endfunction
+
+  function automatic string signed_text(input longint value);
+    return value < 0 ? $sformatf("%0d", value) : $sformatf("+%0d", value);
+  endfunction
+
+  task automatic run_flush_status();
+    int lane;
+    int region;
+    int pad_low;
+    int pad_high;
+    int polls;
+    longint handshake;
+    longint restart;
+    longint first;
+    longint last;
+    longint previous;
+    longint start;
+    longint read_edge;
+    longint offsets [4][4];
+    logic [7:0] value;
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [63:0] status;
+    bit done;
+    start_up(32, 16, 3);
+
+    // identification after each way into Test-Logic-Reset
+    tap_reset();
+    check_idcode("after five TMS cycles at 1");
+    tap_port_reset(2);
+    check_idcode("after trst_n");
+
+    load_workload_tables();
+    set_cuts(24, 6);
+    read_expect(STATUS, 32'h0, OKAY);
+    full_traffic();
+    vertex_percent = 2;
+    core_cycles(150);
+    vertex_percent = 0;
+    own_regions();
+    ready_rule = 1;
+    exact_latency = 1;
+    core_cycles(window_depth + 10);
+
+    // reads at every AXI edge from h to E+27, four flushes, one lane each
+    offsets = '{'{-3, 5, 13, 21}, '{-1, 7, 15, 23}, '{1, 9, 17, 25}, '{3, 11, 19, 27}};
+    for (int phase = 0; phase < 4; phase++) begin
+      lane = 2 * phase + 1;
+      value = 8'hFF & ~(8'h01 << lane);
+      handshake = axi_edge_after(12);
+      first = handshake + WRITE_EFFECT;
+      unmatched_from[lane] = first + 1;
+      unmatched_until[lane] = NEVER;
+      fork
+        lane_write_at(value, handshake);
+        begin
+          for (int index = 0; index < 4; index++) begin
+            read_edge = first + offsets[phase][index];
+            status_read_at(read_edge, flush_status(read_edge, first, first),
+                           $sformatf("lane %0d off at E = %0d, read at E%s", lane, first,
+                                      signed_text(offsets[phase][index])));
+          end
+        end
+      join
+      while (cycle < first + 30) core_cycles(1);
+      enable_all();
+      core_cycles(window_depth + 10);
+    end
+
+    // a second disable ten edges later moves the end, a read at E+21 still sees the flush
+    handshake = axi_edge_after(12);
+    first = handshake + WRITE_EFFECT;
+    restart = first + 10;
+    unmatched_from[0] = first + 1;
+    unmatched_until[0] = NEVER;
+    unmatched_from[6] = restart + 1;
+    unmatched_until[6] = NEVER;
+    fork
+      begin
+        lane_write_at(8'hFE, handshake);
+        lane_write_at(8'hBE, handshake + 10);
+      end
+      begin
+        status_read_at(first + 3, flush_status(first + 3, first, restart), "E+3, lane 0 alone");
+        status_read_at(first + 13, flush_status(first + 13, first, restart), "E+13 before a restart at E+10");
+        status_read_at(first + 21, flush_status(first + 21, first, restart), "E+21 after a restart at E+10");
+        status_read_at(restart + 21, flush_status(restart + 21, first, restart), "F+21 of a restarted flush");
+      end
+    join
+    if (flush_status(first + 21, first, restart) != FLUSH_ACTIVE || flush_status(restart + 21, first, restart) != 0)
+      fail("bench: the restart case reads the wrong edges");
+    while (cycle < restart + 30) core_cycles(1);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // a read issued right after the disabling write's response sees the flush, and once a read
+    // returns 0 an enable loses no hit: the hit of E-1 is dropped, the hit of E is kept
+    lane = 4;
+    region = cluster_region[lane];
+    pad_low = pad_low_of(lane, region);
+    pad_high = pad_high_of(lane, region);
+    write_expect(LANE_ENABLE, 32'hEF, 4'hF, OKAY);
+    first = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[lane] = first + 1;
+    unmatched_until[lane] = NEVER;
+    axi_read(STATUS, data, response);
+    read_edge = status_sample_edge - READ_SAMPLE;
+    if (response !== OKAY || data !== FLUSH_ACTIVE)
+      fail($sformatf("STATUS read right after the response of the write that disabled lane 4 at E = %0d: response %b, data %h",
+                     first, response, data));
+    $display("flush_status: the first read after the response had its handshake at E%s and returned %h",
+             signed_text(read_edge - first), data);
+    polls = 1;
+    do begin
+      axi_read(STATUS, data, response);
+      polls++;
+    end while (response === OKAY && data === FLUSH_ACTIVE && polls < 20);
+    if (response !== OKAY || data !== 32'h0) fail($sformatf("STATUS polled after a disable: response %b, data %h", response, data));
+    $display("flush_status: lane 4 off at E = %0d, STATUS read %0d times until FLUSH_ACTIVE fell, at edge %0d", first,
+             polls, cycle);
+    hit_lanes[lane] = 0;
+    hit_valid[lane] = 0;
+    previous = lane_write_edge;
+    handshake = -1;
+    start = -1;
+    fork
+      write_expect(LANE_ENABLE, 32'hFF, 4'hF, OKAY);
+      begin
+        for (int waited = 0; waited < 200 && (start < 0 || cycle < start + 4); waited++) begin
+          if (handshake < 0 && lane_write_edge != previous) handshake = lane_write_edge;
+          hit_valid[lane] = handshake >= 0 && (cycle + 1 == handshake + WRITE_EFFECT - 1 || cycle + 1 == handshake + WRITE_EFFECT);
+          if (handshake >= 0 && cycle + 1 == handshake + WRITE_EFFECT - 1)
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_low, 0, 16383);
+          else
+            hit_data[36 * lane +: 36] = region_hit(lane, region, pad_high, 1, 16383);
+          if (handshake >= 0 && cycle == handshake + WRITE_EFFECT) begin
+            start = cycle;
+            unmatched_until[lane] = start;
+            watch_after[lane] = start;
+            watch_done[lane] = 0;
+          end
+          core_cycles(1);
+        end
+      end
+    join
+    hit_valid[lane] = 0;
+    check_watch(lane, pad_high, 1, 1, $sformatf("lane %0d enabled at edge %0d after STATUS read 0", lane, start));
+    hit_lanes[lane] = 1;
+    core_cycles(window_depth + 10);
+
+    // a read that meets a core reset: the reset falls in the cycle after the read's handshake r,
+    // then in the cycle after r+1; the read is answered OKAY, with 0 and with the flush
+    for (int late = 0; late < 2; late++) begin
+      lane = 5 + late;
+      value = 8'hFF & ~(8'h01 << lane);
+      handshake = axi_edge_after(12);
+      first = handshake + WRITE_EFFECT;
+      read_edge = first + 7;
+      unmatched_from[lane] = first + 1;
+      unmatched_until[lane] = NEVER;
+      fork
+        lane_write_at(value, handshake);
+        status_read_at(read_edge, late ? FLUSH_ACTIVE : 32'h0,
+                       $sformatf("core reset after edge %0d", read_edge + late));
+        begin
+          while (cycle < read_edge - 1 + late) core_cycles(1);
+          fork
+            core_reset(16);
+            begin
+              @(negedge core_rst_n);
+              #(quarter_ns);
+              if (cluster_ready !== '0) fail($sformatf("cluster_ready %b in the core reset", cluster_ready));
+            end
+          join
+        end
+      join
+      vertex_driven = 0;
+      read_expect(LANE_ENABLE, 32'(value), OKAY);
+      core_cycles(30);
+      enable_all();
+      core_cycles(window_depth + 10);
+    end
+
+    // the first read after a core reset, with lane 2 still disabled from before it: no flush
+    write_expect(LANE_ENABLE, 32'hFB, 4'hF, OKAY);
+    first = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[2] = first + 1;
+    unmatched_until[2] = NEVER;
+    core_cycles(4);
+    fork
+      core_reset(16);
+      begin
+        @(posedge core_rst_n);
+        #(quarter_ns);
+        read_expect(STATUS, 32'h0, OKAY);
+        for (int poll = 0; poll < 4; poll++) read_expect(STATUS, 32'h0, OKAY);
+        read_expect(LANE_ENABLE, 32'hFB, OKAY);
+      end
+    join
+    vertex_driven = 0;
+    write_expect(LANE_ENABLE, 32'hF3, 4'hF, OKAY);
+    first = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[3] = first + 1;
+    unmatched_until[3] = NEVER;
+    read_expect(STATUS, FLUSH_ACTIVE, OKAY);
+    while (cycle < first + 30) core_cycles(1);
+    read_expect(STATUS, 32'h0, OKAY);
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // during LOAD: 0x1, 0x5 in a flush, 0x1 after it
+    ready_rule = 0;
+    stop_hits();
+    hit_mode = 2;
+    write_expect(CONTROL, 1, 4'hF, OKAY);
+    wait_status(1, 1, "LOAD_ACTIVE");
+    hit_mode = 1;
+    no_clusters_expected = 1;
+    read_expect(STATUS, LOAD_ACTIVE, OKAY);
+    write_expect(LANE_ENABLE, 32'hDF, 4'hF, OKAY);
+    first = lane_write_edge + WRITE_EFFECT;
+    unmatched_from[5] = first + 1;
+    unmatched_until[5] = NEVER;
+    read_expect(STATUS, LOAD_ACTIVE | FLUSH_ACTIVE, OKAY);
+    while (cycle < first + 30) core_cycles(1);
+    read_expect(STATUS, LOAD_ACTIVE, OKAY);
+    no_clusters_expected = 0;
+    hit_mode = 2;
+    write_expect(CONTROL, 0, 4'hF, OKAY);
+    wait_status(1, 0, "LOAD_ACTIVE clear");
+    read_expect(STATUS, 32'h0, OKAY);
+    core_cycles(SETTLE_CYCLES);
+    hit_mode = 0;
+    traffic_hits = 1;
+    ready_rule = 1;
+    enable_all();
+    core_cycles(window_depth + 10);
+
+    // while BIST runs, with LOAD clear: 0x2, 0x6 in a flush, 0x2 after it
+    drain(200);
+    tap_instruction(4'b0100);
+    hit_mode = 2;
+    tap_data(14, 64'h1, status);
+    wait_status(2, 2, "BIST_ACTIVE");
+    read_expect(STATUS, BIST_ACTIVE, OKAY);
+    write_expect(LANE_ENABLE, 32'h7F, 4'hF, OKAY);
+    first = lane_write_edge + WRITE_EFFECT;
+    read_expect(STATUS, BIST_ACTIVE | FLUSH_ACTIVE, OKAY);
+    while (cycle < first + 30) core_cycles(1);
+    read_expect(STATUS, BIST_ACTIVE, OKAY);
+    done = 0;
+    for (int poll = 0; poll < 200 && !done; poll++) begin
+      tap_data(14, 64'h1, status);
+      done = status[13];
+    end
+    if (!done) fail("BIST never done with lane 7 disabled");
+    else if (status[12:0] !== 13'h0) fail($sformatf("BIST status %b with lane 7 disabled", status[13:0]));
+    wait_status(2, 0, "BIST_ACTIVE clear after done");
+    read_expect(STATUS, 32'h0, OKAY);
+    tap_data(14, 64'h0, status);
+    tap_port_reset(2);
+    check_idcode("after trst_n following BIST");
+    set_load(1);
+    reload_tables();
+    set_load(0);
+    enable_all();
+    full_traffic();
+    vertex_percent = 0;
+    core_cycles(100);
+    drain(200);
+    $display("flush_status: %0d STATUS reads checked against FLUSH_ACTIVE, %0d of them at 1; %0d clusters checked",
+             status_checks, status_ones, tag_count);
+    if (status_ones < 16) fail("bench: too few STATUS reads met a flush");
+  endtask
+
   // a run may name several tests, as in +test=axi,lane_register, which run one after the other
   string tests [$];
 
@@ -3233,6 +3590,12 @@ module egt_tb;
     lane_test = 0;
   end
 
+  initial forever begin
+    wait (lane_test == 6);
+    run_flush_status();
+    lane_test = 0;
+  end
+
   // watchdog
   initial begin
     #2;
@@ -3274,6 +3637,10 @@ module egt_tb;
         end
         "lane_rate": begin
           lane_test = 5;
+          wait (lane_test == 0);
+        end
+        "flush_status": begin
+          lane_test = 6;
           wait (lane_test == 0);
         end
         default: fail($sformatf("unknown test %s", tests[index]));

@@ -19,7 +19,7 @@ runs=(
   "+test=resets,lane_resets +seed=2"
   "+test=reset_transfer +seed=1"
   "+test=bist"
-  "+test=change,lane_flush +seed=1"
+  "+test=change,lane_flush,flush_status +seed=1"
   "+test=random,lane_disable +seed=3"
   "+test=random +seed=4"
 )

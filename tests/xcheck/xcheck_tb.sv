@@ -41,7 +41,7 @@ module xcheck_tb;
   localparam int BIST_DR_W = 14;
   localparam int IDCODE_DR_W = 32;
   localparam logic [3:0] BIST = 4'b0100;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1E67_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2E67_0001;
   localparam int SRAMS = 12;
   // the integration notes' wait in Run-Test/Idle, and its test here: done must be seen at the first read
   localparam int WAIT_TCK = 70;

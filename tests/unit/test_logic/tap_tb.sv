@@ -1,7 +1,7 @@
 module tap_tb;
   import egt_pkg::*;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1E67_0001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2E67_0001;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

@@ -312,6 +312,16 @@ module egt_top_unit_tb;
     read_expect(18'h0000C, 32'd4);
     read_expect(18'h00004, 32'd0);
     read_expect(18'h00010, 32'hFF);
+
+    // identification, and STATUS.FLUSH_ACTIVE through the flush of a lane disabled with no traffic
+    tap_step(1'b0, 1'b0, captured[0]);
+    tap_shift(1'b0, 32, 32'h0, captured);
+    check(captured == 32'h2E67_0001, $sformatf("IDCODE %08h after trst_n", captured));
+    write_ok(18'h00010, 32'hFB);
+    read_expect(18'h00004, 32'h4);
+    repeat (30) core_tick();
+    read_expect(18'h00004, 32'h0);
+    write_ok(18'h00010, 32'hFF);
     write_ok(18'h00008, 32'hFFFF_FF14);
     read_expect(18'h00008, 32'd20);
 

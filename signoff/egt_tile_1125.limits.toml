@@ -1,0 +1,34 @@
+# egt_tile_1125: one of eight identical hardened tiles of the timing-layer tagger,
+# at the 1.125 GHz grade
+kind = "block"
+kit = "asap7"
+
+# twice the planned 25,000 cells of one tile
+cells = 50000
+
+[limits]
+# 3% at 1.25 times full load is 2.4% at the workload's power: 0.6% inside the tile, 1.8% at the top
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# core clock: 1.125 GHz at speed (888.9 ps, timed at 888 ps), 100 MHz in scan shift
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func", "capture", "bist", "tap"]
+period_ns = 0.888
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# tile outline of release 1.4, which the 1.125 GHz grade keeps: a 2:1 core at 58%
+# utilization with its margins (121.122 x 61.830 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7489.0
