@@ -187,22 +187,18 @@ ci:
 # holds each run to the release bars
 SIGNOFF_OPTIONS ?=
 signoff:
-	$(MAKE) $(TILE)-final $(TOP)-final $(ECO)-final
+	$(MAKE) $(TILE)-final $(TOP)-final
 	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
-	signoff run signoff/$(ECO).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) handoff
-	$(MAKE) handoff-eco2
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
-	$(MAKE) own-checks-eco2
-	$(MAKE) spare-tests eco-spare-tests
+	$(MAKE) spare-tests
 
 clean:
-	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP) $(BUILD)/$(ECO) $(BUILD)/eco2
+	rm -rf $(BUILD)/$(TILE) $(BUILD)/$(TOP)
 include flow/backend.mk
 include flow/backend_top.mk
-include flow/eco2.mk
 include handoff.mk
 
 # static drop of each level's grid before placement, at the estimated power
@@ -243,44 +239,3 @@ own-checks:
 	XCHECK_SRAM_MODELS=tests/unit/test_logic/fault tools/xcheck.sh $(OWN)/bist_netlist_stuck/run.log \
 	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }
-
-# release 1.4's own checks, on the ECO top with release 1.3's tile: flat timing, Vt shares,
-# the spares against the ECO's table, hold cells, scan, and the patched benches on the
-# patched RTL and the ECO's netlist
-OWN_ECO := $(BUILD)/own_checks_eco2
-OWN_ECO_SIM_TOP ?= $(call OWN_FINAL,$(ECO))
-OWN_ECO_SIM_TILE ?= $(call OWN_FINAL,$(TILE))
-.PHONY: own-checks-eco2
-own-checks-eco2:
-	@mkdir -p $(OWN_ECO); status=0; \
-	$(OWN_KIT) tools/flat_timing.sh $(OWN_ECO)/flat \
-	  $(call OWN_FINAL,$(ECO)) $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) \
-	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
-	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(ECO)) || status=1; \
-	BUILD=$(BUILD) python3 scripts/check_spares.py $(TOP) --def $(ECO_BUILD)/final.def --list $(BUILD)/$(TOP)/spares.txt \
-	  --used $(ECO_BUILD)/used_spares.txt || status=1; \
-	$(OWN_KIT) HOLD_TILE_VIEWS=$(VIEWS) HOLD_REPORT=$(OWN_ECO)/hold_buffers_$(ECO).rpt tools/hold_buffers.sh $(BUILD)/$(TOP) $(TOP) \
-	  $(call OWN_SPEF,$(ECO),SS) $(call OWN_SPEF,$(ECO),FF) --limit $(HOLD_BUFFERS_$(TOP)) --eco $(ECO_BUILD) || status=1; \
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def --metal-only || status=1; \
-	WORK=$(OWN_ECO)/scan_shift tests/scan/run.sh final $(HANDOFF_ECO) || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_DESIGN=eco/$(ECO).json tools/xcheck.sh $(OWN_ECO)/xcheck_rtl/run.log rtl || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/xcheck_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) tools/xcheck.sh $(OWN_ECO)/bist_netlist/run.log $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist || status=1; \
-	XCHECK_SOURCE=$(ECO_SRC) XCHECK_SRAM_MODELS=$(ECO_SRC)/tests/unit/test_logic/fault tools/xcheck.sh $(OWN_ECO)/bist_netlist_stuck/run.log \
-	  $(OWN_ECO_SIM_TOP) $(OWN_ECO_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
-	[ $$status -eq 0 ] && echo "own checks of $(ECO) PASS" || { echo "own checks of $(ECO) FAIL"; exit 1; }
-
-# the spare checks of the ECO top with its table of used spares, each seen to fail on a
-# spoilt copy: the stage check in a session on the ECO's database, then the final DEF's
-.PHONY: eco-spare-tests
-eco-spare-tests: $(ECO_BUILD)/final.odb
-	@$(call run_logged,$(ECO),spare_test,$(call layout_env,$(TOP)) FLOW_BUILD=$(ECO_BUILD) \
-	  FLOW_SPARES_LIST=$(BUILD)/$(TOP)/spares.txt FLOW_SPARES_USED=$(ECO_BUILD)/used_spares.txt \
-	  $(PNR_$(TOP)) tests/spares/spoilt.tcl)
-	@grep '^spare test' $(ECO_BUILD)/logs/spare_test.log
-	BUILD=$(BUILD) tests/spares/run.sh $(ECO)
-
-# the ECO's used spares and the wires of their nets
-doc/$(ECO)_spares.png: $(ECO_BUILD)/final.odb scripts/layout_maps.py
-	python3 scripts/layout_maps.py --eco-spares $(ECO) $(ECO_BUILD)/final.def $(ECO_BUILD)/used_spares.txt --out doc

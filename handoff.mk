@@ -28,28 +28,3 @@ handoff: $(TILE)-final $(TOP)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(BUI
 # the package as it stands against its manifest and the runs
 handoff-check:
 	python3 scripts/handoff.py --out $(HANDOFF) --check
-
-# release 1.4: the ECO top as its own run judged it, with release 1.3's tile exactly as
-# release 1.3's package holds it, so that package is gathered first
-HANDOFF_ECO := $(BUILD)/handoff_eco2
-SIGNOFF_RUN_$(ECO) ?= $(BUILD)/signoff/$(ECO)
-ECO_IDCODE := 0x2E670001
-
-$(ECO_BUILD)/final_scan_chains.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TILE)/final.odb scripts/check_scan.py
-	BUILD=$(BUILD) python3 scripts/check_scan.py $(TOP) --def $(ECO_BUILD)/final.def --tile-def $(BUILD)/$(TILE)/final.def \
-	  --start $(BUILD)/$(TOP)/final.def --metal-only --write $@ || { rm -f $@; exit 1; }
-
-# the ECO's spare list marks the spares that it uses
-$(ECO_BUILD)/final_spares.txt: $(ECO_BUILD)/final.odb $(BUILD)/$(TOP)/spares.txt scripts/check_spares.py
-	BUILD=$(BUILD) python3 scripts/check_spares.py $(TOP) --def $(ECO_BUILD)/final.def --list $(BUILD)/$(TOP)/spares.txt \
-	  --used $(ECO_BUILD)/used_spares.txt --write $@ || { rm -f $@; exit 1; }
-
-.PHONY: handoff-eco2 handoff-eco2-check
-handoff-eco2: $(TILE)-final $(ECO)-final $(BUILD)/$(TILE)/final_scan_chains.txt $(ECO_BUILD)/final_scan_chains.txt \
-  $(BUILD)/$(TILE)/final_spares.txt $(ECO_BUILD)/final_spares.txt
-	python3 scripts/handoff.py --build $(BUILD) --out $(HANDOFF_ECO) --release 1.4 \
-	  --tile-run $(SIGNOFF_RUN_$(TILE)) --top-run $(SIGNOFF_RUN_$(ECO)) --top-name $(ECO) --top-layout $(ECO_BUILD) \
-	  --tile-from $(HANDOFF) --document doc/integration.rst --idcode $(ECO_IDCODE)
-
-handoff-eco2-check:
-	python3 scripts/handoff.py --out $(HANDOFF_ECO) --check

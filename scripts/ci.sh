@@ -40,10 +40,5 @@ step top_scan_check python3 scripts/check_scan.py egt_top
 step top_spare_check python3 scripts/check_spares.py egt_top --def build/egt_top/placed.def
 step top_early early egt_top build/egt_top/placed.def
 
-# release 1.4: the patched copy of the sources, its model and its bench
-step eco_source make eco-source
-step eco_model_tests python3 -m pytest -q -p no:cacheprovider build/eco2/src/model/test_model.py
-step eco_design_bench signoff run signoff/egt_top_eco2.toml --only lock,design,bench --out build/ci/signoff_eco2
-
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

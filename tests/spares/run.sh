@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: tests/spares/run.sh [LEVEL]
 # the spare and scan checks pass on the level's final layout and fail on each spoilt copy of it.
-# a metal-only fix's layout (egt_top_eco2) is checked with its table of used spares against
+# a metal-only fix's layout (a level named LEVEL_ecoN) is checked with its table of used spares against
 # the spare list of the level that it started from
 set -uo pipefail
 
