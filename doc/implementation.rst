@@ -14,7 +14,9 @@ run 16 (tile) and run 18 (top, commit 44a3eb2), unless a figure names another
 run. The sections on the lower band, the spare cells and the clock tree's
 changes give release 1.3's, from runs 25 (tile) and 26 (top). The section on release 1.2's functional ECO gives those of its layout,
 signed off in run 21, and the section on release 1.4's metal-only ECO those of
-its layout, signed off in runs 30 and 31. The tables taken
+its layout, signed off in runs 30 and 31. The section on the 1.125 GHz grade
+gives release 2.0's derived budgets and closure plan, since no layout at its
+period has been built yet. The tables taken
 from reports are written by ``scripts/report_excerpts.py`` into
 ``runs/reports/`` and included here, and the two maps by
 ``scripts/layout_maps.py``. ``make excerpts maps`` writes both from the runs
@@ -306,7 +308,8 @@ as written against the final netlist.
      - clocks (ps)
      - held
    * - func
-     - core 941, AXI 1,882, ``tck`` 40,000
+     - core 941 and AXI 1,882, or 888 and 1,776 at the 1.125 GHz grade;
+       ``tck`` 40,000
      - ``scan_en`` 0, test mode 0
    * - shift
      - core and AXI 10,000, ``tck`` 40,000, every port at 40% of its period
@@ -340,9 +343,9 @@ every output.
        every other mode holds it constant
      - the shift mode times the same paths at 10 ns with a 40% input budget;
        sign-off passes it (run 18, flat shift setup slack +571.1 ps at SS)
-   * - ``set_max_delay`` 941 ps ``-ignore_clock_latency`` between ``tck`` and
-       the core and AXI clocks, and ``set_false_path -hold`` on the same
-       crossings
+   * - ``set_max_delay`` of one core period ``-ignore_clock_latency``
+       between ``tck`` and the core and AXI clocks, and
+       ``set_false_path -hold`` on the same crossings
      - the BIST run bit and test mode enter the core and AXI domains through
        two-flop synchronizers, and BIST ``done`` leaves through one into
        ``tck``; the bound lets every first stage settle within one core cycle
@@ -626,6 +629,9 @@ the cells by kind and the slack of the touched paths before and after.
 Metal-only ECO of release 1.4
 -----------------------------
 
+From release 2.0 this function is part of the RTL, and the ECO's stage has
+left the head. Release 1.4 is built from its own commit.
+
 Release 1.4 adds STATUS.FLUSH_ACTIVE and IDCODE version 2 (Specification, Flush
 status, and the TAP table) to release 1.3's routed top in metal alone, with the
 spare gates that release 1.3 placed. No cell is added, moved, removed or
@@ -708,6 +714,127 @@ DEF, netlist and parasitics, and every stage's spare check reads the table.
    ``make doc/egt_top_eco2_spares.png`` from the ECO's final DEF: cells grey,
    free spares yellow, used spares cyan and the wires of every net they join
    magenta. The SRAMs are the empty columns.
+
+The 1.125 GHz grade
+-------------------
+
+Release 2.0 (revision C) is a new layout of both levels with release 1.4's
+function, closed at 888 ps for the 1.125 GHz grade. The outline, the pins, the
+SRAM places, the spare grid and the port budgets are release 1.4's, so the
+same layouts also serve the 1.0625 GHz grade, and sign-off judges the one
+layout of each level against both grades' limits.
+
+Budgets
+~~~~~~~
+
+The port budgets stay in picoseconds (specification, section Port budgets),
+so every ``core_clk`` port path loses the whole 53 ps (941 less 888 ps) inside
+the block, and every AXI port path 106 ps (1,882 less 1,776 ps). Paths that
+cross between ``core_clk`` and ``axi_clk`` lose 53 ps, since they are timed
+over one core cycle. Sign-off's window for the port registers is 5% of the
+period, 44.4 ps at 888 ps.
+
+The pass-through bus has three stages across the 524 um die. Its registers
+stand in 8 um regions at the ends of the spine (``u_bus.west_q`` west,
+``u_bus.east_q`` east), and in run 18 the stages used the times below (the
+time inside the clock after uncertainty, less the slack of
+``runs/reports/egt_top_bus.txt``).
+
+.. list-table:: Pass-through bus stages (ps)
+   :header-rows: 1
+
+   * - stage
+     - inside at 941 ps
+     - used at 941 ps
+     - inside at 888 ps
+     - left at 888 ps
+   * - ``bus_in`` to ``u_bus.west_q``
+     - 393
+     - about 299
+     - 340
+     - about +41
+   * - ``u_bus.west_q`` to ``u_bus.east_q``
+     - 913
+     - about 874
+     - 860
+     - about -14
+   * - ``u_bus.east_q`` to ``bus_out``
+     - 393
+     - about 216
+     - 340
+     - about +124
+
+The middle stage is therefore about 14 ps short. Its registers move inward,
+the east register towards the west first, since its output stage has the
+most to give, and the west register only as far as its input stage allows,
+until each of the three stages keeps at least +10 ps at sign-off. The
+registers stay the bus's only flip-flops, with only repeaters between them,
+and the bus stays two cycles.
+
+Closure plan
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - plan
+   * - tile
+     - Same outline, pins, spare grid and window depth. The first placement
+       at 888 ps is read by register group before anything is changed: the
+       divider's stages 8 to 9 (``u_divide.u_stage_8`` to ``u_stage_9``), the
+       weight's scaling (``u_weight.u_total`` to ``u_scaled``) and the seed
+       (``u_seed.u_middle`` to ``u_seed.u_seed``). A divider or sum stage may
+       be rebalanced between its registers without a new cycle, but no read
+       of window data may move past the sums of group B ahead of tile edge 8,
+       seven edges after the compare, because the buffer holds only
+       ``WINDOW_DEPTH + 7`` entries and an older entry can be rewritten after
+       that (specification, section Cluster path; design review row F2). A
+       later read needs a deeper buffer.
+   * - top
+     - Same outline, pins, SRAM places and spine, and spare groups on the
+       same grid and reach. The worst paths at 888 ps are read by interface
+       before the floorplan changes: the cluster table read, the lane
+       calibration read and correction, the tile inputs and results across
+       the channels, the tag merge, AXI, and the one-cycle core controls
+       (LOAD, LANE_ENABLE) that run from the west end up to about 480 um.
+   * - threshold voltage
+     - Synthesis and repair run at 888 ps with the three threshold-voltage
+       libraries. SLVT is kept to the cones that the slack report names, and
+       every cell that keeps its margin at RVT is recovered to it. SLVT stays
+       within 35% of cells at each level and over the block, counted with and
+       without the spares.
+   * - clock trees
+     - Same structure. Flat ``core_clk`` skew at most 75 ps and latest arrival
+       at SS at most 420 ps, with the tile's insertion delay matched at the
+       top.
+   * - power
+     - Dynamic power rises with the clock, and leakage with every SLVT cell.
+       The SRAMs are counted at 3.18 mW (256x64) and 2.12 mW (256x32), the
+       same energy per access at 1.0588 times the rate. The workload's power
+       at 888 ps, with its activity per cycle at the grade's clock, must keep
+       the static IR drop within 0.6% in the tile and 1.8% at the top. The
+       power of the same layout at 941 ps is recorded beside release 1.4's
+       121.95 mW.
+   * - constraints
+     - One set of five mode files for each level, with the core and AXI
+       periods given by the grade. The sign-off configurations set them for
+       each mode, and the flow builds both levels at 888 ps.
+   * - sign-off
+     - ``egt_tile_1125`` and ``egt_top_1125`` at 888 ps, and ``egt_tile`` and
+       ``egt_top`` at 941 ps, judge one layout of each level. The top's
+       configurations take the tile's views from the one tile build, and each
+       names its own grade's tile run as the tile's report, so that its
+       levels check and the tiles' power come from the same grade (design
+       review row F1). ``make signoff`` runs each grade's tile before its top.
+   * - RTL
+     - Changed only for a path that placement, sizing, threshold voltage and
+       the floorplan cannot close, with the report that shows it. The
+       function, the bench and the two-cycle bus stay, as do the latency
+       (19 cycles, at most 20) and the throughput (8 hits and 4 tags per
+       cycle). A cycle added before the tag FIFO lengthens the credit loop,
+       so the credits and the FIFO depth grow with it.
 
 Closure history
 ---------------

@@ -19,6 +19,38 @@ for ``axi_rst_n``, 2 ``tck`` cycles for ``trst_n``) with its clock running.
 other reset and the BIST run bit that they hold stops every hit and cluster
 while it is unknown.
 
+Speed grades
+------------
+
+One part serves two speed grades. The grade sets only the at-speed periods of
+``core_clk`` and ``axi_clk``. The function, the port budgets in picoseconds,
+the clock uncertainty and the shift and ``tck`` periods are the same for both
+(specification, section Clocks, resets and modes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``core_clk``
+     - ``axi_clk``
+     - constraints
+     - sign-off configurations
+     - block power
+   * - 1.0625 GHz
+     - 941 ps
+     - 1882 ps
+     - one SDC per mode and grade, named with the grade
+     - ``egt_tile``, ``egt_top``
+     - recorded at release
+   * - 1.125 GHz
+     - 888 ps
+     - 1776 ps
+     - one SDC per mode and grade, named with the grade
+     - ``egt_tile_1125``, ``egt_top_1125``
+     - recorded at release
+
+Both grades' configurations judge the same layout of each level.
+
 Bring-up sequence
 -----------------
 
@@ -30,10 +62,10 @@ Bring-up sequence
 4. Write MATCH_CUT and FINAL_CUT if the reset values (16 and 4) do not suit.
 5. Write CONTROL.LOAD = 0. Clusters are accepted and hits taken from then on.
 
-A lane disabled in LANE_ENABLE flushes its tile. In release 1.4, software that
-enables the lane again soon after should first read STATUS until FLUSH_ACTIVE
-is 0, and then write LANE_ENABLE, so that no hit is lost to the flush. The rule
-and its edges are given in the specification, section Lane enable.
+A lane disabled in LANE_ENABLE flushes its tile. From release 1.4, software
+that enables the lane again soon after should first read STATUS until
+FLUSH_ACTIVE is 0, and then write LANE_ENABLE, so that no hit is lost to the
+flush. The rule and its edges are given in the specification, section Lane enable.
 
 TAP
 ---
@@ -57,8 +89,8 @@ and the run and test-mode bits take their new values on the falling edge of
      - IDCODE, selected in Test-Logic-Reset
      - identification
      - 32
-     - ``0x2E670001`` in release 1.4, ``0x1E670001`` before; an update does
-       nothing
+     - ``0x2E670001`` from release 1.4, ``0x1E670001`` before; an update
+       does nothing
    * - 0100
      - BIST
      - BIST control and status
@@ -84,7 +116,7 @@ and the run and test-mode bits take their new values on the falling edge of
      - value
    * - 31:28
      - version
-     - 2 in release 1.4, 1 in earlier releases
+     - 2 from release 1.4, 1 in earlier releases
    * - 27:12
      - part number
      - ``0xE670``
@@ -95,10 +127,16 @@ and the run and test-mode bits take their new values on the falling edge of
      - fixed
      - 1
 
-Release 1.4 is the first metal revision of revision B (release 1.3), and only
-the version field tells the two apart. A tester that compares the whole IDCODE
-must expect ``0x2E670001`` on a release 1.4 part, with the manufacturer field
-that chip integration has set.
+The IDCODE identifies the function and the register map, not the layout
+revision (version 2 has STATUS.FLUSH_ACTIVE). Release 1.4 is the first metal
+revision of revision B (release 1.3), and only the version field tells the two
+apart. Revision C (release 2.0) keeps ``0x2E670001``, so release 1.4 and
+revision C return the same IDCODE with different scan chains, because
+revision C's chains are stitched anew by its placement. Scan-chain definitions and test programs must therefore be chosen
+by the part's marking, and every file set of the hand-off package names its
+revision and grade (design review row F3). A tester that compares the whole
+IDCODE must expect ``0x2E670001`` on a part of release 1.4 or later, with the
+manufacturer field that chip integration has set.
 
 BIST through the TAP
 --------------------
@@ -302,10 +340,15 @@ even number of cycles apart, since its second candidate group uses each unit
 three cycles after the first. Its views do not carry that rule, and the tile's
 simulation model asserts it.
 
-Release 1.4's package, ``make handoff-eco2`` in ``build/handoff_eco2/``, holds
-the ECO top (``egt_top_eco2``'s run) under the name ``egt_top`` with the same
-files, release 1.3's tile files byte-equal to release 1.3's package, and these
-integration notes as ``egt_top_integration.rst``. Its gathering fails unless
+Release 2.0's package holds revision C. Every file set in it is named with
+the revision and the grade, and its constraints are one SDC per mode and
+grade.
+
+Release 1.4's package, gathered from release 1.4's commit by
+``make handoff-eco2`` in ``build/handoff_eco2/``, holds the ECO top
+(``egt_top_eco2``'s run) under the name ``egt_top`` with the same files,
+release 1.3's tile files byte-equal to release 1.3's package, and that
+release's integration notes as ``egt_top_integration.rst``. Its gathering fails unless
 the notes give the release's IDCODE, ``0x2E670001``.
 
 ``build/handoff/manifest.json`` lists every file with its size, SHA-256,

@@ -165,7 +165,7 @@ Registers
      - read
      - 0
      - bit 0 LOAD_ACTIVE (SRAMs on the table port), bit 1 BIST_ACTIVE, bit 2
-       FLUSH_ACTIVE (a lane flush pending, release 1.4)
+       FLUSH_ACTIVE (a lane flush pending)
    * - 0x00008
      - MATCH_CUT
      - read/write
@@ -198,11 +198,9 @@ Registers
      - the table word
 
 Release 1.1 answers DECERR at 0x00010, and in every release 0x00014 to
-0x0FFFC answer DECERR. Before release 1.4, STATUS bit 2 is reserved. Reserved
-bits read 0 and ignore writes. Address bits
-1:0 are ignored. A write
-to STATUS is answered OKAY and changes nothing. Where several responses apply,
-DECERR comes first, then SLVERR for a byte strobe, then SLVERR for LOAD, BIST
+0x0FFFC answer DECERR. Reserved bits read 0 and ignore writes. Address bits
+1:0 are ignored. A write to STATUS is answered OKAY and changes nothing.
+Where several responses apply, DECERR comes first, then SLVERR for a byte strobe, then SLVERR for LOAD, BIST
 or core reset. A lower-half calibration write answered SLVERR leaves the
 staging register unchanged.
 
@@ -366,8 +364,7 @@ Requests that meet
        state in capture; BIST and the TAP ignore them and do not use
        FLUSH_ACTIVE
 
-Rows that name LANE_ENABLE or a flush apply to release 1.2 and later, and rows
-that name FLUSH_ACTIVE to release 1.4. The edge ``E`` at which a write takes
-effect, the edges of a flush and those of FLUSH_ACTIVE are given in the
-specification, section Lane enable, and the sampling edge of a STATUS read in
-its section Configuration and table load.
+Rows that name LANE_ENABLE or a flush apply to release 1.2 and later. The edge
+``E`` at which a write takes effect, the edges of a flush and those of
+FLUSH_ACTIVE are given in the specification, section Lane enable, and the
+sampling edge of a STATUS read in its section Configuration and table load.

@@ -10,8 +10,9 @@ expected from the vertex time and the cluster's flight time. Results leave on
 four tag streams. The 288-bit track bus of the neighbouring correlator crosses
 the block in two registered stages.
 
-The block is built in ASAP7 for a core clock of 1.0625 GHz (941 ps) at the slow
-corner (SS, 0.63 V, 100 C). It consists of eight identical hardened tiles
+The block is built in ASAP7 for two speed grades, a core clock of 1.0625 GHz
+(941 ps) and one of 1.125 GHz (888 ps), at the slow corner (SS, 0.63 V,
+100 C). It consists of eight identical hardened tiles
 (``egt_tile``) and the top (``egt_top``). The top owns the twelve SRAMs, the
 calibration and table lookups, the tag merge, the pass-through bus,
 configuration, reset and test logic. Tile ``i`` serves hit lane ``i`` and
@@ -206,8 +207,8 @@ Hit path
 
 A hit is never stalled. Each lane accepts one hit a cycle. A hit is accepted at
 an edge where ``hit_valid[i]`` is high, the core domain is out of reset,
-neither table load nor BIST holds the SRAMs and, in release 1.2, lane ``i`` is
-enabled (see Lane enable). Otherwise it is dropped.
+neither table load nor BIST holds the SRAMs and lane ``i`` is enabled (see
+Lane enable). Otherwise it is dropped.
 
 .. list-table:: Hit pipeline (edges after acceptance)
    :header-rows: 1
@@ -241,9 +242,9 @@ waits. Each tile therefore accepts at most one cluster every two cycles.
 
 ``cluster_ready[i]`` is high when all of the following hold: the core domain is
 out of reset, it is tile ``i``'s slot, tile ``i`` has a free credit, neither
-table load nor BIST holds the SRAMs and, in release 1.2, no lane flush holds
-tile ``i``. It is driven from a register and
-is forced low while ``core_rst_n`` is low, without waiting for an edge.
+table load nor BIST holds the SRAMs and no lane flush holds tile ``i``. It is
+driven from a register and is forced low while ``core_rst_n`` is low, without
+waiting for an edge.
 
 .. list-table:: Cluster pipeline (edges after acceptance)
    :header-rows: 1
@@ -445,9 +446,8 @@ read, so a STATUS read accepted before the reset asserts is answered OKAY.
 Lane enable
 -----------
 
-Release 1.2 adds the register LANE_ENABLE at address 0x00010, in which bit
-``l`` enables hit lane ``l``. Release 1.1's netlist answers DECERR at that
-address. LANE_ENABLE is an AXI-domain configuration register like the cuts. It
+Bit ``l`` of the register LANE_ENABLE (address 0x00010) enables hit lane
+``l``. LANE_ENABLE is an AXI-domain configuration register like the cuts. It
 gives the responses of every other register and can be read and written while
 LOAD is set or BIST runs. Its reset value is given in the register map.
 
@@ -523,12 +523,11 @@ continues to its end in the core domain.
 Flush status
 ~~~~~~~~~~~~
 
-Release 1.4 adds STATUS bit 2, FLUSH_ACTIVE, which is 1 while a flush of any
-tile is pending. In earlier releases the bit is reserved and reads 0. It is the
-OR of the sequencer's pending flags, which are core-domain registers, and a
+STATUS bit 2, FLUSH_ACTIVE, is 1 while a flush of any tile is pending. It is
+the OR of the sequencer's pending flags, which are core-domain registers, and a
 STATUS read returns it as it stood before the read's sampling edge (see
-Configuration and table load), as it does LOAD_ACTIVE. Other STATUS bits and
-every response are unchanged, and BIST, scan and the TAP do not use the bit.
+Configuration and table load), as it does LOAD_ACTIVE. The bit affects no
+other STATUS bit or response, and BIST, scan and the TAP do not use it.
 
 .. list-table:: FLUSH_ACTIVE in the core domain (``F`` is the edge at which the last disable of the flush took effect)
    :header-rows: 1
@@ -581,22 +580,42 @@ Clocks, resets and modes
    :header-rows: 1
 
    * - clock
-     - period
+     - modes
+     - 1.0625 GHz grade
+     - 1.125 GHz grade
      - notes
    * - ``core_clk``
-     - 941 ps, 10 ns in scan shift
+     - func, capture, bist, tap
+     - 941 ps
+     - 888 ps
      - core, tiles, SRAMs, BIST
    * - ``axi_clk``
-     - 1882 ps, 10 ns in scan shift
-     - AXI4-Lite and its registers
+     - func, capture, bist, tap
+     - 1882 ps
+     - 1776 ps
+     - AXI4-Lite and its registers, ``core_clk`` divided by two outside the
+       block
+   * - ``core_clk``, ``axi_clk``
+     - shift
+     - 10 ns
+     - 10 ns
+     -
    * - ``tck``
-     - 40 ns in every mode
+     - every mode
+     - 40 ns
+     - 40 ns
      - TAP, asynchronous to both
+
+The clock uncertainty is 28 ps for setup and 8 ps for hold on every clock in
+every mode. The 1.125 GHz grade is timed at 888 ps, because 1/1.125 GHz is
+888.9 ps and the period is rounded to the safe side, as 941 ps is for
+1.0625 GHz. One part serves both grades: the same layout of each level is
+signed off against the limits of both grades.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. Functional flip-flops use the synchronized
 reset synchronously. The tile receives a registered copy of the core reset,
-which a lane flush also drives in release 1.2.
+which a lane flush also drives.
 
 .. list-table:: Resets
    :header-rows: 1
@@ -608,16 +627,15 @@ which a lane flush also drives in release 1.2.
    * - ``core_rst_n``
      - 16 ``core_clk`` cycles
      - pipelines, windows, slot counter, credits, tag FIFOs, vertex register,
-       BIST controller and fail flags, table-load handover, in release 1.2
-       a running lane flush, and in release 1.4 FLUSH_ACTIVE with it
+       BIST controller and fail flags, table-load handover, a running lane
+       flush and FLUSH_ACTIVE with it
      - the AXI port accepts no transfer; a table access that the reset cuts off
        ends with SLVERR; configuration registers keep their values, LANE_ENABLE
        included; the TAP's BIST status reads not done
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 core cycles)
-     - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register, and in
-       release 1.2 sets LANE_ENABLE to 0xFF at the AXI edges of the
-       synchronized reset
+     - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register, and sets
+       LANE_ENABLE to 0xFF at the AXI edges of the synchronized reset
      - LOAD falls, so the SRAMs return to lookups once the access in flight is
        done; clusters in flight keep the cuts they were accepted with
    * - ``trst_n``
@@ -642,24 +660,65 @@ SRAMs in the core domain.
      - clocks
      - controls
    * - ``func``
-     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - core and AXI at the grade's period, TCK 40 ns
      - ``scan_en`` = 0, test mode off
    * - ``shift``
      - core and AXI 10 ns, TCK 40 ns
      - ``scan_en`` = 1, test mode on
    * - ``capture``
-     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - core and AXI at the grade's period, TCK 40 ns
      - ``scan_en`` = 0, test mode on
    * - ``bist``
-     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - core and AXI at the grade's period, TCK 40 ns
      - SRAM collars on the BIST port
    * - ``tap``
-     - core 941 ps, AXI 1882 ps, TCK 40 ns
+     - core and AXI at the grade's period, TCK 40 ns
      - TAP control outputs free
 
 Test mode comes from the TAP's scan-control register. It bypasses the reset
 synchronizers, so that the reset ports control the functional flip-flops
 directly in scan.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets of the interface description are given in picoseconds and
+are the same at both grades, because they stand for the neighbouring blocks'
+own delays, which do not shrink with this block's clock. The time left inside
+the block, the period less the budget and the setup uncertainty, is therefore
+53 ps shorter on every ``core_clk`` port at the 1.125 GHz grade, and 106 ps
+shorter on every AXI port.
+
+.. list-table:: Port budgets at speed, and the time left inside the block
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - inside at 941 ps
+     - inside at 888 ps
+   * - ``hit_data``, ``hit_valid``
+     - input 425 ps
+     - 488 ps
+     - 435 ps
+   * - ``cluster_data``, ``cluster_valid``, ``cluster_ready``,
+       ``vertex_time``, ``vertex_valid``
+     - input and output 470 ps
+     - 443 ps
+     - 390 ps
+   * - ``tag_data``, ``tag_valid``, ``tag_ready``
+     - input and output 375 ps
+     - 538 ps
+     - 485 ps
+   * - ``bus_in``, ``bus_out``
+     - input and output 520 ps
+     - 393 ps
+     - 340 ps
+   * - AXI4-Lite
+     - 940 ps each way, on ``axi_clk``
+     - 914 ps (at 1882 ps)
+     - 808 ps (at 1776 ps)
+
+In scan shift every port takes 40% of its clock's period.
 
 Test
 ----
@@ -693,7 +752,7 @@ register. TDO changes on the falling edge of ``tck``.
      - data register
    * - 0001
      - IDCODE (after reset)
-     - 32 bits, ``0x2E670001`` in release 1.4, ``0x1E670001`` before
+     - 32 bits, ``0x2E670001``
    * - 0100
      - BIST
      - 14 bits
@@ -705,9 +764,8 @@ register. TDO changes on the falling edge of ``tck``.
      - 1 bit
 
 The IDCODE has part number ``0xE670``, bit 0 set and a manufacturer field of
-zero, which chip integration replaces with its own code. Its version field is 2
-in release 1.4, the first metal revision of revision B (release 1.3), and 1
-in earlier releases.
+zero, which chip integration replaces with its own code. Its version field
+is 2.
 
 The BIST data register captures ``{done, fail, fail_by_sram[11:0]}`` (bit 13
 first to bit 0) and its update stage loads bit 0 as the run bit. ``fail_by_sram``
