@@ -1,4 +1,5 @@
-set core_period 941
+# periods of the speed grade, in ps, from the environment
+set core_period $::env(EGT_CORE_PERIOD)
 source [file join [file dirname [info script]] egt_tile_clock.tcl]
 
 # scan shift is off in operation

@@ -1,6 +1,6 @@
 # flow constraints: scan_en and test mode stay free, so that the shift paths get hold repair
-set core_period 941
-set axi_period 1882
+set core_period $::env(EGT_CORE_PERIOD)
+set axi_period $::env(EGT_AXI_PERIOD)
 set scan_shift 0
 source [file join [file dirname [info script]] egt_top_clocks.tcl]
 source [file join [file dirname [info script]] egt_top_ports.tcl]

@@ -1,5 +1,6 @@
-set core_period 941
-set axi_period 1882
+# periods of the speed grade, in ps, from the environment
+set core_period $::env(EGT_CORE_PERIOD)
+set axi_period $::env(EGT_AXI_PERIOD)
 set scan_shift 0
 source [file join [file dirname [info script]] egt_top_clocks.tcl]
 

@@ -28,7 +28,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 # fail flags are read only once that done is seen. hold means nothing between
 # unrelated clocks, and setup gives way to a bound of one core cycle, so that
 # every first stage settles within a cycle of the faster side
-set crossing_bound 941
+set crossing_bound $::env(EGT_CORE_PERIOD)
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tck] -to [get_clocks {core_clk axi_clk}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks {core_clk axi_clk}]

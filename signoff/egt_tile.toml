@@ -1,52 +1,30 @@
-include = "signoff/egt_tile.limits.toml"
-design = "designs/egt_tile.json"
+include = ["signoff/egt_tile.limits.toml", "signoff/egt_tile.common.toml"]
 
-[files]
-synth = "build/egt_tile/synth.v"
-def = "build/egt_tile/final.def"
-gds = "build/egt_tile/final.gds"
-
+# the 1.0625 GHz grade
 [[mode]]
 name = "func"
 sdc = ["constraints/egt_tile_func.sdc"]
+vars = { EGT_CORE_PERIOD = "941", EGT_AXI_PERIOD = "1882" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/egt_tile_shift.sdc"]
+vars = { EGT_CORE_PERIOD = "941", EGT_AXI_PERIOD = "1882" }
 
 [[mode]]
 name = "capture"
 sdc = ["constraints/egt_tile_capture.sdc"]
+vars = { EGT_CORE_PERIOD = "941", EGT_AXI_PERIOD = "1882" }
 
 [[mode]]
 name = "bist"
 sdc = ["constraints/egt_tile_bist.sdc"]
+vars = { EGT_CORE_PERIOD = "941", EGT_AXI_PERIOD = "1882" }
 
 [[mode]]
 name = "tap"
 sdc = ["constraints/egt_tile_tap.sdc"]
-
-# a register in the spine beside the tile drives every input and captures every
-# output, so each side of a port takes half the period
-[[timing.port]]
-name = ["*"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10.0
-
-# the top's bench, in which the tile is tested, holds the SRAMs
-[[macro]]
-name = "fakeram_256x64"
-
-[[macro]]
-name = "fakeram7_256x32"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are stitched by placement after synthesis, and the RTL leaves the scan ports unread and tied low"
+vars = { EGT_CORE_PERIOD = "941", EGT_AXI_PERIOD = "1882" }
 
 # the tile is tested where it stands, so its power is that of the top's workload;
 # it is fed over its M6 supply pins, which the top's M7 straps join

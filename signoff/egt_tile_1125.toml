@@ -1,0 +1,52 @@
+include = ["signoff/egt_tile_1125.limits.toml", "signoff/egt_tile.common.toml"]
+
+# the 1.125 GHz grade, on the same layout
+[[mode]]
+name = "func"
+sdc = ["constraints/egt_tile_func.sdc"]
+vars = { EGT_CORE_PERIOD = "888", EGT_AXI_PERIOD = "1776" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egt_tile_shift.sdc"]
+vars = { EGT_CORE_PERIOD = "888", EGT_AXI_PERIOD = "1776" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/egt_tile_capture.sdc"]
+vars = { EGT_CORE_PERIOD = "888", EGT_AXI_PERIOD = "1776" }
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/egt_tile_bist.sdc"]
+vars = { EGT_CORE_PERIOD = "888", EGT_AXI_PERIOD = "1776" }
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/egt_tile_tap.sdc"]
+vars = { EGT_CORE_PERIOD = "888", EGT_AXI_PERIOD = "1776" }
+
+# the top's workload with the core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=0.888"
+
+# release 2.0: setup at SS in every mode at least 10 ps at 888 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.01
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 0.01
+
+[[goal]]
+figure = "setup_slack_capture_SS_ns"
+min = 0.01
+
+[[goal]]
+figure = "setup_slack_bist_SS_ns"
+min = 0.01
+
+[[goal]]
+figure = "setup_slack_tap_SS_ns"
+min = 0.01
