@@ -44,6 +44,14 @@ STITCH_$(TOP) := flow/scan_stitch_top.tcl
 SCAN_DEFS_$(TOP) := $(BUILD)/$(TILE)/placed.def
 
 STAMP := python3 scripts/stamp.py
+# files that a stage reads besides its script, by level and stage
+STAGE_INPUTS_$(TILE)_floorplan := flow/pins/$(TILE).tcl
+STAGE_INPUTS_$(TOP)_floorplan := flow/pins/$(TOP).tcl
+
+# the layouts are built at the 1.125 GHz grade's periods, in ps, and signed off at both grades
+export EGT_CORE_PERIOD := 888
+export EGT_AXI_PERIOD := 1776
+GRADE_TEXT := core $(EGT_CORE_PERIOD) axi $(EGT_AXI_PERIOD)
 
 layout_env = FLOW_LEVEL=$(1) FLOW_BUILD=$(BUILD)/$(1) FLOW_CFG=flow/$(1).cfg FLOW_SDC=$(SDC_$(1)) \
   FLOW_MACRO_LEFS="$(MACRO_LEFS_$(1))" FLOW_MACRO_LIBS="$(MACRO_LIBS_$(1))"
@@ -63,7 +71,7 @@ FORCE:
 # synthesis
 define synth_rules
 $(BUILD)/$(1)/synth.hash: FORCE
-	@$(STAMP) $$@ --text "$(FLOW_LIBS) $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1))" tools/synth.tcl $(SDC_$(1)) $$(RTL_$(1))
+	@$(STAMP) $$@ --text "$(GRADE_TEXT) $(FLOW_LIBS) $(SYNTH_LIBS_$(1)) $(BLACKBOXES_$(1))" tools/synth.tcl $(SDC_$(1)) $$(RTL_$(1))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.hash
 	@$$(call run_logged,$(1),synth,FLOW_TOP=$(or $(SYNTH_TOP_$(1)),$(1)) FLOW_RTL="$$(RTL_$(1))" FLOW_INCLUDE=$(INCLUDE) \
@@ -75,8 +83,8 @@ endef
 # a layout stage: level, stage, script, database it starts from, settings sections, result
 define layout_rules
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) FORCE
-	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" --text "$(FLOW_LIBS) $(FLOW_DONT_USE)" \
-	  $(3) flow/load.tcl flow/check_spares.tcl $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" --text "$(GRADE_TEXT) $(FLOW_LIBS) $(FLOW_DONT_USE)" \
+	  $(3) flow/load.tcl flow/check_spares.tcl $(STAGE_INPUTS_$(1)_$(2)) $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 
 $(or $(6),$(BUILD)/$(1)/$(2).odb): $(BUILD)/$(1)/$(2).hash
 	@$$(call run_logged,$(1),$(2),$(call layout_env,$(1)) FLOW_START=$(basename $(notdir $(4))) $(PNR_$(1)) $(3))
@@ -124,7 +132,7 @@ spare-tests: $(BUILD)/$(TILE)/final.odb $(BUILD)/$(TOP)/final.odb
 
 # abstract of the routed tile for the top
 $(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb FORCE
-	@$(STAMP) $@ flow/abstract.tcl flow/load.tcl $(SDC_$(TILE)) $(BUILD)/$(TILE)/final.odb
+	@$(STAMP) $@ --text "$(GRADE_TEXT)" flow/abstract.tcl flow/load.tcl $(SDC_$(TILE)) $(BUILD)/$(TILE)/final.odb
 
 # one session for each corner, since a view written beside other corners takes the slow clock-to-output
 VIEW_CORNERS := ss tt ff
@@ -182,12 +190,14 @@ equivalence: $(BUILD)/$(TILE)/placed.v
 ci:
 	scripts/ci.sh
 
-# every level to GDS, sign-off of the tile and then of the top, the hand-off package,
-# scan shift, the project's own checks and the spare tests; SIGNOFF_OPTIONS=--release
-# holds each run to the release bars
+# every level to GDS, sign-off of each grade's tile and then its top on the same layouts,
+# the hand-off package, scan shift, the project's own checks and the spare tests;
+# SIGNOFF_OPTIONS=--release holds each run to the release bars
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
+	signoff run signoff/$(TILE)_1125.toml $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(TOP)_1125.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
 	$(MAKE) handoff

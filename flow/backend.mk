@@ -21,7 +21,7 @@ STAGE_SCRIPTS_eco := flow/leakage.tcl
 define backend_stage
 $(BUILD)/$(1)/$(2).hash: $(4) $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1)) FORCE
 	@$(STAMP) $$@ --settings flow/$(1).cfg --sections "$(5)" \
-	  --text "$(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
+	  --text "$(GRADE_TEXT) $(KIT_SLOW_LIBS) $(KIT_FAST_LIBS) $(FLOW_DONT_USE) $(KIT_RCX)" \
 	  $(3) flow/load.tcl flow/check_spares.tcl flow/corners.tcl flow/scan_restitch.tcl $(STAGE_SCRIPTS_$(2)) $(SDC_$(1)) $(4) $(MACRO_LEFS_$(1)) \
 	  $(MACRO_LIBS_$(1)) $(MACRO_LIBS_FF_$(1)) $(BLOCK_CLOCKS_$(1))
 
@@ -60,13 +60,23 @@ $(eval $(call backend_rules,$(TILE)))
 $(VIEWS)/$(TILE).hash: $(BUILD)/$(TILE)/final.odb
 $(VIEW_FILES): $(BUILD)/$(TILE)/final.odb
 
-# constraints of each mode as timed on the routed tile, as the top writes its own
-TILE_MODES := func shift capture bist tap
-$(VIEWS)/$(TILE)_%.sdc: $(BUILD)/$(TILE)/final.odb constraints/$(TILE)_%.sdc flow/write_sdc.tcl
-	@$(call run_logged,$(TILE),views_$*,$(call backend_env,$(TILE)) FLOW_MODE_SDC=constraints/$(TILE)_$*.sdc \
-	  FLOW_VIEW=$@ $(PNR_$(TILE)) flow/write_sdc.tcl)
+# constraints of each mode as timed on the routed layout, once for each speed grade, since
+# the same mode files read the grade's periods in ps from the environment
+VIEW_GRADES := g1125 g10625
+VIEW_PERIODS_g1125 := EGT_CORE_PERIOD=888 EGT_AXI_PERIOD=1776
+VIEW_PERIODS_g10625 := EGT_CORE_PERIOD=941 EGT_AXI_PERIOD=1882
 
-tile-views: $(foreach mode,$(TILE_MODES),$(VIEWS)/$(TILE)_$(mode).sdc)
+# level, its views folder, grade
+define view_sdc_rule
+$(2)/$(1)_%_$(3).sdc: $(BUILD)/$(1)/final.odb constraints/$(1)_%.sdc flow/write_sdc.tcl
+	@$$(call run_logged,$(1),views_$$*_$(3),$$(call backend_env,$(1)) $(VIEW_PERIODS_$(3)) \
+	  FLOW_MODE_SDC=constraints/$(1)_$$*.sdc FLOW_VIEW=$$@ $$(PNR_$(1)) flow/write_sdc.tcl)
+endef
+
+TILE_MODES := func shift capture bist tap
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc_rule,$(TILE),$(VIEWS),$(grade))))
+
+tile-views: $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TILE_MODES),$(VIEWS)/$(TILE)_$(mode)_$(grade).sdc))
 
 $(TILE)-final: views tile-views
 

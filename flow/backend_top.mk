@@ -14,19 +14,17 @@ BLOCK_CLOCKS_$(TOP) := $(VIEWS)/$(TILE)_ss.clock $(VIEWS)/$(TILE)_ff.clock
 
 $(eval $(call backend_rules,$(TOP)))
 
-# constraints of each mode as timed on the built tree, and the routed wires
+# constraints of each mode and grade as timed on the built tree, and the routed wires
 TOP_MODES := func shift capture bist tap
 TOP_VIEWS := $(BUILD)/$(TOP)/views
-$(TOP_VIEWS)/$(TOP)_%.sdc: $(BUILD)/$(TOP)/final.odb constraints/$(TOP)_%.sdc flow/write_sdc.tcl
-	@$(call run_logged,$(TOP),views_$*,$(call backend_env,$(TOP)) FLOW_MODE_SDC=constraints/$(TOP)_$*.sdc \
-	  FLOW_VIEW=$@ $(PNR_$(TOP)) flow/write_sdc.tcl)
+$(foreach grade,$(VIEW_GRADES),$(eval $(call view_sdc_rule,$(TOP),$(TOP_VIEWS),$(grade))))
 
 # the kit has one set of extraction rules, so the wires are the same at every corner
 $(TOP_VIEWS)/$(TOP)_%.spef: $(BUILD)/$(TOP)/final.odb
 	mkdir -p $(TOP_VIEWS)
 	cp $(BUILD)/$(TOP)/final.spef $@
 
-top-views: $(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/$(TOP)_$(mode).sdc) \
+top-views: $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(TOP_MODES),$(TOP_VIEWS)/$(TOP)_$(mode)_$(grade).sdc)) \
   $(foreach corner,$(VIEW_CORNERS),$(TOP_VIEWS)/$(TOP)_$(corner).spef)
 $(TOP)-final: top-views
 

@@ -12,7 +12,8 @@ estimate_parasitics -placement
 # clock gates took another 20 ps off but added a third to the clock power, so there are none
 clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts buffers] \
   -max_skew [setting cts max_skew] -max_slew [setting cts max_slew] \
-  -sink_clustering_size [setting cts cluster_size]
+  -sink_clustering_size [setting cts cluster_size] -sink_clustering_max_diameter [setting cts max_diameter] \
+  -max_sink_slew [setting cts max_sink_slew]
 
 source flow/scan_restitch.tcl
 restitch_scan_by_leaf

@@ -38,6 +38,13 @@ set core_height [expr {$rows * $row_height}]
 set margin [setting floorplan core_margin]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+
+# a later revision keeps the released outline, so that the top and its pins stay as they are
+if {[dict exists $::settings floorplan die]} {
+  lassign [setting floorplan die] die_width die_height
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $area $core_width $core_height $die_width $die_height [expr {100.0 * $area / $core_width / $core_height}]]
 
@@ -47,14 +54,18 @@ initialize_floorplan -site [setting floorplan site] \
 source $::env(KIT_TRACKS)
 set_routing_layers -signal [setting routing signal_layers] -clock [setting routing clock_layers]
 
-# pins on the spine edge, the clock in its middle
-set pin_layer [lindex [setting floorplan pin_layers] 0]
-place_pin -pin_name [setting floorplan clock_port] -layer $pin_layer \
-  -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-set edge [setting floorplan pin_edge]
-set_io_pin_constraint -direction input -region $edge:*
-set_io_pin_constraint -direction output -region $edge:*
-place_pins -hor_layers M4 -ver_layers [setting floorplan pin_layers] \
-  -min_distance [setting floorplan pin_min_distance]
+# a later revision keeps the released pins, else the pins go on the spine edge with the clock in its middle
+if {[dict exists $::settings floorplan pin_table]} {
+  source [setting floorplan pin_table]
+} else {
+  set pin_layer [lindex [setting floorplan pin_layers] 0]
+  place_pin -pin_name [setting floorplan clock_port] -layer $pin_layer \
+    -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+  set edge [setting floorplan pin_edge]
+  set_io_pin_constraint -direction input -region $edge:*
+  set_io_pin_constraint -direction output -region $edge:*
+  place_pins -hor_layers M4 -ver_layers [setting floorplan pin_layers] \
+    -min_distance [setting floorplan pin_min_distance]
+}
 
 save_stage floorplan

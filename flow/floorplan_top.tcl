@@ -191,45 +191,50 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut rows of the lower band cut under the SRAMs"
 
-# ports: each lane, cluster stream and tag stream over its column, the rest where the spine meets the edges
-proc column_region {edge column} {
-  set x [lindex $::column_x $column]
-  return "$edge:[format %.3f $x]-[format %.3f [expr {$x + $::tile_width}]]"
-}
-set groups {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
+# a later revision keeps the released pins; else each lane, cluster stream and tag stream
+# goes over its column, and the rest where the spine meets the edges
+if {[dict exists $::settings floorplan pin_table]} {
+  source [setting floorplan pin_table]
+} else {
+  proc column_region {edge column} {
+    set x [lindex $::column_x $column]
+    return "$edge:[format %.3f $x]-[format %.3f [expr {$x + $::tile_width}]]"
   }
-  regexp {\[(\d+)\]} $name -> bit
-  switch -regexp -- $name {
-    {^hit_data} { set region [column_region top [expr {($bit / 36) % $columns}]] }
-    {^cluster_data} { set region [column_region top [expr {($bit / 40) % $columns}]] }
-    {^(hit_valid|cluster_valid|cluster_ready)} { set region [column_region top [expr {$bit % $columns}]] }
-    {^tag_data} { set region [column_region bottom [expr {$bit / 64}]] }
-    {^(tag_valid|tag_ready)} { set region [column_region bottom $bit] }
-    {^(vertex_|core_clk|axi_clk)} {
-      set middle [expr {$die_width / 2}]
-      set region [format "top:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
+  set groups {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
     }
-    {^bus_out} { set region [format "right:%.3f-%.3f" $spine_bottom $spine_top] }
-    default { set region [format "left:%.3f-%.3f" $spine_bottom $spine_top] }
+    regexp {\[(\d+)\]} $name -> bit
+    switch -regexp -- $name {
+      {^hit_data} { set region [column_region top [expr {($bit / 36) % $columns}]] }
+      {^cluster_data} { set region [column_region top [expr {($bit / 40) % $columns}]] }
+      {^(hit_valid|cluster_valid|cluster_ready)} { set region [column_region top [expr {$bit % $columns}]] }
+      {^tag_data} { set region [column_region bottom [expr {$bit / 64}]] }
+      {^(tag_valid|tag_ready)} { set region [column_region bottom $bit] }
+      {^(vertex_|core_clk|axi_clk)} {
+        set middle [expr {$die_width / 2}]
+        set region [format "top:%.3f-%.3f" [expr {$middle - 15}] [expr {$middle + 15}]]
+      }
+      {^bus_out} { set region [format "right:%.3f-%.3f" $spine_bottom $spine_top] }
+      default { set region [format "left:%.3f-%.3f" $spine_bottom $spine_top] }
+    }
+    dict lappend groups $region $name
   }
-  dict lappend groups $region $name
-}
-dict for {region names} $groups {
-  set_io_pin_constraint -pin_names $names -region $region
-}
+  dict for {region names} $groups {
+    set_io_pin_constraint -pin_names $names -region $region
+  }
 
-# clocks at the middle of the north edge, towards the spine's centre
-set clock_x [expr {$die_width / 2}]
-foreach port [setting floorplan clock_ports] {
-  place_pin -pin_name $port -layer [lindex [setting floorplan pin_layers_vertical] 0] \
-    -location [list $clock_x $die_height] -force_to_die_boundary
-  set clock_x [expr {$clock_x + 1.0}]
+  # clocks at the middle of the north edge, towards the spine's centre
+  set clock_x [expr {$die_width / 2}]
+  foreach port [setting floorplan clock_ports] {
+    place_pin -pin_name $port -layer [lindex [setting floorplan pin_layers_vertical] 0] \
+      -location [list $clock_x $die_height] -force_to_die_boundary
+    set clock_x [expr {$clock_x + 1.0}]
+  }
+  place_pins -hor_layers [setting floorplan pin_layers_horizontal] -ver_layers [setting floorplan pin_layers_vertical] \
+    -min_distance [setting floorplan pin_min_distance]
 }
-place_pins -hor_layers [setting floorplan pin_layers_horizontal] -ver_layers [setting floorplan pin_layers_vertical] \
-  -min_distance [setting floorplan pin_min_distance]
 
 save_stage floorplan

@@ -39,6 +39,21 @@ foreach lib [concat $::env(FLOW_LIBS) $::env(FLOW_MACRO_LIBS)] {
   read_liberty $lib
 }
 
+# a pin of a released level at its place, from the level's pin table; the box is drawn as
+# given, since place_pin centres it and widens a box of an odd number of units
+proc place_pin_box {name layer x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "pin table: no port $name"
+  }
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [[ord::get_db_tech] findLayer $layer] \
+    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  $pin setPlacementStatus PLACED
+}
+
 # a constraint that matches nothing stops the stage
 proc read_constraints {} {
   utl::teeStringBegin
