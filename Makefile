@@ -200,7 +200,7 @@ signoff:
 	signoff run signoff/$(TOP)_1125.toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TILE).toml $(SIGNOFF_OPTIONS)
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS)
-	$(MAKE) handoff
+	$(MAKE) handoff handoff-tests
 	tests/scan/run.sh final
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE))
 	$(MAKE) spare-tests

@@ -16,6 +16,13 @@ TOP = "egt_top"
 MODES = ["func", "shift", "capture", "bist", "tap"]
 VIEW_CORNERS = ["ss", "tt", "ff"]
 MANIFEST = "manifest.json"
+BOTH = "both"
+
+# speed grades: the suffix of their sign-off runs, the label in file names, and the at-speed periods in ps
+GRADES = {
+    "1.125 GHz": {"run": "_1125", "label": "g1125", "core_clk": 888, "axi_clk": 1776},
+    "1.0625 GHz": {"run": "", "label": "g10625", "core_clk": 941, "axi_clk": 1882},
+}
 
 
 def sha256(path):
@@ -34,81 +41,167 @@ def load_run(folder):
         return json.load(handle)
 
 
-def package_files(runs, layouts, documents=()):
+def run_name(level, grade):
+    return level + GRADES[grade]["run"]
+
+
+def recorded(report, path):
+    return report["inputs"].get(os.path.normpath(path))
+
+
+def stem(level, revision):
+    return f"{level}_rev{revision}"
+
+
+def grade_in_name(name):
+    for grade, settings in GRADES.items():
+        if f"_{settings['label']}_" in name:
+            return grade
+    return BOTH
+
+
+def sdc_periods(path):
+    periods = {}
+    with open(path, errors="replace") as handle:
+        for line in handle:
+            match = re.match(r"create_clock\s.*-name\s+\{?(\w+)\}?\s.*-period\s+([\d.]+)", line)
+            if match:
+                periods[match.group(1)] = float(match.group(2))
+    return periods
+
+
+def sdc_grade_fault(path, grade):
+    # a clock at either grade's period must be at this grade's; shift and tck are the same in both
+    for clock, period in sdc_periods(path).items():
+        others = {settings.get(clock) for settings in GRADES.values()} - {None}
+        wanted = GRADES[grade].get(clock)
+        if period in others and period != wanted:
+            return f"{clock} is at {period:g} ps, not at the {grade} grade's {wanted} ps"
+    return None
+
+
+def package_files(levels, runs, build, revision, documents):
     # each entry: level, name in the package, source, and how sign-off saw it.
-    # read: the run read the source itself; written: the run wrote it from what it read;
-    # derived: the flow made it from files that the run read
+    # read: the runs read the source itself; written: every run wrote the same file from what it read;
+    # derived: the flow made it from files that the runs read
+    def level_runs(level):
+        return [runs[run_name(level, grade)] for grade in GRADES]
+
     files = []
-    for level, run in runs.items():
-        layout = layouts[level]
-        gds_judges = [run] + ([runs[TOP]] if level == TILE and TOP in runs else [])
-        files.append((level, f"{level}.gds", f"{layout}/final.gds", "read", gds_judges))
-        files.append((level, f"{level}.v", f"{run}/layout/final.v", "written", [run]))
-        files.append((level, f"{level}.pg.v", f"{run}/layout/final.pg.v", "written", [run]))
-        spefs = sorted(pathlib.Path(run, "parasitics").glob("*.spef"))
-        if not spefs:
-            files.append((level, f"{level}_SS.spef", f"{run}/parasitics/SS.spef", "written", [run]))
-        for spef in spefs:
-            files.append((level, f"{level}_{spef.stem}.spef", str(spef), "written", [run]))
-        views = f"{layout}/views"
-        for mode in MODES:
-            files.append((level, f"{level}_{mode}.sdc", f"{views}/{level}_{mode}.sdc", "derived",
-                          [run, (f"constraints/{level}_{mode}.sdc", run), (f"{layout}/final.def", run)]))
-        scan_from = [(f"{layout}/final.def", run)]
+
+    def add(level, name, source, basis, judges=(), grade=BOTH, made_from=(), written_as=None):
+        files.append({"level": level, "name": name, "source": source, "basis": basis, "judges": list(judges),
+                      "grade": grade, "made_from": list(made_from), "written_as": written_as})
+
+    for level in levels:
+        layout = f"{build}/{level}"
+        name = stem(level, revision)
+        gds_judges = level_runs(level) + (level_runs(TOP) if level == TILE and TOP in levels else [])
+        add(level, f"{name}.gds", f"{layout}/final.gds", "read", gds_judges)
+
+        first = level_runs(level)[0]
+        for written, target in (("layout/final.v", f"{name}.v"), ("layout/final.pg.v", f"{name}.pg.v")):
+            add(level, target, f"{first}/{written}", "written", level_runs(level), written_as=written)
+        spefs = [spef for run in level_runs(level) for spef in pathlib.Path(run, "parasitics").glob("*.spef")]
+        for corner in sorted({spef.stem for spef in spefs}) or ["SS"]:
+            add(level, f"{name}_{corner}.spef", f"{first}/parasitics/{corner}.spef", "written", level_runs(level),
+                written_as=f"parasitics/{corner}.spef")
+
+        # one constraint set for each grade, from the mode files that the grade's run read
+        for grade, settings in GRADES.items():
+            run = runs[run_name(level, grade)]
+            label = settings["label"]
+            for mode in MODES:
+                made_from = [(f"constraints/{level}_{mode}.sdc", run), (f"{layout}/final.def", run)]
+                add(level, f"{name}_{label}_{mode}.sdc", f"{layout}/views/{level}_{mode}_{label}.sdc", "derived",
+                    [run], grade, made_from)
+
+        def_from = [(f"{layout}/final.def", run) for run in level_runs(level)]
+        scan_from = list(def_from)
         if level == TOP:
-            scan_from.append((f"{layouts[TILE]}/final.def", runs.get(TILE, run)))
-        files.append((level, f"{level}_scan_chains.txt", f"{layout}/final_scan_chains.txt", "derived",
-                      [run] + scan_from))
-        files.append((level, f"{level}_spares.txt", f"{layout}/final_spares.txt", "derived",
-                      [run, (f"{layout}/final.def", run)]))
+            scan_from += [(f"{build}/{TILE}/final.def", run) for run in level_runs(TILE)]
+        add(level, f"{name}_scan_chains.txt", f"{layout}/final_scan_chains.txt", "derived",
+            dict.fromkeys(run for _, run in scan_from), made_from=scan_from)
+        add(level, f"{name}_spares.txt", f"{layout}/final_spares.txt", "derived", level_runs(level), made_from=def_from)
 
     # documents that go with the top: the integration notes with TAP and BIST access
+    holder = TOP if TOP in levels else TILE
     for source in documents:
-        files.append((TOP, f"{TOP}_{pathlib.Path(source).name}", source, "document", []))
+        add(holder, f"{stem(holder, revision)}_{pathlib.Path(source).name}", source, "document")
 
-    # the tile's views are read by the top's run; a package of the tile alone has them
+    # the tile's views are read by both of the top's runs; a package of the tile alone has them
     # from the tile's final layout only
-    if TILE in runs:
-        views = f"{layouts[TILE]}/views"
-        names = [f"{TILE}.lef"] + [f"{TILE}_{corner}.lib" for corner in VIEW_CORNERS]
-        for name in names:
-            if TOP in runs:
-                files.append((TILE, name, f"{views}/{name}", "read", [runs[TOP]]))
-            else:
-                files.append((TILE, name, f"{views}/{name}", "derived",
-                              [runs[TILE], (f"{build}/{TILE}/final.def", runs[TILE])]))
+    views = f"{build}/{TILE}/views"
+    name = stem(TILE, revision)
+    pairs = [(f"{TILE}.lef", f"{name}.lef")]
+    pairs += [(f"{TILE}_{corner}.lib", f"{name}_{corner}.lib") for corner in VIEW_CORNERS]
+    for view, target in pairs:
+        if TOP in levels:
+            add(TILE, target, f"{views}/{view}", "read", level_runs(TOP))
+        else:
+            def_from = [(f"{build}/{TILE}/final.def", run) for run in level_runs(TILE)]
+            add(TILE, target, f"{views}/{view}", "derived", level_runs(TILE), made_from=def_from)
     return files
 
 
-def judged_hash(basis, source, judges, reports):
+def judged_hash(entry, reports):
     # the hash that sign-off saw for this file, or the reason there is none
+    source, basis = entry["source"], entry["basis"]
     if basis == "read":
         seen = set()
-        for run in judges:
-            recorded = reports[run]["inputs"].get(source)
-            if recorded is None:
+        for run in entry["judges"]:
+            digest = recorded(reports[run], source)
+            if digest is None:
                 return None, f"{run} did not read {source}"
-            seen.add(recorded)
+            seen.add(digest)
         if len(seen) != 1:
             return None, f"the runs read different copies of {source}"
-        return seen.pop(), None
+        digest = seen.pop()
+        if not os.path.isfile(source) or sha256(source) != digest:
+            return None, f"{source} differs from the one that the runs read"
+        return digest, None
     if basis == "document":
         if not os.path.isfile(source):
             return None, f"{source} is missing"
         return sha256(source), None
     if basis == "written":
-        if not os.path.isfile(source):
-            return None, f"{source} is missing from the run folder"
-        return sha256(source), None
-    for name, run in judges[1:]:
-        recorded = reports[run]["inputs"].get(name)
-        if recorded is None:
+        digests = {}
+        for run in entry["judges"]:
+            path = pathlib.Path(run, entry["written_as"])
+            if not path.is_file():
+                return None, f"{path} is missing from the run folder"
+            digests[run] = sha256(path)
+        if len(set(digests.values())) != 1:
+            return None, (f"{' and '.join(digests)} wrote different {entry['written_as']}, "
+                          "so one file cannot stand for both grades")
+        return digests[entry["judges"][0]], None
+    for name, run in entry["made_from"]:
+        digest = recorded(reports[run], name)
+        if digest is None:
             return None, f"{run} did not read {name}, which {source} is made from"
-        if not os.path.isfile(name) or sha256(name) != recorded:
+        if not os.path.isfile(name) or sha256(name) != digest:
             return None, f"{name}, which {source} is made from, differs from the one that {run} read"
     if not os.path.isfile(source):
         return None, f"{source} is missing"
+    if entry["grade"] != BOTH and source.endswith(".sdc"):
+        fault = sdc_grade_fault(source, entry["grade"])
+        if fault:
+            return None, f"{source}: {fault}"
     return sha256(source), None
+
+
+def run_faults(name, grade, report):
+    # a run of the package must have passed and timed its grade's period
+    if report.get("verdict") != "PASS":
+        return [f"{name}: the run says {report.get('verdict')}, not PASS"]
+    faults = []
+    if report.get("name") != name:
+        faults.append(f"{name}: the run judged {report.get('name')}, not {name}")
+    period = report.get("figures", {}).get("period_ns")
+    wanted = GRADES[grade]["core_clk"] / 1000
+    if period is None or abs(period - wanted) > 1e-6:
+        faults.append(f"{name}: the run timed a core clock of {period} ns, not the {grade} grade's {wanted} ns")
+    return faults
 
 
 def tool_versions(layouts):
@@ -133,37 +226,19 @@ def commit():
     return {"commit": head.stdout.strip(), "clean": status.returncode == 0 and not status.stdout.strip()}
 
 
-def same_tile(folder, earlier):
-    # the tile's files against those of an earlier release's package
-    faults = []
-    path = pathlib.Path(earlier) / MANIFEST
-    if not path.is_file():
-        return [f"{path} is missing, so the tile cannot be compared with it"], None
-    with path.open() as handle:
-        manifest = json.load(handle)
-    before = {entry["path"]: entry["sha256"] for entry in manifest["files"] if entry["path"].startswith(f"{TILE}/")}
-    now = {}
-    for target in sorted(pathlib.Path(folder, TILE).glob("*")):
-        now[f"{TILE}/{target.name}"] = sha256(target)
-    if not before:
-        faults.append(f"{earlier} holds no {TILE} files")
-    for name in sorted(set(before) | set(now)):
-        if name not in now:
-            faults.append(f"{name}: in {earlier} but not here")
-        elif name not in before:
-            faults.append(f"{name}: not in {earlier}")
-        elif now[name] != before[name]:
-            faults.append(f"{name}: differs from the one in {earlier}")
-    return faults, {"package": str(earlier), "release": manifest.get("release")}
-
-
 def gather(args):
-    if not args.release:
-        return ["--release names the release that the package hands over"]
-    runs = {TILE: args.tile_run, TOP: args.top_run}
-    runs = {level: run for level, run in runs.items() if level in args.levels.split()}
-    names = {TILE: TILE, TOP: args.top_name}
-    layouts = {TILE: f"{args.build}/{TILE}", TOP: args.top_layout or f"{args.build}/{TOP}"}
+    if not args.release or not args.revision:
+        return ["--release and --revision name the release and the layout revision that the package hands over"]
+    levels = args.levels.split()
+    if levels not in ([TILE], [TILE, TOP]):
+        return [f"--levels is '{args.levels}': the package holds the tile, or the tile and the top"]
+    folders = {
+        run_name(TILE, "1.125 GHz"): args.tile_run_1125,
+        run_name(TOP, "1.125 GHz"): args.top_run_1125,
+        run_name(TILE, "1.0625 GHz"): args.tile_run,
+        run_name(TOP, "1.0625 GHz"): args.top_run,
+    }
+    runs = {run_name(level, grade): folders[run_name(level, grade)] for level in levels for grade in GRADES}
     out = pathlib.Path(args.out)
 
     # a package from an earlier gather must not look current after this one fails
@@ -171,60 +246,72 @@ def gather(args):
 
     reports = {}
     faults = []
-    for level, run in runs.items():
-        report = load_run(run)
-        if report is None:
-            faults.append(f"{level}: no sign-off run in {run}; run make signoff")
-            continue
-        if report.get("verdict") != "PASS":
-            faults.append(f"{level}: the run in {run} says {report.get('verdict')}, not PASS")
-        if report.get("name") != names[level]:
-            faults.append(f"{level}: the run in {run} judged {report.get('name')}, not {names[level]}")
-        reports[run] = report
+    for level in levels:
+        for grade in GRADES:
+            name = run_name(level, grade)
+            report = load_run(runs[name])
+            if report is None:
+                faults.append(f"{name}: no sign-off run in {runs[name]}; run make signoff")
+                continue
+            faults += run_faults(name, grade, report)
+            reports[runs[name]] = report
+    if args.idcode and not args.document:
+        faults.append(f"no document is handed over to give the IDCODE {args.idcode}")
+    for source in args.document:
+        if not os.path.isfile(source):
+            faults.append(f"{source} is missing")
+        elif args.idcode and args.idcode not in pathlib.Path(source).read_text():
+            faults.append(f"{source} does not give the release's IDCODE {args.idcode}")
+    if faults:
+        return faults
+
+    # every file against what sign-off saw before anything is copied
+    files = package_files(levels, runs, args.build, args.revision, args.document)
+    for entry in files:
+        entry["expected"], reason = judged_hash(entry, reports)
+        if reason:
+            faults.append(f"{entry['level']}/{entry['name']}: {reason}")
     if faults:
         return faults
 
     if out.exists():
         shutil.rmtree(out)
     entries = []
-    for source in args.document:
-        if args.idcode and args.idcode not in pathlib.Path(source).read_text():
-            faults.append(f"{source} does not give the release's IDCODE {args.idcode}")
-    if faults:
-        return faults
-    for level, name, source, basis, judges in package_files(runs, layouts, args.document):
-        expected, reason = judged_hash(basis, source, judges, reports)
-        if reason:
-            faults.append(f"{level}/{name}: {reason}")
-            continue
-        target = out / level / name
+    for entry in files:
+        path = f"{entry['level']}/{entry['name']}"
+        target = out / path
         target.parent.mkdir(parents=True, exist_ok=True)
-        shutil.copyfile(source, target)
-        if sha256(target) != expected:
-            faults.append(f"{level}/{name}: {source} differs from the file that sign-off saw")
+        shutil.copyfile(entry["source"], target)
+        digest = sha256(target)
+        if digest != entry["expected"]:
+            faults.append(f"{path}: {entry['source']} changed while it was copied")
             continue
-        entries.append({
-            "path": f"{level}/{name}",
+        record = {
+            "path": path,
+            "revision": args.revision,
+            "grade": entry["grade"],
             "size": target.stat().st_size,
-            "sha256": sha256(target),
-            "source": source,
-            "basis": basis,
-            "judged_by": judges if basis in ("read", "document") else judges[0],
-            "judged_sha256": expected,
-        })
+            "sha256": digest,
+            "source": entry["source"],
+            "basis": entry["basis"],
+            "judged_by": entry["judges"],
+            "judged_sha256": entry["expected"],
+        }
+        if entry["written_as"]:
+            record["written_as"] = entry["written_as"]
+        if entry["made_from"]:
+            record["made_from"] = [{"file": name, "read_by": run} for name, run in entry["made_from"]]
+        entries.append(record)
     if faults:
         return faults
 
-    tile_from = None
-    if args.tile_from:
-        faults, tile_from = same_tile(out, args.tile_from)
-        if faults:
-            return faults
-
-    # an ECO's layout starts from the release's top, whose stages count too
-    version_folders = [layouts[level] for level in runs]
-    if TOP in runs and layouts[TOP] != f"{args.build}/{TOP}":
-        version_folders.insert(-1, f"{args.build}/{TOP}")
+    verdicts = {}
+    for level in levels:
+        for grade in GRADES:
+            name = run_name(level, grade)
+            report = reports[runs[name]]
+            verdicts[name] = {"run": runs[name], "level": level, "grade": grade, "verdict": report["verdict"],
+                              "period_ns": report["figures"]["period_ns"], "release_bars": report.get("release")}
     try:
         klayout_version = importlib.metadata.version("klayout")
     except importlib.metadata.PackageNotFoundError:
@@ -232,67 +319,120 @@ def gather(args):
     manifest = {
         "design": TOP,
         "release": args.release,
-        "levels": list(runs),
+        "revision": args.revision,
+        "idcode": args.idcode,
+        "grades": {grade: {"label": settings["label"], "core_clk_ps": settings["core_clk"],
+                           "axi_clk_ps": settings["axi_clk"]} for grade, settings in GRADES.items()},
+        "levels": levels,
         **commit(),
         "tools": {
-            "stage logs": tool_versions(version_folders),
+            "stage logs": tool_versions([f"{args.build}/{level}" for level in levels]),
             "sign-off": {run: report.get("version") for run, report in reports.items()},
             "python": platform.python_version(),
             "klayout module (GDS stream)": klayout_version,
         },
-        "signoff": {level: {"run": run, "name": reports[run]["name"], "verdict": reports[run]["verdict"],
-                            "release_bars": reports[run].get("release")} for level, run in runs.items()},
+        "signoff": verdicts,
         "files": entries,
     }
-    if tile_from:
-        manifest["tile_as_in"] = tile_from
     with open(out / MANIFEST, "w") as handle:
         json.dump(manifest, handle, indent=1)
         handle.write("\n")
     return verify(args.out)
 
 
+def expected_names(levels, revision):
+    # the file sets that every package of these levels holds, parasitics aside
+    names = []
+    for level in levels:
+        name = stem(level, revision)
+        names += [f"{level}/{name}.gds", f"{level}/{name}.v", f"{level}/{name}.pg.v",
+                  f"{level}/{name}_scan_chains.txt", f"{level}/{name}_spares.txt"]
+        names += [f"{level}/{name}_{settings['label']}_{mode}.sdc" for settings in GRADES.values() for mode in MODES]
+    name = stem(TILE, revision)
+    names += [f"{TILE}/{name}.lef"] + [f"{TILE}/{name}_{corner}.lib" for corner in VIEW_CORNERS]
+    return names
+
+
 def verify(folder):
-    # every file of the package against the manifest and against what sign-off saw
+    # every file of the package against the manifest, its revision and grade, and what sign-off saw
     faults = []
     path = pathlib.Path(folder) / MANIFEST
     if not path.is_file():
         return [f"{path} is missing"]
     with path.open() as handle:
         manifest = json.load(handle)
+    revision = manifest.get("revision")
+    if not revision:
+        return [f"{path} names no revision"]
+
     reports = {}
-    for level, record in manifest["signoff"].items():
+    run_grades = {}
+    for name, record in manifest["signoff"].items():
+        grade = record.get("grade")
+        if grade not in GRADES or name != run_name(record.get("level"), grade):
+            faults.append(f"{name}: recorded as the {record.get('level')} run of grade {grade}")
+            continue
         report = load_run(record["run"])
-        if report is None or report.get("verdict") != "PASS":
-            faults.append(f"{level}: the sign-off run {record['run']} is gone or no longer PASS")
-        elif "name" in record and report.get("name") != record["name"]:
-            faults.append(f"{level}: the sign-off run {record['run']} now judged {report.get('name')}")
+        if report is None:
+            faults.append(f"{name}: the sign-off run {record['run']} is gone")
+            continue
+        faults += [f"{fault} ({record['run']})" for fault in run_faults(name, grade, report)]
         reports[record["run"]] = report
+        run_grades[record["run"]] = grade
+
     listed = set()
     for entry in manifest["files"]:
-        target = pathlib.Path(folder) / entry["path"]
-        listed.add(entry["path"])
+        name = entry["path"]
+        target = pathlib.Path(folder) / name
+        listed.add(name)
         if not target.is_file():
-            faults.append(f"{entry['path']}: missing")
+            faults.append(f"{name}: missing")
             continue
         digest = sha256(target)
         if digest != entry["sha256"] or target.stat().st_size != entry["size"]:
-            faults.append(f"{entry['path']}: differs from the manifest")
+            faults.append(f"{name}: differs from the manifest")
         if digest != entry["judged_sha256"]:
-            faults.append(f"{entry['path']}: differs from the file that sign-off saw ({entry['source']})")
+            faults.append(f"{name}: differs from the file that sign-off saw ({entry['source']})")
+
+        # revision and grade as the name, the judging runs and the constraints give them
+        if entry.get("revision") != revision or f"_rev{revision}" not in pathlib.Path(name).name:
+            faults.append(f"{name}: recorded as revision {entry.get('revision')} in a package of revision {revision}")
+        judged_grades = {run_grades.get(run) for run in entry["judged_by"]}
+        judged_grade = judged_grades.pop() if len(judged_grades) == 1 else BOTH
+        if entry.get("grade") != grade_in_name(name) or entry.get("grade") != judged_grade:
+            faults.append(f"{name}: recorded for grade {entry.get('grade')}, named for {grade_in_name(name)} "
+                          f"and judged for {judged_grade}")
+        elif entry["grade"] != BOTH and name.endswith(".sdc"):
+            fault = sdc_grade_fault(target, entry["grade"])
+            if fault:
+                faults.append(f"{name}: {fault}")
+
         if entry["basis"] == "read":
             for run in entry["judged_by"]:
                 report = reports.get(run)
-                if report and report["inputs"].get(entry["source"]) != digest:
-                    faults.append(f"{entry['path']}: differs from the {entry['source']} that {run} read")
-        elif entry["basis"] == "written" and os.path.isfile(entry["source"]) and sha256(entry["source"]) != digest:
-            faults.append(f"{entry['path']}: differs from {entry['source']} in the run folder")
+                if report and recorded(report, entry["source"]) != digest:
+                    faults.append(f"{name}: differs from the {entry['source']} that {run} read")
+        elif entry["basis"] == "written":
+            for run in entry["judged_by"]:
+                written = pathlib.Path(run, entry["written_as"])
+                if written.is_file() and sha256(written) != digest:
+                    faults.append(f"{name}: differs from {written} in the run folder")
+        elif entry["basis"] == "derived":
+            for source in entry.get("made_from", []):
+                report = reports.get(source["read_by"])
+                if report and recorded(report, source["file"]) is None:
+                    faults.append(f"{name}: {source['read_by']} did not read {source['file']}")
+
+    for name in expected_names(manifest["levels"], revision):
+        if name not in listed:
+            faults.append(f"{name}: not in the manifest")
+    for level in manifest["levels"]:
+        if not any(name.startswith(f"{level}/") and name.endswith(".spef") for name in listed):
+            faults.append(f"{level}: no parasitics in the manifest")
     for target in pathlib.Path(folder).rglob("*"):
         relative = target.relative_to(folder).as_posix()
         if target.is_file() and relative != MANIFEST and relative not in listed:
             faults.append(f"{relative}: in the package but not in the manifest")
-    if "tile_as_in" in manifest:
-        faults += same_tile(folder, manifest["tile_as_in"]["package"])[0]
     return faults
 
 
@@ -300,13 +440,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build")
     parser.add_argument("--out", default="build/handoff")
-    parser.add_argument("--tile-run", default="build/signoff/egt_tile")
-    parser.add_argument("--top-run", default="build/signoff/egt_top")
+    parser.add_argument("--tile-run", default="build/signoff/egt_tile", help="the tile's run at 1.0625 GHz")
+    parser.add_argument("--top-run", default="build/signoff/egt_top", help="the top's run at 1.0625 GHz")
+    parser.add_argument("--tile-run-1125", default="build/signoff/egt_tile_1125", help="the tile's run at 1.125 GHz")
+    parser.add_argument("--top-run-1125", default="build/signoff/egt_top_1125", help="the top's run at 1.125 GHz")
     parser.add_argument("--levels", default=f"{TILE} {TOP}", help="the levels to hand over")
-    parser.add_argument("--release", help="the release that the package hands over, such as 1.1")
-    parser.add_argument("--top-name", default=TOP, help="the name under which the top's run judged it")
-    parser.add_argument("--top-layout", help="the top's layout folder, build/egt_top by default")
-    parser.add_argument("--tile-from", help="an earlier release's package whose tile files this one must repeat")
+    parser.add_argument("--release", help="the release that the package hands over, such as 2.0")
+    parser.add_argument("--revision", help="the layout revision that the package holds, such as C")
     parser.add_argument("--document", action="append", default=[], help="a document handed over with the top")
     parser.add_argument("--idcode", help="the IDCODE that the documents must give, such as 0x2E670001")
     parser.add_argument("--check", action="store_true", help="check a package that is already gathered")
@@ -320,8 +460,8 @@ def main():
         sys.exit(1)
     with open(pathlib.Path(args.out) / MANIFEST) as handle:
         manifest = json.load(handle)
-    print(f"handoff: release {manifest.get('release')}, {len(manifest['files'])} files in {args.out}, "
-          "each the one that sign-off judged")
+    print(f"handoff: release {manifest.get('release')}, revision {manifest.get('revision')}, "
+          f"{len(manifest['files'])} files in {args.out}, each the one that sign-off judged")
 
 
 if __name__ == "__main__":
