@@ -263,7 +263,10 @@ proc mean_arrival {pins clock corner} {
 }
 
 # leaves that the builder left well ahead of the register mean get delay buffers at their
-# input, one balance step at a time; the routed tree kept the same leaves early
+# input, one balance step at a time; the routed tree kept the same leaves early. Leaves of
+# lockup latches are left as they are: a latch closes half a cycle after its chain's last
+# register, and at 888 ps a padded one was the latest clock pin (435 ps) and left its
+# half-cycle path into a tile's scan input 1.9 ps
 set clock [lindex [setting cts balanced_clocks] 0]
 set mean [mean_arrival [all_registers -clock $clock -clock_pins] $clock ss]
 set padded 0
@@ -277,7 +280,7 @@ foreach buffer [$block getInsts] {
   } else {
     continue
   }
-  if {!([leaf_of $buffer registers $output] || [leaf_of $buffer latches $output])} {
+  if {![leaf_of $buffer registers $output]} {
     continue
   }
   set pins {}
