@@ -21,9 +21,11 @@ for path in "${@:2}"; do
   fi
 done
 mkdir -p "$reports"
-# release 1.1's targets: skew at most 75 ps (the specification allows 100), setup at SS at
-# least 15 ps, and the latest core_clk arrival at SS at most 420 ps from the pin
-export FLAT_SKEW_LIMIT_PS=75 FLAT_SETUP_FLOOR_PS=15 FLAT_LATEST_LIMIT_PS=420
+# skew at most 75 ps (the specification allows 100) and the latest core_clk arrival at SS at
+# most 420 ps from the pin; the setup floor at SS is the grade's: 15 ps at 941 ps (release
+# 1.1) and 5 ps at 888 ps (release 2.0), with the periods in EGT_CORE_PERIOD and EGT_AXI_PERIOD
+: "${FLAT_SETUP_FLOOR_PS:?the setup floor of the grade, in ps}" "${EGT_CORE_PERIOD:?}" "${EGT_AXI_PERIOD:?}"
+export FLAT_SKEW_LIMIT_PS=75 FLAT_SETUP_FLOOR_PS FLAT_LATEST_LIMIT_PS=420
 export FLAT_REPORTS=$reports FLAT_TOP_NETLIST=$2 FLAT_TILE_NETLIST=$5
 export FLAT_TILE_INSTANCES='g_tile\[0\].u_tile g_tile\[1\].u_tile g_tile\[2\].u_tile g_tile\[3\].u_tile g_tile\[4\].u_tile g_tile\[5\].u_tile g_tile\[6\].u_tile g_tile\[7\].u_tile'
 status=0
