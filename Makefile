@@ -229,13 +229,18 @@ BIST_STUCK_RAM := xcheck_tb.dut.g_column[2].u_cluster.u_sram.u_ram
 # hold buffer targets, counted on the final layouts
 HOLD_BUFFERS_$(TOP) := 4800
 HOLD_BUFFERS_$(TILE) := 1200
+# flat timing at each grade's periods and setup floor: release 2.0's 5 ps at 888 ps, and
+# release 1.1's 15 ps at the mission's 941 ps
+FLAT_GRADES := g1125 g10625
+FLAT_GRADE_g1125 := EGT_CORE_PERIOD=888 EGT_AXI_PERIOD=1776 FLAT_SETUP_FLOOR_PS=5
+FLAT_GRADE_g10625 := EGT_CORE_PERIOD=941 EGT_AXI_PERIOD=1882 FLAT_SETUP_FLOOR_PS=15
 OWN_KIT = KIT_SLOW_LIBS="$(KIT_SLOW_LIBS)" KIT_FAST_LIBS="$(KIT_FAST_LIBS)" KIT_MACRO_LIBS="$(KIT_MACRO_LIBS)"
 .PHONY: own-checks
 own-checks:
 	@mkdir -p $(OWN); status=0; \
-	$(OWN_KIT) tools/flat_timing.sh $(OWN)/flat \
+	$(foreach grade,$(FLAT_GRADES),$(OWN_KIT) $(FLAT_GRADE_$(grade)) tools/flat_timing.sh $(OWN)/flat_$(grade) \
 	  $(call OWN_FINAL,$(TOP)) $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) \
-	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1; \
+	  $(call OWN_FINAL,$(TILE)) $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) || status=1;) \
 	python3 scripts/check_vt.py --tile $(call OWN_FINAL,$(TILE)) --top $(call OWN_FINAL,$(TOP)) || status=1; \
 	BUILD=$(BUILD) python3 scripts/check_spares.py $(TILE) || status=1; \
 	BUILD=$(BUILD) python3 scripts/check_spares.py $(TOP) || status=1; \
