@@ -11,6 +11,7 @@ package=${PACKAGE:-$build/handoff}
 work=${WORK:-$build/handoff_test}
 handoff=(python3 "$root/scripts/handoff.py")
 failures=0
+originals=()
 
 # want: pass, or fail with every FAIL line matching the pattern
 expect() {
@@ -108,6 +109,20 @@ runs=(--tile-run "$work/runs/egt_tile" --top-run "$work/runs/egt_top"
   --tile-run-1125 "$work/runs/egt_tile_1125" --top-run-1125 "$work/runs/egt_top_1125")
 expect fail "^FAIL $level/$name.v: .* wrote different layout/final.v" \
   "${handoff[@]}" --build "$build" --out "$work/gathered" "${options[@]}" "${runs[@]}"
+
+# gathered from the package's own runs, with integration notes that do not give the IDCODE
+while read -r run folder; do
+  case $run in
+    egt_tile_1125) originals+=(--tile-run-1125 "$folder") ;;
+    egt_top_1125) originals+=(--top-run-1125 "$folder") ;;
+    egt_tile) originals+=(--tile-run "$folder") ;;
+    egt_top) originals+=(--top-run "$folder") ;;
+  esac
+done < "$work/runs.txt"
+grep -v -F 0x2E670001 doc/integration.rst > "$work/integration.rst"
+expect fail "does not give the release's IDCODE" \
+  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0 --revision C \
+  --document "$work/integration.rst" --idcode 0x2E670001 "${originals[@]}"
 
 if [ "$failures" -ne 0 ]; then
   echo "handoff tests FAIL: $failures"
