@@ -354,7 +354,8 @@ their plusargs (see the testbench section of the integration notes).
        ``tests/unit/top/egt_top_unit_tb.sv``, and the ECO's own checks run
        the four-state check and BIST through the TAP from the patched copy
        (``XCHECK_SOURCE``).
-     - ``make own-checks-eco2`` (four-state check and BIST through the TAP
+     - ``make own-checks-eco2`` at release 1.4's commit (5e2fb8d), since the
+       target has left the head (four-state check and BIST through the TAP
        with an IDCODE read of ``0x2E670001`` on the ECO netlist); the unit
        benches on the patched copy; each seen to fail on release 1.3's RTL
    * - M2
@@ -370,7 +371,8 @@ their plusargs (see the testbench section of the integration notes).
        gathering fails unless they give ``0x2E670001``.
      - bench ``test=change,lane_flush,flush_status`` and the model tests
        ``test_flush_active_*`` and ``test_idcode``, written from those rows;
-       ``make handoff-eco2``
+       ``make handoff-eco2`` at release 1.4's commit (5e2fb8d), since the
+       target has left the head
    * - M3
      - The database refuses to connect a dont_touch spare, so the ECO stage
        stops at its first connection. With dont_touch cleared, the stage
@@ -384,7 +386,7 @@ their plusargs (see the testbench section of the integration notes).
        stays tied, and the hand-off list marks the used ones.
      - the spare check on the ECO's final DEF and database, seen to fail on a
        used spare missing from the table and on a listed spare left tied
-       (``make eco-spare-tests``)
+       (``make eco-spare-tests`` at release 1.4's commit, 5e2fb8d)
    * - M4
      - A flush is pending, a STATUS read completes its handshake at ``r`` and
        ``core_rst_n`` falls before ``r+1``. The pending flags clear at
@@ -435,3 +437,133 @@ wrapping and the other not (``test_wrap_in_group_b_only``,
 and a hit written into the window while group B is evaluated, where the
 window's guard of seven entries is exactly enough
 (``test_oldest_entry_alone_in_group_b``, ``guard_oldest_in_b``).
+
+Review of release 2.0
+---------------------
+
+Rows F1 to F4 come from the review of release 2.0 (revision C, the 1.125 GHz
+grade), read on the plan before the grade's constraints and flow were written.
+The review recomputed the budgets at 888 ps: 435 ps inside the hit inputs,
+390 ps for clusters and vertex time, 485 ps for tags and 808 ps for AXI, the
+bus's middle stage about 14 ps short from its use at 941 ps and its port
+stages at about +41 and +124 ps. It also recomputed the scaled SRAM power, the
+IR-drop split and both die areas. Every check except the one in F1 is looser
+at 941 ps than at 888 ps, so one layout of each level can pass both grades.
+The runs of release 2.0 are numbered as follows: 32 is the first layout at
+888 ps, 33 to 36 are closure runs, the sign-off runs 37 are the four
+configurations run with ``--record`` in the project's checkout, 38 is the
+release run of release 2.0 from a fresh clone, and 39 is release 1.4 built
+again from its own commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - One tile layout is judged by ``egt_tile`` at 941 ps and by
+       ``egt_tile_1125`` at 888 ps. The top's ``[[macro]]`` is named
+       ``egt_tile``, so without a report path the levels check of
+       ``egt_top_1125`` reads ``build/signoff/egt_tile``. A tile that misses
+       one path at 888 ps by 5 ps fails ``egt_tile_1125`` and passes
+       ``egt_tile``, and ``egt_top_1125`` passes its levels check with each
+       tile's power taken from the 941 ps run, about 5.6% low on dynamic
+       current.
+     - medium
+     - Each top configuration names its own grade's tile run as the tile's
+       report (``build/signoff/egt_tile_1125/report.json`` in
+       ``egt_top_1125``, ``build/signoff/egt_tile/report.json`` in
+       ``egt_top``). ``make signoff`` runs ``egt_tile_1125``,
+       ``egt_top_1125``, ``egt_tile`` and ``egt_top`` in that order.
+     - the levels check and the tiles' power in the report of
+       ``egt_top_1125``, in the sign-off runs 37 and the release run of
+       release 2.0 (run 38)
+   * - F2
+     - The compare at tile edge 1 sees the window as written up to tile edge
+       0, and the buffer holds ``WINDOW_DEPTH + 7`` entries, so at one hit a
+       cycle the hit written at tile edge 8 replaces the oldest entry of that
+       window. The last read of window data is the
+       sums of group B ahead of edge 8. If closure moved that read one
+       register later, a cluster matched by its oldest entry would take the
+       new hit's amplitude and time and get a wrong tag, while latency,
+       throughput and timing all pass.
+     - medium
+     - No read of window data may move past the sums of group B ahead of tile
+       edge 8 (specification, section Cluster path). A later read needs a
+       deeper buffer. No RTL was changed in release 2.0, and ``rtl/`` stands
+       as folded at a73d831, since the tile's worst stage kept +26.1 ps at
+       888 ps in run 32 and no stage was rebalanced.
+     - the locked bench, unchanged: ``test=workload`` at full rate, and
+       ``test=directed`` cases ``guard_oldest_in_b`` (the oldest compared
+       entry is group B's only member, with a hit at every edge after the
+       cluster up to the write that first replaces a compared entry) and
+       ``window_edge`` (the oldest entry of the window matches, beside a hit
+       just out of it); the tile unit bench's ``guard`` case; model test
+       ``test_oldest_entry_alone_in_group_b``. With no RTL change they run in
+       CI on every landing, and sign-off's bench and gate-level runs in the
+       sign-off runs 37
+   * - F3
+     - Release 1.4 (revision B, first metal revision) and release 2.0
+       (revision C) both return ``0x2E670001``, while revision C's chains are
+       stitched anew by its placement. A test floor that picks chain
+       definitions by IDCODE loads revision B's order into a revision C part.
+     - medium
+     - None in the value, because the locked bench checks ``0x2E670001`` and
+       the function is release 1.4's. The integration notes (TAP, Hand-off
+       package) state that the IDCODE identifies the function and register
+       map, not the layout revision. Every file of the hand-off package is
+       named ``LEVEL_revC``, each constraint set also with its grade
+       (``LEVEL_revC_g1125_MODE.sdc``, ``LEVEL_revC_g10625_MODE.sdc``), and
+       ``manifest.json`` records each file's revision and grade. Gathering
+       fails when the integration notes do not give ``0x2E670001``
+       (``HANDOFF_IDCODE``).
+     - ``make handoff-tests`` (the package check fails on a constraint set
+       with one byte changed and on a manifest with the two func sets' grades
+       swapped, and gathering fails when the two grades' netlists differ);
+       the package's names, manifest and integration notes, read at the
+       release run of release 2.0 (run 38)
+   * - F4
+     - 1/1.125 GHz is 888.9 ps. A limit of 889 ps lets the grade sign off at
+       1.12486 GHz, where a path at +0.05 ps fails at 1.125 GHz. An AXI limit
+       of 1778 ps has the same fault.
+     - low
+     - The grade's limits give ``period_ns = 0.888`` for ``core_clk`` at both
+       levels and 1.776 for ``axi_clk`` at the top.
+     - sign-off's clocks check of ``egt_tile_1125`` and ``egt_top_1125``, in
+       the sign-off runs 37 and the release run of release 2.0 (run 38)
+
+The review also made smaller points. Every AXI port path loses 106 ps, not
+53, since the AXI period falls by twice the core's (implementation document,
+The 1.125 GHz grade). Each stage of the pass-through bus must keep the
+release's +10 ps at sign-off, not merely a positive slack. At the first
+sign-off timing at 888 ps (run 32) the stages read +14.7 ps from the port to
+the west register, +19.6 ps from west to east and more than +44 ps from the
+east register to the port. On the later layout the first two read +24.1 and
++30.1 ps, so the registers stayed at the spine's ends, and the sign-off runs
+37 judge them. The one-cycle core controls from the west end (LOAD,
+LANE_ENABLE) were read among the top's interfaces in run 32 before the
+floorplan changed. No cycle was added before the tag FIFO, so the credit loop
+and the FIFO depth are release 1.4's.
+
+Global-route overflow at the top keeps a bar of release 1.4's figures (24
+gcell edges over capacity at the first pass and 32 after repair), with none
+in the spine's lower band or in the tile, because added repair buffering
+could bring the lower band's congestion back (run record "Release 1.3: the
+spine's lower band at global route"). The bar is not met. The top at 888 ps
+has 41 edges over capacity at the first pass and 34 after repair, one of them
+in the lower band and none in the tile (``scripts/congestion_bands.py``). An
+earlier layout at 888 ps, with a trunk allowance of 40 ps, had 19 and 23 and
+none in the lower band, but a flat skew of 81.4 ps against the bar of 75 ps.
+
+Block power is a recorded figure at both clocks, since SLVT leakage is the
+grade's price. The sign-off runs 37 record it for ``egt_top_1125`` at 888 ps
+and for ``egt_top`` at 941 ps, beside release 1.4's 121.95 mW. Sign-off's
+power at 888 ps must come from activity at the grade's clock. Its power check
+first failed with the bench at 0.941 ns against the func mode's 0.888 ns, so
+the 1.125 GHz configurations run the workload as ``test=workload
++period_ns=0.888``. Sign-off's window for the port registers, 5% of the
+period, is 44.4 ps at 888 ps in the runs of the 1.125 GHz grade.

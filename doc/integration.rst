@@ -297,10 +297,17 @@ scan test description.
 Hand-off package
 ----------------
 
-``make handoff`` builds every level (stages whose inputs are unchanged are
-reused by content) and gathers under ``build/handoff/`` what the sign-off runs
-in ``build/signoff/egt_tile`` and ``build/signoff/egt_top`` judged. It starts
-no sign-off run: ``make signoff`` runs both and then this target.
+``make handoff`` builds both levels (stages whose inputs are unchanged are
+reused by content) and gathers under ``build/handoff/`` one layout of each
+level as the four sign-off runs in ``build/signoff/`` judged it:
+``egt_tile_1125`` and ``egt_top_1125`` at 888 ps, ``egt_tile`` and
+``egt_top`` at 941 ps. It starts no sign-off run. ``make signoff`` runs the
+four in that order and then ``make handoff handoff-tests``. With
+``HANDOFF_LEVELS=egt_tile`` the tile alone is gathered from its two runs.
+
+Release 2.0's package holds revision C. Every file name carries the revision
+(``LEVEL_revC``), and each constraint set also its grade (``g1125`` or
+``g10625``).
 
 .. list-table::
    :header-rows: 1
@@ -308,56 +315,68 @@ no sign-off run: ``make signoff`` runs both and then this target.
    * - file, for each of ``egt_tile`` and ``egt_top``
      - contents
      - judged as
-   * - ``LEVEL.gds``
+   * - ``LEVEL_revC.gds``
      - layout; the top's holds the tile's, and the SRAMs as empty cells
-     - read by the level's run (the tile's also by the top's)
-   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - read by both of the level's runs (the tile's also by both of the
+       top's)
+   * - ``LEVEL_revC.v``, ``LEVEL_revC.pg.v``
      - final netlist, and the same with supply pins for LVS
-     - written by the run from the DEF it read
-   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - written by both runs from the DEF they read, and equal between them
+   * - ``LEVEL_revC_SS.spef``, ``LEVEL_revC_TT.spef``,
+       ``LEVEL_revC_FF.spef``
      - parasitics at each corner that sign-off timed
-     - written by the run
-   * - ``LEVEL_MODE.sdc``
-     - constraints of each mode (func, shift, capture, bist, tap) written
-       against the final netlist, with the port budgets counted from the built
-       clock tree
-     - made from the mode's constraints and the final layout, which the run
-       read
-   * - ``LEVEL_scan_chains.txt``
+     - written by both runs, and equal between them
+   * - ``LEVEL_revC_g1125_MODE.sdc``, ``LEVEL_revC_g10625_MODE.sdc``
+     - constraints of each mode (func, shift, capture, bist, tap) and grade,
+       written against the final netlist, with the port budgets counted from
+       the built clock tree
+     - made from the mode's constraints and the final layout, which the
+       grade's run read, with the clocks at that grade's periods
+   * - ``LEVEL_revC_scan_chains.txt``
      - chain definitions (see the scan test description)
-     - traced from the final DEF, which the run read
-   * - ``LEVEL_spares.txt``
+     - traced from the final DEF, which the runs read
+   * - ``LEVEL_revC_spares.txt``
      - spare cells with group, master, place and orientation, each marked used
        or free
-     - checked on the final DEF, which the run read
-   * - ``egt_tile.lef``, ``egt_tile_ss.lib``, ``egt_tile_tt.lib``,
-       ``egt_tile_ff.lib``
+     - checked on the final DEF, which the runs read
+   * - ``egt_tile_revC.lef``, ``egt_tile_revC_ss.lib``,
+       ``egt_tile_revC_tt.lib``, ``egt_tile_revC_ff.lib``
      - the tile's abstract and timing views
-     - read by the top's run
+     - read by both of the top's runs
+   * - ``egt_top_revC_integration.rst``
+     - these notes
+     - must give IDCODE ``0x2E670001`` (``HANDOFF_IDCODE`` in ``handoff.mk``)
 
 The tile is built for the top's cluster slots: it must receive its clusters an
 even number of cycles apart, since its second candidate group uses each unit
 three cycles after the first. Its views do not carry that rule, and the tile's
 simulation model asserts it.
 
-Release 2.0's package holds revision C. Every file set in it is named with
-the revision and the grade, and its constraints are one SDC per mode and
-grade.
+``build/handoff/manifest.json`` gives the release, revision and IDCODE, and
+lists every file with its revision, grade (``1.125 GHz``, ``1.0625 GHz`` or
+``both``), size, SHA-256, source and the hash that sign-off saw. It also
+records the commit and whether the work tree was clean, the version line of
+every stage log, the sign-off and Python versions, and each run's folder,
+grade, period and verdict. Gathering fails, and writes no manifest, when a run
+is missing, not PASS or timed at another period than its grade's, when a file
+differs from the one that its runs read or wrote, when the two grades' runs
+wrote different netlists or parasitics, when a constraint set carries the
+other grade's period, or when the integration notes do not give
+``0x2E670001``.
 
-Release 1.4's package, gathered from release 1.4's commit by
-``make handoff-eco2`` in ``build/handoff_eco2/``, holds the ECO top
-(``egt_top_eco2``'s run) under the name ``egt_top`` with the same files,
-release 1.3's tile files byte-equal to release 1.3's package, and that
-release's integration notes as ``egt_top_integration.rst``. Its gathering fails unless
-the notes give the release's IDCODE, ``0x2E670001``.
+``make handoff-check`` checks a gathered package again against its manifest
+and the runs, with the revision and grade of every file. Any change to a
+packaged file fails it, for example
+``echo >> build/handoff/egt_top/egt_top_revC_g1125_func.sdc`` followed by
+``make handoff-check``. ``make handoff-tests`` (``tests/handoff/run.sh``) sees
+that check fail on a constraint set with one byte changed and on a manifest
+with the grades of the two func sets swapped, and gathering fail when the two
+grades' netlists differ. Figures that rest on the SRAMs' typical-only Liberty
+are estimates.
 
-``build/handoff/manifest.json`` lists every file with its size, SHA-256,
-source and the hash that sign-off saw, the commit and whether the work tree
-was clean, the version line of every stage log, the sign-off and Python
-versions, and each level's run folder and verdict. The target fails, and
-writes no manifest, when a run is missing or not PASS, or when a file differs
-from the one that its run read or wrote. ``make handoff-check`` checks a
-gathered package again against its manifest and the runs. Any change to a
-packaged file fails it, for example ``echo >> build/handoff/egt_top/egt_top_func.sdc``
-followed by ``make handoff-check``. Figures that rest on the SRAMs'
-typical-only Liberty are estimates.
+Release 1.4's package is gathered at release 1.4's commit (5e2fb8d) by
+``make handoff-eco2`` in ``build/handoff_eco2/``. It holds the ECO top
+(``egt_top_eco2``'s run) under the name ``egt_top``, release 1.3's tile files
+byte-equal to release 1.3's package, and that release's integration notes as
+``egt_top_integration.rst``. Its gathering fails unless the notes give
+``0x2E670001``.

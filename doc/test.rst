@@ -17,9 +17,9 @@ The chain definitions are traced from the final layouts that sign-off reads
 and are handed over with them (see the hand-off package in the integration
 notes):
 
-- ``egt_top/egt_top_scan_chains.txt``: the 36 chains of the block, with the
-  tiles' segments expanded in place.
-- ``egt_tile/egt_tile_scan_chains.txt``: the tile's nine segments, from
+- ``egt_top/egt_top_revC_scan_chains.txt``: the 36 chains of the block, with
+  the tiles' segments expanded in place.
+- ``egt_tile/egt_tile_revC_scan_chains.txt``: the tile's nine segments, from
   ``scan_in[s]`` to ``scan_out[s]`` of the tile.
 
 Each chain opens with a line ``chain K in scan_in[K] out scan_out[K] length N
@@ -139,10 +139,13 @@ Capture
 1. After the last shift edge, with the clocks low, set ``scan_en`` to 0 and
    wait one shift period (10 ns). Paths from ``scan_en`` are timed only at the
    shift period.
-2. Apply the capture pulses at speed: ``core_clk`` at 941 ps and ``axi_clk``
-   at 1,882 ps, with rising edges together on every other ``core_clk`` edge, as
-   in operation. The ``capture`` mode's constraints time every path between
-   consecutive edges of these clocks with test mode on and ``scan_en`` at 0.
+2. Apply the capture pulses at the speed of the part's grade: ``core_clk`` at
+   888 ps and ``axi_clk`` at 1,776 ps for the 1.125 GHz grade, or 941 ps and
+   1,882 ps for the 1.0625 GHz grade, with rising edges together on every
+   other ``core_clk`` edge, as in operation. The ``capture`` mode's
+   constraints time every path between consecutive edges of these clocks with
+   test mode on and ``scan_en`` at 0, and sign-off judges the one layout in
+   this mode at both grades.
 3. Stop the clocks low, set ``scan_en`` to 1, wait one shift period, and shift
    the captured state out while the next pattern goes in.
 

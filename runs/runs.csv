@@ -91,3 +91,12 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 29,2026-12-26,e7de9a5,egt_top_eco2,eco,27.2,0.0,9.4,,0,6036.8,metal-only ECO stage builds on release 1.3's final top (flow's figures): 12 spare gates in 4 groups; 27 nets routed again; 0 router markers; rdata_q[2] join +61.2/+116.2 ps; trials -122.3 and -21.8 ps at the D pin and 380 ps of slew before the join moved to the AO221 input and a BUFx24 repeater; sign-off --only logic and --only timing/layout/decks pass
 30,2026-12-26,484a88c,egt_top_eco2,signoff,29.3,0.0,9.2,,0,6036.8,whole run with --record; SIGNOFF PASS egt_top_eco2 (30 checks); cells added/removed/moved/resized 0; nets_rerouted 33; 121.95 mW; own checks of the ECO pass: flat +29.6 ps SS +9.2 ps FF skew 60.1/44.6 ps latest 402.3 ps; hold cells 4025; SLVT 8.2% top; chains as release 1.3; scan shift 2358 bits 0 wrong; BIST 5042 TAP cycles with IDCODE 0x2E670001; hand-off 31 files
 31,2026-12-26,5e2fb8d,egt_top_eco2,signoff,29.3,0.0,9.2,,0,6036.8,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 4319 s; SIGNOFF PASS egt_tile (27 checks) egt_top (29) egt_top_eco2 (30) with --release (lock not applicable: no lock folder beside the clone); hand-off 30 and 31 files; scan shift of both tops 2358 bits 0 wrong; own checks of both tops and spare tests pass; tile and release 1.3 top final DEF and GDS byte-equal to run 27; ECO top byte-equal to run 30; CI from a fresh clone of 5e2fb8d with an empty HOME 17 passed in 850 s
+32,2026-12-27,-,egt_tile,placed,32.1,0.0,15.9,,,4246.7,first placement at 888 ps with release 1.4's settings: 26420 cells; SLVT 20.3%; outline grown to 121.338 x 61.830 um; worst groups divider stage 8 / masked sums / weight scaling / seed middle within 2 ps
+32,2026-12-27,-,egt_tile,signoff,26.1,0.0,8.4,0,,,sign-off --only timing at 888 ps on the first routed tile: worst divider stage 9 to 10; flow stopped on clock slew 65.3 ps at TT at u_cluster.u_gate.u_icg/CLK
+32,2026-12-27,-,egt_top,placed,47.6,0.0,13.7,,,5194.7,first top placement at 888 ps: 29603 cells; SLVT 18.5%; worst lane out_data_q
+32,2026-12-27,-,egt_top,signoff,14.7,0.0,,16,,,sign-off --only timing at 888 ps on the first routed top: bus in +14.7 ps; bus middle +19.6 ps; hits +20.1 ps; lane SRAM read +24.1 ps; first global route 22 edges over; flow +12.3 ps
+33,2026-12-27,-,egt_tile,final,21.9,0.0,9.0,0,0,,tile tree: leaf span 25 um and 60 ps at every sink; clock slew 46.5 ps at TT
+34,2026-12-27,c6e65ee,egt_tile,signoff,34.0,0.0,,0,,,release 1.4's outline and pins at both levels (0 differences); sign-off --only timing at 888 ps
+34,2026-12-27,c6e65ee,egt_top,signoff,1.9,0.0,8.9,16,,,release 1.4's pins: sign-off --only timing at 888 ps; +1.9 ps at scan_lockup_14_52 into tile 5 scan_in (padded lockup leaf at 435 ps); flow +1.1 ps
+35,2026-12-27,a8663bb,egt_top,signoff,19.4,0.0,8.9,23,,,lockup leaves unpadded: sign-off --only timing +19.4 ps; own checks fail: flat skew 81.4 ps at SS and flat setup 14.7 ps under the 15 ps floor of release 1.1; 4891 hold cells
+36,2026-12-27,d61cc8e,egt_top,signoff,24.1,0.0,9.0,34,,,trunk allowance 31 ps: sign-off --only timing +24.1 ps; own checks pass: flat +26.4 ps (888) +58.2 ps (941) hold +9.0 ps skew 66.6/50.8 ps latest 387.5 ps; 4759 hold cells; first global route 41 edges over; 1 in the lower band
