@@ -150,9 +150,11 @@ Clock distribution
 
 The tile has one tree of its own, from its clock pin in the middle of its
 south edge, built by the tree builder with at most 25 ps of skew and 40 ps of
-slew at the registers, and no bound on the distance between its cells. The
-tile's registers sit 139.4 to 164.4 ps after its pin at SS (156.4 ps on
-average) and 83.1 to 105.7 ps at FF; the views stage writes these figures for
+slew at the registers, no bound on the distance between its cells, leaves of
+at most 25 um span and 60 ps at SS at every sink, clock gates included (from
+release 2.0, where one leaf had taken twelve clock gates over 36 um). The
+tile's registers sit 136.0 to 161.0 ps after its pin at SS (154.8 ps on
+average) and 82.8 to 105.0 ps at FF in release 2.0's placement; the views stage writes these figures for
 each corner beside the tile's Liberty view (``egt_tile_ss.clock``), and the
 top's tree reads them. Release 1.0 bounded the distance to 20 um, which made
 the tree ten levels deep (216 to 245 ps). Copies of the clock gates would take
@@ -176,8 +178,9 @@ The top has three parts, built in ``flow/cts_top.tcl``:
   trunk cell, whose net then carried the root's wire up the channel as well as
   both spine branches). Paths between a tile and the top's registers so share
   the trunk down the channel, and its derate is credited. Delay cells at the
-  root bring the registers to the tiles, whose routed trunk is allowed 40 ps
-  over its estimate at placement (release 1.1: 15 ps). The builder copies a clock gate
+  root bring the registers to the tiles, whose routed trunk and tile trees are
+  allowed 31 ps over their estimate at placement (release 2.0, as measured at
+  888 ps; release 1.3: 40 ps, release 1.1: 15 ps). The builder copies a clock gate
   beside each group of its registers, except where the registers lie within
   60 um (half perimeter), since every copy is clocked each cycle. Its cells
   stand at most 80 um apart, on its own rule of double spacing. After the
@@ -185,7 +188,9 @@ The top has three parts, built in ``flow/cts_top.tcl``:
   that feed clock gates are BUFx12, gates that drive tree cells are ICGx5, the
   leaves of lockup latches move beside leaves of registers, and a leaf or a
   gate whose registers come more than 12 ps before the tree's mean gets a delay
-  cell. Each SRAM's clock pin is then fed from the tree net nearby whose
+  cell. Leaves of lockup latches get none (from release 2.0): a latch closes
+  half a cycle after its chain's last register, and a padded one came last of
+  all clock pins and cut its half-cycle path into a tile to +1.9 ps at 888 ps. Each SRAM's clock pin is then fed from the tree net nearby whose
   arrival meets the mean arrival of the top's registers.
 - ``axi_clk``. It is ``core_clk`` divided outside the block, with aligned
   rising edges, so both are balanced as one group: the builder's ``axi_clk``
