@@ -33,6 +33,18 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def written_digest(path):
+    # a written file's content for comparing two runs; a SPEF's header names the time of its run
+    if not str(path).endswith(".spef"):
+        return sha256(path)
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for line in handle:
+            if not line.startswith(b"*DATE "):
+                digest.update(line)
+    return digest.hexdigest()
+
+
 def load_run(folder):
     report = pathlib.Path(folder) / "report.json"
     if not report.is_file():
@@ -170,11 +182,11 @@ def judged_hash(entry, reports):
             path = pathlib.Path(run, entry["written_as"])
             if not path.is_file():
                 return None, f"{path} is missing from the run folder"
-            digests[run] = sha256(path)
+            digests[run] = written_digest(path)
         if len(set(digests.values())) != 1:
             return None, (f"{' and '.join(digests)} wrote different {entry['written_as']}, "
                           "so one file cannot stand for both grades")
-        return digests[entry["judges"][0]], None
+        return sha256(pathlib.Path(entry["judges"][0], entry["written_as"])), None
     for name, run in entry["made_from"]:
         digest = recorded(reports[run], name)
         if digest is None:
@@ -415,7 +427,7 @@ def verify(folder):
         elif entry["basis"] == "written":
             for run in entry["judged_by"]:
                 written = pathlib.Path(run, entry["written_as"])
-                if written.is_file() and sha256(written) != digest:
+                if written.is_file() and written_digest(written) != written_digest(target):
                     faults.append(f"{name}: differs from {written} in the run folder")
         elif entry["basis"] == "derived":
             for source in entry.get("made_from", []):
