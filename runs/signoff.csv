@@ -2,37 +2,71 @@ name,figure,value
 egt_tile,bench_hits_per_cycle,8
 egt_tile,bench_latency_cycles,19
 egt_tile,bench_tags_per_cycle,4
-egt_tile,cell_area_um2,4327.48
+egt_tile,cell_area_um2,4427.9
 egt_tile,core_area_um2,7011.81
 egt_tile,die_area_um2,7399.76
 egt_tile,excepted_endpoints,0
 egt_tile,exceptions,5
-egt_tile,hold_slack_ns,0.007923
+egt_tile,hold_slack_ns,0.009222
 egt_tile,period_ns,0.941
-egt_tile,power_mw,4.06696
-egt_tile,setup_slack_ns,0.035417
-egt_tile,synth_cells,24630
+egt_tile,power_mw,4.27007
+egt_tile,setup_slack_ns,0.08697
+egt_tile,synth_cells,25320
 egt_tile,timed_endpoints,53900
-egt_tile,wire_length_um,141150
+egt_tile,wire_length_um,148892
+egt_tile_1125,bench_hits_per_cycle,8
+egt_tile_1125,bench_latency_cycles,19
+egt_tile_1125,bench_tags_per_cycle,4
+egt_tile_1125,cell_area_um2,4427.9
+egt_tile_1125,core_area_um2,7011.81
+egt_tile_1125,die_area_um2,7399.76
+egt_tile_1125,excepted_endpoints,0
+egt_tile_1125,exceptions,5
+egt_tile_1125,hold_slack_ns,0.009222
+egt_tile_1125,period_ns,0.888
+egt_tile_1125,power_mw,4.55971
+egt_tile_1125,setup_slack_ns,0.03397
+egt_tile_1125,synth_cells,25320
+egt_tile_1125,timed_endpoints,53900
+egt_tile_1125,wire_length_um,148892
 egt_top,bench_hits_per_cycle,8
 egt_top,bench_lane_off_hits_per_cycle,7
 egt_top,bench_lane_off_latency_cycles,19
 egt_top,bench_lane_off_tags_per_cycle,4
 egt_top,bench_latency_cycles,19
 egt_top,bench_tags_per_cycle,4
-egt_top,cell_area_um2,6036.76
+egt_top,cell_area_um2,6077.43
 egt_top,core_area_um2,96298.1
 egt_top,die_area_um2,101844
 egt_top,excepted_endpoints,3492
 egt_top,exceptions,18
-egt_top,hold_slack_ns,0.009191
+egt_top,hold_slack_ns,0.008981
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
-egt_top,power_mw,121.948
-egt_top,setup_slack_ns,0.029288
-egt_top,synth_cells,18431
-egt_top,timed_endpoints,94416
-egt_top,wire_length_um,708232
+egt_top,power_mw,122.471
+egt_top,setup_slack_ns,0.06014
+egt_top,synth_cells,18337
+egt_top,timed_endpoints,94471
+egt_top,wire_length_um,680473
+egt_top_1125,bench_hits_per_cycle,8
+egt_top_1125,bench_lane_off_hits_per_cycle,7
+egt_top_1125,bench_lane_off_latency_cycles,19
+egt_top_1125,bench_lane_off_tags_per_cycle,4
+egt_top_1125,bench_latency_cycles,19
+egt_top_1125,bench_tags_per_cycle,4
+egt_top_1125,cell_area_um2,6077.43
+egt_top_1125,core_area_um2,96298.1
+egt_top_1125,die_area_um2,101844
+egt_top_1125,excepted_endpoints,3492
+egt_top_1125,exceptions,18
+egt_top_1125,hold_slack_ns,0.008981
+egt_top_1125,max_delays_ns,52.664
+egt_top_1125,period_ns,0.888
+egt_top_1125,power_mw,129.983
+egt_top_1125,setup_slack_ns,0.024075
+egt_top_1125,synth_cells,18337
+egt_top_1125,timed_endpoints,94471
+egt_top_1125,wire_length_um,680473
 egt_top_eco1,bench_hits_per_cycle,8
 egt_top_eco1,bench_lane_off_hits_per_cycle,7
 egt_top_eco1,bench_lane_off_latency_cycles,19
