@@ -100,3 +100,8 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 34,2026-12-27,c6e65ee,egt_top,signoff,1.9,0.0,8.9,16,,,release 1.4's pins: sign-off --only timing at 888 ps; +1.9 ps at scan_lockup_14_52 into tile 5 scan_in (padded lockup leaf at 435 ps); flow +1.1 ps
 35,2026-12-27,a8663bb,egt_top,signoff,19.4,0.0,8.9,23,,,lockup leaves unpadded: sign-off --only timing +19.4 ps; own checks fail: flat skew 81.4 ps at SS and flat setup 14.7 ps under the 15 ps floor of release 1.1; 4891 hold cells
 36,2026-12-27,d61cc8e,egt_top,signoff,24.1,0.0,9.0,34,,,trunk allowance 31 ps: sign-off --only timing +24.1 ps; own checks pass: flat +26.4 ps (888) +58.2 ps (941) hold +9.0 ps skew 66.6/50.8 ps latest 387.5 ps; 4759 hold cells; first global route 41 edges over; 1 in the lower band
+37,2026-12-27,62a2cc5,egt_tile_1125,signoff,34.0,0.0,9.2,0,0,4427.9,whole run with --record at 888 ps; SIGNOFF PASS (27 checks); 4.560 mW; IR 0.31%; cells 25320 synthesized
+37,2026-12-27,62a2cc5,egt_top_1125,signoff,24.1,0.0,9.0,34,0,6077.4,whole run with --record at 888 ps; SIGNOFF PASS (29 checks); 129.98 mW with the bench at 0.888 ns; IR 1.17%; levels check on egt_tile_1125's run
+37,2026-12-27,62a2cc5,egt_tile,signoff,87.0,0.0,9.2,0,0,4427.9,whole run with --record at 941 ps on the same layout; SIGNOFF PASS (27 checks); 4.270 mW
+37,2026-12-27,62a2cc5,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,whole run with --record at 941 ps on the same layout; SIGNOFF PASS (29 checks); 122.47 mW; own checks pass: flat +26.4 ps (888) +58.2 ps (941) hold +9.0 ps skew 66.6/50.8 ps latest 387.5 ps; hold cells 4759/604; SLVT 19.7/8.4/18.1% (19.9/8.6/18.3% without spares); hand-off 41 files; scan shift 2358 bits 0 wrong; handoff and spare tests pass
+38,2026-12-27,62a2cc5,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 5210 s; SIGNOFF PASS egt_tile_1125 (27) egt_top_1125 (29) egt_tile (27) egt_top (29) with --release and record checks matching run 37 (lock not applicable: no lock folder beside the clone); final DEF GDS and netlist of both levels byte-equal to run 37; hand-off 41 files and its tests; scan shift 2358 bits 0 wrong; own checks and spare tests pass; CI from a fresh clone with an empty HOME 14 passed in 960 s
