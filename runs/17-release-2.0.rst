@@ -104,6 +104,18 @@ and ran the spare tests of both levels. Excerpts are in ``runs/reports``:
 CI from a fresh clone of commit 62a2cc5 with an empty ``HOME`` (``env -i``)
 passed its 14 steps in 960 s.
 
+Release 1.4 again
+-----------------
+
+Run 39 built release 1.4 from its own commit after the release run, in a
+fresh clone of 5e2fb8d with no lock folder beside it: ``make signoff
+SIGNOFF_OPTIONS=--release`` exited 0 in 5,399 s with SIGNOFF PASS
+``egt_tile`` (27 checks), ``egt_top`` (29) and ``egt_top_eco2`` (30), each
+with ``--release``, release 1.3's package (30 files) and release 1.4's (31
+files), scan shift of both tops (2,358 bits, 0 wrong), both sets of own
+checks and the spare tests. The final DEFs and GDS of all three layouts are
+byte-equal to release 1.4's release run (run 31).
+
 Not run or not met
 ------------------
 
