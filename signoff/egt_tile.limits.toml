@@ -6,7 +6,8 @@ kit = "asap7"
 cells = 50000
 
 [limits]
-# 3% at 1.25 times full load is 2.4% at the workload's power: 0.6% inside the tile, 1.8% at the top
+# 3% at 1.25 times full load is 2.4% at full load, the workload's power with every
+# lane and tile at full rate: 0.6% inside the tile, 1.8% at the top
 ir_drop_pct = 0.6
 
 [routing]

@@ -6,16 +6,20 @@ kit = "asap7"
 cells = 36000
 
 [limits]
-# 3% at 1.25 times full load is 2.4% at the workload's power: 1.8% at the top, 0.6% inside a tile
+# 3% at 1.25 times full load is 2.4% at full load, the workload's power with every
+# lane and tile at full rate: 1.8% at the top, 0.6% inside a tile
 ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power as the specification counts it
+# SRAM power: the kit's Liberty charges 1.345 pJ on each clock edge and 0.129 mW
+# of leakage, about 3.0 mW a macro at 941 ps and 3.2 mW at 888 ps, which covers the
+# specification's 3 mW for a 256x64 and exceeds its 2 mW for a 256x32, so nothing
+# is added to it
 [power]
-macro_mw = { fakeram_256x64 = 3.0, fakeram7_256x32 = 2.0 }
+macro_mw = { fakeram_256x64 = 0.0, fakeram7_256x32 = 0.0 }
 
 # core clock: 1.0625 GHz at speed, 100 MHz in scan shift
 [[timing.clock]]
