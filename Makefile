@@ -248,6 +248,7 @@ own-checks:
 	  $(call OWN_SPEF,$(TOP),SS) $(call OWN_SPEF,$(TOP),FF) --limit $(HOLD_BUFFERS_$(TOP)) || status=1; \
 	$(OWN_KIT) HOLD_REPORT=$(OWN)/hold_buffers_$(TILE).rpt tools/hold_buffers.sh $(BUILD)/$(TILE) $(TILE) \
 	  $(call OWN_SPEF,$(TILE),SS) $(call OWN_SPEF,$(TILE),FF) --limit $(HOLD_BUFFERS_$(TILE)) || status=1; \
+	WINDOW_BUILD=$(OWN)/window tests/window/run.sh || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_rtl/run.log rtl || status=1; \
 	tools/xcheck.sh $(OWN)/xcheck_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) || status=1; \
 	tools/xcheck.sh $(OWN)/bist_netlist/run.log $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist || status=1; \

@@ -37,6 +37,15 @@ report = "build/signoff/egt_tile_1125/report.json"
 # power from the workload with every lane and tile at full rate, the core clock at the grade's period
 [power]
 workload = "test=workload +period_ns=0.888"
+# full load: the bench's measured traffic, 3,000 core cycles in which every lane has a
+# hit in every cycle and every tile a cluster in every two cycles, from the cycle
+# starting at 4,324.228 ns to the one ending at 6,988.228 ns at 0.888 ns (the workload's
+# schedule: start-up, table load through AXI, 300 cycles of traffic, then the 3,000
+# measured), rounded inward to whole ns; the table load before it is left out, and
+# scripts/check_window.py (make own-checks) fails if a cycle of the window is not at
+# full rate
+from_ns = 4325.0
+to_ns = 6988.0
 
 # release 2.0: setup at SS in every mode at least 10 ps at 888 ps
 [[goal]]
