@@ -2,7 +2,8 @@
 # usage: BUILD=build tests/handoff/run.sh, from the project's root
 # a gathered hand-off package passes its check, and the check fails on a copy with one byte changed
 # and on a manifest with the grades of two constraint sets swapped; gathering again from copies of
-# the package's sign-off runs fails when the two grades' netlists differ. PACKAGE names another package
+# the package's sign-off runs fails when the two grades' netlists differ, and when a run failed a
+# check that no tool row of signoff/pending covers. PACKAGE names another package
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -121,8 +122,35 @@ while read -r run folder; do
 done < "$work/runs.txt"
 grep -v -F 0x2E670001 doc/integration.rst > "$work/integration.rst"
 expect fail "does not give the release's IDCODE" \
-  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0 --revision C \
+  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0.1 --revision C \
   --document "$work/integration.rst" --idcode 0x2E670001 "${originals[@]}"
+
+# gathered from the package's own runs, with one top run's report saying that its slack
+# check failed, which no tool row of signoff/pending covers
+spoilt=$work/spoilt_slack
+mkdir -p "$spoilt"
+args=()
+for ((index = 0; index < ${#originals[@]}; index += 2)); do
+  option=${originals[index]}
+  folder=${originals[index + 1]}
+  if [ "$option" = --top-run-1125 ]; then
+    mkdir -p "$spoilt/layout"
+    cp "$folder/report.json" "$spoilt/"
+    ln -s "$(cd "$folder" && pwd)/layout/final.v" "$spoilt/layout/final.v"
+    ln -s "$(cd "$folder" && pwd)/layout/final.pg.v" "$spoilt/layout/final.pg.v"
+    ln -s "$(cd "$folder" && pwd)/parasitics" "$spoilt/parasitics"
+    python3 -c 'import json, sys
+report = json.load(open(sys.argv[1]))
+report["verdict"] = "FAIL"
+report["checks"]["slack"]["status"] = "fail"
+json.dump(report, open(sys.argv[1], "w"))' "$spoilt/report.json"
+    folder=$spoilt
+  fi
+  args+=("$option" "$folder")
+done
+expect fail "the run says FAIL, not PASS \\(failed: slack\\)" \
+  "${handoff[@]}" --build "$build" --out "$work/spoilt_gathered" --release 2.0.1 --revision C \
+  --document doc/integration.rst --idcode 0x2E670001 "${args[@]}"
 
 if [ "$failures" -ne 0 ]; then
   echo "handoff tests FAIL: $failures"
