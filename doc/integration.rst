@@ -41,15 +41,27 @@ the clock uncertainty and the shift and ``tck`` periods are the same for both
      - 1882 ps
      - one SDC per mode and grade, named with the grade
      - ``egt_tile``, ``egt_top``
-     - recorded at release
+     - 139.05 mW
    * - 1.125 GHz
      - 888 ps
      - 1776 ps
      - one SDC per mode and grade, named with the grade
      - ``egt_tile_1125``, ``egt_top_1125``
-     - recorded at release
+     - 148.02 mW
 
 Both grades' configurations judge the same layout of each level.
+
+Block power is taken at full load, over the workload's 3,000 measured cycles,
+in which every lane has a hit in each cycle and every tile a cluster in every
+two cycles, at the typical corner (run 40 of release 2.0.1). Each tile draws
+9.17 mW at 941 ps and 9.80 mW at 888 ps. Each SRAM counts by its Liberty
+alone, about 3.0 mW at 941 ps and 3.2 mW at 888 ps. The SRAMs' views are
+typical-only, so the power figures are estimates. Static IR drop at that
+power is 1.05% (941 ps) and 1.12% (888 ps) at the top against 1.8%, and
+0.36% and 0.38% inside a tile against 0.6%. Over the whole workload, table
+load included, the block draws less (implementation document, section Power
+at full load). Figures of releases 1.0 to 2.0 counted each SRAM twice and
+averaged the whole workload, so they are not comparable.
 
 Bring-up sequence
 -----------------
