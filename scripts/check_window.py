@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Power window check: every core cycle inside a configuration's [power] window must be
-at full rate, with a hit on every lane in every cycle and a cluster into every tile in
-every two cycles.
-
-It reads the workload's simulation at the configuration's period, as traced by
-tests/window/monitor.sv (one WINDOW line for each rising edge of core_clk), and the
-configuration's [power] workload, from_ns and to_ns. A cycle is the interval from one
-rising edge to the next; it is in the window when it overlaps [from_ns, to_ns]. The check
-fails on a cycle that is not at full rate, on a window that is missing, empty or outside
-the trace, on a trace of another period, and on any line it cannot read.
-"""
 import argparse
 import re
 import sys
@@ -73,6 +62,7 @@ def read_trace(path, period):
     return cycles
 
 
+# a cycle runs from one rising edge to the next, and is in the window when it overlaps it
 def check(config, trace_dir, window=None):
     period, from_ns, to_ns = read_power(config)
     if window is not None:
@@ -115,7 +105,7 @@ def check(config, trace_dir, window=None):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="every cycle of a power window at full rate")
     parser.add_argument("--trace-dir", required=True)
     parser.add_argument("--config", nargs="+", required=True)
     parser.add_argument("--from-ns", type=float)

@@ -1,8 +1,4 @@
-// Full-rate monitor for the power window: bound into the bench, it prints one line for
-// each rising edge of core_clk with the simulation time in ns, the hit valids of the
-// eight lanes at the top's ports, the cluster valids into the eight tiles inside the
-// top, and whether the bench is in its measured traffic. scripts/check_window.py
-// reads these lines.
+// one line a core cycle for scripts/check_window.py
 module window_monitor #(
   parameter int TILES = 8
 ) (
