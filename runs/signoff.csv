@@ -9,7 +9,7 @@ egt_tile,excepted_endpoints,0
 egt_tile,exceptions,5
 egt_tile,hold_slack_ns,0.009222
 egt_tile,period_ns,0.941
-egt_tile,power_mw,4.27007
+egt_tile,power_mw,9.16684
 egt_tile,setup_slack_ns,0.08697
 egt_tile,synth_cells,25320
 egt_tile,timed_endpoints,53900
@@ -24,7 +24,7 @@ egt_tile_1125,excepted_endpoints,0
 egt_tile_1125,exceptions,5
 egt_tile_1125,hold_slack_ns,0.009222
 egt_tile_1125,period_ns,0.888
-egt_tile_1125,power_mw,4.55971
+egt_tile_1125,power_mw,9.80306
 egt_tile_1125,setup_slack_ns,0.03397
 egt_tile_1125,synth_cells,25320
 egt_tile_1125,timed_endpoints,53900
@@ -43,7 +43,6 @@ egt_top,exceptions,18
 egt_top,hold_slack_ns,0.008981
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
-egt_top,power_mw,122.471
 egt_top,setup_slack_ns,0.06014
 egt_top,synth_cells,18337
 egt_top,timed_endpoints,94471
@@ -62,7 +61,6 @@ egt_top_1125,exceptions,18
 egt_top_1125,hold_slack_ns,0.008981
 egt_top_1125,max_delays_ns,52.664
 egt_top_1125,period_ns,0.888
-egt_top_1125,power_mw,129.983
 egt_top_1125,setup_slack_ns,0.024075
 egt_top_1125,synth_cells,18337
 egt_top_1125,timed_endpoints,94471
