@@ -567,3 +567,97 @@ first failed with the bench at 0.941 ns against the func mode's 0.888 ns, so
 the 1.125 GHz configurations run the workload as ``test=workload
 +period_ns=0.888``. Sign-off's window for the port registers, 5% of the
 period, is 44.4 ps at 888 ps in the runs of the 1.125 GHz grade.
+
+Review of the power count (release 2.0.1)
+-----------------------------------------
+
+Rows P1 to P3 come from the review of the power recovery plan, read on
+revision C's RTL, the locked bench's workload, the kit's SRAM Liberty and
+sign-off's power check. The review found that the figure the recovery set out
+to reduce was not the block's power at full load. Release 2.0.1 therefore
+counts power as requirement 7 asks, on revision C's unchanged layouts, and
+breaks it down. Release 2.1 recovers power against a target set from that
+breakdown. The runs of release 2.0.1 are numbered 40 (the sign-off runs of
+the four configurations with ``--record``, the tops' stand-in power runs and
+the whole-run power runs, all in the project's checkout) and 41 (the release
+run from a fresh clone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The kit's Liberty of both SRAMs charges 1.345 pJ on each rising and
+       each falling clock edge and 0.129 mW of leakage, and every collar
+       clocks its macro from ``core_clk`` in every cycle, so one macro draws
+       2 x 1.345 pJ / 0.888 ns + 0.129 mW = 3.16 mW at 888 ps. The limits up
+       to release 2.0 added the specification's 3 mW and 2 mW (3.18 and
+       2.12 mW at 888 ps) to each instance, so each SRAM was counted about
+       twice. Release 2.0's 129.98 mW held about 71.8 mW of SRAM, not 33.92.
+     - high
+     - The locked limits add 0 mW to each SRAM, which the Liberty alone counts
+       (2.99 mW at 941 ps and 3.16 mW at 888 ps, meeting the specification's
+       3 mW for a 256x64 and exceeding its 2 mW for a 256x32 by about 1 mW).
+       Sign-off refuses an entry of 0 ("fakeram_256x64 must be a macro of the
+       layout, with a power above zero"), so both tops list ``power`` and
+       ``ir`` under tool rows of ``signoff/pending``, and sign-off's own power
+       and IR checks run on a copy of each top configuration whose limits
+       leave the entry out (``make power-standin``).
+     - run record 18: one 256x64 and one 256x32 instance from sign-off's
+       per-instance power at both grades (a 256x64 and a 256x32 draw 3.24
+       and 3.19 mW at 888 ps, 3.06 and 3.02 mW at 941 ps, each above its
+       Liberty figure of 3.16 and 2.99 mW); the
+       stand-in runs 40 and 41; ``scripts/check_standin.py``, seen to fail
+       on a run whose power check stopped
+   * - P2
+     - The workload loads 144 calibration words and 64 table words through
+       AXI before its traffic, about 4,350 core cycles against 3,300 cycles
+       of traffic, and ``[power]`` had no window, so only about 42% of the
+       averaged run was at full rate. The static IR check ran at that average,
+       while requirement 7 sets its limit at full-load power with every lane
+       and tile at full rate.
+     - high
+     - Each configuration's power window covers the bench's 3,000 measured
+       cycles at its grade's period (4,325 to 6,988 ns at 888 ps, 4,577 to
+       7,399 ns at 941 ps), from the workload's schedule traced on the RTL
+       and rounded inward to whole nanoseconds. ``scripts/check_window.py``
+       fails when a cycle of a window lacks a hit on a lane or a tile goes
+       two cycles without a cluster.
+     - the window check in ``make own-checks`` (all four windows pass, and a
+       window from 100 ns, which holds the table load, fails); the sign-off
+       runs 40 and the release run 41, whose power notes say "activity is
+       counted from 4325 to 6988 ns"
+   * - P3
+     - Every tile data register is behind its enable gate, and the shared
+       units' gates open in every traffic cycle because two clusters
+       alternate. At the top the lanes, cluster ports, table access and tag
+       streams are gated. The levers first planned (gates on the remaining
+       holding registers, SLVT leakage, the grade's sizing in the tiles) add
+       up to under 3 mW against a target of 6.5 mW, with no estimate for the
+       clock trees, hold cells or bus repeaters.
+     - medium
+     - Release 2.1's target is set after release 2.0.1's breakdown, from
+       each lever's estimated reach on its line.
+     - ``make power-report`` (run 40) and the lever estimates in the
+       implementation document (section Power at full load)
+
+The review also made smaller points. A 5% cut from 129.98 mW is 123.48 mW,
+so the earlier bound of 123.5 mW was rounded to the unsafe side; no power
+target stands until release 2.1 sets one from the breakdown. The global-route
+bar keeps none in the spine's lower band (row C4), which revision C misses by
+one edge. TAP registers run at 40 ns, and some load on the falling edge of
+``tck``. The wrapper's gate latches its enable at the rising edge and would
+delay them by one TCK cycle against IEEE 1149.1, so they stay ungated. An
+enable that becomes a clock gate loses the register's synchronous reset
+unless the reset also opens the gate (``lane_enable_q`` through
+``axi_rst_n``, ``vertex_q`` and the BIST ``done_q`` through a core reset).
+About 1,150 hold cells sit on the bus inputs, four a bit, and toggle in every
+cycle. They also carry the top's worst hold (+9.0 ps at ``u_bus.west_q[119]``),
+so removing them needs the west registers' clock moved. These points are
+release 2.1's, and the lever estimates in the implementation document carry
+them as risks.

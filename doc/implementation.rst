@@ -132,18 +132,24 @@ SRAMs' M4 pins join the spine's M5 straps.
    * - top
      - 1.8%
      - 0.77%, at the 256x32 SRAM pins
-     - 1.41% (9.85 mV) at 110.98 mW, at the SRAM pins of cluster table 3
-     - 08
+     - 1.12% (7.86 mV) at 148.02 mW and 888 ps, 1.05% (7.36 mV) at
+       139.05 mW and 941 ps, at full load
+     - 40
    * - tile
      - 0.6%
      - 0.13%
-     - 0.27% (1.89 mV) at 2.90 mW
-     - 09
+     - 0.38% (2.67 mV) at 9.80 mW and 888 ps, 0.36% (2.52 mV) at 9.17 mW
+       and 941 ps, at full load
+     - 40
 
 The early runs rest on the estimated currents of the power grid document. The
-sign-off figures rest on the workload's activity at the typical corner, on the
-SRAMs' typical-only Liberty and on the power that the specification counts for
-each SRAM (3 mW for a 256x64, 2 mW for a 256x32), so they are estimates too.
+sign-off figures rest on the workload's activity at full load at the typical
+corner (section Power at full load) and on the SRAMs' typical-only Liberty,
+which counts each SRAM alone, so they are estimates too. The top's figures
+come from sign-off's IR check on the stand-in configuration (tool rows in
+``signoff/pending``). Releases up to 2.0 judged drop at the whole workload's
+average power with each SRAM counted twice (1.17% at the top in release 2.0's
+run 37).
 
 Clock distribution
 ------------------
@@ -607,7 +613,8 @@ the cells by kind and the slack of the touched paths before and after.
    * - hold at FF, sign-off
      - +8.7 ps
      - +8.7 ps
-   * - block power on the workload
+   * - block power on the whole workload, each SRAM counted twice (the count
+       up to release 2.0)
      - 122.51 mW
      - 122.585 mW
    * - placed cells at the top
@@ -821,7 +828,8 @@ Closure plan
        at 888 ps, with its activity per cycle at the grade's clock, must keep
        the static IR drop within 0.6% in the tile and 1.8% at the top. The
        power of the same layout at 941 ps is recorded beside release 1.4's
-       121.95 mW.
+       121.95 mW. Release 2.0.1 replaced this count: each SRAM by its Liberty
+       alone, at full load (section Power at full load).
    * - constraints
      - One set of five mode files for each level, with the core and AXI
        periods given by the grade. The sign-off configurations set them for
@@ -949,6 +957,195 @@ Closure history
        122.60 mW: gate copies added 1.45 mW of clock power at the top
      - copies only of gates whose registers spread over 60 um, BUFx12 ahead
        of gates, leakage recovery at the ECO stage (13,630 logic cells to RVT)
+
+Power at full load
+------------------
+
+Sign-off takes power over the workload's 3,000 measured cycles, in which every
+lane has a hit in each cycle and every tile a cluster in every two cycles
+(4,325 to 6,988 ns at 888 ps, 4,577 to 7,399 ns at 941 ps), at the typical
+corner. Each SRAM counts by its Liberty alone: 2 x 1.345 pJ a cycle and
+0.129 mW of leakage, 3.16 mW at 888 ps and 2.99 mW at 941 ps. The locked
+limits write that count as an SRAM entry of 0 mW, which sign-off refuses, so
+the tops' figures come from sign-off's power and IR checks on a copy of each
+top configuration whose limits leave the entry out (``make power-standin``,
+tool rows in ``signoff/pending``). ``make power-report`` breaks the figures
+down from sign-off's per-instance power. A cell that has no unit in its name
+(repair buffers, cells named by synthesis) joins the nearest unit that it
+drives, or else the nearest unit that drives it. All figures below come from
+run 40 on release 2.0's layouts, and the SRAM views are typical-only, so they
+are estimates.
+
+.. list-table:: Block power by level, mW
+   :header-rows: 1
+
+   * - level
+     - 888 ps, full load
+     - 888 ps, whole run
+     - 941 ps, full load
+     - 941 ps, whole run
+   * - block
+     - 148.02
+     - 96.06
+     - 139.05
+     - 90.47
+   * - the top's own cells
+     - 30.72
+     - 21.28
+     - 28.94
+     - 20.08
+   * - twelve SRAMs
+     - 38.88
+     - 38.31
+     - 36.77
+     - 36.24
+   * - eight tiles
+     - 78.42
+     - 36.48
+     - 73.34
+     - 34.16
+   * - one tile
+     - 9.80
+     - 4.56
+     - 9.17
+     - 4.27
+
+The whole run includes the start-up and the table load through AXI, during
+which the tiles and lanes are idle, so the tiles draw 2.15 times as much at
+full load as over the whole run. The SRAMs and the bus draw nearly the same in
+both, since every collar clocks its macro in every cycle and the bench drives
+the bus throughout. At 888 ps the top's own cells split into clock 6.06 mW,
+sequential 8.69 mW and combinational 15.97 mW, and a tile's into 2.07, 4.55
+and 3.19 mW. Leakage at the typical corner is 1.63 mW at the top (SRAMs
+included) and 0.10 mW in a tile.
+
+.. list-table:: Units at 888 ps and full load, mW (largest first)
+   :header-rows: 1
+
+   * - top unit
+     - mW
+     - tile unit
+     - mW
+   * - eight tiles
+     - 78.42
+     - clock tree
+     - 1.84
+   * - twelve SRAMs (256x64 3.24, 256x32 3.19 each)
+     - 38.88
+     - window
+     - 1.61
+   * - bus
+     - 8.99
+     - merge
+     - 1.40
+   * - lanes
+     - 7.59
+     - seed
+     - 1.24
+   * - clock tree
+     - 5.04
+     - divider
+     - 1.02
+   * - tag streams
+     - 4.71
+     - compare
+     - 1.02
+   * - cluster ports
+     - 2.64
+     - weighting
+     - 0.76
+   * - clock gate copies
+     - 0.68
+     - input and pass registers
+     - 0.69
+   * - hold cells
+     - 0.44
+     - choice
+     - 0.19
+   * - table access, scan lockups, AXI, control, BIST, TAP
+     - 0.62
+     - hold cells
+     - 0.03
+
+The spare cells draw nothing, and 50 cells of the top (9 uW) reach no unit.
+The full tables of both grades stand in run record 18.
+
+Levers for release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lever below is given with the figure of its line at 888 ps and full load,
+for the top and for all eight tiles together, and with an estimate of its
+reach. The estimates are not measured, and together they come to about
+4.6 to 9.0 mW of the block's 148.02 mW (3% to 6%). Release 2.1 sets its target
+from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 14 46
+
+   * - lever
+     - line (mW)
+     - reach (mW)
+     - basis and risk
+   * - clock network
+     - top buffers 5.04 (232 BUFx12, 359 BUFx8, 204 BUFx4, 8 BUFx16f, all
+       SLVT), gate copies 0.68; tile buffers 8 x 1.84
+     - 1.5 to 3.4
+     - buffer internal power is 2.41 mW at the top and 8 x 0.82 mW in the
+       tiles, and only that part falls with smaller or fewer buffers. One
+       drive step less at the leaves, at the measured internal power of each
+       size (about 4.9, 2.0 and 0.7 uW a buffer for x12, x8 and x4), reaches
+       about 0.7 mW at the top and up to 8 x 0.29 mW in the tiles. Merging
+       gate copies saves at most their internal 0.39 mW. Risk: leaf slew
+       (60 ps in the tile) and the flat skew bar of 75 ps, which the trunk
+       allowance already sets
+   * - registers clocked while they hold
+     - top 1.02 (2,047 flops whose output does not toggle in the window:
+       cluster ports 0.35, lanes 0.24, tag streams 0.15, AXI 0.12, control
+       0.05, BIST 0.05, table access 0.05); tiles 8 x 0.36
+     - 0.7 to 1.0
+     - the AXI, control, BIST and table-access registers at the top
+       (0.27 mW) and the holding registers of the lanes and cluster ports
+       (0.59 mW, not yet traced to single registers) can take a gate, which
+       itself draws about a fifth of what it saves. The tiles' holding flops are single bits of registers
+       whose gate opens in every traffic cycle (review row P3), so they give
+       little. Risks: TAP registers stay ungated (IEEE 1149.1, 2 uW); a gate
+       must also open for the register's synchronous reset (``lane_enable_q``
+       through ``axi_rst_n``, ``vertex_q`` and the BIST ``done_q`` through a
+       core reset)
+   * - hold cells on nets that toggle in every cycle
+     - top 0.44 (bus 1,037 cells 0.19, lanes 787 cells 0.12, cluster ports
+       992 cells 0.09, tag streams 0.04); tiles 8 x 0.03
+     - 0.2 to 0.4
+     - the bus input hold cells go only if the west registers' clock moves
+       earlier, and they carry the top's worst hold (+9.0 ps at
+       ``u_bus.west_q[119]``); the others follow the macro and lockup clocks
+   * - SLVT leakage
+     - top 0.07 (3,101 cells), tiles 8 x 0.09 (5,500 cells each)
+     - 0.2 to 0.5
+     - typical-corner leakage of SLVT cells, of which LVT keeps about a
+       third; most tile SLVT cells sit on the divider and weight paths that
+       hold +34 ps at 888 ps
+   * - cells upsized beyond their paths' need
+     - logic cells of drive 4 or more: top 7.29, tiles 8 x 0.51; repair
+       buffers: top 11.26, tiles 8 x 0.92
+     - 1.0 to 1.7
+     - 10% to 15% of the drive-4 line by downsizing where slack exceeds
+       20 ps, as repair's power recovery does; the setup margin of +10 ps at
+       888 ps limits it
+   * - bus repeaters
+     - bus 8.99: registers 2.04, repeaters and repair buffers 6.95 (3,107
+       cells)
+     - 1.0 to 2.0
+     - 15% to 30% of the repeaters' power by smaller repeaters at a longer
+       spacing within the stages' slack (+24.1 and +30.1 ps at 888 ps); the
+       wires' switching power stays
+   * - SRAM clock gates
+     - SRAMs 38.88
+     - 0
+     - every lane SRAM is read on every hit and every table in every cycle at
+       full load; the SRAMs draw 38.31 mW over the whole run too, so a gate
+       saves only idle power, which the requirements do not judge
 
 Known risks
 -----------

@@ -123,3 +123,19 @@ the estimated power. With three times the estimate the run reports 2.30% at the
 grid only through the spine's M5 straps. About 0.4% of their drop is local to
 the macro, so denser M5 straps over the SRAMs are the first change if the
 workload's measured power grows.
+
+At full load
+------------
+
+Sign-off's power and IR checks at full load (run 40, section Power at full
+load of the implementation document) put the block at 148.02 mW at 888 ps and
+139.05 mW at 941 ps, about 1.6 times the estimate above. A tile draws 9.80 mW
+at 888 ps against the estimated 6.3 mW, the twelve SRAMs 38.88 mW against
+32 mW, and the spine's cells 30.72 mW against 7.7 mW. Static drop at that
+power is 1.12% at the top and 0.38% inside a tile at 888 ps (1.05% and 0.36%
+at 941 ps), within the 1.8% and 0.6% shares. The worst points have moved from
+the SRAM pins to the spine's cells (a slew repair buffer at 288, 81 um on VDD
+and a leaf clock buffer at 28, 80 um on VSS), since the
+SRAMs now draw their Liberty's 3.2 mW each and the tiles twice their
+whole-run average. Drop is linear in current, so the top holds about 1.6
+times the full-load power at 888 ps before its share runs out.

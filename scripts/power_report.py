@@ -244,7 +244,7 @@ def level_table(label, run, outputs, rules, tile_run=None):
     unplaced_mw = sum(rows[name][4] for name in unplaced if name in rows)
     return {"figures": figures, "tile_mw": tile_mw, "window": window, "verdict": verdict, "units": dict(by_unit),
             "rows": rows, "units_of": units, "owners": owners, "unplaced": len(unplaced), "unplaced_mw": unplaced_mw, "sum": summed,
-            "tile_added": tile_added}
+            "tile_added": tile_added, "folder": str(run)}
 
 
 def main():
@@ -282,7 +282,8 @@ def share(part, whole):
 
 def write_tables(tables, out):
     grades = sorted({name for name, _ in tables})
-    lines = []
+    lines = ["Power breakdown written by scripts/power_report.py (make power-report) from sign-off's power",
+             "figures and per-instance power of the runs named below.", ""]
     with open(out / "power_units.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
         writer.writerow(["grade", "scope", "level", "unit", "cells", "internal_mw", "switching_mw", "leakage_mw",
@@ -296,7 +297,9 @@ def write_tables(tables, out):
         whole_tile, whole_top = tables[(name, "whole")]
         block = window_top["figures"]["power_mw"]
         lines += [f"Grade {name}", "-" * (6 + len(name)), "",
-                  f"Full load: {window_top['window']}. Whole run: {whole_top['window']}.", ""]
+                  f"Full load: {window_top['window']}. Whole run: {whole_top['window']}.", "",
+                  f"Runs: full load {window_tile['folder']} and {window_top['folder']}; "
+                  f"whole run {whole_tile['folder']} and {whole_top['folder']}.", ""]
         for label, table in (("full load", window_top), ("whole run", whole_top)):
             if table["tile_added"]:
                 lines += [f"The top's {label} counts its tiles by the tile's own run of that scope "
