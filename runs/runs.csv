@@ -106,3 +106,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 37,2026-12-27,62a2cc5,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,whole run with --record at 941 ps on the same layout; SIGNOFF PASS (29 checks); 122.47 mW; own checks pass: flat +26.4 ps (888) +58.2 ps (941) hold +9.0 ps skew 66.6/50.8 ps latest 387.5 ps; hold cells 4759/604; SLVT 19.7/8.4/18.1% (19.9/8.6/18.3% without spares); hand-off 41 files; scan shift 2358 bits 0 wrong; handoff and spare tests pass
 38,2026-12-27,62a2cc5,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 5210 s; SIGNOFF PASS egt_tile_1125 (27) egt_top_1125 (29) egt_tile (27) egt_top (29) with --release and record checks matching run 37 (lock not applicable: no lock folder beside the clone); final DEF GDS and netlist of both levels byte-equal to run 37; hand-off 41 files and its tests; scan shift 2358 bits 0 wrong; own checks and spare tests pass; CI from a fresh clone with an empty HOME 14 passed in 960 s
 39,2026-12-27,5e2fb8d,egt_top_eco2,signoff,29.3,0.0,9.2,,0,6036.8,release 1.4 built again after release 2.0: make signoff SIGNOFF_OPTIONS=--release from a fresh clone of 5e2fb8d with no lock folder beside it; exit 0 in 5399 s; SIGNOFF PASS egt_tile egt_top egt_top_eco2 with --release; both hand-off packages (30 and 31 files); scan shift; own checks of both tops and spare tests pass; final DEFs and GDS of all three byte-equal to run 31
+40,2026-12-27,947af0e,egt_tile_1125,signoff,34.0,0.0,9.2,0,0,4427.9,release 2.0's layout again; whole run with --record and the power window 4325-6988 ns; SIGNOFF PASS (27 checks); 9.80 mW at full load (4.56 mW over the whole run); IR 0.38%
+40,2026-12-27,947af0e,egt_top_1125,signoff,24.1,0.0,9.0,34,0,6077.4,release 2.0's layout again; whole run with --record; 27 passed and power and ir stopped on the locked SRAM entry of 0 mW (tool rows); with --release FAIL on power and ir alone (28 passed); stand-in: 148.02 mW at full load (96.06 mW over the whole run) and IR 1.12%
+40,2026-12-27,947af0e,egt_tile,signoff,87.0,0.0,9.2,0,0,4427.9,release 2.0's layout again; whole run with --record and the power window 4577-7399 ns; SIGNOFF PASS (27 checks); 9.17 mW at full load (4.27 mW over the whole run); IR 0.36%
+40,2026-12-27,947af0e,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0's layout again; whole run with --record; SIGNOFF OPEN on the tool rows power and ir (27 passed); stand-in: 139.05 mW at full load (90.47 mW over the whole run) and IR 1.05%
