@@ -166,7 +166,7 @@ The spare tests passed. Excerpts are in ``runs/reports``
 
 CI from a fresh clone of 303b174 (the same build inputs) with an empty
 ``HOME`` passed its 14 steps in 1,144 s, while the release run shared the
-machine.
+machine, and from a fresh clone of 138ad5f, after the records, in 794 s.
 
 Not run or not met
 ------------------
