@@ -110,7 +110,10 @@ instance                           macro            Liberty    888 ps     941 ps
 ================================== ================ ========== ========== ==========
 
 Both lie above the Liberty figure by their output pins' switching, so no SRAM
-is counted below it.
+is counted below it. Sign-off's macro figure of the stand-in runs
+(``macro_power_mw``) is 117.30 mW at 888 ps and 110.10 mW at 941 ps: the
+twelve SRAMs' 38.88 and 36.77 mW and the eight tiles at 9.803 and 9.167 mW
+each, with nothing added to either.
 
 Breakdown
 ---------
