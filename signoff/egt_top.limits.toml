@@ -17,9 +17,8 @@ top_supply_layer = "M9"
 # SRAM power: the kit's Liberty charges 1.345 pJ on each clock edge and 0.129 mW
 # of leakage, about 3.0 mW a macro at 941 ps and 3.2 mW at 888 ps, which covers the
 # specification's 3 mW for a 256x64 and exceeds its 2 mW for a 256x32, so nothing
-# is added to it
-[power]
-macro_mw = { fakeram_256x64 = 0.0, fakeram7_256x32 = 0.0 }
+# is added to it: power has no macro_mw entry, and each SRAM counts by its
+# Liberty alone (an entry of 0.0 is refused by sign-off)
 
 # core clock: 1.0625 GHz at speed, 100 MHz in scan shift
 [[timing.clock]]
