@@ -192,10 +192,9 @@ ci:
 	scripts/ci.sh
 
 # every level to GDS, sign-off of each grade's tile and then its top on the same layouts,
-# the tops' power stand-in, the hand-off package, scan shift, the project's own checks and
-# the spare tests; SIGNOFF_OPTIONS=--release holds each run to the release bars. Every step
-# runs, so that a run left open by a tool row of signoff/pending stops nothing after it, and
-# the target fails at the end if any step failed
+# the hand-off package, scan shift, the project's own checks and the spare tests;
+# SIGNOFF_OPTIONS=--release holds each run to the release bars. Every step runs, so that a
+# failed sign-off run stops nothing after it, and the target fails at the end if any step failed
 SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) $(TILE)-final $(TOP)-final
@@ -203,7 +202,6 @@ signoff:
 	for config in $(TILE)_1125 $(TOP)_1125 $(TILE) $(TOP); do \
 	  signoff run signoff/$$config.toml $(SIGNOFF_OPTIONS) || { status=1; failed="$$failed $$config"; }; \
 	done; \
-	$(MAKE) power-standin || { status=1; failed="$$failed power-standin"; }; \
 	$(MAKE) handoff handoff-tests || { status=1; failed="$$failed handoff"; }; \
 	tests/scan/run.sh final || { status=1; failed="$$failed scan"; }; \
 	$(MAKE) own-checks OWN_SIM_TOP=$(call OWN_FINAL,$(TOP)) OWN_SIM_TILE=$(call OWN_FINAL,$(TILE)) \
@@ -262,48 +260,40 @@ own-checks:
 	  $(OWN_SIM_TOP) $(OWN_SIM_TILE) +bist '+stuck_ram=$(BIST_STUCK_RAM)' || status=1; \
 	[ $$status -eq 0 ] && echo "own checks PASS" || { echo "own checks FAIL"; exit 1; }
 
-# sign-off's power and IR checks of each top on a copy of its configuration whose limits
-# leave out the SRAMs' power.macro_mw entry of 0.0, which sign-off refuses (signoff/pending);
-# the SRAMs then count by their Liberty alone, as that entry means. A run is repeated when
-# its configuration or a layout changes
-STANDIN := $(BUILD)/power_standin
+# power over the whole workload: one power run of each configuration on a copy whose window
+# is taken out (scripts/whole_run_configs.py), repeated when a configuration, its limits or a
+# layout changes
 POWER := $(BUILD)/power_report
 POWER_LAYOUTS := $(BUILD)/$(TILE)/final.gds $(BUILD)/$(TILE)/final.v $(BUILD)/$(TOP)/final.gds $(BUILD)/$(TOP)/final.v
-# configuration, folder, checks, options of scripts/power_configs.py
-power_run = mkdir -p $(2)/configs; \
-  python3 scripts/power_configs.py signoff/$(1).toml --out $(2)/configs $(4) > /dev/null; \
-  digest=$$(cat $(2)/configs/$(1).toml $(2)/configs/$(1).limits.toml $(POWER_LAYOUTS) $(5) | sha256sum); \
+# configuration, folder, options of scripts/whole_run_configs.py, further inputs
+whole_run = mkdir -p $(2)/configs; \
+  python3 scripts/whole_run_configs.py signoff/$(1).toml --out $(2)/configs $(3) > /dev/null; \
+  digest=$$(cat $(2)/configs/$(1).toml $(sort $(wildcard signoff/*.toml)) $(POWER_LAYOUTS) $(4) | sha256sum); \
   if [ -f $(2)/$(1)/report.json ] && [ "$$(cat $(2)/$(1).digest 2>/dev/null)" = "$$digest" ]; then \
-    echo "$(1): power run in $(2) up to date"; \
+    echo "$(1): whole-run power in $(2) up to date"; \
   else \
-    echo "$(1): power run in $(2)"; rm -f $(2)/$(1).digest; \
-    signoff run $(2)/configs/$(1).toml --only $(3) --out $(2)/$(1) > $(2)/$(1).log 2>&1 \
+    echo "$(1): whole-run power in $(2)"; rm -f $(2)/$(1).digest; \
+    signoff run $(2)/configs/$(1).toml --only power --out $(2)/$(1) > $(2)/$(1).log 2>&1 \
       || { tail -n 20 $(2)/$(1).log; exit 1; }; \
     echo "$$digest" > $(2)/$(1).digest; \
   fi
 
-.PHONY: power-standin power-whole power-report power-report-tests
-STANDIN_CONFIGS ?= $(TOP)_1125 $(TOP)
-power-standin:
-	@$(foreach config,$(STANDIN_CONFIGS),$(call power_run,$(config),$(STANDIN),power$(comma)ir,,\
-	  $(BUILD)/signoff/$(subst $(TOP),$(TILE),$(config))/report.json);)
-	python3 scripts/check_standin.py $(foreach config,$(STANDIN_CONFIGS),$(STANDIN)/$(config))
-
-# power breakdown at full load and over the whole workload: the tiles' sign-off runs, the
-# tops' stand-in runs, and one power run of each configuration with its window taken out,
-# whose tops count their tiles by the whole-run tile of the same grade
+.PHONY: power-whole power-report power-report-tests
+# the breakdown at full load reads the four sign-off runs; over the whole workload, one power
+# run of each configuration with its window taken out, whose tops count their tiles by the
+# whole-run tile of the same grade
 POWER_WHOLE = $(POWER)/whole/$(1)
 power-whole:
-	@$(foreach config,$(TILE)_1125 $(TILE),$(call power_run,$(config),$(POWER)/whole,power,--whole);)
-	@$(foreach config,$(TOP)_1125 $(TOP),$(call power_run,$(config),$(POWER)/whole,power,\
-	  --whole --whole-tiles $(POWER)/whole,$(POWER)/whole/$(subst $(TOP),$(TILE),$(config))/report.json);)
+	@$(foreach config,$(TILE)_1125 $(TILE),$(call whole_run,$(config),$(POWER)/whole);)
+	@$(foreach config,$(TOP)_1125 $(TOP),$(call whole_run,$(config),$(POWER)/whole,--tiles $(POWER)/whole,\
+	  $(POWER)/whole/$(subst $(TOP),$(TILE),$(config))/report.json);)
 
-power-report: power-standin power-whole
+power-report: power-whole
 	python3 scripts/power_report.py --out $(POWER) --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef \
-	  --grade "1.125 GHz (888 ps):$(BUILD)/signoff/$(TILE)_1125:$(STANDIN)/$(TOP)_1125:$(call POWER_WHOLE,$(TILE)_1125):$(call POWER_WHOLE,$(TOP)_1125)" \
-	  --grade "1.0625 GHz (941 ps):$(BUILD)/signoff/$(TILE):$(STANDIN)/$(TOP):$(call POWER_WHOLE,$(TILE)):$(call POWER_WHOLE,$(TOP))"
+	  --grade "1.125 GHz (888 ps):$(BUILD)/signoff/$(TILE)_1125:$(BUILD)/signoff/$(TOP)_1125:$(call POWER_WHOLE,$(TILE)_1125):$(call POWER_WHOLE,$(TOP)_1125)" \
+	  --grade "1.0625 GHz (941 ps):$(BUILD)/signoff/$(TILE):$(BUILD)/signoff/$(TOP):$(call POWER_WHOLE,$(TILE)):$(call POWER_WHOLE,$(TOP))"
 	$(MAKE) power-report-tests
 
 # the breakdown must fail on a total that its units miss and on a line it can't read
 power-report-tests:
-	tests/power/run.sh $(POWER) $(STANDIN) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef
+	tests/power/run.sh $(POWER) $(BUILD)/signoff $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef

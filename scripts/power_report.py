@@ -148,7 +148,16 @@ def read_report(path):
     window = None
     for item in power["items"]:
         if item["name"] == "total":
-            window = item["text"]
+            match = re.match(r"^[\d.]+ m?W on the run (.+)$", item["text"])
+            if not match:
+                raise ReportError(f"{path}: unread total line {item['text']!r}")
+            window = match.group(1)
+    if window is None:
+        raise ReportError(f"{path}: no total line in the power check")
+    for note in power.get("notes", []):
+        match = re.match(r"activity is counted from ([\d.]+) to ([\d.]+) ns of the run's ([\d.]+)", note)
+        if match:
+            window += f", activity counted from {match.group(1)} to {match.group(2)} ns of the run's {match.group(3)} ns"
     return figures, tile_mw, window, report.get("verdict")
 
 
@@ -213,6 +222,7 @@ def level_table(label, run, outputs, rules, tile_run=None):
     # sign-off counts a tile at 0 when its report is no whole run, as in the whole-run tops;
     # the tile's own power run then stands in
     tile_added = 0.0
+    signoff_mw = figures["power_mw"]
     if tile_mw is None and tile_run is not None:
         tile_mw = tile_run["figures"]["power_mw"]
         tile_added = TILE_COPIES * tile_mw
@@ -242,7 +252,8 @@ def level_table(label, run, outputs, rules, tile_run=None):
     if abs(summed - figures["power_mw"]) > SUM_TOLERANCE * figures["power_mw"]:
         raise ReportError(f"{label}: units sum to {summed:.3f} mW, sign-off's total is {figures['power_mw']:.3f} mW")
     unplaced_mw = sum(rows[name][4] for name in unplaced if name in rows)
-    return {"figures": figures, "tile_mw": tile_mw, "window": window, "verdict": verdict, "units": dict(by_unit),
+    return {"figures": figures, "signoff_mw": signoff_mw, "tile_mw": tile_mw, "window": window, "verdict": verdict,
+            "units": dict(by_unit),
             "rows": rows, "units_of": units, "owners": owners, "unplaced": len(unplaced), "unplaced_mw": unplaced_mw, "sum": summed,
             "tile_added": tile_added, "folder": str(run)}
 
@@ -296,15 +307,19 @@ def write_tables(tables, out):
         window_tile, window_top = tables[(name, "window")]
         whole_tile, whole_top = tables[(name, "whole")]
         block = window_top["figures"]["power_mw"]
-        lines += [f"Grade {name}", "-" * (6 + len(name)), "",
-                  f"Full load: {window_top['window']}. Whole run: {whole_top['window']}.", "",
-                  f"Runs: full load {window_tile['folder']} and {window_top['folder']}; "
-                  f"whole run {whole_tile['folder']} and {whole_top['folder']}.", ""]
-        for label, table in (("full load", window_top), ("whole run", whole_top)):
+        lines += [f"Grade {name}", "-" * (6 + len(name)), ""]
+        for label, table, tile_table in (("Full load", window_top, window_tile), ("Whole run", whole_top, whole_tile)):
+            text = (f"{label}: sign-off's power figure of the top, {table['signoff_mw']:.2f} mW (power check of "
+                    f"{table['folder']}: {table['window']}); ")
             if table["tile_added"]:
-                lines += [f"The top's {label} counts its tiles by the tile's own run of that scope "
-                          f"({TILE_COPIES} x {table['tile_mw']:.3f} mW), since sign-off counts them at 0 "
-                          "from a tile report that is no whole sign-off run.", ""]
+                text += (f"sign-off counts each tile at 0 from a tile report that is no whole sign-off run, so "
+                         f"this report's block total, {table['figures']['power_mw']:.2f} mW, adds "
+                         f"{TILE_COPIES} x {table['tile_mw']:.2f} mW from the tile's own run of that scope "
+                         f"({tile_table['folder']}).")
+            else:
+                text += (f"this report's block total is sign-off's, {table['figures']['power_mw']:.2f} mW, with "
+                         f"each tile counted at {table['tile_mw']:.2f} mW from {tile_table['folder']}.")
+            lines += [text, ""]
         lines += ["By level", "", "======================================  ==========  ==========  ========",
                   "level                                   full load   whole run   share",
                   "======================================  ==========  ==========  ========"]

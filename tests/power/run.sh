@@ -2,7 +2,7 @@
 # scripts/power_report.py on spoilt copies of the 888 ps runs: each must fail
 set -u
 power=$1
-standin=$2
+signoff_runs=$2
 shift 2
 lefs=("$@")
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -11,7 +11,7 @@ rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
-runs=(build/signoff/egt_tile_1125 "$standin/egt_top_1125" "$power/whole/egt_tile_1125" "$power/whole/egt_top_1125")
+runs=("$signoff_runs/egt_tile_1125" "$signoff_runs/egt_top_1125" "$power/whole/egt_tile_1125" "$power/whole/egt_top_1125")
 labels=(tile top tile_whole top_whole)
 
 # a copy of the four runs, with the big files linked
