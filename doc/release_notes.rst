@@ -9,7 +9,79 @@ workload, the table load through AXI included. Their power figures are
 therefore not the block's power at full load, and their static IR checks did
 not run at full-load power. Their figures stay below as they were recorded.
 Release 2.0.1 restates power and IR drop at full load with each SRAM counted
-once (README, Release 2.0.1, and run record 18).
+once (section Release 2.0.1 below, and run record 18), and release 2.0.2 signs
+the tops off at those figures.
+
+Release 2.0.1
+-------------
+
+Release 2.0.1 signs off release 2.0's layouts of revision C again, unchanged,
+with sign-off's power taken at full load (the workload's 3,000 measured cycles,
+in which every lane has a hit in each cycle and every tile a cluster every two
+cycles) and each SRAM counted once, by its Liberty, as commit 947af0e builds
+it (run 41, run record 18). Figures that release 2.0.1 did not measure again
+are those of release 2.0 and name their run.
+
+Its tops were not signed off. The locked limits of both tops wrote the SRAMs'
+count as ``power.macro_mw = { fakeram_256x64 = 0.0, fakeram7_256x32 = 0.0 }``,
+which ``signoff validate`` accepts and a run refuses ("power.macro_mw:
+fakeram_256x64 must be a macro of the layout, with a power above zero"), so the
+power and IR checks of ``egt_top_1125`` and ``egt_top`` stopped. The fault was
+the limits' entry of 0 mW, not the command: sign-off counts a macro by its
+Liberty alone when the limits have no entry for it, and adds an entry to each
+instance otherwise. Release 2.0.1 listed the two checks under rows whose
+reason began with 'tool:' and took the tops' power and IR figures from a copy
+of each configuration whose limits left the entry out. Release 2.0.2 signs the
+same layouts off with the entry left out of the limits (design review row P4).
+
+.. csv-table::
+   :header: target, bar, measured, run
+   :widths: 34, 26, 30, 10
+
+   "SIGNOFF PASS with ``--release``: ``egt_tile_1125``, ``egt_top_1125``,
+   ``egt_tile`` and ``egt_top``", "required", "**not met** for the tops: ``egt_tile_1125`` and ``egt_tile`` PASS; ``egt_top_1125`` and ``egt_top`` FAIL on power and ir alone (27 passed each), which stop on the locked SRAM entry (tool rows)", "41"
+   "final DEF, GDS and netlist of both levels", "byte-equal to release 2.0's
+   release run (run 38)", "byte-equal, both levels", "41"
+   "block power at full load, 888 ps and 941 ps", "none; restated with each
+   SRAM counted once (release 1.1's goal below 122.6 mW was removed, since it
+   was set on the old count)", "148.02 mW and 139.05 mW (96.06 and 90.47 mW over the whole run), from the stand-in", "40, 41"
+   "tile power at full load, 888 ps and 941 ps", "none", "9.80 mW and 9.17 mW (4.56 and 4.27 mW over the whole run)", "40, 41"
+   "one SRAM by its Liberty alone, 256x64 and 256x32, at 888 ps and
+   941 ps", "the specification's estimates of 3 mW and 2 mW (the 256x32
+   exceeds 2 mW by about 1 mW, on the safe side)", "256x64 3.24 and 3.06 mW, 256x32 3.19 and 3.02 mW, each above its Liberty figure (3.16 and 2.99 mW)", "40, 41"
+   "static IR drop at full load, both grades", "tile at most 0.6%, top at most
+   1.8%", "tile 0.38% and 0.36%, top 1.12% and 1.05% (stand-in)", "40, 41"
+   "each power window at full rate (own check)", "a hit on every lane in each
+   cycle, a cluster on every tile in every two cycles", "all four windows pass (3,000 cycles each); a window with the table load fails", "40, 41"
+   "setup at SS at 888 ps, every mode", "at least +10 ps", "tile +34.0 ps, top
+   +24.1 ps (layouts unchanged)", "37"
+   "setup at SS at 941 ps, every mode", "at least 0, top at least
+   +20 ps", "tile +87.0 ps, top +60.1 ps", "37"
+   "flat setup at SS at 888 ps; flat hold at FF", "at least +5 ps; at least
+   0", "+26.4 ps (+58.2 ps at 941 ps); +9.0 ps, every mode", "37"
+   "flat ``core_clk`` skew at SS and FF; latest ``core_clk`` arrival at
+   SS", "at most 75 ps; at most 420 ps", "66.6 ps and 50.8 ps; 387.5 ps", "37"
+   "hold cells, top and tile", "at most 4,800 and 1,200", "4,759 and 604", "37"
+   "SLVT share of cells", "at most 35% at each level and over the block", "tile
+   19.7%, top 8.4%, block 18.1% (19.9% and 8.6% without the RVT spares)", "37"
+   "outline, pins and pin layers of both levels", "equal to release 1.4's
+   LEF", "equal: tile 120.204 x 61.56 um and 188 pins, top 520.992 x 195.48 um
+   and 1,691 pins", "34"
+   "gcell edges over capacity at the top's global route", "at most 24 at the
+   first pass and 32 after repair (release 1.4's), none in the spine's lower
+   band or a tile", "**not met**: 41 and 34, one in the lower band, none in a
+   tile", "36"
+   "spare groups", "release 1.3's grid, reach 15 um (tile) and 25 um (top),
+   none connected, resized, swapped or moved", "18 groups (252 cells), 13.0 um;
+   59 groups (829 cells), 21.7 um; all tied and in place", "37"
+   "requirement 6, scan shift, BIST through the TAP, four-state check after
+   each reset", "pass, BIST under 50,000 cycles", "36 chains of 1,403 to 1,406
+   flops, 117 lockups; 2,358 bits, 0 wrong; BIST in 5,042 TAP cycles, IDCODE
+   ``0x2E670001``; four-state on RTL and netlists", "37, 38"
+   "the bench", "locked bench unchanged; 8 hits and 4 tags per cycle, latency
+   at most 20; coverage and mutants as release 1.4", "8.0 hits and 4.0 tags per
+   cycle, latency 19; one lane off 7.0 hits; coverage 98.16% of lines, 97.60%
+   of branches; mutants 29 of 30 and 19 of 20", "37"
 
 Release 2.0
 -----------

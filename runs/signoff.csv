@@ -43,6 +43,7 @@ egt_top,exceptions,18
 egt_top,hold_slack_ns,0.008981
 egt_top,max_delays_ns,52.823
 egt_top,period_ns,0.941
+egt_top,power_mw,139.045
 egt_top,setup_slack_ns,0.06014
 egt_top,synth_cells,18337
 egt_top,timed_endpoints,94471
@@ -61,6 +62,7 @@ egt_top_1125,exceptions,18
 egt_top_1125,hold_slack_ns,0.008981
 egt_top_1125,max_delays_ns,52.664
 egt_top_1125,period_ns,0.888
+egt_top_1125,power_mw,148.023
 egt_top_1125,setup_slack_ns,0.024075
 egt_top_1125,synth_cells,18337
 egt_top_1125,timed_endpoints,94471
