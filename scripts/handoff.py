@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import hashlib
 import importlib.metadata
 import json
@@ -17,7 +16,6 @@ TOP = "egt_top"
 MODES = ["func", "shift", "capture", "bist", "tap"]
 VIEW_CORNERS = ["ss", "tt", "ff"]
 MANIFEST = "manifest.json"
-PENDING = "signoff/pending"
 BOTH = "both"
 
 # speed grades: the suffix of their sign-off runs, the label in file names, and the at-speed periods in ps
@@ -204,35 +202,13 @@ def judged_hash(entry, reports):
     return sha256(source), None
 
 
-def tool_rows(name):
-    # rows of signoff/pending that name a fault of the sign-off command itself
-    rows = {}
-    if os.path.isfile(PENDING):
-        for line in pathlib.Path(PENDING).read_text().splitlines():
-            fields = line.split(None, 1)
-            if len(fields) == 2 and fields[1].startswith("tool:"):
-                key = fields[0].split(":")
-                if len(key) >= 2 and fnmatch.fnmatchcase(name, key[0]):
-                    rows[key[1]] = fields[1]
-    return rows
-
-
-def open_checks(name, report):
-    # checks that did not pass, and those of them that only a tool row of signoff/pending covers
-    failed = sorted(check for check, entry in report.get("checks", {}).items()
-                    if entry.get("status") not in ("pass", "n/a"))
-    rows = tool_rows(name)
-    return failed, [check for check in failed if check not in rows]
-
-
 def run_faults(name, grade, report):
-    # a run of the package must have passed, or failed only where the command itself is
-    # at fault, and timed its grade's period
+    # a run of the package must have passed and timed its grade's period
     if report.get("verdict") != "PASS":
-        failed, uncovered = open_checks(name, report)
-        if uncovered or not failed:
-            return [f"{name}: the run says {report.get('verdict')}, not PASS"
-                    + (f" (failed: {', '.join(uncovered)})" if uncovered else "")]
+        failed = sorted(check for check, entry in report.get("checks", {}).items()
+                        if entry.get("status") not in ("pass", "n/a"))
+        return [f"{name}: the run says {report.get('verdict')}, not PASS"
+                + (f" (failed: {', '.join(failed)})" if failed else "")]
     faults = []
     if report.get("name") != name:
         faults.append(f"{name}: the run judged {report.get('name')}, not {name}")
@@ -351,9 +327,6 @@ def gather(args):
             report = reports[runs[name]]
             verdicts[name] = {"run": runs[name], "level": level, "grade": grade, "verdict": report["verdict"],
                               "period_ns": report["figures"]["period_ns"], "release_bars": report.get("release")}
-            failed, _ = open_checks(name, report)
-            if failed:
-                verdicts[name]["open_for_the_command"] = {check: tool_rows(name)[check] for check in failed}
     try:
         klayout_version = importlib.metadata.version("klayout")
     except importlib.metadata.PackageNotFoundError:

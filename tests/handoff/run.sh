@@ -3,7 +3,7 @@
 # a gathered hand-off package passes its check, and the check fails on a copy with one byte changed
 # and on a manifest with the grades of two constraint sets swapped; gathering again from copies of
 # the package's sign-off runs fails when the two grades' netlists differ, and when a run failed a
-# check that no tool row of signoff/pending covers. PACKAGE names another package
+# check. PACKAGE names another package
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -122,11 +122,11 @@ while read -r run folder; do
 done < "$work/runs.txt"
 grep -v -F 0x2E670001 doc/integration.rst > "$work/integration.rst"
 expect fail "does not give the release's IDCODE" \
-  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0.1 --revision C \
+  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0.2 --revision C \
   --document "$work/integration.rst" --idcode 0x2E670001 "${originals[@]}"
 
 # gathered from the package's own runs, with one top run's report saying that its slack
-# check failed, which no tool row of signoff/pending covers
+# check failed
 spoilt=$work/spoilt_slack
 mkdir -p "$spoilt"
 args=()
@@ -149,7 +149,7 @@ json.dump(report, open(sys.argv[1], "w"))' "$spoilt/report.json"
   args+=("$option" "$folder")
 done
 expect fail "the run says FAIL, not PASS \\(failed: slack\\)" \
-  "${handoff[@]}" --build "$build" --out "$work/spoilt_gathered" --release 2.0.1 --revision C \
+  "${handoff[@]}" --build "$build" --out "$work/spoilt_gathered" --release 2.0.2 --revision C \
   --document doc/integration.rst --idcode 0x2E670001 "${args[@]}"
 
 if [ "$failures" -ne 0 ]; then
