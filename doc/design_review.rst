@@ -603,17 +603,14 @@ run from a fresh clone).
      - The locked limits add 0 mW to each SRAM, which the Liberty alone counts
        (2.99 mW at 941 ps and 3.16 mW at 888 ps, meeting the specification's
        3 mW for a 256x64 and exceeding its 2 mW for a 256x32 by about 1 mW).
-       Sign-off refuses an entry of 0 ("fakeram_256x64 must be a macro of the
-       layout, with a power above zero"), so both tops list ``power`` and
-       ``ir`` under tool rows of ``signoff/pending``, and sign-off's own power
-       and IR checks run on a copy of each top configuration whose limits
-       leave the entry out (``make power-standin``).
+       Release 2.0.1 wrote that as an entry of 0 mW, which sign-off
+       refuses (row P4); from release 2.0.2 the top limits have no SRAM
+       entry, which is how sign-off counts a macro by its Liberty alone.
      - run record 18: one 256x64 and one 256x32 instance from sign-off's
        per-instance power at both grades (a 256x64 and a 256x32 draw 3.24
        and 3.19 mW at 888 ps, 3.06 and 3.02 mW at 941 ps, each above its
-       Liberty figure of 3.16 and 2.99 mW); the
-       stand-in runs 40 and 41; ``scripts/check_standin.py``, seen to fail
-       on a run whose power check stopped
+       Liberty figure of 3.16 and 2.99 mW); release 2.0.2's sign-off runs
+       42 and 43 give the same figures from the tops' own power checks
    * - P2
      - The workload loads 144 calibration words and 64 table words through
        AXI before its traffic, about 4,350 core cycles against 3,300 cycles
@@ -645,6 +642,39 @@ run from a fresh clone).
        each lever's estimated reach on its line.
      - ``make power-report`` (run 40) and the lever estimates in the
        implementation document (section Power at full load)
+
+Row P4 was found at release 2.0.1's sign-off runs. Release 2.0.2 signs
+revision C's unchanged layouts off with the entry left out. Its runs are
+numbered 42 (the four sign-off runs with ``--record`` and the whole-run power
+runs in the project's checkout) and 43 (the release run from a fresh clone).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P4
+     - P1's fix wrote ``power.macro_mw = { fakeram_256x64 = 0.0,
+       fakeram7_256x32 = 0.0 }`` into both top limits. ``signoff validate``
+       accepts it, but a run refuses it ("power.macro_mw: fakeram_256x64 must
+       be a macro of the layout, with a power above zero"), so both tops'
+       power and IR checks stopped, each top failed with ``--release`` on
+       those two checks alone, and release 2.0.1's top figures came from a
+       copy of each configuration without the entry.
+     - high
+     - The top limits have no SRAM entry, so sign-off counts each SRAM by its
+       Liberty alone. The two rows for the tops' power and IR checks leave
+       ``signoff/pending``, which is empty, and the copy and its check are
+       retired.
+     - release 2.0.2's sign-off runs 42 (checkout, ``--record``) and 43
+       (release run, ``--release``): SIGNOFF PASS of all four
+       configurations; the tops' power (148.02 and 139.05 mW) and IR drop
+       (1.12% and 1.05%) equal release 2.0.1's copies, and the per-instance
+       power of every cell equals the copies' at both grades
 
 The review also made smaller points. A 5% cut from 129.98 mW is 123.48 mW,
 so the earlier bound of 123.5 mW was rounded to the unsafe side; no power

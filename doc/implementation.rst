@@ -146,8 +146,9 @@ The early runs rest on the estimated currents of the power grid document. The
 sign-off figures rest on the workload's activity at full load at the typical
 corner (section Power at full load) and on the SRAMs' typical-only Liberty,
 which counts each SRAM alone, so they are estimates too. The top's figures
-come from sign-off's IR check on the stand-in configuration (tool rows in
-``signoff/pending``). Releases up to 2.0 judged drop at the whole workload's
+come from sign-off's IR check of each top configuration (release 2.0.2, runs
+42 and 43; release 2.0.1 took the same figures from a copy of each
+configuration, design review row P4). Releases up to 2.0 judged drop at the whole workload's
 average power with each SRAM counted twice (1.17% at the top in release 2.0's
 run 37).
 
@@ -965,16 +966,14 @@ Sign-off takes power over the workload's 3,000 measured cycles, in which every
 lane has a hit in each cycle and every tile a cluster in every two cycles
 (4,325 to 6,988 ns at 888 ps, 4,577 to 7,399 ns at 941 ps), at the typical
 corner. Each SRAM counts by its Liberty alone: 2 x 1.345 pJ a cycle and
-0.129 mW of leakage, 3.16 mW at 888 ps and 2.99 mW at 941 ps. The locked
-limits write that count as an SRAM entry of 0 mW, which sign-off refuses, so
-the tops' figures come from sign-off's power and IR checks on a copy of each
-top configuration whose limits leave the entry out (``make power-standin``,
-tool rows in ``signoff/pending``). ``make power-report`` breaks the figures
+0.129 mW of leakage, 3.16 mW at 888 ps and 2.99 mW at 941 ps, since the top
+limits have no SRAM entry. ``make power-report`` breaks the figures
 down from sign-off's per-instance power. A cell that has no unit in its name
 (repair buffers, cells named by synthesis) joins the nearest unit that it
 drives, or else the nearest unit that drives it. All figures below come from
-run 40 on release 2.0's layouts, and the SRAM views are typical-only, so they
-are estimates.
+release 2.0.2's runs 42 and 43 on release 2.0's layouts, which give the same
+figures as release 2.0.1's run 40 to the last digit. The SRAM views are
+typical-only, so the figures are estimates.
 
 .. list-table:: Block power by level, mW
    :header-rows: 1

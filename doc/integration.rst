@@ -53,7 +53,7 @@ Both grades' configurations judge the same layout of each level.
 
 Block power is taken at full load, over the workload's 3,000 measured cycles,
 in which every lane has a hit in each cycle and every tile a cluster in every
-two cycles, at the typical corner (run 40 of release 2.0.1). Each tile draws
+two cycles, at the typical corner (release 2.0.2, run 43). Each tile draws
 9.17 mW at 941 ps and 9.80 mW at 888 ps. Each SRAM counts by its Liberty
 alone, about 3.0 mW at 941 ps and 3.2 mW at 888 ps. The SRAMs' views are
 typical-only, so the power figures are estimates. Static IR drop at that
@@ -317,7 +317,8 @@ level as the four sign-off runs in ``build/signoff/`` judged it:
 four in that order and then ``make handoff handoff-tests``. With
 ``HANDOFF_LEVELS=egt_tile`` the tile alone is gathered from its two runs.
 
-Release 2.0's package holds revision C. Every file name carries the revision
+Release 2.0.2's package holds revision C, gathered from its four sign-off
+runs, each PASS. Every file name carries the revision
 (``LEVEL_revC``), and each constraint set also its grade (``g1125`` or
 ``g10625``).
 

@@ -127,7 +127,7 @@ workload's measured power grows.
 At full load
 ------------
 
-Sign-off's power and IR checks at full load (run 40, section Power at full
+Sign-off's power and IR checks at full load (runs 42 and 43, section Power at full
 load of the implementation document) put the block at 148.02 mW at 888 ps and
 139.05 mW at 941 ps, about 1.6 times the estimate above. A tile draws 9.80 mW
 at 888 ps against the estimated 6.3 mW, the twelve SRAMs 38.88 mW against
