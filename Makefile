@@ -294,6 +294,15 @@ power-report: power-whole
 	  --grade "1.0625 GHz (941 ps):$(BUILD)/signoff/$(TILE):$(BUILD)/signoff/$(TOP):$(call POWER_WHOLE,$(TILE)):$(call POWER_WHOLE,$(TOP))"
 	$(MAKE) power-report-tests
 
+# registers whose output holds at full load, at 888 ps, with their nearest clock gate
+.PHONY: power-holding
+power-holding: power-whole
+	@$(foreach level,$(TILE) $(TOP),python3 scripts/holding_registers.py $(BUILD)/signoff/$(level)_1125 \
+	  --whole $(call POWER_WHOLE,$(level)_1125) --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef \
+	  > $(POWER)/holding_$(level)_1125.txt || exit 1; echo "$(POWER)/holding_$(level)_1125.txt";)
+	tests/power/holding.sh $(POWER)/holding_tests $(BUILD)/signoff/$(TOP)_1125 $(call POWER_WHOLE,$(TOP)_1125) \
+	  $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef
+
 # the breakdown must fail on a total that its units miss and on a line it can't read
 power-report-tests:
 	tests/power/run.sh $(POWER) $(BUILD)/signoff $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) $(VIEWS)/$(TILE).lef

@@ -1146,6 +1146,94 @@ from them.
        full load; the SRAMs draw 38.31 mW over the whole run too, so a gate
        saves only idle power, which the requirements do not judge
 
+Recovery plan for release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision D must draw at least 5.0 mW less than revision C at full load at
+both grades (at most 143.0 mW at 888 ps and 134.3 mW at 941 ps), with every
+bar of release 2.0 held. The plan below acts on the lines of release 2.0.1's
+breakdown at 888 ps. Each lever is judged at placement or clock tree, then
+measured at full load by sign-off's power check with the same window,
+workload and count, on its own line of ``make power-report``. A lever whose
+gain is smaller than its cost in slack, hold cells, skew or congestion is
+recorded and left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 10 30
+
+   * - lever
+     - change (level, unit, cells or registers)
+     - line (mW)
+     - expected gain (mW)
+     - risk and the check that shows it
+   * - tile clock tree
+     - tile, ``[cts]`` of the tile's settings: a wider leaf span and more
+       sinks a leaf, smaller leaf buffers, the x12 kept for the root
+     - tile tree buffers 8 x 1.84 (652 buffers)
+     - 1.0 to 2.3
+     - leaf slew at the typical corner (60 ps), the tile's insertion delay,
+       which the top's trunk allowance assumes, and flat skew (75 ps);
+       the flow's clock slew check, sign-off's clock checks, the flat timing
+       check
+   * - top clock tree
+     - top, ``[cts]`` of the top's settings: one drive step less at the leaves,
+       fewer gate copies
+     - top tree buffers 5.04 (803), gate copies 0.68 (288)
+     - 0.5 to 1.0
+     - latest arrival (420 ps) and flat skew; the hold of the bus inputs,
+       which follows the west registers' clock
+   * - power recovery
+     - both levels, after the tree's repairs: cells downsized and SLVT cells
+       moved to LVT where a path keeps the stage's setup margin
+     - drive 4 or more: top 7.29, tiles 8 x 0.51; repair buffers top 11.26,
+       tiles 8 x 0.92; SLVT leakage top 0.07, tiles 8 x 0.09
+     - 1.2 to 2.2
+     - setup at SS (at least +10 ps at 888 ps after routing); sign-off's
+       slack check and the flat timing check
+   * - bus repeaters
+     - top, ``u_bus`` and the repair cells between its two flop stages:
+       smaller repeaters at a longer spacing
+     - bus repeaters and repair cells 6.95 (3,107 cells)
+     - 1.0 to 2.0
+     - the stages' slack (+24.1 and +30.1 ps at 888 ps); the bus stays two
+       cycles through its two flop stages
+   * - registers clocked while they hold
+     - top RTL: 24 new gates through the clock-gate wrapper, each opened by
+       its block's synchronous reset (BIST compare of every SRAM collar, the
+       BIST sequencer, the AXI write and read channels, table access, lane
+       flush, tag FIFO fill count, load control); none in the tile
+     - top holding registers 1.02 (2,108 flops), of which 367 flops can take
+       a gate
+     - 0.40 (up to 0.6 with their leaf nets)
+     - six modules gain a scan enable port; each gate needs a directed test
+       that its register still resets, shifts, captures and holds; new enable
+       paths from ``axi_clk`` registers and ``tag_ready``
+   * - hold cells on the bus inputs
+     - top, about 1,037 cells, only with the west registers' clock moved
+       earlier
+     - hold cells that serve the bus 0.19
+     - 0.1 to 0.2
+     - the top's worst hold (+9.0 ps at ``u_bus.west_q[119]``) and the
+       4,800 hold cell bar; flat hold at least 0
+   * - SRAM clock gates
+     - none
+     - SRAMs 38.88
+     - 0
+     - every SRAM is read in every cycle at full load
+
+The holding registers were traced to single registers with
+``scripts/holding_registers.py`` (``make power-holding``) on the per-instance
+power of run 40 at 888 ps, and the table with each register's reason, load
+enable and gate stands in ``doc/holding_registers.rst``. Of the top's 0.59 mW
+in the lanes and cluster ports, 389 uW sits on data bits behind gates that
+already open for every hit or cluster and 71 uW on valid bits, reset copies
+and credit counters that load in every cycle. Only the BIST compare registers
+beside each SRAM (131 uW) can take a gate there. Every holding bit of the tile
+belongs to a register whose gate opens with every hit or cluster, so the tile
+gains nothing from new gates. The register lever is therefore last in the
+plan, and the RTL changes only if the layout levers fall short of the target.
+
 Known risks
 -----------
 
