@@ -111,3 +111,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 40,2026-12-27,947af0e,egt_tile,signoff,87.0,0.0,9.2,0,0,4427.9,release 2.0's layout again; whole run with --record and the power window 4577-7399 ns; SIGNOFF PASS (27 checks); 9.17 mW at full load (4.27 mW over the whole run); IR 0.36%
 40,2026-12-27,947af0e,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0's layout again; whole run with --record; SIGNOFF OPEN on the tool rows power and ir (27 passed); stand-in: 139.05 mW at full load (90.47 mW over the whole run) and IR 1.05%
 41,2026-12-27,947af0e,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; every step ran; make exit 2 after 6621 s because egt_top_1125 and egt_top FAIL with --release on power and ir alone (27 passed each; tool rows: the locked SRAM entry of 0 mW is refused); SIGNOFF PASS egt_tile_1125 and egt_tile (27); final DEF GDS and netlist of both levels byte-equal to run 38; stand-in 148.02 mW 1.122% (888) 139.05 mW 1.051% (941); hand-off 41 files and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass; CI from a fresh clone with an empty HOME 14 passed in 1144 s
+42,2026-12-27,be15f6d,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0's layout again with the top limits' SRAM entry left out; four runs with --record in the checkout: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29); tops' own power 148.02 mW (888) 139.05 mW (941) and IR 1.122% 1.051% at full load equal to release 2.0.1's copies; whole-run power 96.06 and 90.47 mW
+43,2026-12-27,7f466bf,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 7795 s; SIGNOFF PASS all four with --release; final DEF GDS and netlist of both levels byte-equal to run 38; hand-off 41 files (no tool rows) and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass
