@@ -15,12 +15,36 @@ clock_tree_synthesis -root_buf [setting cts root_buffer] -buf_list [setting cts 
   -sink_clustering_size [setting cts cluster_size] -sink_clustering_max_diameter [setting cts max_diameter] \
   -max_sink_slew [setting cts max_sink_slew]
 
+# registers come down to the largest drive allowed once the tree stands, which was built
+# on their placed sizes: resized before it, they gave a tree of 24 ps skew against 17 ps
+if {[dict exists $::settings cts register_size]} {
+  set resized 0
+  set largest [setting cts register_size]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$inst isDoNotTouch]
+        || ![regexp {^([A-Z]+)x(\d+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive flavour]
+        || $kind eq "ICG" || $drive <= $largest} {
+      continue
+    }
+    set smaller [[ord::get_db] findMaster ${kind}x$largest$flavour]
+    if {$smaller ne "NULL"} {
+      $inst swapMaster $smaller
+      incr resized
+    }
+  }
+  puts "registers: $resized set to drive $largest"
+}
+
 source flow/scan_restitch.tcl
 restitch_scan_by_leaf
 
 # port budgets now count from the mean arrival of the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_constraints
+if {[dict exists $::settings cts register_dont_use]} {
+  set_dont_use [get_lib_cells [setting cts register_dont_use]]
+}
 set_wire_rc -clock -layer [setting cts clock_wire_layer]
 estimate_parasitics -placement
 report_clock_skew -digits 1

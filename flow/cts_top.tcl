@@ -337,6 +337,9 @@ foreach {iterm master clock} $fed {
     set insertion [dict get $block_clocks $master ss mean_ps]
   }
   set target [expr {[dict get $means $clock] - $insertion}]
+  if {$master in [setting cts sram_masters]} {
+    set target [expr {$target - [setting cts sram_lead]}]
+  }
 
   # the feed buffer stands just off the macro's edge at the pin
   lassign [$iterm getAvgXY] found x y

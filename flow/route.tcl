@@ -14,6 +14,10 @@ global_route -congestion_report_file $build/reports/route_congestion.rpt
 # the routed tree reaches early, and hold repair padded every input for the difference
 estimate_parasitics -global_routing
 read_constraints
+# registers keep the drives that the tree stage allowed
+if {[dict exists $::settings cts register_dont_use]} {
+  set_dont_use [get_lib_cells [setting cts register_dont_use]]
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
