@@ -53,8 +53,7 @@ to_ns = 7399.0
 # 1.1's goal of the block's power below release 1.0's 122.6 mW is removed in release
 # 2.0.1: it was set on a count that added the specification's SRAM estimates to the
 # Liberty's own SRAM power and averaged the whole workload, table load included, so it
-# bounds no figure of the power at full load; release 2.1 sets the power target from
-# release 2.0.1's breakdown
+# bounds no figure of the power at full load; release 2.1's target is the goal at the end
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.02
@@ -74,3 +73,9 @@ min = 0.02
 [[goal]]
 figure = "setup_slack_tap_SS_ns"
 min = 0.02
+
+# release 2.1: block power at full load at least 5.0 mW (3.4%) below revision C's
+# 139.05 mW, the same fraction as at 888 ps
+[[goal]]
+figure = "power_mw"
+max = 134.3

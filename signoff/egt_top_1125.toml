@@ -67,3 +67,9 @@ min = 0.01
 [[goal]]
 figure = "setup_slack_tap_SS_ns"
 min = 0.01
+
+# release 2.1: block power at full load at least 5.0 mW (3.4%) below revision C's
+# 148.02 mW, from release 2.0.1's breakdown and its lever estimates
+[[goal]]
+figure = "power_mw"
+max = 143.0
