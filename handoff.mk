@@ -2,8 +2,8 @@
 # it, and a manifest. it is gathered from the runs that make signoff leaves and never starts
 # one, so a layout that no run has judged fails here
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE := 2.0.2
-HANDOFF_REVISION := C
+HANDOFF_RELEASE := 2.1
+HANDOFF_REVISION := D
 SIGNOFF_RUN_$(TILE) ?= $(BUILD)/signoff/$(TILE)
 SIGNOFF_RUN_$(TOP) ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_RUN_$(TILE)_1125 ?= $(BUILD)/signoff/$(TILE)_1125

@@ -122,7 +122,7 @@ while read -r run folder; do
 done < "$work/runs.txt"
 grep -v -F 0x2E670001 doc/integration.rst > "$work/integration.rst"
 expect fail "does not give the release's IDCODE" \
-  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.0.2 --revision C \
+  "${handoff[@]}" --build "$build" --out "$work/no_idcode" --release 2.1 --revision D \
   --document "$work/integration.rst" --idcode 0x2E670001 "${originals[@]}"
 
 # gathered from the package's own runs, with one top run's report saying that its slack
@@ -149,7 +149,7 @@ json.dump(report, open(sys.argv[1], "w"))' "$spoilt/report.json"
   args+=("$option" "$folder")
 done
 expect fail "the run says FAIL, not PASS \\(failed: slack\\)" \
-  "${handoff[@]}" --build "$build" --out "$work/spoilt_gathered" --release 2.0.2 --revision C \
+  "${handoff[@]}" --build "$build" --out "$work/spoilt_gathered" --release 2.1 --revision D \
   --document doc/integration.rst --idcode 0x2E670001 "${args[@]}"
 
 if [ "$failures" -ne 0 ]; then

@@ -14,9 +14,11 @@ if [ "$stage" = final ]; then
   if [ $# -ge 2 ]; then
     work=${WORK:-$root/build/scan/sim_final_$(basename "$package")}
   fi
-  top_netlist=${TOP_NETLIST:-$package/egt_top/egt_top_revC.v}
-  tile_netlist=${TILE_NETLIST:-$package/egt_tile/egt_tile_revC.v}
-  chains=${CHAINS:-$package/egt_top/egt_top_revC_scan_chains.txt}
+  # the package's files carry its revision, which its manifest gives
+  revision=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["revision"])' "$package/manifest.json")
+  top_netlist=${TOP_NETLIST:-$package/egt_top/egt_top_rev$revision.v}
+  tile_netlist=${TILE_NETLIST:-$package/egt_tile/egt_tile_rev$revision.v}
+  chains=${CHAINS:-$package/egt_top/egt_top_rev${revision}_scan_chains.txt}
 else
   top_netlist=${TOP_NETLIST:-$root/build/egt_top/$stage.v}
   tile_netlist=${TILE_NETLIST:-$root/build/egt_tile/$stage.v}
