@@ -691,3 +691,36 @@ cycle. They also carry the top's worst hold (+9.0 ps at ``u_bus.west_q[119]``),
 so removing them needs the west registers' clock moved. These points are
 release 2.1's, and the lever estimates in the implementation document carry
 them as risks.
+
+Release 2.1's power target
+--------------------------
+
+The review set release 2.1's target from release 2.0.1's breakdown: at least
+5.0 mW (3.4%) under revision C at full load, at most 143.0 mW at 888 ps and
+134.3 mW at 941 ps, with 141.0 and 132.4 mW as the aim, so that no single
+lever carries it and the tiles' clock trees must give part. The runs of
+release 2.1 are numbered 44 (the lever trials, each in a build of its own) and
+45 (revision D's layouts signed off in the project's checkout with
+``--record``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - fix
+     - covered by
+   * - block power at full load under the target at both grades
+     - revision D: the tile's leaves of up to 40 registers, its registers at
+       drive 2 and in the leakage step; the top's drive recovery on extracted
+       wires; the SRAM clock lead that keeps the lanes' reads at the setup
+       bar (implementation document, Revision D as measured)
+     - the ``power_mw`` goals of ``egt_top_1125`` and ``egt_top`` (run 45:
+       141.32 and 132.72 mW, goals 10 of 10); ``make power-report`` beside
+       revision C's lines; run record 20
+   * - every bar of release 2.0 held
+     - as above; no RTL, outline or pin change
+     - run 45's four sign-off runs, the own checks (flat timing, skew, hold
+       cells, threshold share, spares, window, four-state),
+       ``scripts/compare_pins.py`` against revision C; the release run of
+       release 2.1 is still to run

@@ -1234,6 +1234,68 @@ belongs to a register whose gate opens with every hit or cluster, so the tile
 gains nothing from new gates. The register lever is therefore last in the
 plan, and the RTL changes only if the layout levers fall short of the target.
 
+Revision D as measured
+~~~~~~~~~~~~~~~~~~~~~~
+
+Revision D's first layouts, signed off in the checkout (run 45, run record
+20), draw 141.32 mW at 888 ps and 132.72 mW at 941 ps at full load, 6.70 mW
+and 6.32 mW (4.5%) under revision C's, against a target of 5.0 mW and an aim
+of 7.0 and 6.6 mW. ``make power-report`` gives each lever's gain on its own
+line at 888 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - lever
+     - expected (mW)
+     - measured (mW)
+     - line, revision C to D
+   * - tile clock tree
+     - 1.0 to 2.3
+     - 2.82
+     - 8 x (1.844 to 1.491), 652 to 411 tree cells
+   * - tile registers and threshold
+     - in power recovery
+     - 1.70
+     - 8 x 0.213 mW: registers 4.549 to 4.355 mW a tile, SLVT leakage
+       0.088 to 0.058 mW, merge and seed 0.14 mW
+   * - top power recovery and bus repeaters
+     - 1.2 to 2.2 and 1.0 to 2.0
+     - 2.29
+     - the top's own cells 30.72 to 28.43: lanes -1.06, bus -0.57 (its
+       repeaters 6.95 to 6.46), cluster ports -0.28, tag streams -0.22, hold
+       cells -0.10, table access -0.07; logic of drive 4 or more 7.29 to
+       1.47 mW
+   * - top clock tree
+     - 0.5 to 1.0
+     - 0.01
+     - left out: without BUFx12 the builder copied 56 gates instead of 288
+       (0.39 mW less on revision C's tile), but on revision D's placement the
+       tree came 90 ps later, an SRAM clock pin reached 421.8 ps against the
+       420 ps bar and the lanes' SRAM reads failed setup by 4.3 ps
+   * - registers clocked while they hold
+     - 0.40
+     - not applied
+     - left out of the RTL, since the layout levers reach the target: 24 new
+       gates in six modules, each with its tests, for about 0.27% of the
+       block; the line moved from 1.019 to 0.975 mW at the top with the other
+       levers
+   * - bus-input hold cells
+     - 0.1 to 0.2
+     - not applied
+     - not tried; the hold cells that serve the bus went from 0.186 to
+       0.145 mW with the recovery alone
+   * - SRAMs
+     - 0
+     - -0.12
+     - 38.880 to 38.995 mW, by their output pins' switching into the
+       recovered lanes
+
+The twelve SRAMs and the tiles' data units stay as they were. The top draws
+its SLVT share up from 8.4% to 8.9% and the tile down from 19.7% to 13.7%,
+so the block's share falls from 18.1% to 13.0%.
+
 Known risks
 -----------
 

@@ -41,24 +41,25 @@ the clock uncertainty and the shift and ``tck`` periods are the same for both
      - 1882 ps
      - one SDC per mode and grade, named with the grade
      - ``egt_tile``, ``egt_top``
-     - 139.05 mW
+     - 132.72 mW
    * - 1.125 GHz
      - 888 ps
      - 1776 ps
      - one SDC per mode and grade, named with the grade
      - ``egt_tile_1125``, ``egt_top_1125``
-     - 148.02 mW
+     - 141.32 mW
 
 Both grades' configurations judge the same layout of each level.
 
 Block power is taken at full load, over the workload's 3,000 measured cycles,
 in which every lane has a hit in each cycle and every tile a cluster in every
-two cycles, at the typical corner (release 2.0.2, run 43). Each tile draws
-9.17 mW at 941 ps and 9.80 mW at 888 ps. Each SRAM counts by its Liberty
+two cycles, at the typical corner (revision D, run 45). Each tile draws
+8.63 mW at 941 ps and 9.24 mW at 888 ps. Each SRAM counts by its Liberty
 alone, about 3.0 mW at 941 ps and 3.2 mW at 888 ps. The SRAMs' views are
 typical-only, so the power figures are estimates. Static IR drop at that
-power is 1.05% (941 ps) and 1.12% (888 ps) at the top against 1.8%, and
-0.36% and 0.38% inside a tile against 0.6%. Over the whole workload, table
+power is 1.18% (941 ps) and 1.25% (888 ps) at the top against 1.8%, and
+0.33% and 0.35% inside a tile against 0.6%. Revision C drew 139.05 and
+148.02 mW. Over the whole workload, table
 load included, the block draws less (implementation document, section Power
 at full load). Figures of releases 1.0 to 2.0 counted each SRAM twice and
 averaged the whole workload, so they are not comparable.
@@ -142,9 +143,10 @@ and the run and test-mode bits take their new values on the falling edge of
 The IDCODE identifies the function and the register map, not the layout
 revision (version 2 has STATUS.FLUSH_ACTIVE). Release 1.4 is the first metal
 revision of revision B (release 1.3), and only the version field tells the two
-apart. Revision C (release 2.0) keeps ``0x2E670001``, so release 1.4 and
-revision C return the same IDCODE with different scan chains, because
-revision C's chains are stitched anew by its placement. Scan-chain definitions and test programs must therefore be chosen
+apart. Revisions C (release 2.0) and D (release 2.1) keep ``0x2E670001``,
+so release 1.4 and revisions C and D return the same IDCODE with different
+scan chains, because each revision's chains are stitched anew by its
+placement. Scan-chain definitions and test programs must therefore be chosen
 by the part's marking, and every file set of the hand-off package names its
 revision and grade (design review row F3). A tester that compares the whole
 IDCODE must expect ``0x2E670001`` on a part of release 1.4 or later, with the
@@ -317,9 +319,9 @@ level as the four sign-off runs in ``build/signoff/`` judged it:
 four in that order and then ``make handoff handoff-tests``. With
 ``HANDOFF_LEVELS=egt_tile`` the tile alone is gathered from its two runs.
 
-Release 2.0.2's package holds revision C, gathered from its four sign-off
+Release 2.1's package holds revision D, gathered from its four sign-off
 runs, each PASS. Every file name carries the revision
-(``LEVEL_revC``), and each constraint set also its grade (``g1125`` or
+(``LEVEL_revD``), and each constraint set also its grade (``g1125`` or
 ``g10625``).
 
 .. list-table::
@@ -328,35 +330,35 @@ runs, each PASS. Every file name carries the revision
    * - file, for each of ``egt_tile`` and ``egt_top``
      - contents
      - judged as
-   * - ``LEVEL_revC.gds``
+   * - ``LEVEL_revD.gds``
      - layout; the top's holds the tile's, and the SRAMs as empty cells
      - read by both of the level's runs (the tile's also by both of the
        top's)
-   * - ``LEVEL_revC.v``, ``LEVEL_revC.pg.v``
+   * - ``LEVEL_revD.v``, ``LEVEL_revD.pg.v``
      - final netlist, and the same with supply pins for LVS
      - written by both runs from the DEF they read, and equal between them
-   * - ``LEVEL_revC_SS.spef``, ``LEVEL_revC_TT.spef``,
-       ``LEVEL_revC_FF.spef``
+   * - ``LEVEL_revD_SS.spef``, ``LEVEL_revD_TT.spef``,
+       ``LEVEL_revD_FF.spef``
      - parasitics at each corner that sign-off timed
      - written by both runs, and equal between them
-   * - ``LEVEL_revC_g1125_MODE.sdc``, ``LEVEL_revC_g10625_MODE.sdc``
+   * - ``LEVEL_revD_g1125_MODE.sdc``, ``LEVEL_revD_g10625_MODE.sdc``
      - constraints of each mode (func, shift, capture, bist, tap) and grade,
        written against the final netlist, with the port budgets counted from
        the built clock tree
      - made from the mode's constraints and the final layout, which the
        grade's run read, with the clocks at that grade's periods
-   * - ``LEVEL_revC_scan_chains.txt``
+   * - ``LEVEL_revD_scan_chains.txt``
      - chain definitions (see the scan test description)
      - traced from the final DEF, which the runs read
-   * - ``LEVEL_revC_spares.txt``
+   * - ``LEVEL_revD_spares.txt``
      - spare cells with group, master, place and orientation, each marked used
        or free
      - checked on the final DEF, which the runs read
-   * - ``egt_tile_revC.lef``, ``egt_tile_revC_ss.lib``,
-       ``egt_tile_revC_tt.lib``, ``egt_tile_revC_ff.lib``
+   * - ``egt_tile_revD.lef``, ``egt_tile_revD_ss.lib``,
+       ``egt_tile_revD_tt.lib``, ``egt_tile_revD_ff.lib``
      - the tile's abstract and timing views
      - read by both of the top's runs
-   * - ``egt_top_revC_integration.rst``
+   * - ``egt_top_revD_integration.rst``
      - these notes
      - must give IDCODE ``0x2E670001`` (``HANDOFF_IDCODE`` in ``handoff.mk``)
 
@@ -380,7 +382,7 @@ other grade's period, or when the integration notes do not give
 ``make handoff-check`` checks a gathered package again against its manifest
 and the runs, with the revision and grade of every file. Any change to a
 packaged file fails it, for example
-``echo >> build/handoff/egt_top/egt_top_revC_g1125_func.sdc`` followed by
+``echo >> build/handoff/egt_top/egt_top_revD_g1125_func.sdc`` followed by
 ``make handoff-check``. ``make handoff-tests`` (``tests/handoff/run.sh``) sees
 that check fail on a constraint set with one byte changed and on a manifest
 with the grades of the two func sets swapped, and gathering fail when the two

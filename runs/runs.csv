@@ -113,3 +113,5 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 41,2026-12-27,947af0e,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; every step ran; make exit 2 after 6621 s because egt_top_1125 and egt_top FAIL with --release on power and ir alone (27 passed each; tool rows: the locked SRAM entry of 0 mW is refused); SIGNOFF PASS egt_tile_1125 and egt_tile (27); final DEF GDS and netlist of both levels byte-equal to run 38; stand-in 148.02 mW 1.122% (888) 139.05 mW 1.051% (941); hand-off 41 files and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass; CI from a fresh clone with an empty HOME 14 passed in 1144 s
 42,2026-12-27,be15f6d,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0's layout again with the top limits' SRAM entry left out; four runs with --record in the checkout: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29); tops' own power 148.02 mW (888) 139.05 mW (941) and IR 1.122% 1.051% at full load equal to release 2.0.1's copies; whole-run power 96.06 and 90.47 mW
 43,2026-12-27,7f466bf,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 7795 s; SIGNOFF PASS all four with --release; final DEF GDS and netlist of both levels byte-equal to run 38; hand-off 41 files (no tool rows) and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass
+44,2026-12-27,792f57b,egt_tile,signoff,23.4,0.0,10.3,,0,4390.4,lever trials in builds of their own (tile on revision C's top and top on revision C's tile); tile t6 9.237 mW at 888 ps (revision C 9.803): leaves of 40 sinks in 60 um at 48 ps slew aim (411 tree cells) and registers at drive 2 after the tree and in the leakage step with an LVT tier; top t16 28.01 mW own cells (30.72): drive recovery on extracted wires with output-port drivers kept; LVT tree cells and router power recovery not taken
+45,2026-12-27,fafba16,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,revision D in the checkout with --record: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29; goals 10 of 10); block 141.32 mW (888) 132.72 mW (941) at full load; IR top 1.250% 1.179%; flat +23.2 ps hold +8.7 ps skew 67.6 ps latest 388.1 ps; hold cells 4145 and 624; first global route 16 over capacity none in band; route stage 15 one in the lower band
