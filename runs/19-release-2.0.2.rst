@@ -124,6 +124,9 @@ runs. Excerpts are
 in ``runs/reports`` (``release-2.0.2_*_signoff.txt``,
 ``release-2.0.2_own_checks.txt``).
 
+CI from a fresh clone of 7b7fcb3 (release 2.0.2's records) with an empty
+``HOME`` passed its 14 steps in 1,385 s, while other runs shared the machine.
+
 Not run or not met
 ------------------
 
