@@ -699,9 +699,10 @@ The review set release 2.1's target from release 2.0.1's breakdown: at least
 5.0 mW (3.4%) under revision C at full load, at most 143.0 mW at 888 ps and
 134.3 mW at 941 ps, with 141.0 and 132.4 mW as the aim, so that no single
 lever carries it and the tiles' clock trees must give part. The runs of
-release 2.1 are numbered 44 (the lever trials, each in a build of its own) and
+release 2.1 are numbered 44 (the lever trials, each in a build of its own),
 45 (revision D's layouts signed off in the project's checkout with
-``--record``).
+``--record``) and 46 (the release run from a fresh clone with
+``--release``).
 
 .. list-table::
    :header-rows: 1
@@ -715,12 +716,14 @@ release 2.1 are numbered 44 (the lever trials, each in a build of its own) and
        drive 2 and in the leakage step; the top's drive recovery on extracted
        wires; the SRAM clock lead that keeps the lanes' reads at the setup
        bar (implementation document, Revision D as measured)
-     - the ``power_mw`` goals of ``egt_top_1125`` and ``egt_top`` (run 45:
-       141.32 and 132.72 mW, goals 10 of 10); ``make power-report`` beside
-       revision C's lines; run record 20
+     - the ``power_mw`` goals of ``egt_top_1125`` and ``egt_top`` (runs 45
+       and 46: 141.32 and 132.72 mW, goals 10 of 10); ``make power-report``
+       beside revision C's lines; run records 20 and 21
    * - every bar of release 2.0 held
      - as above; no RTL, outline or pin change
      - run 45's four sign-off runs, the own checks (flat timing, skew, hold
        cells, threshold share, spares, window, four-state),
-       ``scripts/compare_pins.py`` against revision C; the release run of
-       release 2.1 is still to run
+       ``scripts/compare_pins.py`` against revision C; run 46, the release
+       run, with the same figures and byte-equal layouts (run record 21).
+       Not met: one gcell edge over capacity in the spine's lower band after
+       repair, as in revision C

@@ -12,6 +12,82 @@ Release 2.0.1 restates power and IR drop at full load with each SRAM counted
 once (section Release 2.0.1 below, and run record 18), and release 2.0.2 signs
 the tops off at those figures.
 
+Release 2.0.2
+-------------
+
+Release 2.0.2 signs off release 2.0's layouts of revision C once more,
+unchanged, with each SRAM counted by its Liberty alone through limits that
+have no SRAM entry, so sign-off's own power and IR checks run on both tops at
+full load (the workload's 3,000 measured cycles, in which every lane has a hit
+in each cycle and every tile a cluster every two cycles). Its figures are
+release 2.1's baseline. Figures that release 2.0.2 did not measure again are
+those of release 2.0 and name their run.
+
+.. csv-table::
+   :header: target, bar, measured, run
+   :widths: 34, 26, 30, 10
+
+   "SIGNOFF PASS with ``--release``: ``egt_tile_1125``, ``egt_top_1125``,
+   ``egt_tile`` and ``egt_top``, every mode, pending list empty", "required", "PASS, all four (27, 29, 27 and 29 checks)", "42, 43"
+   "final DEF, GDS and netlist of both levels", "byte-equal to release 2.0's
+   release run (run 38)", "byte-equal, both levels", "43"
+   "block power at full load, 888 ps and 941 ps", "none (release 2.1 sets the
+   target from these figures)", "148.02 mW and 139.05 mW (96.06 and 90.47 mW
+   over the whole run), from the tops' own runs, equal to release 2.0.1's
+   copies", "42, 43"
+   "tile power at full load, 888 ps and 941 ps", "none", "9.80 mW and 9.17 mW (4.56 and 4.27 mW over the whole run)", "42, 43"
+   "one SRAM by its Liberty alone, 256x64 and 256x32, at 888 ps and
+   941 ps", "the specification's estimates of 3 mW and 2 mW (the 256x32
+   exceeds 2 mW by about 1 mW, on the safe side)", "256x64 3.24 and 3.06 mW, 256x32 3.19 and 3.02 mW, each above its Liberty figure (3.16 and 2.99 mW)", "42, 43"
+   "static IR drop at full load, both grades", "tile at most 0.6%, top at most
+   1.8%", "tile 0.38% and 0.36%, top 1.12% and 1.05%", "42, 43"
+   "each power window at full rate (own check)", "a hit on every lane in each
+   cycle, a cluster on every tile in every two cycles", "all four windows pass (3,000 cycles each); a window with the table load fails", "43"
+   "setup at SS at 888 ps, every mode", "at least +10 ps", "tile +34.0 ps, top
+   +24.1 ps (layouts unchanged)", "42"
+   "setup at SS at 941 ps, every mode", "at least 0, top at least
+   +20 ps", "tile +87.0 ps, top +60.1 ps", "42"
+   "flat setup at SS at 888 ps; flat hold at FF", "at least +5 ps; at least
+   0", "+26.4 ps (+58.2 ps at 941 ps); +9.0 ps, every mode", "43"
+   "flat ``core_clk`` skew at SS and FF; latest ``core_clk`` arrival at
+   SS", "at most 75 ps; at most 420 ps", "66.6 ps and 50.8 ps; 387.5 ps", "43"
+   "hold cells, top and tile", "at most 4,800 and 1,200", "4,759 and 604", "43"
+   "SLVT share of cells", "at most 35% at each level and over the block", "tile
+   19.7%, top 8.4%, block 18.1% (19.9% and 8.6% without the RVT spares)", "43"
+   "outline, pins and pin layers of both levels", "equal to release 1.4's
+   LEF", "equal: tile 120.204 x 61.56 um and 188 pins, top 520.992 x 195.48 um
+   and 1,691 pins", "34"
+   "gcell edges over capacity at the top's global route", "at most 24 at the
+   first pass and 32 after repair (release 1.4's), none in the spine's lower
+   band or a tile", "**not met**: 41 and 34, one in the lower band, none in a
+   tile", "36"
+   "spare groups", "release 1.3's grid, reach 15 um (tile) and 25 um (top),
+   none connected, resized, swapped or moved", "18 groups (252 cells), 13.0 um;
+   59 groups (829 cells), 21.7 um; all tied and in place", "43"
+   "requirement 6, scan shift, BIST through the TAP, four-state check after
+   each reset", "pass, BIST under 50,000 cycles", "36 chains of 1,403 to 1,406
+   flops, 117 lockups; 2,358 bits, 0 wrong; BIST in 5,042 TAP cycles, IDCODE
+   ``0x2E670001``; four-state on RTL and netlists", "37, 43"
+   "the bench", "locked bench unchanged; 8 hits and 4 tags per cycle, latency
+   at most 20; coverage and mutants as release 1.4", "8.0 hits and 4.0 tags per
+   cycle, latency 19; one lane off 7.0 hits; coverage 98.16% of lines, 97.60%
+   of branches; mutants 29 of 30 and 19 of 20", "42"
+
+It was made by one command from a fresh clone of 7f466bf with an empty
+``build/``: ``make signoff SIGNOFF_OPTIONS=--release`` (run 43, 7,795 s wall
+time, while other runs shared the machine), which built both levels
+byte-equal to release 2.0's release run (run 38: final DEF, GDS and netlist),
+signed them off with ``--release`` as ``egt_tile_1125`` (27 checks),
+``egt_top_1125`` (29), ``egt_tile`` (27) and ``egt_top`` (29), gathered the
+hand-off package of revision C (41 files, no tool rows) from the four runs,
+saw its checks fail on spoilt copies, shifted all 36 chains (2,358 bits, 0
+wrong), and ran the own checks with the window check and the spare tests. The
+clone had no lock folder beside it, so the lock check was not applicable
+there; ``signoff lock`` passed in the project's checkout. CI from a fresh
+clone of 7b7fcb3 (its records) with an empty ``HOME`` passed its 14 steps in
+1,385 s. Run record 19 has the release's figures, and ``runs/reports`` the
+excerpts ``release-2.0.2_*.txt``.
+
 Release 2.0.1
 -------------
 

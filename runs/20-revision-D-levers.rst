@@ -262,9 +262,10 @@ report itself in ``runs/reports/release-2.1_power_report.txt``.
 Not run or not met
 ------------------
 
-- Release 2.1 is not released: its release run from a fresh clone and
-  release 2.0.2 built once from its commit are still to run. CI from a fresh
-  clone of 67d2009 with an empty ``HOME`` passed its 14 steps in 677 s.
+- Release 2.1 was not released by these runs: its release run from a fresh
+  clone (run 46) and release 2.0.2 built once from its commit (run 47) came
+  later, in run record 21. CI from a fresh clone of 67d2009 with an empty
+  ``HOME`` passed its 14 steps in 677 s.
 - The aim (141.0 and 132.4 mW) is missed by 0.32 mW at each grade; the
   target is met.
 - One gcell edge over capacity in the spine's lower band after repair, as in

@@ -30,7 +30,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11,2026-12-26,97870c2,egt_tile,synth,,,,,,3677.2,24630 cells at WINDOW_DEPTH 38 (28873 at 48; 25356 at 39 does not fit the outline)
 11,2026-12-26,97870c2,egt_tile,placed,33.7,0.0,17.9,,,,59.7% placed; worst at u_divide.u_stage_8 and u_merge.u_sums
 11,2026-12-26,5a35220,egt_tile,final,33.7,0.0,6.0,,0,,tree cells at most 20 um apart (clock slew 64.3 ps at a gated leaf before); registers 216 to 245 ps after the pin at SS; 2064 and 336 hold buffers
-11,2026-12-26,5a35220,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,layout and timing checks, 18 pass
+11,2026-12-26,5a35220,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,"layout and timing checks, 18 pass"
 11,2026-12-26,55ff50c,egt_tile,signoff,39.0,0.0,6.1,,0,4481.8,whole run with --record; SIGNOFF PASS egt_tile (27 checks); 4.19 mW; die 7399.8 um2
 12,2026-12-26,2d1e87b,egt_top,final,21.4,0.0,6.7,0,0,,tile pins fed from the builder's nets near them; flat core_clk skew 170.4 ps SS 108.5 ps FF
 12,2026-12-26,e77ad28,egt_top,final,10.7,0.0,8.9,0,0,,tiles on their own trunk; far gate leaves on repeaters; flat skew 78.6 ps SS 50.5 ps FF; flat setup +0.9 ps hold +1.5 ps
@@ -54,7 +54,7 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 19,2026-12-26,163056e,egt_tile,signoff,43.4,0.0,9.6,,0,4309.9,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/ in 2215 s; SIGNOFF PASS egt_tile (28 checks) with --release; final DEF and GDS byte-equal to run 16
 19,2026-12-26,163056e,egt_top,signoff,34.7,0.0,8.7,,0,6043.0,same command; SIGNOFF PASS egt_top (30 checks) with --release; hand-off package of 28 files; scan shift 2351 bits 0 wrong; own checks pass; final DEF and GDS byte-equal to run 18
 20,2026-12-26,-,egt_top_eco1,eco,-25.6,,4.0,,0,,ECO trial 1 on release 1.1's routed top (working copy before 3efa8ce): new cells at the mean of their neighbours; the flush gate of g_column[3].u_cluster.ready_q[0] midway; 576 cells added
-20,2026-12-26,-,egt_top_eco1,eco,22.6,,4.0,,0,,ECO trial 2: gates beside the registers they drive meant, but their weight read as 0; repairs on the placement estimate buffered release paths: 697 cells added
+20,2026-12-26,-,egt_top_eco1,eco,22.6,,4.0,,0,,"ECO trial 2: gates beside the registers they drive meant, but their weight read as 0; repairs on the placement estimate buffered release paths: 697 cells added"
 20,2026-12-26,-,egt_top_eco1,eco,25.5,,8.5,,0,,ECO trial 3: first route then repairs on extracted wires with the release's cells and untouched nets held; 289 cells added
 20,2026-12-26,-,egt_top_eco1,eco,25.5,,8.5,,0,,ECO trial 4: the lower band's horizontal tracks kept 90% free for the ECO's global routes; ECO wire in the band 431.6 to 392.8 um
 20,2026-12-26,3efa8ce,egt_top_eco1,final,30.0,0.0,8.5,,0,,ECO trial 5: supply nets left out of the nets routed again; 283 cells added; clock slew 55.0 ps
@@ -115,3 +115,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 43,2026-12-27,7f466bf,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release run: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 7795 s; SIGNOFF PASS all four with --release; final DEF GDS and netlist of both levels byte-equal to run 38; hand-off 41 files (no tool rows) and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass
 44,2026-12-27,792f57b,egt_tile,signoff,23.4,0.0,10.3,,0,4390.4,lever trials in builds of their own (tile on revision C's top and top on revision C's tile); tile t6 9.237 mW at 888 ps (revision C 9.803): leaves of 40 sinks in 60 um at 48 ps slew aim (411 tree cells) and registers at drive 2 after the tree and in the leakage step with an LVT tier; top t16 28.01 mW own cells (30.72): drive recovery on extracted wires with output-port drivers kept; LVT tree cells and router power recovery not taken
 45,2026-12-27,fafba16,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,revision D in the checkout with --record: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29; goals 10 of 10); block 141.32 mW (888) 132.72 mW (941) at full load; IR top 1.250% 1.179%; flat +23.2 ps hold +8.7 ps skew 67.6 ps latest 388.1 ps; hold cells 4145 and 624; first global route 16 over capacity none in band; route stage 15 one in the lower band
+46,2026-12-27,d1b29ee,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,release run of release 2.1: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 4298 s; SIGNOFF PASS all four with --release and each record check; final DEF GDS netlist database and parasitics of both levels byte-equal to run 45; block 141.32 mW (888) 132.72 mW (941) at full load; hand-off of revision D 41 files and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass
