@@ -1238,7 +1238,7 @@ Revision D as measured
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Revision D's first layouts, signed off in the checkout (run 45, run record
-20), draw 141.32 mW at 888 ps and 132.72 mW at 941 ps at full load, 6.70 mW
+20) and released unchanged by the release run (run 46, run record 21), draw 141.32 mW at 888 ps and 132.72 mW at 941 ps at full load, 6.70 mW
 and 6.32 mW (4.5%) under revision C's, against a target of 5.0 mW and an aim
 of 7.0 and 6.6 mW. ``make power-report`` gives each lever's gain on its own
 line at 888 ps:

@@ -733,6 +733,12 @@ and 1.1 were not built again. Release 1.4 was built again so after release
 in 5,399 s, SIGNOFF PASS egt_tile, egt_top and egt_top_eco2 with
 ``--release``, both hand-off packages, scan shift, both sets of own checks and
 the spare tests, final DEFs and GDS byte-equal to its release run, run 31).
+Release 2.0.2 was built again so after release 2.1 (run 47: a fresh clone of
+7f466bf with no lock folder beside it, exit 0 in 3,926 s, SIGNOFF PASS
+``egt_tile_1125``, ``egt_top_1125``, ``egt_tile`` and ``egt_top`` with
+``--release``, the hand-off package, scan shift, the own checks and the spare
+tests, every database, layout, netlist, parasitics file, view and stage hash
+of both levels byte-equal to its release run, run 43).
 
 RTL freeze
 ----------

@@ -95,7 +95,31 @@ chained spares. Excerpts: ``runs/reports/release-2.1_*_signoff.txt`` and
 Release 2.0.2 built again
 -------------------------
 
-Run 47 had not finished when this section was written.
+In run 46's first five minutes, the layouts alone (``make egt_tile-final
+egt_top-final``) were built from a fresh clone of 7f466bf on the cores that
+run 46's layout stages left free (306 s); they were byte-equal to run 43's and that clone was then
+removed. Run 47 is the release built once in full: ``git checkout 7f466bf``
+and ``make signoff SIGNOFF_OPTIONS=--release`` in a fresh clone with an empty
+``build/`` and no lock folder beside it, alone on the machine. It exited 0
+after 3,926 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS egt_tile_1125: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS egt_top_1125: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS egt_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS egt_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every database, DEF, GDS, netlist, parasitics file, constraint file, view and
+stage hash under both levels' build folders (138 files) is byte-equal to
+release 2.0.2's release run (run 43), and so are the hand-off package's 41
+files but for the parasitics' ``*DATE`` lines. Sign-off's figures equal run
+43's but for the RTL simulation's seconds: power at full load 9.803, 9.167,
+148.023 and 139.045 mW, each record check passed. The hand-off package of
+revision C and its tests, scan shift (2,358 bits, 0 wrong), the own checks
+(flat setup +26.4 ps at 888 ps, flat hold +9.0 ps, skew 66.6 ps, hold cells
+4,759 and 604, SLVT 18.1% over the block, the window check) and the spare
+tests passed.
 
 CI
 --

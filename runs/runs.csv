@@ -116,3 +116,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 44,2026-12-27,792f57b,egt_tile,signoff,23.4,0.0,10.3,,0,4390.4,lever trials in builds of their own (tile on revision C's top and top on revision C's tile); tile t6 9.237 mW at 888 ps (revision C 9.803): leaves of 40 sinks in 60 um at 48 ps slew aim (411 tree cells) and registers at drive 2 after the tree and in the leakage step with an LVT tier; top t16 28.01 mW own cells (30.72): drive recovery on extracted wires with output-port drivers kept; LVT tree cells and router power recovery not taken
 45,2026-12-27,fafba16,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,revision D in the checkout with --record: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29; goals 10 of 10); block 141.32 mW (888) 132.72 mW (941) at full load; IR top 1.250% 1.179%; flat +23.2 ps hold +8.7 ps skew 67.6 ps latest 388.1 ps; hold cells 4145 and 624; first global route 16 over capacity none in band; route stage 15 one in the lower band
 46,2026-12-27,d1b29ee,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,release run of release 2.1: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 4298 s; SIGNOFF PASS all four with --release and each record check; final DEF GDS netlist database and parasitics of both levels byte-equal to run 45; block 141.32 mW (888) 132.72 mW (941) at full load; hand-off of revision D 41 files and its tests; scan shift 2358 bits 0 wrong; own checks with the window check and spare tests pass
+47,2026-12-27,7f466bf,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0.2 built again after release 2.1: make signoff SIGNOFF_OPTIONS=--release from a fresh clone of 7f466bf with an empty build/ and no lock folder beside it; exit 0 after 3926 s; SIGNOFF PASS all four with --release and each record check; 138 databases layouts netlists parasitics views and stage hashes of both levels byte-equal to run 43; sign-off figures equal to run 43; hand-off of revision C and its tests; scan shift; own checks and spare tests pass
