@@ -124,7 +124,10 @@ tests passed.
 CI
 --
 
-CI on these records had not run when this section was written.
+CI from a fresh clone of 46c6b7d (release 2.1's records, after runs 46 and
+47) with an empty ``HOME`` (``env -i PATH=... HOME=<empty folder> bash
+.ci/run``) passed its 14 steps in 610 s ("14 passed, 0 failed"), alone on
+the machine.
 
 Not run or not met
 ------------------
