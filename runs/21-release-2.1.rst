@@ -136,7 +136,13 @@ Not run or not met
   none in the lower band or a tile, and 15 after repair, one of them in the
   spine's lower band (at 232.8, 77.2 um: 19 tracks on a capacity of 18 after
   the 15% adjustment). The bar of none in the lower band is not met, as in
-  revision C; revision D aimed no change at it.
+  revision C; revision D aimed no change at it. Read from the route stage's
+  congestion report and the final DEF: the 19 nets over that edge are all
+  driven by the top's long-wire and repair buffers (``max_length*``,
+  ``rebuffer*``), and their 29 loads are AND-OR select cells (AO222, AO332,
+  AND5, OR5) placed in the band's rows between column 1's and column 2's
+  SRAMs (x 204.7 to 245.8 um, y 72.1 to 78.0 um). No layout was tried to
+  move them.
 - The power aim (141.0 and 132.4 mW) is missed by 0.32 mW at each grade; the
   target is met.
 - Every lever was judged on one placement and one thread count, and the
