@@ -140,8 +140,9 @@ Not run or not met
   congestion report and the final DEF: the 19 nets over that edge are all
   driven by the top's long-wire and repair buffers (``max_length*``,
   ``rebuffer*``), and their 29 loads are AND-OR select cells (AO222, AO332,
-  AND5, OR5) placed in the band's rows between column 1's and column 2's
-  SRAMs (x 204.7 to 245.8 um, y 72.1 to 78.0 um). No layout was tried to
+  AND5, OR5) placed between column 1's and column 2's SRAMs, in the band's
+  rows and the row above the SRAMs' lower edge at 77.76 um (x 204.7 to
+  245.8 um, y 72.1 to 78.0 um). No layout was tried to
   move them.
 - The power aim (141.0 and 132.4 mW) is missed by 0.32 mW at each grade; the
   target is met.
