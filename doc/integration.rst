@@ -188,9 +188,12 @@ column, in this order, and logs it as ``bist step NAME``.
      - 0 for 70 cycles
      -
      - 70
-     - the march is done; its 2,564 core cycles take 2,413 ns, and ``done``
-       needs two more ``tck`` edges to pass its synchronizer and one to be
-       sampled
+     - the march is done: ``done`` rises 2,565 core cycles (2,414 ns at
+       941 ps) after the first core edge that sees the synchronized run bit. A
+       change of ``done``, at the end of a run or by a core reset, is captured
+       in Capture-DR from the fourth rising ``tck`` edge after the core edge
+       that makes it (the fifth when the first stage of its synchronizer misses
+       the change)
      - ``bist_wait``
    * - read status
      - as start
@@ -227,11 +230,12 @@ cycles, and none after ``done``.
      - ``FIGURE bist_march_cycles``: first to last access, the same at all
        twelve SRAMs, 10 operations on each of 256 words
    * - the controller's run
-     - 2,564
-     - the specification's count from the edge that sees the run bit to the
-       edge that raises ``done``: the march, the start and the drain of the last
-       compare; the top bench (``test=bist``) checks that ``done`` is not seen
-       earlier
+     - 2,565
+     - the specification's count from ``X``, the first core edge that sees the
+       synchronized run bit high, to the edge that raises ``done``: the
+       handover, the start, the march and the drain of the last compare; the
+       top bench (``test=bist``) checks that ``done`` is not seen within 2,564
+       core cycles of the run bit's rise
 
 The first two figures are written by the run ``tools/xcheck.sh
 build/own_checks/bist_netlist/run.log TOP TILE +bist``, which ``make
@@ -292,6 +296,9 @@ Runs cut short
        Finish, then start, begins a new run.
    * - ``axi_rst_n`` low
      - The run goes on, since the controller is in the core domain.
+   * - the run bit cleared by Update-DR before ``done``
+     - as for Test-Logic-Reset, except that the TAP and its instruction stay
+       where TMS takes them
 
 In both cut-short cases the SRAMs hold a part of the march and must be loaded
 again. The netlist test cuts a run short each way, part-way through the march,

@@ -119,10 +119,12 @@ Streams
        LANE_ENABLE set as held before the edge; otherwise the hit is dropped
    * - cluster stream ``i``
      - ``cluster_valid[i]`` and ``cluster_ready[i]``
-     - ``cluster_ready[i]`` is high only in tile ``i``'s slot (tiles 0 to 3 in
-       even cycles, 4 to 7 in odd cycles of a counter cleared by core reset),
-       with one of the tile's eleven credits free, out of reset, LOAD clear,
-       no BIST and, in release 1.2, no lane flush of tile ``i``
+     - ``cluster_ready[i]`` is high only in tile ``i``'s slot (with ``R`` the
+       first core edge that sees ``core_rst_n`` high, tiles 4 to 7 at edges
+       ``R+3``, ``R+5``, ... and tiles 0 to 3 at ``R+4``, ``R+6``, ...), with
+       one of the tile's eleven credits free, out of reset, LOAD clear, no
+       BIST (each stops clusters one edge after hits, as the specification
+       gives) and, in release 1.2, no lane flush of tile ``i``
    * - vertex time
      - valid only
      - core out of reset
@@ -132,16 +134,19 @@ Streams
    * - AXI write
      - ``awvalid`` and ``wvalid`` together with ``awready`` and ``wready``
      - both ``awvalid`` and ``wvalid`` seen high, both domains out of reset, no
-       write response pending; the ready outputs rise one ``axi_clk`` cycle
-       after the valids are seen
+       write response pending; ``awready`` and ``wready`` are loaded high
+       together at the first AXI edge at which both valids are seen high, so
+       the handshake completes at the next AXI edge
    * - AXI read
      - ``arvalid`` and ``arready``
      - ``arvalid`` seen high, both domains out of reset, no read response
-       pending; ``arready`` rises one ``axi_clk`` cycle later
+       pending; ``arready`` is loaded high at the first AXI edge at which
+       ``arvalid`` is seen high, so the handshake completes at the next AXI
+       edge
 
 The tag word of a cluster accepted at edge ``c`` is presented with
-``tag_valid`` at edge ``c+19`` when its stream was empty, and later under
-back-pressure. A word presented at ``bus_in`` at edge
+``tag_valid`` at edge ``c+19`` when its stream holds no word, or only one that
+leaves at ``c+19``, and later under back-pressure. A word presented at ``bus_in`` at edge
 ``n`` is on ``bus_out`` from edge ``n+1``.
 
 Registers
@@ -185,7 +190,9 @@ Registers
      - calibration word ``w`` of lane ``l``, bits 31:0
      - read/write
      - none
-     - a write is held in a staging register until the upper half is written
+     - a write is held in a staging register until the upper half is written.
+       One staging register serves every lane and word, so an upper-half write
+       stores the lower half last written to any calibration word
    * - 0x10004 + 0x800 * l + 8 * w
      - calibration word ``w`` of lane ``l``, bits 63:32
      - read/write
@@ -224,7 +231,7 @@ staging register unchanged.
      - SRAM untouched; a read returns 0
    * - table access with LOAD set, before LOAD_ACTIVE
      - OKAY
-     - waits for the handover (two core edges after the core sees LOAD), then
+     - waits for the handover (edge ``h+4`` of the CONTROL write), then
        as the map gives
    * - table access cut off by a core reset
      - SLVERR
@@ -245,6 +252,11 @@ Requests that meet
        the lookups and they have drained
    * - BIST and an AXI table access
      - cannot meet: the access ends with SLVERR while BIST runs
+   * - a table access and a CONTROL write that changes LOAD, handshakes at one
+       AXI edge
+     - the access sees LOAD as it was before the write: SLVERR beside a write
+       that sets LOAD; served beside one that clears it, and the SRAMs return
+       to the lookups after it
    * - BIST start while LOAD is set
      - BIST takes the SRAMs; table accesses end with SLVERR until it is done
    * - an AXI read and write to the same table word in one cycle
@@ -256,8 +268,7 @@ Requests that meet
        each tile's words leave in acceptance order, the two tiles' words in the
        order their results reached the stream
    * - a cut written while clusters are in flight
-     - each cluster keeps the cuts that the core domain held at its accepting
-       edge
+     - each cluster keeps the cuts held before its accepting edge
    * - a vertex time with clusters in flight
      - a cluster uses the latest vertex time accepted at or before its
        accepting edge, including one accepted at that same edge

@@ -235,8 +235,10 @@ Lane enable). Otherwise it is dropped.
 Cluster path
 ------------
 
-Cluster table ``c`` serves tile ``c`` in even cycles and tile ``c+4`` in odd
-cycles of a slot counter that a core reset clears. ``cluster_ready[i]`` is high
+Cluster table ``c`` serves tile ``c+4`` at edges ``R+3``, ``R+5``, ... and
+tile ``c`` at edges ``R+4``, ``R+6``, ..., of a slot counter that a core reset
+clears, with ``R`` the first core edge that sees ``core_rst_n`` high (section
+Clocks, resets and modes). ``cluster_ready[i]`` is high
 only in the cycles in which tile ``i`` may be accepted, so a lookup never
 waits. Each tile therefore accepts at most one cluster every two cycles.
 
@@ -289,8 +291,8 @@ waiting for an edge.
      - kept group chosen, result register
    * - ``c+19``
      - top
-     - tag output register, with ``tag_valid`` high, when the stream is empty;
-       otherwise the tag FIFO
+     - tag output register, with ``tag_valid`` high, when the stream holds no
+       word, or only one that leaves at ``c+19``; otherwise the tag FIFO
    * - ``c+20``
      - top
      - the tag word leaves, when ``tag_ready`` is high
@@ -362,9 +364,39 @@ registers written every second edge, up to tile edge 14.
      - kept group chosen, tile result register
      -
 
+.. list-table:: Ports of ``egt_tile``
+   :header-rows: 1
+
+   * - port
+     - direction
+     - contents
+   * - ``clk``
+     - in
+     - the core clock
+   * - ``rst_n``
+     - in
+     - synchronous reset, low for at least two edges
+   * - ``hit_valid``, ``hit_data[35:0]``
+     - in
+     - the corrected hit: pad 35:26, corrected time 25:14, amplitude 13:0
+   * - ``cluster_valid``, ``cluster_data[71:0]``
+     - in
+     - region 71:64, cluster ID 63:48, ``pad_lo`` 47:38, ``pad_hi`` 37:28,
+       ``t_exp`` 27:16, ``M`` 15:8, ``K`` 7:0
+   * - ``result_valid``, ``result_data[53:0]``
+     - out
+     - tagged 53, matched 52, region 51:44, cluster ID 43:28, ``D`` 27:16,
+       seed pad 15:6, merged hits 5:0
+   * - ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - in, in, out
+     - scan enable and the nine segments' scan ports
+
+A cluster taken at a tile edge is compared with the hits taken at earlier
+edges, and its result is presented from the fifteenth edge after it.
+
 A cluster uses the vertex time of the latest ``vertex_valid`` accepted at or
-before edge ``c``, and the cut registers as they stand in the core domain at
-edge ``c``. A change of either after ``c`` does not affect that cluster. The
+before edge ``c``, and the cut values held before edge ``c``, so a cut write
+applies to clusters accepted from ``h+3``, as LANE_ENABLE does to hits. A change of either after ``c`` does not affect that cluster. The
 vertex register is 0 after a core reset.
 
 The window entries that the seed, merge and sum stages read some cycles after
@@ -420,19 +452,24 @@ A table access (read or write) while LOAD is 0 or while BIST runs is answered
 SLVERR and leaves the SRAM untouched, so a table access can never block the
 write channel that sets LOAD.
 
-Setting LOAD stops cluster acceptance and drops hits from the first core edge
-after the write. Two core edges after the core sees LOAD, the lookups and hits
-in flight have passed the SRAMs, the SRAMs pass to the table port and
-LOAD_ACTIVE rises. A table access accepted after
-LOAD was set waits until then. Clearing LOAD returns the SRAMs to the lookups
-once every table access already accepted has completed. Clusters accepted
-before LOAD was set complete normally. The staging register is not cleared by
+With ``h`` the core edge at which a CONTROL write's handshake completes, as
+in section Lane enable, the CONTROL register holds a written LOAD from core
+edge ``h+2``. Setting LOAD drops hits from edge ``h+3`` and registers
+``cluster_ready`` low at ``h+3``, so a cluster can still be accepted at
+``h+3``, and its table read at ``h+4`` comes before the handover. At ``h+4``
+the SRAMs pass to the table port and LOAD_ACTIVE is loaded 1. A table access
+accepted after LOAD was set waits until then. Clearing LOAD returns the SRAMs
+to the lookups once every table access already accepted has completed. With
+no table access waiting, LOAD_ACTIVE is loaded 0 at ``h+3``, hits are accepted
+from ``h+4``, and ``cluster_ready`` follows its usual rule from ``h+4``.
+Clusters accepted before LOAD was set complete normally. The staging register is not cleared by
 LOAD.
 
 The slave takes one write and one read at a time. Its ready outputs are
-registered, so ``awready`` and ``wready`` rise together one ``axi_clk`` cycle
-after both ``awvalid`` and ``wvalid`` are seen high, and ``arready`` one cycle
-after ``arvalid``. When a read and a write reach the same table in one cycle, the write is
+registered: ``awready`` and ``wready`` are loaded high together at the first
+AXI edge at which both ``awvalid`` and ``wvalid`` are seen high, and
+``arready`` at the first at which ``arvalid`` is, so each handshake completes
+at the next AXI edge. When a read and a write reach the same table in one cycle, the write is
 performed first and the read returns the written data. ``bvalid`` and
 ``rvalid`` stay high until the master takes them.
 
@@ -631,7 +668,10 @@ which a lane flush also drives.
        flush and FLUSH_ACTIVE with it
      - the AXI port accepts no transfer; a table access that the reset cuts off
        ends with SLVERR; configuration registers keep their values, LANE_ENABLE
-       included; the TAP's BIST status reads not done
+       included; the TAP's BIST status reads not done: a change of ``done``, at
+       the end of a run or by a core reset, is captured in Capture-DR from the
+       fourth rising ``tck`` edge after the core edge that makes it (the fifth
+       when the first stage of its synchronizer misses the change)
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 core cycles)
      - AXI state, CONTROL, MATCH_CUT, FINAL_CUT, staging register, and sets
@@ -645,7 +685,13 @@ which a lane flush also drives.
 
 The minimum lengths let every synchronizer, the tile's registered copy and the
 reset's path into the other synchronous domain see the reset for at least two
-edges of the slowest clock involved. While a domain is in reset its ports accept
+edges of the slowest clock involved.
+
+With ``R`` the first core edge that sees ``core_rst_n`` high, hits and vertex
+times are accepted from ``R+2``, and tiles 4 to 7 can be accepted from
+``R+3`` and tiles 0 to 3 from ``R+4``, each in every second edge after that.
+The AXI port can complete its first handshake at the third AXI edge after the
+first AXI edge that sees both ``core_rst_n`` and ``axi_rst_n`` high. While a domain is in reset its ports accept
 nothing: ``cluster_ready``, ``tag_valid``, ``axi_awready``, ``axi_wready``,
 ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low, and hits are
 dropped. These handshake outputs are gated by their domain's asynchronous
@@ -786,10 +832,14 @@ bit must have been seen low since the last core reset or run. A table access
 that meets a BIST start before it reaches the SRAM ends with SLVERR. One controller runs March C- on all twelve SRAMs
 in parallel, with all-zero and all-one words:
 ``up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)``. Each collar
-compares its read data and keeps a sticky fail flag. The run takes 2,564 core cycles
-from the first edge that sees the synchronized run bit high to the edge that
-raises ``done``, and the collars stay on the BIST port until that edge. While it runs, the collars are on the BIST port, clusters are not
-accepted and hits are dropped. BIST overwrites the tables, which must be
+compares its read data and keeps a sticky fail flag. With ``X`` the first
+core edge that sees the synchronized run bit high, hits are dropped from ``X``
+and ``cluster_ready`` is registered low at ``X``, so a cluster can still be
+accepted at ``X``, and its table read at ``X+1`` comes before the march. The
+collars pass to the BIST port and BIST_ACTIVE is loaded 1 at ``X+2``.
+``done`` rises at ``X+2565``, where the collars return and BIST_ACTIVE is
+loaded 0. Hits are accepted again from ``X+2566``, and ``cluster_ready``
+follows its usual rule from ``X+2566``. BIST overwrites the tables, which must be
 reloaded afterwards. A core reset stops it and clears its flags, and a new run
 needs the run bit to fall and rise again.
 
