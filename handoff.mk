@@ -2,7 +2,7 @@
 # it, and a manifest. it is gathered from the runs that make signoff leaves and never starts
 # one, so a layout that no run has judged fails here
 HANDOFF := $(BUILD)/handoff
-HANDOFF_RELEASE := 2.1
+HANDOFF_RELEASE := 2.1.1
 HANDOFF_REVISION := D
 SIGNOFF_RUN_$(TILE) ?= $(BUILD)/signoff/$(TILE)
 SIGNOFF_RUN_$(TOP) ?= $(BUILD)/signoff/$(TOP)

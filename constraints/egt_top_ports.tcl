@@ -61,7 +61,10 @@ set_max_delay $tck_period -ignore_clock_latency -from [get_ports trst_n]
 # the core reset also drops the AXI ready signals, whose budget counts in AXI cycles
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {axi_awready axi_wready axi_arready}]
 
-# the core and AXI resets are released through synchronizers, or in scan with the
-# clocks stopped, and trst_n is released while tck is held, so no removal or
-# hold check applies to them
+# no removal or hold check applies to the resets, by the release conditions that
+# the documents give: in operation the core and AXI resets are released through
+# their synchronizers; with test mode on, the tester changes them only while the
+# clocks are stopped, one shift period from the edges on either side (scan test
+# description, Test-mode entry); trst_n rises only while tck is held, from one tck
+# period before to one after (integration notes, Clocks and resets)
 set_false_path -hold -from [get_ports {core_rst_n axi_rst_n trst_n}]

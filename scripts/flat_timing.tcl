@@ -99,6 +99,29 @@ if {[regexp -line {^\s*(-?\d+\.\d+)\s+slack} $tile_path -> tile_wns]} {
   puts "flat: $mode $corner ${check}_wns_inside_tiles_ps $tile_wns at $endpoint"
 }
 
+# scan_en: the shift mode leaves it free, so that its paths to every scan
+# flip-flop and clock gate, in the tiles too, are timed at the shift period
+# (scan test description, Capture); a shift mode without such a path fails
+if {$mode eq "shift"} {
+  with_output_to_variable scan_path {report_checks -path_delay $path_delay -from [get_ports scan_en] -sort_by_slack -digits 1}
+  if {![regexp -line {^\s*(-?\d+\.\d+)\s+slack} $scan_path -> scan_wns]} {
+    lappend failures "no $check path from scan_en in $mode at $corner"
+  } else {
+    regexp -line {^Endpoint: (\S+)} $scan_path -> endpoint
+    puts "flat: $mode $corner ${check}_wns_from_scan_en_ps $scan_wns at $endpoint"
+    if {$scan_wns < 0} {
+      lappend failures "$check slack $scan_wns ps from scan_en in $mode at $corner"
+    }
+  }
+  with_output_to_variable scan_path {report_checks -path_delay $path_delay -from [get_ports scan_en] -to $inside -sort_by_slack -digits 1}
+  if {![regexp -line {^\s*(-?\d+\.\d+)\s+slack} $scan_path -> scan_wns]} {
+    lappend failures "no $check path from scan_en into the tiles in $mode at $corner"
+  } else {
+    regexp -line {^Endpoint: (\S+)} $scan_path -> endpoint
+    puts "flat: $mode $corner ${check}_wns_from_scan_en_inside_tiles_ps $scan_wns at $endpoint"
+  }
+}
+
 # core-domain skew over tile and top registers together: the spread of the
 # clock arrival, without on-chip variation so that one pin's early and late
 # agree; the path-based skew with uncertainty and CRPR is reported beside it

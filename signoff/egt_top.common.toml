@@ -88,12 +88,12 @@ reason = "asserted at once and released through reset_sync in the core and AXI d
 scheme = "other"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift", "capture", "tap"]
-reason = "test mode bypasses the reset synchronizers, and the tester applies the reset with the clocks stopped"
+reason = "test mode bypasses the reset synchronizers; with test mode on, the tester changes a reset only while the clocks are stopped, one shift period from the edges on either side (scan test description, Test-mode entry)"
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
-reason = "the TAP controller and its registers are cleared asynchronously as IEEE 1149.1 defines, and tck is held while trst_n is released"
+reason = "the TAP controller and its registers are cleared asynchronously as IEEE 1149.1 defines, and trst_n rises only while tck is held, from one tck period before to one after (integration notes, Clocks and resets; specification, Resets)"
 
 # TAP controls into the core and AXI domains
 [[crossing]]
