@@ -727,3 +727,59 @@ release 2.1 are numbered 44 (the lever trials, each in a build of its own),
        run, with the same figures and byte-equal layouts (run record 21).
        Not met: one gcell edge over capacity in the spine's lower band after
        repair, as in revision C
+
+Review of the timing exceptions (release 2.1.1)
+-----------------------------------------------
+
+Rows E1 and E2 come from reading release 2.1's constraints against the scan
+test description and the integration notes. Release 2.1.1 keeps revision D's
+layouts and changes constraints and documents only. Its runs are numbered 48
+(the new shift constraints timed on release 2.1's layouts, timing alone),
+49 (the four sign-off runs in the project's checkout with ``--record``) and
+50 (the release run from a fresh clone with ``--release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The shift mode of both levels held ``scan_en`` at 1 by case analysis,
+       and every other mode at 0, so no mode timed a path from ``scan_en``.
+       The flow's bound of 6,000 ps is read by placement, clock tree, routing
+       and ECO only, and the exception table gave the slack of a chain hop as
+       its proof.
+     - high
+     - The shift mode of both levels leaves ``scan_en`` free, so its paths to
+       every scan flip-flop and clock gate are timed at 10 ns against the
+       port's input budget (6,000 ps from the top's port, 5,000 ps inside a
+       tile), at SS and FF and at both grades, and the handed-off shift
+       constraints carry that budget. The flat check reports the worst path
+       from ``scan_en`` in the shift mode and fails when there is none.
+     - run 48 on release 2.1's layouts: worst setup from ``scan_en`` +2,853.3
+       ps at the top, +3,833.2 ps at the tile, +2,874.5 ps flat, flat hold
+       +53.8 ps; runs 49 and 50 with ``--record`` and ``--release``; the flat
+       check seen to fail on the former shift constraints
+   * - E2
+     - The hold and removal cut on ``core_rst_n``, ``axi_rst_n`` and
+       ``trst_n`` and sign-off's crossing entries rested on release
+       conditions that no document gave: the integration notes asked only
+       that each reset be held with its clock running. ``trst_n`` released
+       close to a ``tck`` edge after a finished run could let the TAP's BIST
+       status take ``done`` without its fail bits, a false pass.
+     - high
+     - The conditions are stated where the integrator and the tester look:
+       ``trst_n`` rises only while ``tck`` is held, from one ``tck`` period
+       before to one after (integration notes, Clocks and resets;
+       specification, Resets), and with test mode on a pattern changes
+       ``core_rst_n`` or ``axi_rst_n`` only while the clocks are stopped (scan
+       test description, Test-mode entry; specification, Modes). The
+       constraint comments, crossing entries and exception table cite them.
+       No RTL changes.
+     - a condition on the user, which no test of the project can see kept;
+       sign-off's crossing check with the entries' new reasons (runs 49 and
+       50)

@@ -325,7 +325,8 @@ as written against the final netlist.
      - ``scan_en`` 0, test mode 0
    * - shift
      - core and AXI 10,000, ``tck`` 40,000, every port at 40% of its period
-     - ``scan_en`` 1, test mode 1
+     - test mode 1; ``scan_en`` free, so that its paths are timed at the
+       shift period
    * - capture
      - as func
      - ``scan_en`` 0, test mode 1
@@ -339,7 +340,8 @@ as written against the final netlist.
 Test mode is held at the outputs of the second stages of its two
 synchronizers (``hold_test_mode`` in ``egt_top_test.tcl``), which fails when
 it does not find exactly two. The tile has no test mode, and its modes differ
-only in the clock period and ``scan_en``. Its ports take half the period on
+only in the clock period and in ``scan_en``, which the shift mode leaves
+free as the top's does. Its ports take half the period on
 each side, because a register in the spine drives every input and captures
 every output.
 
@@ -351,10 +353,18 @@ every output.
      - reason
      - proof or assertion
    * - ``set_max_delay`` 6,000 ps from ``scan_en``, flow files of both levels
-     - ``scan_en`` changes only while the clocks run at the shift period, and
-       every other mode holds it constant
-     - the shift mode times the same paths at 10 ns with a 40% input budget;
-       sign-off passes it (run 18, flat shift setup slack +571.1 ps at SS)
+     - the tester changes ``scan_en`` only while the clocks are stopped, one
+       shift period before the next edge (scan test description, Capture), so
+       its paths need the shift period less the port's 40% input budget, not a
+       core cycle
+     - the shift mode of both levels leaves ``scan_en`` free and times its
+       paths at 10 ns against its input budget (40% at the top, 50% at the
+       tile), at SS and FF and at both grades; its hold check stays, since it
+       is a clocked port. Run 48, on release 2.1's layouts: worst setup from
+       ``scan_en`` +2,853.3 ps at SS at the top (into ``g_tile[6]`` by the
+       tile's view), +3,833.2 ps at the tile, and +2,874.5 ps on the flat
+       netlists, with flat hold +53.8 ps at FF. The flat check fails when the
+       shift mode has no path from ``scan_en``
    * - ``set_max_delay`` of one core period ``-ignore_clock_latency``
        between ``tck`` and the core and AXI clocks, and
        ``set_false_path -hold`` on the same crossings
@@ -375,20 +385,28 @@ every output.
      - sign-off's reset crossing entries; the top bench's ``test=resets``
        asserts each reset between edges while each handshake is high
    * - ``set_false_path -hold`` from the three reset ports
-     - the core and AXI resets are released through synchronizers, or in scan
-       with the clocks stopped, and ``trst_n`` is released while ``tck`` is
-       held
-     - the same crossing entries; the integration notes state the release
-       conditions
+     - in operation the core and AXI resets are released through their
+       synchronizers; with test mode on the tester changes them only while the
+       clocks are stopped, one shift period from the edges on either side; and
+       ``trst_n`` rises only while ``tck`` is held, from one ``tck`` period
+       before to one after
+     - conditions on the integrator and the tester, given in the integration
+       notes (Clocks and resets), the specification (Resets, Modes) and the
+       scan test description (Test-mode entry), and repeated in sign-off's
+       crossing entries; no test of the project drives a reset near a clock
+       edge, so none shows what a release against them would do
    * - ``set_timing_derate`` 0.90 and 1.10 on the SRAM cells
      - the SRAMs have typical views only
      - none: a margin, so SRAM timing figures are estimates
-   * - ``set_case_analysis`` on ``scan_en`` and on the test-mode synchronizer
-       outputs
-     - each mode holds its controls
-     - ``hold_test_mode`` fails unless it finds both outputs; sign-off reports
-       18 exceptions with 3,318 excepted endpoints at the top and 5 with none
-       at the tile (runs 08 and 09)
+   * - ``set_case_analysis`` on ``scan_en`` (func, capture, bist and tap) and
+       on the test-mode synchronizer outputs (every mode but tap)
+     - each mode holds its controls; ``scan_en`` changes only with the clocks
+       stopped and test mode only through the TAP, so each is timed in the one
+       mode that leaves it free: shift for ``scan_en``, tap for test mode
+     - ``hold_test_mode`` fails unless it finds both outputs; the flat check
+       fails when the shift mode has no path from ``scan_en``; sign-off reports
+       17 exceptions with 3,492 excepted endpoints at the top and 4 with
+       none at the tile (run 48)
 
 Scan
 ----

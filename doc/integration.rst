@@ -19,6 +19,16 @@ for ``axi_rst_n``, 2 ``tck`` cycles for ``trst_n``) with its clock running.
 other reset and the BIST run bit that they hold stops every hit and cluster
 while it is unknown.
 
+``trst_n`` must rise only while ``tck`` is held: no edge of ``tck`` from one
+``tck`` period (40 ns) before the rise of ``trst_n`` to one period after it.
+The TAP's registers are released without a synchronizer, so a rise near a
+``tck`` edge could release one of them at that edge and not another, for
+example the BIST status taking ``done`` without its fail bits. ``core_rst_n``
+and ``axi_rst_n`` may rise at any time in operation, since each passes its
+synchronizers; with test mode on (scan) they change only while the clocks are
+stopped, as the scan test description gives. The constraints check no removal
+or hold from the three reset ports, on these conditions.
+
 Speed grades
 ------------
 
@@ -326,7 +336,7 @@ level as the four sign-off runs in ``build/signoff/`` judged it:
 four in that order and then ``make handoff handoff-tests``. With
 ``HANDOFF_LEVELS=egt_tile`` the tile alone is gathered from its two runs.
 
-Release 2.1's package holds revision D, gathered from its four sign-off
+Release 2.1.1's package holds revision D, gathered from its four sign-off
 runs, each PASS. Every file name carries the revision
 (``LEVEL_revD``), and each constraint set also its grade (``g1125`` or
 ``g10625``).

@@ -679,7 +679,8 @@ which a lane flush also drives.
      - LOAD falls, so the SRAMs return to lookups once the access in flight is
        done; clusters in flight keep the cuts they were accepted with
    * - ``trst_n``
-     - 2 ``tck`` cycles
+     - 2 ``tck`` cycles; rises only while ``tck`` is held, with no ``tck`` edge
+       within one period before or after
      - TAP controller, instruction register, BIST run and test-mode bits
      - a running BIST stops and the collars return to their other ports
 
@@ -723,7 +724,9 @@ SRAMs in the core domain.
 
 Test mode comes from the TAP's scan-control register. It bypasses the reset
 synchronizers, so that the reset ports control the functional flip-flops
-directly in scan.
+directly in scan. With test mode on, ``core_rst_n`` and ``axi_rst_n`` change
+only while ``core_clk`` and ``axi_clk`` are stopped, one shift period from the
+edges on either side, as ``scan_en`` does.
 
 Port budgets
 ~~~~~~~~~~~~

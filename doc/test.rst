@@ -93,7 +93,8 @@ Test-mode entry
 Test mode is a bit in the TAP (instruction SCAN_CTRL, 0101, one-bit data
 register). It bypasses the reset synchronizers so that ``core_rst_n`` and
 ``axi_rst_n`` drive the functional flip-flops directly. Starting with the TAP
-in Test-Logic-Reset (``trst_n`` pulsed low for at least two ``tck`` cycles):
+in Test-Logic-Reset (``trst_n`` pulsed low for at least two ``tck`` cycles and
+raised while ``tck`` is held, as the integration notes give):
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +120,11 @@ in Test-Logic-Reset (``trst_n`` pulsed low for at least two ``tck`` cycles):
 
 TMS must stay 0 (Run-Test/Idle) and ``trst_n`` high for the whole test,
 because Test-Logic-Reset clears test mode. ``core_rst_n`` and ``axi_rst_n``
-are held high unless a pattern tests the reset itself. Test mode is left by
+are held high unless a pattern tests the reset itself. A pattern that drives
+either changes it only while ``core_clk`` and ``axi_clk`` are stopped, at least
+one shift period (10 ns) after the last rising edge and before the next, since
+with test mode on the reset reaches the functional flip-flops without a
+synchronizer and the constraints check no removal or hold from it. Test mode is left by
 shifting 0 into SCAN_CTRL or by returning to Test-Logic-Reset.
 
 Shift
@@ -131,14 +136,20 @@ tester drives ``scan_in`` and samples ``scan_out`` while the clocks are low.
 The first bit driven appears at ``scan_out[k]`` after as many rising edges as
 chain ``k`` has flops, inverted where the chain's ``scan_out`` polarity is 1.
 The ``shift`` mode's constraints time this mode, with every scan port at 40%
-of the shift period.
+of the shift period, and leave ``scan_en`` free, so that its change before
+and after capture is timed too.
 
 Capture
 -------
 
 1. After the last shift edge, with the clocks low, set ``scan_en`` to 0 and
-   wait one shift period (10 ns). Paths from ``scan_en`` are timed only at the
-   shift period.
+   wait one shift period (10 ns). Paths from ``scan_en`` are timed in the
+   ``shift`` mode, which leaves it free: every path must settle within the
+   shift period less the port's 40% input budget, 6,000 ps from the change
+   (5,000 ps from a tile's pin inside the tile), at SS and FF and at both
+   grades. On release 2.1's layouts (run 48) the worst setup slack from
+   ``scan_en`` is +2,853.3 ps at the top, +3,833.2 ps at the tile and
+   +2,874.5 ps on the flat netlists.
 2. Apply the capture pulses at the speed of the part's grade: ``core_clk`` at
    888 ps and ``axi_clk`` at 1,776 ps for the 1.125 GHz grade, or 941 ps and
    1,882 ps for the 1.0625 GHz grade, with rising edges together on every
