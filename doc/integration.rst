@@ -361,7 +361,10 @@ runs, each PASS. Every file name carries the revision
    * - ``LEVEL_revD_g1125_MODE.sdc``, ``LEVEL_revD_g10625_MODE.sdc``
      - constraints of each mode (func, shift, capture, bist, tap) and grade,
        written against the final netlist, with the port budgets counted from
-       the built clock tree
+       the built clock tree; the shift sets leave ``scan_en`` free, with its
+       input budget of 4,000 ps (top) or 5,000 ps (tile) of the 10 ns shift
+       period, so that its paths are timed within 6,000 ps of the top's port
+       and 5,000 ps of a tile's pin
      - made from the mode's constraints and the final layout, which the
        grade's run read, with the clocks at that grade's periods
    * - ``LEVEL_revD_scan_chains.txt``
