@@ -12,6 +12,65 @@ Release 2.0.1 restates power and IR drop at full load with each SRAM counted
 once (section Release 2.0.1 below, and run record 18), and release 2.0.2 signs
 the tops off at those figures.
 
+Release 2.1
+-----------
+
+Release 2.1 is revision D of both levels: revision C's RTL, function,
+latency, outline and pins, with the block's power at full load cut by the
+flow alone. The tile's clock tree has larger leaves at a tighter slew aim
+(652 to 411 tree cells), the tile's registers come down to drive 2 and join
+the leakage step with an LVT tier, and the top's ECO stage takes cells with
+40 ps of setup slack back to the smallest size and slowest threshold that
+keep it. No RTL changed. Power is sign-off's figure at full load (the
+workload's 3,000 measured cycles, every lane with a hit in each cycle and
+every tile a cluster every two cycles), each SRAM by its Liberty alone.
+
+.. csv-table::
+   :header: target, bar, measured, run
+   :widths: 34, 26, 30, 10
+
+   "SIGNOFF PASS with ``--release``: ``egt_tile_1125``, ``egt_top_1125``,
+   ``egt_tile`` and ``egt_top``, every mode, pending list empty", "required", "PASS, all four (27, 29, 27 and 29 checks)", "45, 46"
+   "block power at full load, 888 ps and 941 ps (goals on ``power_mw``)", "at
+   most 143.0 and 134.3 mW; aim 141.0 and 132.4 mW", "141.32 and 132.72 mW,
+   6.70 and 6.32 mW under revision C (148.02 and 139.05 mW); aim missed by
+   0.32 mW", "45, 46"
+   "tile power at full load, 888 ps and 941 ps", "none", "9.24 and 8.63 mW (revision C 9.80 and 9.17 mW)", "45, 46"
+   "static IR drop at full load, both grades", "tile at most 0.6%, top at most
+   1.8%", "tile 0.35% and 0.33%, top 1.25% and 1.18%", "45, 46"
+   "setup at SS at 888 ps, every mode, each level", "at least +10 ps", "tile
+   +23.4 ps, top +25.4 ps (941 ps: +76.4 and +62.4 ps)", "45, 46"
+   "flat setup at SS at 888 ps; flat hold at FF", "at least +5 ps; at least
+   0", "+23.2 ps (+60.2 ps at 941 ps); +8.7 ps at ``u_bus.west_q[141]``", "46"
+   "flat ``core_clk`` skew at SS and FF; latest ``core_clk`` arrival", "at most
+   75 ps; at most 420 ps", "67.6 ps and 50.0 ps; 388.1 ps", "46"
+   "hold cells, top and tile", "at most 4,800 and 1,200", "4,145 and 624", "46"
+   "SLVT share of cells", "at most 35% at each level and over the block", "tile
+   13.7%, top 8.9%, block 13.0%", "46"
+   "outline, pins and pin layers of both levels", "equal to revision C's", "equal:
+   tile 188 pins, top 1,691 pins, 0 differences (``scripts/compare_pins.py``)", "45"
+   "gcell edges over capacity at the top's global route", "at most 41 at the
+   first pass and 34 after repair, none in the spine's lower band or a tile;
+   aim 24 and 32", "**not met**: 16 and 15, none in a tile, one in the lower
+   band after repair", "45, 46"
+   "spare groups", "release 1.3's grid, reach 15 um (tile) and 25 um (top),
+   none connected, resized, swapped or moved", "18 groups, 12.9 um; 59 groups,
+   21.7 um; all tied and in place", "46"
+   "requirement 6, scan shift on the final netlists, BIST through the TAP,
+   four-state check after each reset", "pass, BIST under 50,000 cycles", "36
+   chains, 2,358 bits, 0 wrong; BIST in 5,042 TAP cycles, IDCODE
+   ``0x2E670001``; four-state on RTL and netlists", "46"
+   "the bench and the power windows", "locked bench unchanged; 8 hits and 4
+   tags per cycle, latency at most 20; the window check passes", "8.0 hits
+   and 4.0 tags per cycle, latency 19; one lane off 7.0 hits; coverage 98.16%
+   of lines, 97.60% of branches; mutants 29 of 30 and 19 of 20; all four
+   windows at full rate", "45, 46"
+
+Each lever's measured gain against its estimate, and the breakdown of
+revision D beside revision C by line at both grades, are in the
+implementation document (section Power at full load, Revision D as measured)
+and run record 20.
+
 Release 2.0.2
 -------------
 
