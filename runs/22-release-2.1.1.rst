@@ -6,8 +6,8 @@ constraints of the shift mode, the comments and reasons of the reset
 exceptions, and the documents. Run 48 timed the new shift constraints on
 release 2.1's layouts alone. Run 49 signed the four configurations off in the
 project's checkout with ``--record``. Run 50 is the release run: ``make
-signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of the commit that adds
-run 49's records, with an empty ``build/``. No RTL line, flow setting, limit or layout changed.
+signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of 715fb0b, the commit
+that adds run 49's records, with an empty ``build/``. No RTL line, flow setting, limit or layout changed.
 
 Run 48: the new shift constraints on release 2.1's layouts
 ------------------------------------------------------------
@@ -90,6 +90,27 @@ as it must:
 The scan-enable network meets its bound with at least 2.85 ns to spare, so no
 tree was repaired.
 
+Other exceptions read for the same fault
+----------------------------------------
+
+Each exception of both levels whose reason points to another mode was read
+against the mode files, to see that the mode it points to leaves the path
+free:
+
+- The case analysis on the test-mode synchronizer outputs (func and bist at
+  0, shift and capture at 1) points to the tap mode, in which test mode
+  changes; ``constraints/egt_top_tap.sdc`` does not call ``hold_test_mode``,
+  so the paths from those outputs through the reset bypasses are timed there
+  at speed.
+- The bound of one core period on the ``tck`` crossings and its hold cut are
+  set in ``egt_top_clocks.tcl``, which every mode reads, and no case analysis
+  holds the run bit, test-mode register or ``done``, so every mode times them.
+- The bounds on the three reset ports are set in ``egt_top_ports.tcl``, which
+  every mode reads; the bypass paths are timed in shift and capture (test mode
+  1) and tap (free), and cut structurally in func and bist (test mode 0).
+
+No other exception relies on another mode.
+
 Run 49: the checkout with ``--record``
 --------------------------------------
 
@@ -143,7 +164,32 @@ register in release 2.1, with ``scan_en`` held).
 Run 50: the release run
 -----------------------
 
-Not yet made.
+``make signoff SIGNOFF_OPTIONS=--release`` from a fresh clone of 715fb0b with
+an empty ``build/`` and no lock folder beside it exited 0 after 6,339 s, alone
+on the machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS egt_tile_1125: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS egt_top_1125: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS egt_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS egt_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check was not applicable in the clone ("there is no ../shared/lock,
+so nothing was compared"); ``signoff lock`` passes in the checkout. Each
+record check passed against run 49's figures ("17 of 17" at the tiles, "21
+of 21" at the tops), and ``signoff/pending`` is empty. The final DEF, GDS,
+netlist, database and parasitics of both levels and the tile's LEF and
+Liberty views are byte-equal to run 49's (``cmp`` of 14 files), and so to run
+48's build of release 2.1's inputs. Sign-off's figures equal run 49's. The
+hand-off package of release 2.1.1 ("41 files in build/handoff, each the one
+that sign-off judged") names commit 715fb0b and a clean tree; of its 41
+files, 35 are byte-equal to run 49's package and the six parasitics files
+differ only in their ``*DATE`` lines. Its tests, scan shift (36 chains, 2,358
+bits, 0 wrong), the own checks and the spare tests passed, and the own
+checks' output equals run 49's line for line. Excerpts:
+``runs/reports/release-2.1.1_*_signoff.txt`` and
+``runs/reports/release-2.1.1_own_checks.txt``.
 
 CI
 --

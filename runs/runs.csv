@@ -119,3 +119,4 @@ run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 47,2026-12-27,7f466bf,egt_top,signoff,60.1,0.0,9.0,34,0,6077.4,release 2.0.2 built again after release 2.1: make signoff SIGNOFF_OPTIONS=--release from a fresh clone of 7f466bf with an empty build/ and no lock folder beside it; exit 0 after 3926 s; SIGNOFF PASS all four with --release and each record check; 138 databases layouts netlists parasitics views and stage hashes of both levels byte-equal to run 43; sign-off figures equal to run 43; hand-off of revision C and its tests; scan shift; own checks and spare tests pass
 48,2026-12-28,3ee04ad,egt_top,signoff-timing,62.4,0.0,8.7,15,0,5604.0,the shift constraints of 3ee04ad (scan_en free) on release 2.1's layouts built from e57c6bd; signoff run --only timing at all four: every timing check passed; worst setup from scan_en +2853.3 ps top (into g_tile[6]) and +3833.2 ps tile at SS; flat +2874.5 ps setup and +53.8 ps hold from scan_en; exceptions 17 and 4 (were 18 and 5); timed endpoints 102810 and 59294; the flat check failed on release 2.1's shift constraints (no path from scan_en)
 49,2026-12-28,e71fc74,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,release 2.1.1 in the checkout with --record: SIGNOFF PASS egt_tile_1125 egt_tile (27) egt_top_1125 egt_top (29); layouts byte-equal to run 48's build of release 2.1's inputs; power 141.32 and 132.72 mW and IR 1.250% 1.179% as release 2.1; hand-off release 2.1.1 of revision D (41 files) and its tests; scan shift 0 wrong; own checks as release 2.1 plus flat scan_en +2874.5 ps setup +53.8 ps hold; spare tests pass
+50,2026-12-28,715fb0b,egt_top,signoff,62.4,0.0,8.7,15,0,5604.0,"release run of release 2.1.1: make signoff SIGNOFF_OPTIONS=--release from a fresh clone with an empty build/; exit 0 after 6339 s; SIGNOFF PASS all four with --release and each record check; layouts byte-equal to runs 48 and 49; hand-off release 2.1.1 of revision D (41 files, commit 715fb0b, clean) and its tests; scan shift, own checks (equal to run 49) and spare tests pass"
