@@ -196,7 +196,9 @@ CI
 
 CI from a fresh clone of e71fc74 (the constraints and documents of release
 2.1.1, before its records) with an empty ``HOME`` passed its 14 steps in
-1,098 s ("14 passed, 0 failed"), sharing the machine with run 49.
+1,098 s ("14 passed, 0 failed"), sharing the machine with run 49. CI from a
+fresh clone of 2bcdb1c (release 2.1.1's records, after run 50) with an empty
+``HOME`` passed its 14 steps in 999 s, alone on the machine.
 
 Not run or not met
 ------------------
