@@ -123,8 +123,8 @@ Streams
        first core edge that sees ``core_rst_n`` high, tiles 4 to 7 at edges
        ``R+3``, ``R+5``, ... and tiles 0 to 3 at ``R+4``, ``R+6``, ...), with
        one of the tile's eleven credits free, out of reset, LOAD clear, no
-       BIST (each stops clusters one edge after hits, as the specification
-       gives) and, in release 1.2, no lane flush of tile ``i``
+       BIST (each stops clusters one edge after hits and accepts them again
+       one edge after hits, as the specification gives) and, in release 1.2, no lane flush of tile ``i``
    * - vertex time
      - valid only
      - core out of reset

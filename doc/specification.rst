@@ -461,7 +461,8 @@ the SRAMs pass to the table port and LOAD_ACTIVE is loaded 1. A table access
 accepted after LOAD was set waits until then. Clearing LOAD returns the SRAMs
 to the lookups once every table access already accepted has completed. With
 no table access waiting, LOAD_ACTIVE is loaded 0 at ``h+3``, hits are accepted
-from ``h+4``, and ``cluster_ready`` follows its usual rule from ``h+4``.
+from ``h+4``, and ``cluster_ready`` is registered by its usual rule from
+``h+4``, so a cluster can be accepted from ``h+5``.
 Clusters accepted before LOAD was set complete normally. The staging register is not cleared by
 LOAD.
 
@@ -841,8 +842,9 @@ and ``cluster_ready`` is registered low at ``X``, so a cluster can still be
 accepted at ``X``, and its table read at ``X+1`` comes before the march. The
 collars pass to the BIST port and BIST_ACTIVE is loaded 1 at ``X+2``.
 ``done`` rises at ``X+2565``, where the collars return and BIST_ACTIVE is
-loaded 0. Hits are accepted again from ``X+2566``, and ``cluster_ready``
-follows its usual rule from ``X+2566``. BIST overwrites the tables, which must be
+loaded 0. Hits are accepted again from ``X+2566``, and ``cluster_ready`` is
+registered by its usual rule from ``X+2566``, so a cluster can be accepted from
+``X+2567``. BIST overwrites the tables, which must be
 reloaded afterwards. A core reset stops it and clears its flags, and a new run
 needs the run bit to fall and rise again.
 
