@@ -198,7 +198,10 @@ CI from a fresh clone of e71fc74 (the constraints and documents of release
 2.1.1, before its records) with an empty ``HOME`` passed its 14 steps in
 1,098 s ("14 passed, 0 failed"), sharing the machine with run 49. CI from a
 fresh clone of 2bcdb1c (release 2.1.1's records, after run 50) with an empty
-``HOME`` passed its 14 steps in 999 s, alone on the machine.
+``HOME`` passed its 14 steps in 999 s, alone on the machine. CI from a fresh
+clone of 58da90e (the accept edge after a LOAD clear and after BIST in the
+specification and the interface description, documents only) with an empty
+``HOME`` passed its 14 steps in 891 s, alone on the machine.
 
 Not run or not met
 ------------------
