@@ -199,11 +199,11 @@ column, in this order, and logs it as ``bist step NAME``.
      -
      - 70
      - the march is done: ``done`` rises 2,565 core cycles (2,414 ns at
-       941 ps) after the first core edge that sees the synchronized run bit. A
-       change of ``done``, at the end of a run or by a core reset, is captured
-       in Capture-DR from the fourth rising ``tck`` edge after the core edge
-       that makes it (the fifth when the first stage of its synchronizer misses
-       the change)
+       941 ps), or 2,564 with LOAD set, after the first core edge that sees the
+       synchronized run bit. A change of ``done``, at the end of a run or by a
+       core reset, is captured in Capture-DR from the fourth rising ``tck``
+       edge after the core edge that makes it (the fifth when the first stage
+       of its synchronizer misses the change)
      - ``bist_wait``
    * - read status
      - as start
@@ -242,7 +242,8 @@ cycles, and none after ``done``.
    * - the controller's run
      - 2,565
      - the specification's count from ``X``, the first core edge that sees the
-       synchronized run bit high, to the edge that raises ``done``: the
+       synchronized run bit high, to the edge that raises ``done`` (2,564
+       with LOAD set, as the specification gives): the
        handover, the start, the march and the drain of the last compare; the
        top bench (``test=bist``) checks that ``done`` is not seen within 2,564
        core cycles of the run bit's rise

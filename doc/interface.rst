@@ -258,7 +258,8 @@ Requests that meet
        that sets LOAD; served beside one that clears it, and the SRAMs return
        to the lookups after it
    * - BIST start while LOAD is set
-     - BIST takes the SRAMs; table accesses end with SLVERR until it is done
+     - BIST takes the SRAMs, and its run ends one edge sooner, as the
+       specification gives; table accesses end with SLVERR until it is done
    * - an AXI read and write to the same table word in one cycle
      - the write is performed first, and the read returns the written data
    * - two tiles of a column at one cluster table

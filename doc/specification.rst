@@ -844,9 +844,12 @@ collars pass to the BIST port and BIST_ACTIVE is loaded 1 at ``X+2``.
 ``done`` rises at ``X+2565``, where the collars return and BIST_ACTIVE is
 loaded 0. Hits are accepted again from ``X+2566``, and ``cluster_ready`` is
 registered by its usual rule from ``X+2566``, so a cluster can be accepted from
-``X+2567``. BIST overwrites the tables, which must be
-reloaded afterwards. A core reset stops it and clears its flags, and a new run
-needs the run bit to fall and rise again.
+``X+2567``. If LOAD drops hits at ``X-1``, every later edge of the run comes
+one edge sooner: BIST_ACTIVE is loaded 1 at ``X+1``, ``done`` rises at
+``X+2564``, and with LOAD clear by then hits are accepted again from
+``X+2565`` and a cluster from ``X+2566``. BIST overwrites the tables, which
+must be reloaded afterwards. A core reset stops it and clears its flags, and a
+new run needs the run bit to fall and rise again.
 
 Floorplan
 ---------
