@@ -201,7 +201,10 @@ fresh clone of 2bcdb1c (release 2.1.1's records, after run 50) with an empty
 ``HOME`` passed its 14 steps in 999 s, alone on the machine. CI from a fresh
 clone of 58da90e (the accept edge after a LOAD clear and after BIST in the
 specification and the interface description, documents only) with an empty
-``HOME`` passed its 14 steps in 891 s, alone on the machine.
+``HOME`` passed its 14 steps in 891 s, alone on the machine. CI from a fresh
+clone of 43cd623 (the shorter BIST run with LOAD set in the specification, the
+interface description and the integration notes, documents only) with an
+empty ``HOME`` passed its 14 steps in 808 s, alone on the machine.
 
 Not run or not met
 ------------------
